@@ -1,0 +1,19 @@
+// Latch-based clock gate with a test enable, mapped to the kit's ICG.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule
