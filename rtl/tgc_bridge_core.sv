@@ -1,4 +1,4 @@
-// Core half of the register bridge: serves one hclk request at a time.
+// Core half of the register bridge, serving one hclk request at a time.
 module tgc_bridge_core (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -29,6 +29,8 @@ module tgc_regs (
 
   localparam logic [31:0] DESIGN_ID = 32'h5043_5301;
 
+  logic        low_carry;             // low section wraps at the next edge
+  logic        middle_all_one;
   logic        global_window;
   logic        port_window;
   logic        lane_window;
@@ -49,11 +51,25 @@ module tgc_regs (
   logic [31:0] answer_rdata;
 
   // CYCLE COUNTER
+  // Three 16-bit sections with carries decided a cycle ahead, because a
+  // 48-bit increment does not fit the core period. The middle section
+  // changes at most once in 65,536 cycles, so its all-ones flag may lag
+  // by a cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cycle_count <= '0;
+      cycle_count    <= '0;
+      low_carry      <= 1'b0;
+      middle_all_one <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 48'd1;
+      cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
+      low_carry         <= cycle_count[15:0] == 16'hFFFE;
+      middle_all_one    <= cycle_count[31:16] == 16'hFFFF;
+      if (low_carry) begin
+        cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
+      end
+      if (low_carry && middle_all_one) begin
+        cycle_count[47:32] <= cycle_count[47:32] + 16'd1;
+      end
     end
   end
 
