@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan now carries its fix. No requirement was eased. DR1 to DR10 are the
+findings of the first round. R1 to R5 are cases from a second reading of the
+plan. The runs named are those of the testbench, the project's own scripts
+and ``signoff run`` in the modes func, loopback and shift.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1. Throughput figure could not read line rate
+     - Markers leave the stream before the checker, so counting checked
+       blocks gives at most 101.5 Gb/s at AM_SPACING = 63. A window from
+       reset includes lock time and reads 65 to 75 Gb/s.
+     - high
+     - Count every block slot that leaves the deskew, markers included,
+       over whole marker periods from the first checked block after both
+       ports align.
+     - workload (``FIGURE min_port_gbps``, at least 103.1)
+   * - DR2. Checker miscounts
+     - The first block after an alignment is descrambled against a lost
+       history (about 29 bit errors with nothing injected). One scrambled
+       bit gives three bit errors, and close injections cancel.
+     - high
+     - The first block after each alignment only loads the descrambler.
+       Each injection point has a tabulated exact count, and requests are
+       spaced.
+     - workload (several realignments, zero errors), inject
+   * - DR3. First AHB transfer after ``hresetn`` dropped
+     - With a synchronizer on ``hresetn``, a NONSEQ write in the first cycle
+       is lost and answered OKAY. A stale acknowledge in the core half
+       completes the next transfer early.
+     - high
+     - The slave uses ``hresetn`` directly as a synchronous reset. Both
+       bridge halves reset on either reset, and the hclk half waits for the
+       core half to be idle.
+     - resets
+   * - DR4. Loopback broke the clock budgets
+     - The RX tree behind tx_clk reached 780 to 815 ps (limit 715) with up
+       to 220 ps of skew. A lane could not enter loopback while rx_clk was
+       stopped.
+     - high
+     - Dedicated tx_clk branch to the mux, RX tree built to the TX tree's
+       insertion, budgets measured in loopback. ``rx_rst_n`` clears the
+       mux's rx side without rx_clk edges.
+     - insertion and skew script in func and loopback, partition sign-off
+       in loopback, loopback
+   * - DR5. Marker period one block short
+     - Markers every AM_SPACING blocks put 16,383 blocks between markers
+       instead of the standard's 16,384. Our own receiver would hide it.
+     - medium
+     - AM_SPACING counts data blocks between markers. The period is
+       AM_SPACING + 1.
+     - markers (distance at reset value against IEEE 802.3 Clause 82)
+   * - DR6. Lane slipped by one entry never realigned
+     - A bit flip in a marker makes it pass as data. The lane then returns
+       the previous round's block, two errored blocks per round for ever.
+     - medium
+     - After marker lock the block at each expected position is removed as
+       a marker, and a mismatch counts AM_INVALID. Every marker round checks
+       that the marker addresses line up.
+     - markers (one corrupted marker: one AM_INVALID, one BIP-8 error, no
+       lasting errors)
+   * - DR7. Core-to-tx hop had 9 ps of hold at FF
+     - A launch on the coinciding core edge fails hold by up to 45 ps at FF,
+       two or three buffers on each of 2,640 bits, above the top's 8%.
+     - medium
+     - Launch on the mid edge with one core period of setup, a one-cycle
+       multicycle hold exception with its reason, and a testbench
+       assertion.
+     - hop assertion in every run, hold at FF in top sign-off and flat
+       timing, hold-buffer script
+   * - DR8. Top overflowed its estimate
+     - An assembly buffer and round register of 2,640 flops per port put the
+       top at 22,000 to 25,000 cells.
+     - medium
+     - No round register. The 4 x 66-bit output register sends one block
+       per partition per tx_clk cycle.
+     - cell count per level at the first synthesis, workload
+       (``FIGURE max_tx_latency_cycles``, equal-latency assertion)
+   * - DR9. RX scan chains unclocked at the top in shift
+     - The abstract relates RX chain pins to rx_clk, which is not defined
+       in shift mode.
+     - medium
+     - Partition chains begin and end on tx_clk or core_clk flops, with
+       DLLx1 lockup latches into and out of the receive domain.
+     - top sign-off in shift mode, scan shift simulation
+   * - DR10. Macro hold threatened the top's hold budget
+     - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
+       buffers.
+     - medium
+     - Macro clock pins hung on the register tree about 50 ps ahead of
+       their flops.
+     - hold at FF on macro inputs in top sign-off, hold-buffer script
+   * - R1. Snapshot read with rx_clk stopped
+     - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
+       for an acknowledge that never comes and holds the AHB bus.
+     - high
+     - A 256-cycle core_clk timeout ends the read with ERROR. A one-bit tag
+       discards a late acknowledge.
+     - rx_stopped
+   * - R2. PRBS checker passes a dead lane
+     - A lane stuck at 0 seeds the LFSR with zeros, which match for ever. A
+       bit error in the seed counts half of all later bits.
+     - high
+     - An all-zero seed is rejected. Lock needs 64 clean words and a
+       mismatch before that reseeds. PRBS_LOCK is reported.
+     - prbs (stuck lane, error inside the seed, injection)
+   * - R3. Deskew aligns markers of different rounds or beyond its depth
+     - A late lane's marker of round n+1 completes a set from round n. With
+       30 blocks of skew an early lane is read 25 blocks out of place for
+       ever while the addresses still line up.
+     - high
+     - A window opens at the first marker of a round and aligns only if all
+       20 markers arrive before any lane has written 20 blocks past its
+       own. Otherwise SKEW_ERROR and a new window.
+     - skew_swap (17 blocks align, 22 set SKEW_ERROR), murphi
+   * - R4. Loopback entry with rx_clk stopped and ``rx_rst_n`` high
+     - The glitch-free mux waits for an rx_clk edge to release its rx side,
+       so loopback never starts on a lane without signal.
+     - medium
+     - The switch puts the receive datapath in reset and clears the rx side
+       asynchronously, whatever ``rx_rst_n`` is.
+     - loopback (entry and exit with rx_clk stopped and ``rx_rst_n`` high)
+   * - R5. Injection spacing gives wrong counts
+     - Two flips of one bit on a lane in one marker period cancel in BIP-8.
+       Flips in adjacent blocks share an errored block, 3 counted for 4.
+     - high
+     - The generator holds a request so that each lane gets at most one
+       kind 1 or 2 injection per marker period and injections are at least
+       two blocks apart.
+     - inject (two requests per lane per period, requests back to back)
+
+Points raised but not pursued
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Decision
+   * - The first BIP-8 comparison after marker lock may cover a partial
+       period.
+     - BIP-8 is compared only at markers after the one that declares lock.
+       The accumulator restarts at each marker, and each compared period is
+       whole. The workload and markers runs check that no BIP-8 error is
+       counted without an injection.
+   * - When one side of the crossing FIFO is reset, its Gray pointer jump
+       can reach the other side before the reset notice.
+     - A reset drops a handshake level to the other side, and both sides
+       clear their pointers. A pointer passes one register stage more than
+       the handshake level, so the notice arrives first. The resets run
+       covers it with ``rx_rst_n`` and ``rst_n`` alone in mid-traffic.
+   * - The top's share of the IR drop could not be checked without the
+       top's feed points.
+     - The top is analysed with sources where a chip M8 grid of 50 um pitch
+       crosses its M7 straps, and the chip must feed the block at least
+       that densely.

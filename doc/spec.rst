@@ -1,0 +1,901 @@
+Kasama-PCS specification
+========================
+
+Kasama-PCS is a two-port 100GBASE-R PCS test-pattern generator and checker
+for one side of an Ethernet retimer, built in ASAP7 for a 1.03125 GHz core
+clock at the slow corner (SS, 0.63 V, 100 C). Each port sends scrambled idle
+with alignment markers on 20 PCS lanes, bit-interleaved five at a time onto
+four 25.78125 Gb/s PHY lanes, and checks the same pattern on receive.
+
+The design has two levels. Eight copies of one hardened lane partition,
+``pcs_lane`` (instances ``u_lane0`` to ``u_lane7``), each handle one PHY lane.
+The top, ``pcs_tgc``, holds each port's generator, deskew memories,
+descrambler and checker, and the AHB-Lite register port. Partitions 0 to 3
+carry port 0 and partitions 4 to 7 carry port 1. Ports, registers and the
+outcome of requests that meet on one resource are given in
+``doc/interface.rst``. This document gives the structure, the rules and the
+budgets behind them.
+
+Rates
+-----
+
+====================== ======================================================
+Quantity               Value
+====================== ======================================================
+PHY lane               25.78125 Gb/s, a 50-bit word at 515.625 MHz
+PCS lane               5.15625 Gb/s, one 66-bit block every 12.8 ns
+Port                   103.125 Gb/s, 1.5625 G blocks/s
+core_clk               1.03125 GHz (969.697 ps), the line rate divided by 25
+Port load on the core  1.515 blocks per core cycle, against 2 moved
+Partition load         0.758 blocks per rx_clk cycle (0.379 per core cycle)
+Round (20 blocks)      12.8 ns, which is 13.2 core or 6.6 tx_clk cycles
+Marker period          AM_SPACING + 1 blocks per lane, 16,384 (209.7 us) at
+                       reset and 64 (819.2 ns) at the smallest value, 63
+====================== ======================================================
+
+Bit ``i`` of a PHY word belongs to lane slot ``i mod 5``. Bit ``j`` of the 10
+bits of slot ``s`` is therefore word bit ``5j + s``. On transmit, partition
+``p`` of a port carries PCS lanes ``p``, ``p+4``, ``p+8``, ``p+12`` and
+``p+16`` in its slots 0 to 4. On receive the lanes may arrive in any order and
+on any slot. The receiver learns each lane's number from its markers.
+
+Each unit moves more than its load:
+
+- A partition's receive queue delivers at most one block every two core
+  cycles, against 0.379 produced, which leaves 32% headroom at +100 ppm.
+- Each bank takes one write per core cycle, against the 0.379 that its five
+  lanes bring.
+- The deskew reads two blocks per core cycle and the generator makes two,
+  against 1.515 needed, and both run at a duty of 25/33.
+
+Units and pipeline
+------------------
+
+Every register-to-register path is designed for 969.7 ps at SS. The
+515.625 MHz receive and transmit domains are cut to the same depth, so a
+half-cycle path such as the one after the falling-edge capture still fits.
+
+pcs_lane
+~~~~~~~~
+
+Receive runs from the west pins to the crossing FIFO on the receive clock
+(``rx_lane_clk``, the glitch-free mux output). Transmit runs from the east
+edge to the west pins on tx_clk. The configuration block and the FIFO read
+side are on core_clk.
+
+=================== ===== ====================================================
+Unit                Clock Job and pipeline stages
+=================== ===== ====================================================
+RX capture          rx    Input register on the falling edge. The loopback
+                          data mux selects the partition's own tx_data
+                          register in loopback. Word register on the rising
+                          edge, then de-interleave into five 10-bit slot
+                          registers. 3 stages
+Gearbox, x5         rx    10-to-66 with a one-bit slip. Accumulator and block
+                          register. 2 stages
+Block lock, x5      rx    Lock after 64 consecutive valid headers, loss after
+                          65 invalid headers in a window of 1024, one-bit
+                          slip on an invalid header while unlocked (as in the
+                          lock state diagram of IEEE 802.3 Clause 82).
+                          Counts SH_ERRORS while locked. 1 stage
+Marker lock, x5     rx    Compares the block with the 20 marker encodings and
+                          takes the lane number. Locks on two markers
+                          AM_SPACING + 1 blocks apart and loses lock after 4
+                          consecutive bad markers at the expected position.
+                          Counts AM_INVALID. 2 stages (match flags, state)
+BIP-8, x5           rx    BIP3 as in IEEE 802.3 82.2.8, sync header bits
+                          included. Parity fold and accumulator, compared at
+                          each marker. 2 stages
+Arbiter             rx    One-block holding register per slot and a 5-to-1
+                          round robin, one FIFO write per rx cycle. 2 stages
+Crossing FIFO       rx,   FIFO_DEPTH entries of 71 bits (payload, header-ok,
+                    core  lane number, marker flag), Gray pointers. Write
+                          register, storage, then the head registers
+                          (``rxq_*``) on core_clk
+TX                  tx    Block capture (``txq_data``), one pending block per
+                          slot, five 66-to-10 gearboxes (slot ``g`` runs
+                          ``g`` cycles behind slot 0), interleave and PRBS mux,
+                          output register at the pins. 4 stages
+PRBS                tx,   Generator of 50 bits per tx_clk cycle. Checker with
+                    rx    compare, bit count and counters, 3 stages
+Configuration       core  ``cfg_*`` decode, LANE_CTRL, LANE_STATUS, OVERFLOWS,
+                          snapshot requests with their timeout. 2 stages
+Clocking and resets rx,   Glitch-free clock mux, reset synchronizers
+                    core
+=================== ===== ====================================================
+
+pcs_tgc
+~~~~~~~
+
+Everything below runs on core_clk except the AHB slave, which runs on hclk.
+Each port has a copy of the first five units.
+
+================== ===========================================================
+Unit               Job and pipeline stages
+================== ===========================================================
+Generator          The schedule picks the lane group and marks marker rounds.
+                   Two idle payloads, with a kind 0 injection, go to the
+                   first register. The 128-bit scrambler (x^58 + x^39 + 1,
+                   state updated in one cycle) feeds the second, where markers
+                   replace data blocks without advancing the scrambler. The
+                   third stage updates the per-lane BIP-8, fills the BIP3
+                   field of markers and then applies kind 1 and 2
+                   injections, so that BIP3 does not include them. The
+                   staging register and the 4 x 66-bit output register
+                   follow, loaded on the mid edge. 3 stages and the output
+                   register
+Write crossbar     Takes a partition's head (the partition's head register
+                   is the first stage), routes it to bank ``lane mod 4`` with
+                   one write per bank per cycle, round robin among the four
+                   partitions. Crossbar register, then the bank input
+                   register with the row ``25 * (lane div 4)`` plus the
+                   lane's write pointer. 2 stages
+Banks              Four ``deskew_ram`` wrappers on fakeregfile_128x64
+                   (``u_bank0`` to ``u_bank3``), each with a 128 x 1 header-ok
+                   register array beside it
+Deskew and reorder Marker addresses, alignment window, read pointer and
+                   line-up check. Reads two lanes per cycle. Read address
+                   register, macro read (218 ps clock to data), read data
+                   register, reorder register. 3 stages
+Descrambler and    128-bit feed-forward descrambler, compare with the idle
+checker            block, bit count and counters. 3 stages
+AHB slave          AHB-Lite on hclk, all outputs from registers
+Bridge and         hclk-to-core bridge, register decoder with the global
+registers          registers, ``preg_*`` and ``cfg_*`` buses
+Clocking           tx_clk divider, ``tx_mid``, the 33-state tx frame
+                   counter, scan clock muxes, reset synchronizers
+================== ===========================================================
+
+Transmit schedule and latency
+-----------------------------
+
+A lane's transmit gearbox takes 10 bits per tx_clk cycle, so five blocks
+fill 33 cycles exactly. Block ``k`` of a 33-cycle frame starts at word
+``w(k)`` = 0, 6, 13, 19, 26 and bit offset 0, 6, 2, 8, 4 of the lane's 10 bits.
+
+- The generator makes one round per block start, five rounds a frame. In the
+  round that starts at word ``w(k)``, lane group ``g`` (lanes ``4g`` to
+  ``4g+3``, one per partition) is loaded in tx_clk cycle ``w(k) + g``.
+- A lane group is made in the two core cycles of one tx_clk cycle. The first
+  pair waits in the staging register, and all four blocks load together into
+  the output register on the mid edge (the core edge between two tx_clk
+  rising edges).
+- ``tx_mid`` is a core-domain signal that is high in the core cycle that ends
+  on a mid edge. The output register loads only when ``tx_mid`` is high.
+- The 33-state tx frame counter in the top drives the schedule. Every
+  partition leaves reset in the same cycle, and their gearboxes follow the
+  same frame.
+- The first round after reset carries markers on all 20 lanes. Then
+  AM_SPACING data rounds follow each marker round.
+
+Relative to the first load ``L0`` of the output register after reset, the
+block of round ``r`` for lane group ``g`` is loaded on core edge::
+
+    L0 + 2 * (33 * (r div 5) + w(r mod 5) + g)
+
+The first bit of a block appears on ``tx_data[5 * o + s]``, where ``s`` is the
+lane's slot and ``o`` the block's bit offset. Transmit latency runs from the
+load of the output register to the core edge that launches that first bit at
+the pin. It must be equal on all 20 lanes of a port and at most 16 core cycles.
+We expect about 8. Lane groups leave up to four tx_clk cycles (7.8 ns) apart,
+a fixed skew well inside what a 100GBASE-R receiver deskews.
+
+Schedule after reset
+~~~~~~~~~~~~~~~~~~~~
+
+Edge ``E0`` is the first core_clk rising edge at which the top's reset
+synchronizer samples ``rst_n`` high. The testbench releases ``rst_n`` at a
+known edge and uses this table to find the load of each lane's first block.
+The entries marked TBD are fixed by the top's RTL and are recorded here from
+it.
+
+============================================== ================================
+Event                                          Core edge
+============================================== ================================
+Top core reset released (reset_sync output)    after ``E0 + 1``
+``core_rst_n`` released at the partition pins  after ``E0 + 3`` (2-flop pipe)
+First tx_clk rising edge after the release     TBD
+tx frame counter at word 0 of its first frame  TBD
+First output register load ``L0`` (round 0,    TBD
+lanes 0 to 3)
+First block of lane ``l`` loaded               ``L0 + 2 * (l div 4)``
+Its first bit at ``tx_data`` (latency ``N``)   ``L0 + 2 * (l div 4) + N``,
+                                               ``N`` TBD, at most 16
+Scrambler state at reset                       TBD
+============================================== ================================
+
+tx_clk must keep running for at least 8 core cycles after ``rst_n`` is
+asserted, so that ``tx_rst_n`` reaches every transmit path and clears it. The
+divider is then held until the release, so that it restarts in a fixed phase.
+
+Receive alignment
+-----------------
+
+A partition writes all blocks, markers included, into its crossing FIFO.
+The top's write crossbar stores data blocks in the port's banks and records
+each lane's write address at its marker (the row that will hold the first
+data block after the marker). Markers are not stored.
+
+Bank ``b`` holds PCS lanes ``b``, ``b+4``, ``b+8``, ``b+12`` and ``b+16``, and
+lane ``l`` uses the 25 rows from ``25 * (l div 4)``. Each lane's rows form a
+ring of 25 blocks (320 ns).
+
+Alignment window
+~~~~~~~~~~~~~~~~
+
+- Once all 20 lanes of the port are locked, a window opens at the first
+  marker of a round, which is the first marker after 511 core cycles without
+  one. The markers of a round that aligns come within 20 blocks (264 core
+  cycles) of each other, and the next round starts at least 44 blocks
+  (581 core cycles) after the last of them, so a window never mixes rounds.
+- The port aligns when all 20 lanes have recorded a marker while no lane
+  that already has its marker has written 20 data blocks past it. The
+  accepted skew at the banks is therefore 19 blocks (243 ns), which leaves
+  6 rows of the ring for the read pipeline and the partitions' queueing.
+- If a lane reaches 20 blocks first, or a lane brings a second marker, the
+  recorded markers are discarded, PORT_STATUS.SKEW_ERROR is set and the
+  window opens again at the next round. A failed window completes no
+  alignment, and ALIGNMENTS and LANE_LOSSES stay as they are.
+- Queueing in the partitions and the crossbar moves a lane's blocks by up to
+  about two block times. At the PHY pins a skew of up to 17 blocks (218 ns)
+  therefore always aligns, and one of 22 blocks (282 ns) or more always sets
+  SKEW_ERROR.
+
+Reading
+~~~~~~~
+
+- Reading starts when the window succeeds and PORT_STATUS.ALIGNED is set. The
+  deskew reads lanes 0 to 19 in order, two per cycle. Lanes ``n`` and ``n+1``
+  lie in different banks.
+- A row is read only in a later cycle than the one in which it was written.
+  A pair waits until both of its rows have been written.
+- The first block read after each alignment only loads the descrambler's
+  history. It is neither checked nor counted in CHECKED, but it counts in
+  SLOTS like all block slots that leave the deskew, markers included.
+- At every marker round the read side checks that each lane's recorded marker
+  address is the row from which it will read that lane's first block after
+  the marker. If any lane does not line up, the port drops ALIGNED, counts a
+  lane loss and opens a new window.
+- A write into a row that has not yet been read is an overrun. It sets
+  SKEW_ERROR, and the port drops ALIGNED, counts a lane loss and realigns.
+
+Realignment
+~~~~~~~~~~~
+
+The port drops ALIGNED and opens a new window when any ``lane_locked`` bit of
+the port falls, when a partition reports a FIFO overflow, when the line-up
+check fails, on an overrun, or when REALIGN is written. Each of these ends an
+alignment, and all but REALIGN count in LANE_LOSSES. The two Murphi models of
+deskew and reorder (``make model``) check these rules for order, data,
+ownership of rows and deadlock.
+
+Counters and snapshot reads
+---------------------------
+
+The BIP-8, sync header, marker and PRBS counters live in the receive domain
+of each partition and are read through a snapshot, so a read never tears.
+
+- The configuration block sends the word address and a request toggle with a
+  one-bit tag to the receive domain.
+- The receive domain copies the addressed counter into a 32-bit holding
+  register and answers with an acknowledge toggle. A read of PRBS_ERRORS also
+  copies the 48-bit timer into a second holding register for PRBS_TIME_LO and
+  PRBS_TIME_HI.
+- The core side takes the holding register once the acknowledge is
+  synchronized, and answers with ``cfg_ack``.
+
+A snapshot normally takes about 12 core cycles: up to 3 rx_clk cycles for the
+request, one for the copy and 3 core cycles for the acknowledge. If no
+acknowledge arrives within 256 core cycles (248 ns), the access ends with
+``cfg_err``. An acknowledge whose tag does not match the open request is
+discarded. If the core side sees ``rx_rst_n`` asserted, the access ends with
+``cfg_err`` at once. The longest AHB wait is then the timeout and the bridge
+crossing, about 260 ns.
+
+A write of a CLEAR bit for a receive counter is carried to the receive
+domain by a toggle and completes at once. If an increment meets a clear in
+the same cycle, the counter is cleared. If it meets a snapshot, the snapshot
+holds the value before the increment.
+
+BIP-8 is compared at each marker after the one at which marker lock is
+declared. The accumulator restarts at each marker, and the first compared
+period is therefore complete.
+
+PRBS
+----
+
+Each partition has one PRBS generator and one checker. PRBS31
+(x^31 + x^28 + 1) or PRBS9 (x^9 + x^5 + 1) is chosen by LANE_CTRL.PRBS9 for
+both.
+
+- The generator makes 50 bits per tx_clk cycle, bit 0 first in the sequence,
+  and replaces ``tx_data`` while LANE_CTRL.TX_PRBS is set. Its LFSR resets to
+  all ones.
+- A PRBS_INJECT write flips bit 0 of the next transmitted word without
+  touching the LFSR. A write while one is pending is dropped.
+- The checker runs on the receive word after the loopback mux while
+  LANE_CTRL.RX_PRBS is set. Like the checker in "Debug and testability
+  features for multi-protocol 10G Serdes", section 3.1, it has a 32-bit error
+  counter and a 48-bit timer.
+
+Lock rules:
+
+- A seed is the 31 (PRBS9: 9) most recent bits of one received word. An
+  all-zero seed is the LFSR's lock-up state. It is rejected, and the checker
+  seeds again from the next word. A lane stuck at 0 therefore never locks.
+- After seeding, the LFSR predicts each following word. Lock is declared
+  after 64 consecutive words (3,200 bits) without a mismatch. Any mismatch
+  before that starts a new seed.
+- Once locked, the LFSR runs free from its own state and never reseeds by
+  itself. Each mismatching bit counts one error, and one injected bit
+  counts once. The timer counts receive cycles while locked.
+- The error counter and the timer are cleared when lock is declared. A
+  counter clear, RX_PRBS = 0 or a reset of the receive datapath restarts
+  acquisition. LANE_STATUS.PRBS_LOCK shows lock. Software must read it with
+  the counter, since a lane that never locks counts no errors.
+
+Error injection
+---------------
+
+The exact effect of each injection kind is given in ``doc/interface.rst`` and
+is computed by the reference model. The generator holds a taken request until
+both spacing rules hold, so that injections cannot cancel in BIP-8 or share
+an errored block:
+
+- A kind 1 or kind 2 injection goes at most once per lane in a marker period,
+  whichever kind it is. Two flips in one period could otherwise hit the same
+  BIP3 bit and cancel.
+- Each injection lands at least two blocks (128 payload bits) after the
+  previous one on the port, counted in port order. One scrambled bit spoils
+  its block and, for bits 6 to 63, the next block. Two injections in adjacent
+  blocks would share an errored block.
+
+Clocks and modes
+----------------
+
+Times are in ps, as in the SDC.
+
+================= ========================================= ========= ========
+SDC name          Source                                    Period    Setup
+                                                                      uncert.
+================= ========================================= ========= ========
+core_clk          port ``core_clk`` (east)                  969.697   30
+tx_clk            generated, core_clk divided by 2, on the  1939.394  50
+                  gate after the divider (top). Port
+                  ``tx_clk`` in the partition, rising on
+                  every second core_clk edge
+tx_clk_out0..7    generated on port ``tx_clk_out{k}``,      1939.394  50
+(partition:       tx_clk inverted
+tx_clk_out)
+rx_clk0..7        port ``rx_clk{k}`` (west), the fast end   1939.2    50
+(partition:       of +-100 ppm
+rx_clk)
+hclk              port ``hclk`` (east)                      2500      75
+scan_clk          port ``scan_clk`` (east). Partition:      10000     100
+                  ports ``core_clk`` and ``tx_clk``, shift
+                  mode only
+================= ========================================= ========= ========
+
+Hold uncertainty is 10 ps on all clocks. Both levels have three modes:
+
+- func: ``scan_mode`` = 0. Each partition's receive logic runs on its
+  rx_clk.
+- loopback: ``scan_mode`` = 0. Each partition's receive logic runs on tx_clk
+  through its glitch-free mux and takes its data from its own tx_data
+  register. A mux depends only on its own select, so these two modes cover
+  any mix of lanes.
+- shift: ``scan_mode`` = 1 and ``scan_en`` = 1. All trees run from
+  scan_clk, through muxes at the core_clk root, after the divider, at the
+  hclk root, and in each partition through the glitch-free mux, which scan
+  mode forces to its tx_clk input. Only scan_clk is defined.
+
+The glitch-free mux selects are internal flops. Case analysis sits on their
+outputs at the partition level and in the flat timing script. The top sees a
+partition through its abstract, whose interface does not depend on the mode.
+
+In loopback the input register samples ``rx_data`` on tx_clk and the loopback
+data mux ignores it. The ``rx_data`` pins keep their budget against rx_clk,
+and the path into the tx_clk register is bounded as a crossing.
+
+Loopback switch
+~~~~~~~~~~~~~~~
+
+The mux selects rx_clk or tx_clk. Its control flops run on the raw clocks,
+have asynchronous clears and stay out of scan. A write of LANE_CTRL.LOOPBACK
+switches the lane in four steps:
+
+1. The receive datapath is put in reset asynchronously, through a reset
+   synchronizer whose input is ``rx_rst_n`` and not switching. A request
+   synchronized into the receive domain would not do, since rx_clk may be
+   stopped.
+2. The enable of the side being left is cleared. The tx side is cleared on
+   tx_clk edges. The rx side lets go on rx_clk edges if rx_clk runs, and 16
+   core cycles later it is forced off asynchronously in any case, so a
+   stopped rx_clk cannot hold it. The wait keeps a running rx_clk from being
+   cut short.
+3. The other side is enabled on edges of its clock. If rx_clk is stopped
+   when the lane leaves loopback, the rx side stays off, which is harmless.
+4. The datapath reset is released on the new clock.
+
+LANE_STATUS.LOOPBACK_ACTIVE shows the selected side. ``rx_rst_n`` low also
+clears the rx side asynchronously. The lane then locks again on the new
+source and its port realigns. The switch does not clear the receive counters.
+
+Resets
+------
+
+``rst_n`` and ``rx_rst_n{k}`` assert asynchronously and each releases on its
+own clock through a ``reset_sync``. ``hresetn`` is released by the fabric on
+hclk, as AHB-Lite requires, and the AHB slave uses it directly as a
+synchronous reset. Registers reset synchronously from their domain's
+synchronized reset, because ASAP7's scan flops have no asynchronous reset.
+In scan mode the synchronizers are bypassed.
+
+The top synchronizes ``rst_n`` once and pipes it through two flops to the
+partitions as ``core_rst_n``. ``tx_rst_n`` is ``core_rst_n`` retimed on tx_clk
+at the top. Each partition synchronizes ``rx_rst_n`` on ``rx_lane_clk``.
+
+================ =============================================================
+Reset alone      Effect
+================ =============================================================
+``rst_n``        Clears the core and tx_clk domains of the top and every
+                 partition: generators, deskew, checkers, register file, FIFO
+                 read sides, transmit paths. The FIFO write sides are cleared
+                 too. tx_data reads 0 once the transmit paths are cleared.
+                 LANE_CTRL returns to 0, and a lane in loopback leaves it
+                 through the switch above, which may end after the release.
+                 AHB transfers get ERROR until the core half of the bridge
+                 is out of reset and the hclk half has seen it, at most 4
+                 core cycles and 3 hclk cycles (12 ns) after ``rst_n``
+                 rises. The receive domains keep running and keep their
+                 counters
+``hresetn``      Clears the AHB slave and the hclk half of the bridge at
+                 once, and the core half through a synchronizer. A request
+                 already handed to the core half either completes or is
+                 dropped, not half done. The hclk half starts no request
+                 until the core half reports idle. A NONSEQ transfer in the
+                 first cycle after ``hresetn`` rises is accepted. Nothing else
+                 changes
+``rx_rst_n{k}``  Clears lane ``k``'s receive domain: capture, gearboxes, locks,
+                 counters, PRBS checker and the FIFO write side. The FIFO
+                 read side is cleared too. The lane reports not locked, so
+                 its port realigns. Accesses to the lane's rx registers get
+                 ERROR. Transmit and the core-domain registers of the lane,
+                 OVERFLOWS included, carry on
+================ =============================================================
+
+While ``rx_rst_n`` is low the rx side of the mux is off, so the receive flops
+get no clock and may hold old values. The core side therefore masks
+``lane_locked``, PRBS_LOCK and ``rxq_valid`` with a synchronized copy of the
+reset. The receive flops are cleared on the first edges after the rx side
+is enabled again, while the synchronizer still holds the reset.
+
+The crossing FIFO is cleared on both sides when either side is reset, and
+neither side accepts until both are out of reset. A reset on either side
+drops a handshake level to the other side, both sides clear their pointers,
+and neither runs again until each has seen the other cleared. A pointer
+passes one register stage more than the handshake level, so a cleared
+pointer never reaches the other side before the notice of its reset.
+
+Sizes
+-----
+
+Cell counts and areas below are estimates from the kit's cell sizes
+(``asap7sc7p5t_28_R_1x_220121a.lef``, row height 0.27 um). The first
+synthesis replaces them, and FIFO_DEPTH is set then to bring ``pcs_lane``
+nearest 22,000 cells.
+
+=================================== ========= ================================
+Cell                                Area um2  Use
+=================================== ========= ================================
+SDFHx1                              0.3645    every flop (scan flop)
+DLLx1                               0.2187    lockup latch
+ICGx1                               0.2624    clock gate
+BUFx2                               0.0729    buffer, hold buffer
+NAND2xp5, INVx1                     0.0583,   logic
+                                    0.0437
+AO22x1, XOR2xp5                     0.131     logic
+FAx1                                0.204     counters, bit counts
+mean logic cell (estimate)          0.095     every cell other than a flop
+fakeregfile_128x64                  280.9     bank, 8.36 x 33.6 um
+=================================== ========= ================================
+
+pcs_lane, with FIFO_DEPTH = 8:
+
+=============================================== ====== ======
+Unit                                            Flops  Cells
+=============================================== ====== ======
+RX capture, loopback mux, de-interleave            150    500
+5 x gearbox with bit slip                          750  5,000
+5 x block lock, marker lock, BIP-8, counters       620  3,700
+Holding registers and arbiter                      360  1,000
+Crossing FIFO, pointers, head registers            680  1,700
+TX capture, 5 x gearbox, interleave, output        870  5,000
+PRBS generator and checker                         170  1,600
+Configuration, snapshot, clock mux, resets         300  1,100
+Buffers and inverters from synthesis                 0  2,400
+Total                                            3,900 22,000
+=============================================== ====== ======
+
+The area is 3,900 x 0.3645 um2 for the flops and 18,100 x 0.095 um2 for the
+rest, 3,150 um2 in all. One FIFO entry is 71 flops and about 160 cells
+(35 um2), so the accepted depths of 6 to 12 move the partition by -320 to
++640 cells.
+
+pcs_tgc, standard cells only:
+
+=============================================== ====== ======
+Unit                                            Flops  Cells
+=============================================== ====== ======
+2 x generator                                    1,640  4,200
+2 x write crossbar and write pointers            1,560  3,000
+2 x 4 header-ok arrays of 128 x 1                1,024  2,000
+2 x deskew read and alignment                      700  2,000
+2 x descrambler, checker, port registers           900  3,200
+AHB slave, bridge, register decoder, clocking      400  1,600
+Buffers and inverters from synthesis                 0  1,900
+Total                                            6,224 17,900
+=============================================== ====== ======
+
+The area is 6,224 x 0.3645 + 11,676 x 0.095 um2, about 3,380 um2, beside
+eight macros of 280.9 um2. The design then holds about 194,000 cells.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+At 60% utilization a partition needs 3,150 / 0.6 = 5,250 um2. An aspect
+of about 1:3 gives a short edge of 41.8 um. On the row and site grid
+(0.27 x 0.054 um) we take 42.12 x 124.74 um (156 rows, 2,310 sites), 5,254 um2
+at 60.0% and 1:2.96. The short edge faces west. Utilization counts the
+standard-cell area of the placed design. The clock tree, hold buffers and
+timing repair add about 10% to it later.
+
+Die outline
+~~~~~~~~~~~
+
+- Height: eight partitions and seven channels of 4.32 um (16 rows) make
+  8 x 42.12 + 7 x 4.32 = 367.2 um of core.
+- Macros: two stacks of four, 2.16 um apart, each 4 x 33.6 + 3 x 2.16 =
+  140.88 um tall. The column east of the strip has 367.2 - 2 x 140.88 =
+  85.44 um free of macros.
+- Strip: the top needs 3,380 / 0.6 = 5,633 um2. The macro column gives
+  85.44 x 10.52 = 899 um2 (macro and its 2.16 um halo), and the strip
+  needs 4,734 / 367.2 = 12.9 um. We take 12.96 um, which puts the top at
+  59.7%.
+- Width: 124.74 (partition) + 1.08 (partition halo) + 12.96 (strip) + 2.16
+  (macro halo) + 8.36 (macro) = 149.30 um of core.
+- With a 2.16 um margin all round, the die is 153.62 x 371.52 um
+  (0.057 mm2).
+
+The outline is fixed at RTL freeze from the measured cell area at 60%, and
+the strip width from the top's measured area.
+
+Floorplan
+---------
+
+- The eight partitions are stacked south to north along the west edge,
+  ``u_lane0`` lowest, each with its short edge 2.16 um from the die edge, so
+  that a top pin to its partition pin is a stub. Partition ``k`` starts at
+  ``y = 46.44 k`` um in the core.
+- The top logic strip runs east of the partitions. Each port's generator
+  output register, crossbar and deskew read sit beside that port's four
+  partitions (port 0 south, port 1 north).
+- The banks stand in two stacks at the east edge, in orientation R0, so that
+  their pins face west toward the strip. Each stack is centred on its port's
+  partitions (port 0 from ``y`` = 20.28 um, port 1 from 206.04 um), with bank
+  ``b`` the ``b``-th from the south, next to partition ``b``. Their clock pins
+  are near the north end of the west edge.
+- The gap of 44.88 um between the stacks holds the AHB slave, register file,
+  core_clk root, tx_clk divider and scan ports, which all enter on the east
+  edge. The top has 133 pins there and 824 on the west edge.
+- Inside a partition, receive flows west to east (pins, capture, lanes, FIFO
+  write, FIFO read at the east end) and transmit east to west (block capture
+  at the east end, gearboxes, output register at the pins). The glitch-free
+  mux sits in the middle of the receive logic.
+- A partition has 103 pins on its west edge, in the PHY's bit order from the
+  pin map in ``flow/pins/``, and 243 on its east edge, on M4 and M6.
+- Channels between partitions are 4.32 um, within the 10 um limit. Keep-outs
+  are 1.08 um around partitions and 2.16 um on the pin side of each macro.
+
+Partitions route to M6 and the top to M7. The power grid has M1 rails and
+straps up to M6 in the partitions, with their supply pins on M6, and M7 straps
+at the top.
+
+Clock trees
+-----------
+
+The required limits at SS are 595 ps of insertion for core_clk, 715 ps for
+tx_clk and 350 ps for rx_clk. Skew is limited to 80 ps per clock in a
+partition, and to 100 ps for core_clk and tx_clk across the hierarchy and
+between the two.
+
+tx_clk reaches its sinks through the core_clk root, the divider flop (about
+90 ps clock to output at SS) and the gate on which tx_clk is generated, about
+180 ps before its tree starts. The core_clk sinks are therefore delayed
+to meet the tx_clk sinks. All core_clk and tx_clk sinks at both levels land
+in one window, 480 to 560 ps after the core_clk port edge at SS. The window
+is 20 ps narrower than the skew limit and ends 35 ps under the core_clk
+insertion limit.
+
+======== ========= ============================================ ==========
+Clock    Level     Segment                                      Budget ps
+======== ========= ============================================ ==========
+core_clk top       port to partition ``core_clk`` pins          400 to 440
+core_clk partition pin to sinks (east end only)                 80 to 120
+core_clk top       port to top sinks                            480 to 560
+tx_clk   top       core_clk port to partition ``tx_clk`` pins   330 to 360
+                   (root, divider, gate, tree)
+tx_clk   partition pin to TX sinks                              150 to 200
+tx_clk   partition pin to RX sinks in loopback (branch, mux,    150 to 200
+                   RX tree)
+rx_clk   top       port to partition pin                        at most 20
+rx_clk   partition pin to mux                                   at most 60
+rx_clk   partition mux and RX tree to RX sinks                  100 to 140
+======== ========= ============================================ ==========
+
+- The mux's tx_clk input is a dedicated branch from the partition pin (at
+  most 60 ps), and the RX tree after the mux (70 to 110 ps) is built so that
+  the RX sinks in loopback land with the TX sinks. rx_clk insertion in func
+  is then at most 220 ps, 130 ps under its limit.
+- Insertion and skew are measured in loopback as well as func.
+- The macro clock pins are taken off the macro tree and hung on the register
+  tree, about 50 ps ahead of the flops around them at SS (about 25 ps at FF).
+  This pays most of the macros' 50 ps of hold without buffers. Their read data
+  arrives 50 ps earlier too, which helps the read path.
+- The forwarded clock leaves from the same leaf branch as the tx_data
+  registers, through the inverter and buffers (see TX below).
+
+Core-to-tx hop
+~~~~~~~~~~~~~~
+
+The generator output register (4 x 66 bits and the valid bit, per port)
+launches on a mid edge, and each partition captures its 66 bits at the next
+tx_clk rising edge, 969.7 ps later. Setup therefore has one core period:
+969.7 - 50 (uncertainty) - 100 (skew) - 90 (clock to output) - 40 (setup)
+leaves about 690 ps for the route. The tx_clk tree is balanced to the core_clk
+tree at the hop.
+
+The timer's default hold check assumes a launch on the core edge that
+coincides with the capture edge, which never happens. We add, at the top and
+for the ``txq_*`` inputs of the partition:
+
+- ``set_multicycle_path -hold 1 -start`` from core_clk to tx_clk on these
+  paths. Its reason is that the output register loads only on mid edges
+  (enable ``tx_mid``). After a capture the register next changes one core
+  cycle later, and the hold check is moved to that edge.
+- A testbench assertion in the generator that the output register never
+  changes on a core edge that coincides with a tx_clk rising edge.
+
+Hold then has about 900 ps of margin at FF, and the hop needs no hold
+buffers.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port's registers
+(``at_mean_arrival``), except ``rx_data`` and ``tx_data``, which are timed at
+the pin. The estimates below use SDFHx1 at about 90 ps clock to output and
+40 ps setup at SS, and 45 ps clock to output at FF.
+
+RX
+~~
+
+``rx_data`` is valid 700 ps after the rising edge of rx_clk at the pin and
+held 80 ps after the next one. It is captured on the falling edge of
+``rx_lane_clk`` (period 1939.2 ps at the fast end).
+
+- At the pin the falling edge comes 969.6 - 700 = 269.6 ps after the data is
+  valid and 1939.2 + 80 - 969.6 = 1049.6 ps before it changes.
+- The clock reaches the capture flops 180 to 220 ps after the pin, and the
+  data 40 to 60 ps, which moves the capture later by about 150 ps.
+- Setup slack at SS is 269.6 + 150 - 40 - 50 (uncertainty), about 330 ps.
+- Hold slack at FF is 1049.6 - 85 - 10 (uncertainty), about 950 ps. The 400
+  ``rx_data`` bits need no hold delay.
+- The next stage, on the rising edge, has a half period: 969.6 - 50 - 90 - 40
+  leaves 790 ps for the loopback mux.
+
+TX
+~~
+
+``tx_data`` is launched by rising-edge tx_clk registers at the pins. The PHY
+samples on the rising edge of ``tx_clk_out``, which is tx_clk inverted, in
+the middle of the word. The PHY needs 800 ps of setup and 60 ps of hold.
+
+- At the pin the data window has 969.7 - 800 = 169.7 ps for setup and
+  969.7 - 60 = 909.7 ps for hold.
+- The data leaves the pin about 130 ps after its register's clock (clock to
+  output and output buffer). The register clocks lie within 30 ps of their
+  mean.
+- The forwarded clock is taken from the same leaf branch, through the
+  inverter and a delay, and leaves its pin 100 to 140 ps after the registers'
+  clock.
+- Setup slack at SS is 169.7 - 50 - 130 - 30 + 100, about 60 ps at worst.
+  This is the tightest port budget, and the output registers sit within
+  10 um of their pins.
+- Hold slack at FF is about 860 ps. The 60 ps PHY hold is met by the
+  forwarded clock alone, with no buffers on the 50 bits.
+
+AHB-Lite
+~~~~~~~~
+
+Inputs and outputs have 1,250 ps of delay on hclk (2,500 ps), and
+``hresetn`` is timed as an input with the same budget. The AHB outputs come
+from registers, since 1.25 ns in and 1.25 ns out fill the period.
+
+- Inputs: 2500 - 1250 - 75 - 40 = 1,135 ps from pin to register, against
+  about 200 ps of buffer and decode, about 930 ps of slack.
+- Outputs: 2500 - 1250 - 75 = 1,175 ps from clock to pin, against about
+  150 ps, about 1,025 ps of slack.
+
+Partition east edge
+~~~~~~~~~~~~~~~~~~~
+
+Each east-edge data pin is registered inside the partition. The partition
+takes at most 300 ps of each path (clock to pin with clock to output, or pin
+to register with setup). The rest, less uncertainty and an 80 ps skew
+reserve, is the top's.
+
+==================================== ============= ========== ==========
+Pins                                 Timed against SDC -max   Top side
+==================================== ============= ========== ==========
+core inputs and outputs (``cfg_*``,  core_clk      640        560
+``rxq_*``, ``lane_*``,
+``core_rst_n``)
+``txq_data``, ``txq_valid`` (hop)    core_clk      620        540
+``tx_rst_n``                         tx_clk        1,590      1,510
+==================================== ============= ========== ==========
+
+The SDC values are 969.7 - 30 - 300, 969.7 - 50 - 300 and 1939.4 - 50 - 300.
+``-min`` is 0 on all east-edge pins. The partition's paths need about 100
+to 130 ps. The top's longest is the crossbar path from ``rxq_*``, about 250 ps.
+``cfg_am_spacing`` is static and crosses as such.
+
+Scan ports
+~~~~~~~~~~
+
+In shift mode ``scan_in`` and ``scan_en`` have 3,000 ps of input delay and
+``scan_out`` 3,000 ps of output delay against scan_clk, with ``-min`` 0, at
+both levels. In func and loopback, ``scan_en`` and ``scan_mode`` are held at 0
+by case analysis.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+==================================================== =======================
+Ports                                                Driver or load
+==================================================== =======================
+top and partition clock inputs                       BUFx8_ASAP7_75t_R
+top west inputs (``rx_*``), east inputs              BUFx4_ASAP7_75t_R
+partition inputs other than clocks                   BUFx4_ASAP7_75t_R
+all outputs                                          4 fF
+==================================================== =======================
+
+Hold buffers
+------------
+
+Each level keeps its hold buffers under 8% of its standard-cell area. We
+count BUFx2 at 0.0729 um2. The platform bars the smaller HB cells by default.
+The flow repairs hold inside a partition with 10 ps of margin, since flat
+timing reads 4 to 6 ps worse than the partition alone.
+
+pcs_lane (allowance 8% of 3,150 um2 = 252 um2):
+
+===================================================== ======= =====
+Source                                                Buffers um2
+===================================================== ======= =====
+Scan shift, Q to scan input, up to 80 ps of skew          600    44
+Short functional paths at FF                              400    29
+Loopback path, own tx_data register to word register      100     7
+East-edge inputs at ``-min`` 0 (56 pins)                   80     6
+``rx_data`` (falling-edge capture)                          0     0
+``txq_*`` (multicycle hold)                                 0     0
+Planned (2.7% of cell area)                             1,180    86
+Reserve                                                         166
+===================================================== ======= =====
+
+pcs_tgc (allowance 8% of 3,380 um2 = 270 um2):
+
+===================================================== ======= =====
+Source                                                Buffers um2
+===================================================== ======= =====
+Macro inputs (640 nets), one each                         640    47
+Scan shift                                                900    66
+Short functional paths at FF                              600    44
+Outputs to partition east-edge inputs (448 nets)          450    33
+AHB inputs at ``-min`` 0 (53 pins)                        100     7
+Core-to-tx hop (528 bits, multicycle hold)                  0     0
+Planned (5.8% of cell area)                             2,690   196
+Reserve                                                          74
+===================================================== ======= =====
+
+A macro input needs 50 ps of hold, 55 ps with the 10% derate on the typical
+view, plus 10 ps of uncertainty. At FF the 50 ps clock advance of the macro
+shrinks to about 25 ps, which with about 40 ps of clock to output leaves no
+margin. We therefore allow one buffer on each of the 640 macro input nets (64
+data, 14 address and 2 enable nets per macro, with the write mask driven from
+the write enable).
+
+Power grid and IR drop
+----------------------
+
+The static IR limit is 2% per rail. It is split 0.8% in the partition and
+1.2% at the top, so that the drops, which add, stay within 2%. At the
+0.7 V typical supply that is 5.6 mV and 8.4 mV of a 14 mV total.
+
+- The partition's share runs from its M6 supply pins to the cells.
+- The top's share runs from the feed points to its cells, its macros
+  (3 mW each) and the partitions' M6 pins.
+- The feed points of the top are where a chip M8 grid of 50 um pitch
+  crosses our M7 straps. We analyse the top with sources there, and the
+  chip must feed the block at least that densely.
+
+Scan
+----
+
+The design has full scan and clock gating, and ``scan_en`` drives the test
+enable of each clock gate. Chains are stitched in the flow. In the RTL the
+partition chain ports are connected straight through and the top's own scan
+outputs are tied low.
+
+============ ====== ============================= =============================
+Level        Chains Ports                          Contents
+============ ====== ============================= =============================
+pcs_lane     2      ``scan_in[1:0]``,             about 1,950 flops each
+                    ``scan_out[1:0]``
+pcs_tgc      20     ``scan_in[19:0]``,            bits 2k and 2k+1 are
+                    ``scan_out[19:0]``            partition k's chains. 16 to
+                                                  19 are the top's own, about
+                                                  1,550 flops each
+============ ====== ============================= =============================
+
+- A chain stays in one clock domain where it can. Shift takes 1,950 cycles,
+  19.5 us at 100 MHz.
+- A partition's chains begin and end on tx_clk or core_clk flops at its east
+  edge. A DLLx1 lockup latch sits where a chain enters or leaves the receive
+  domain, four per partition, because the partition's abstract relates its
+  scan pins to the clock they have in func.
+- The top's chains 16 to 18 hold core_clk flops. Chain 19 starts on the hclk
+  and tx_clk flops and ends on core_clk flops, with a DLLx1 where it changes
+  clock.
+- The reset synchronizer flops, the glitch-free mux control flops and the
+  tx_clk divider stay out of scan. They keep asynchronous clears or drive a
+  clock. No chain ends on a synchronizer's first stage.
+- The project's scan shift simulation flushes a pattern through each chain.
+
+Verification
+------------
+
+The self-checking testbench is written from this document and
+``doc/interface.rst``, with expected values from the Python reference model.
+Its runs are:
+
+============== ==============================================================
+Run            Checks
+============== ==============================================================
+workload       Both ports at line rate, nominal rx_clk, several realignments
+               with zero errors. Prints ``FIGURE min_port_gbps`` and
+               ``FIGURE max_tx_latency_cycles``, asserts equal latency on a
+               port's 20 lanes and the hop assertion
+ppm_plus,      rx_clk at +100 and -100 ppm
+ppm_minus
+skew_swap      Lane skew of 17 blocks aligns, 22 blocks sets SKEW_ERROR, and
+               a PHY lane swap
+inject         Each injection kind against the table, with requests close
+               together and twice per lane in a marker period
+resets         Each reset alone in mid-traffic, and an access in the first
+               cycle after each reset ends
+loopback       Loopback in and out, once with rx_clk stopped and ``rx_rst_n``
+               high
+markers        Marker distance at reset value (16,384 blocks, IEEE 802.3
+               Clause 82), and one corrupted marker
+prbs           PRBS31 and PRBS9 with injection, a lane stuck at 0 and an
+               error inside the seed
+rx_stopped     A counter read with rx_clk stopped and ``rx_rst_n`` high
+murphi         The counterexamples of the deskew models
+============== ==============================================================
+
+The throughput figure counts all block slots that leave the deskew,
+markers included, times 66 bits, over a window that starts at a marker slot
+after the first checked block once both ports are aligned. The window spans
+whole marker periods and at least 10,000 block slots per port (for example
+AM_SPACING = 63 and 16 marker periods). Line rate reads 103.125 Gb/s.
