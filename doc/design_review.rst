@@ -154,10 +154,10 @@ Points raised but not pursued
      - Decision
    * - The first BIP-8 comparison after marker lock may cover a partial
        period.
-     - BIP-8 is compared only at markers after the one that declares lock.
-       The accumulator restarts at each marker, and each compared period is
-       whole. The workload and markers runs check that no BIP-8 error is
-       counted without an injection.
+     - The accumulator restarts at each marker found, and BIP-8 is compared
+       from the second marker on, so each compared period is whole. The
+       workload and markers runs check that no BIP-8 error is counted
+       without an injection.
    * - When one side of the crossing FIFO is reset, its Gray pointer jump
        can reach the other side before the reset notice.
      - A reset drops a handshake level to the other side, and both sides

@@ -177,8 +177,12 @@ The first bit of a block appears on ``tx_data[5 * o + s]``, where ``s`` is the
 lane's slot and ``o`` the block's bit offset. Transmit latency runs from the
 load of the output register to the core edge that launches that first bit at
 the pin. It must be equal on all 20 lanes of a port and at most 16 core cycles.
-We expect about 8. Lane groups leave up to four tx_clk cycles (7.8 ns) apart,
-a fixed skew well inside what a 100GBASE-R receiver deskews.
+The pipeline gives 5 core cycles on every lane. The partition captures the
+block one core cycle after the load, and its gearbox takes it at the next
+tx_clk edge, with the first bit in the word then due. The pin register
+launches that word one tx_clk cycle later. Lane groups leave up to four tx_clk
+cycles (7.8 ns) apart, a fixed skew well inside what a 100GBASE-R receiver
+deskews.
 
 Schedule after reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,27 +190,29 @@ Schedule after reset
 Edge ``E0`` is the first core_clk rising edge at which the top's reset
 synchronizer samples ``rst_n`` high. The testbench releases ``rst_n`` at a
 known edge and uses this table to find the load of each lane's first block.
-The entries marked TBD are fixed by the top's RTL and are recorded here from
-it.
+The entries follow the registers of the top and partition RTL, and a change
+to either pipeline must update them. The workload measures the latency.
 
 ============================================== ================================
 Event                                          Core edge
 ============================================== ================================
 Top core reset released (reset_sync output)    after ``E0 + 1``
-``core_rst_n`` released at the partition pins  after ``E0 + 3`` (2-flop pipe)
-First tx_clk rising edge after the release     TBD
-tx frame counter at word 0 of its first frame  TBD
-First output register load ``L0`` (round 0,    TBD
-lanes 0 to 3)
+First tx_clk rising edge, divider set high     ``E0 + 2``
+``core_rst_n`` released at the partition pins  after ``E0 + 3``, a mid edge
+tx frame counter at word 0 of its first frame  tx_clk cycle from ``E0 + 4``
+First output register load ``L0`` (round 0,    ``E0 + 9``
+lanes 0 to 3, markers)
 First block of lane ``l`` loaded               ``L0 + 2 * (l div 4)``
-Its first bit at ``tx_data`` (latency ``N``)   ``L0 + 2 * (l div 4) + N``,
-                                               ``N`` TBD, at most 16
-Scrambler state at reset                       TBD
+Its first bit launched at ``tx_data``          ``L0 + 2 * (l div 4) + 5``
+Scrambler state at reset                       all zeros
 ============================================== ================================
 
-tx_clk must keep running for at least 8 core cycles after ``rst_n`` is
-asserted, so that ``tx_rst_n`` reaches every transmit path and clears it. The
-divider is then held until the release, so that it restarts in a fixed phase.
+The divider keeps running in reset, so that the tx_clk domains see their
+reset and ``tx_data`` is 0 while ``rst_n`` is held. At the release it is set
+high on ``E0 + 2`` whatever its state, so that ``core_rst_n`` always releases
+on a mid edge. If it was already high, that tx_clk cycle is one core cycle
+longer. Until the first release after power-up the divider has no defined
+phase.
 
 Receive alignment
 -----------------
@@ -297,9 +303,9 @@ domain by a toggle and completes at once. If an increment meets a clear in
 the same cycle, the counter is cleared. If it meets a snapshot, the snapshot
 holds the value before the increment.
 
-BIP-8 is compared at each marker after the one at which marker lock is
-declared. The accumulator restarts at each marker, and the first compared
-period is therefore complete.
+BIP-8 is compared at every marker from the second one found after block
+lock, that is from the marker that declares marker lock on. The accumulator
+restarts at each marker found, so the first compared period is complete.
 
 PRBS
 ----
