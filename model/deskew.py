@@ -1,0 +1,95 @@
+from .pcs import LANES
+
+DEPTH = 25
+WINDOW_MARGIN = 4          # window fails at 21 data blocks past a marker
+
+
+class Deskew:
+    """Deskew and reorder of one port at block level.
+
+    Each lane has its own ring of `depth` rows. Marker blocks are not stored;
+    the write address at each marker is recorded. The alignment window opens
+    at the first marker after a restart and fails when a lane that has its
+    marker has written `depth - margin` data blocks before every lane has its
+    marker. `window_rule=False` gives the plan without that rule, which aligns
+    as soon as every lane has a marker.
+    """
+
+    def __init__(self, am_spacing, depth=DEPTH, margin=WINDOW_MARGIN, window_rule=True, lanes=LANES):
+        self.am_spacing = am_spacing
+        self.depth = depth
+        self.limit = depth - margin
+        self.window_rule = window_rule
+        self.lanes = lanes
+        self.rows = [[None] * depth for _ in range(lanes)]
+        self.write_pointer = [0] * lanes
+        self.marker_address = [None] * lanes
+        self.read_pointer = [0] * lanes
+        self.written = [0] * lanes
+        self.read = [0] * lanes
+        self.since_marker = [0] * lanes
+        self.have_marker = [False] * lanes
+        self.state = "search"
+        self.alignments = 0
+        self.losses = 0
+        self.skew_errors = 0
+        self.realign_log = []
+        self.overwritten = []
+        self.output = []
+
+    def restart(self, reason, time=None):
+        if self.state == "aligned":
+            self.losses += 1
+        self.realign_log.append((time, reason))
+        self.state = "search"
+        self.have_marker = [False] * self.lanes
+
+    def write(self, item, time=None):
+        lane = item.lane
+        if item.marker:
+            self.marker_address[lane] = self.write_pointer[lane]
+            if self.state == "search":
+                self.state = "window"
+                self.have_marker = [False] * self.lanes
+            if self.state == "window":
+                self.have_marker[lane] = True
+                self.since_marker[lane] = 0
+                if all(self.have_marker):
+                    self._align()
+            return
+
+        self.rows[lane][self.write_pointer[lane]] = item
+        self.write_pointer[lane] = (self.write_pointer[lane] + 1) % self.depth
+        if self.state == "window" and self.have_marker[lane]:
+            self.since_marker[lane] += 1
+            if self.window_rule and self.since_marker[lane] >= self.limit:
+                self.skew_errors += 1
+                self.restart("skew", time)
+        elif self.state == "aligned":
+            self.written[lane] += 1
+            if self.written[lane] - self.read[lane] > self.depth:
+                self.overwritten.append((time, lane))
+
+    def _align(self):
+        self.state = "aligned"
+        self.alignments += 1
+        for lane in range(self.lanes):
+            self.read_pointer[lane] = self.marker_address[lane]
+            self.written[lane] = self.since_marker[lane]
+            self.read[lane] = 0
+            if self.written[lane] > self.depth:
+                self.overwritten.append(("align", lane))
+        self.output.append("aligned")
+
+    def read_rounds(self, time=None):
+        while self.state == "aligned" and all(w > r for w, r in zip(self.written, self.read)):
+            if self.read[0] > 0 and self.read[0] % self.am_spacing == 0:
+                if self.marker_address != self.read_pointer:
+                    self.restart("marker address", time)
+                    return
+            round_items = []
+            for lane in range(self.lanes):
+                round_items.append(self.rows[lane][self.read_pointer[lane]])
+                self.read_pointer[lane] = (self.read_pointer[lane] + 1) % self.depth
+                self.read[lane] += 1
+            self.output.append(round_items)
