@@ -1,0 +1,58 @@
+// PRBS31 or PRBS9 pattern generator, 50 bits per cycle, with single-bit injection.
+module lane_prbs_generator (
+  input  logic        clk,          // gated off while the pattern is not sent
+  input  logic        rst_n,
+  input  logic        prbs9,        // 0: x^31 + x^28 + 1, 1: x^9 + x^5 + 1
+  input  logic        inject,       // flip bit 0 of the next word
+  output logic [49:0] word          // bit 0 first
+);
+
+  // state[30] is the newest bit sent. PRBS9 uses state[30:22].
+  logic [30:0] state;
+  logic [30:0] state_next;
+  logic [49:0] word_next;
+  logic        locked_up;
+
+  always_comb begin
+    logic [80:0] bits31;
+    logic [58:0] bits9;
+    bits31 = '0;
+    bits9  = '0;
+    bits31[30:0] = state;
+    for (int k = 0; k < 50; k++) begin
+      bits31[31 + k] = bits31[k] ^ bits31[k + 3];
+    end
+    bits9[8:0] = state[30:22];
+    for (int k = 0; k < 50; k++) begin
+      bits9[9 + k] = bits9[k] ^ bits9[k + 4];
+    end
+    if (prbs9) begin
+      word_next  = bits9[58:9];
+      state_next = {bits9[58:50], 22'd0};
+    end else begin
+      word_next  = bits31[80:31];
+      state_next = bits31[80:50];
+    end
+  end
+
+  // An all-zero state would send zeros for ever, for example after a
+  // change of polynomial, so it is restarted.
+  assign locked_up = prbs9 ? (state[30:22] == '0) : (state == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || locked_up) begin
+      state <= '1;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= word_next ^ {49'd0, inject};
+    end
+  end
+
+endmodule
