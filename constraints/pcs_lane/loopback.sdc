@@ -1,0 +1,24 @@
+set constraints [file dirname [info script]]
+source $constraints/clocks.sdc
+
+# MODE
+# Near-end loopback, with scan off and every synchronizer in use
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The glitch-free mux passes tx_clk to the receive logic. Its select flops
+# hold their value while the mode lasts, and QN is low when a side is on.
+set_case_analysis 1 [get_pins {*rx_enabled$*/QN}]
+set_case_analysis 0 [get_pins {*tx_enabled$*/QN}]
+
+source $constraints/derates.sdc
+source $constraints/drivers.sdc
+source $constraints/ports.sdc
+source $constraints/crossings.sdc
+
+# PHY RECEIVE IN LOOPBACK
+# The input register still takes rx_data, now on tx_clk, but the loopback
+# data mux passes the lane's own tx_data register instead. The PHY word is
+# bounded like a crossing and has no hold check here.
+set_max_delay 969.697 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]

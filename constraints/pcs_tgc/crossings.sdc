@@ -1,0 +1,24 @@
+# CROSSINGS
+# hclk and core_clk are asynchronous. The bridge passes a four-phase
+# request and acknowledge through sync_bit, and the request word and the
+# response are held while they cross. Each path is held to one core period,
+# the shorter clock, and has no hold check.
+set_max_delay 969.697 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 969.697 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# RESETS
+# rst_n and the PHYs' rx_rst_n are asynchronous. rst_n clears the core
+# reset synchronizer, and each rx_rst_n goes to its partition, which
+# synchronizes it. They are bounded like crossings, with no hold check.
+set_max_delay 969.697 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n*}]
+set_false_path -hold -from [get_ports {rst_n rx_rst_n*}]
+
+# CORE TO TRANSMIT HOP
+# The generator loads its output register on the core edge midway between
+# two tx_clk edges, never on an edge that tx_clk shares (the generator
+# asserts this), so txq_data and txq_valid hold until the next mid edge.
+# Hold is checked against that edge, one core cycle after the default
+# launch.
+set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_pins {u_lane*/txq_data[*] u_lane*/txq_valid}]
