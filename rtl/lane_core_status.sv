@@ -22,6 +22,7 @@ module lane_core_status (
 );
 
   logic [4:0] slot_locked_sync;
+  logic       prbs_lock_sync;
   logic       heartbeat_sync;
   logic       heartbeat_seen;
   logic       rx_reset_sync_n;
@@ -40,7 +41,7 @@ module lane_core_status (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (prbs_locked),
-    .data_out (prbs_lock)
+    .data_out (prbs_lock_sync)
   );
 
   sync_bit u_heartbeat_sync (
@@ -73,9 +74,11 @@ module lane_core_status (
     .data_out (rx_enabled_sync)
   );
 
+  // This copy is not cleared by the core reset, so that the loopback
+  // sequencer sees the mux during its own reset.
   sync_bit u_tx_enabled_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (tx_enabled),
     .data_out (tx_enabled_sync)
   );
@@ -107,6 +110,7 @@ module lane_core_status (
 
   assign clock_lost = (idle_count == 6'd63);
   assign locked     = (clock_lost || rx_domain_reset) ? 5'd0 : slot_locked_sync;
+  assign prbs_lock  = prbs_lock_sync && !clock_lost && !rx_domain_reset;
 
   // STATUS PINS
   always_ff @(posedge clk) begin

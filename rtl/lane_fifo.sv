@@ -46,6 +46,7 @@ module lane_fifo #(
   read_state_t  read_state;
   write_state_t write_state;
   logic [2:0]   read_dwell;
+  logic         write_reset_sync_n;
   logic         request;
   logic         request_sync;
   logic         acknowledge;
@@ -59,6 +60,16 @@ module lane_fifo #(
     .data_out (request_sync)
   );
 
+  // The write side's reset asserts at once, but its flops follow only on
+  // write clock edges, which stop while rx_rst_n is low. The read side
+  // therefore also clears on a synchronized copy of that reset.
+  sync_bit u_write_reset_sync (
+    .clk      (read_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (write_rst_n),
+    .data_out (write_reset_sync_n)
+  );
+
   sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -67,6 +78,10 @@ module lane_fifo #(
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
+
+  logic read_active;
+
+  assign read_active = acknowledge_sync && write_reset_sync_n;
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
@@ -77,18 +92,22 @@ module lane_fifo #(
       case (read_state)
         READ_CLEAR: begin
           read_dwell <= (read_dwell == 3'd7) ? read_dwell : read_dwell + 1'b1;
-          if ((read_dwell == 3'd7) && !acknowledge_sync) begin
+          if ((read_dwell == 3'd7) && !acknowledge_sync && write_reset_sync_n) begin
             read_state <= READ_START;
             request    <= 1'b1;
           end
         end
         READ_START: begin
-          if (acknowledge_sync) begin
+          if (!write_reset_sync_n) begin
+            read_state <= READ_CLEAR;
+            read_dwell <= '0;
+            request    <= 1'b0;
+          end else if (acknowledge_sync) begin
             read_state <= READ_RUN;
           end
         end
         default: begin
-          if (!acknowledge_sync) begin
+          if (!read_active) begin
             read_state <= READ_CLEAR;
             read_dwell <= '0;
             request    <= 1'b0;
@@ -127,7 +146,7 @@ module lane_fifo #(
 
   // A side runs only while it still sees the other side's level, so the
   // cycle in which that level drops already counts as cleared.
-  assign read_running  = (read_state == READ_RUN) && acknowledge_sync;
+  assign read_running  = (read_state == READ_RUN) && read_active;
   assign write_running = (write_state == WRITE_RUN) && request_sync;
 
   // POINTERS

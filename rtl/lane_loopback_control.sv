@@ -4,7 +4,7 @@ module lane_loopback_control (
   input  logic rst_n,
   input  logic loopback,            // LANE_CTRL.LOOPBACK
   input  logic rx_enabled,          // synchronized mux status
-  input  logic tx_enabled,
+  input  logic tx_enabled,          // synchronized, not cleared by the core reset
   output logic rx_select,
   output logic tx_select,
   output logic rx_force_off,
@@ -94,12 +94,22 @@ module lane_loopback_control (
   // cross into the rx and tx domains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state           <= RECEIVE;
+      // A core reset clears LOOPBACK. A lane that is still on tx_clk leaves
+      // through the switch with its datapath held, which the tx reset has
+      // already begun by clearing the tx side.
+      if (tx_enabled || (state == LEAVE_SWITCH)) begin
+        state         <= LEAVE_SWITCH;
+        rx_select     <= 1'b0;
+        rx_force_off  <= 1'b1;
+        datapath_hold <= 1'b1;
+      end else begin
+        state         <= RECEIVE;
+        rx_select     <= 1'b1;
+        rx_force_off  <= 1'b0;
+        datapath_hold <= 1'b0;
+      end
       wait_count      <= '0;
-      rx_select       <= 1'b1;
       tx_select       <= 1'b0;
-      rx_force_off    <= 1'b0;
-      datapath_hold   <= 1'b0;
       loopback_active <= 1'b0;
     end else begin
       state           <= state_next;
