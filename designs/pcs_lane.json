@@ -1,0 +1,123 @@
+{
+  "top": "pcs_lane",
+  "files": [
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux_scan.sv",
+    "rtl/clock_invert.sv",
+    "rtl/lane_bip8.sv",
+    "rtl/lane_block_lock.sv",
+    "rtl/lane_clock_mux.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_core_status.sv",
+    "rtl/lane_counter.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/lane_fifo_decode.sv",
+    "rtl/lane_fifo_pointer.sv",
+    "rtl/lane_loopback_control.sv",
+    "rtl/lane_marker_lock.sv",
+    "rtl/lane_prbs_checker.sv",
+    "rtl/lane_prbs_generator.sv",
+    "rtl/lane_prbs_step.sv",
+    "rtl/lane_queue_head.sv",
+    "rtl/lane_rx_arbiter.sv",
+    "rtl/lane_rx_gearbox.sv",
+    "rtl/lane_rx_input.sv",
+    "rtl/lane_rx_registers.sv",
+    "rtl/lane_rx_slot.sv",
+    "rtl/lane_transmit.sv",
+    "rtl/lane_tx_gearbox.sv",
+    "rtl/pcs_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.969697,
+      "target_ns": 0.969697
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.939394,
+      "target_ns": 1.939394
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.9392,
+      "target_ns": 1.9392
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pcs_tgc_tb",
+    "files": [
+      "rtl/deskew_ram.sv",
+      "rtl/port_checker.sv",
+      "rtl/port_counter.sv",
+      "rtl/port_crossbar.sv",
+      "rtl/port_descrambler.sv",
+      "rtl/port_deskew.sv",
+      "rtl/port_generator.sv",
+      "rtl/port_header_array.sv",
+      "rtl/port_registers.sv",
+      "rtl/port_scrambler.sv",
+      "rtl/port_tx_schedule.sv",
+      "rtl/pcs_port.sv",
+      "rtl/ahb_slave.sv",
+      "rtl/tgc_bridge_core.sv",
+      "rtl/tgc_bridge_hclk.sv",
+      "rtl/tgc_clocks.sv",
+      "rtl/tgc_regs.sv",
+      "rtl/pcs_tgc.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
+      "tb/pcs_tb_pkg.sv",
+      "tb/far_end_port.sv",
+      "tb/tx_monitor_port.sv",
+      "tb/pcs_tgc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pcs.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/pcs_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
