@@ -22,7 +22,9 @@ module lane_fifo #(
 );
 
   // The Gray code is built and proved for even depths from 6 to 12.
-  assert property (@(posedge read_clk) (DEPTH % 2 == 0) && (DEPTH >= 6) && (DEPTH <= 12));
+  always @(posedge read_clk) begin
+    assert ((DEPTH % 2 == 0) && (DEPTH >= 6) && (DEPTH <= 12));
+  end
 
   // RESET HANDSHAKE
   // The read side requests, the write side acknowledges, each level held

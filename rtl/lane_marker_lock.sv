@@ -18,12 +18,30 @@ module lane_marker_lock (
 
   // M0, M1, M2 of PCS lanes 0 to 19 (IEEE 802.3 Table 82-2), M0 in the low
   // byte as it sits in payload bits 7:0. M4 to M6 are their complements.
-  localparam logic [23:0] MARKER [20] = '{
-    24'h2168C1, 24'h8E719D, 24'hE84B59, 24'h7B954D, 24'h0907F5,
-    24'hC214DD, 24'h264A9A, 24'h66457B, 24'h7624A0, 24'hFBC968,
-    24'h996CFD, 24'h5591B9, 24'hB2B95C, 24'hBDF81A, 24'hCAC783,
-    24'hCD3635, 24'h4C31C4, 24'hB7D6AD, 24'h2A665F, 24'hE5F0C0
-  };
+  function automatic logic [23:0] marker(input int lane_number);
+    case (lane_number)
+      0:       return 24'h2168C1;
+      1:       return 24'h8E719D;
+      2:       return 24'hE84B59;
+      3:       return 24'h7B954D;
+      4:       return 24'h0907F5;
+      5:       return 24'hC214DD;
+      6:       return 24'h264A9A;
+      7:       return 24'h66457B;
+      8:       return 24'h7624A0;
+      9:       return 24'hFBC968;
+      10:      return 24'h996CFD;
+      11:      return 24'h5591B9;
+      12:      return 24'hB2B95C;
+      13:      return 24'hBDF81A;
+      14:      return 24'hCAC783;
+      15:      return 24'hCD3635;
+      16:      return 24'h4C31C4;
+      17:      return 24'hB7D6AD;
+      18:      return 24'h2A665F;
+      default: return 24'hE5F0C0;
+    endcase
+  endfunction
 
   // payload bits 23:0 and 55:32
   logic [23:0] marker_low;
@@ -51,7 +69,7 @@ module lane_marker_lock (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 20; l++) begin
-      match_1[l] <= (marker_low == MARKER[l]);
+      match_1[l] <= (marker_low == marker(l));
     end
     complement_1 <= (marker_high == ~marker_low);
     control_1    <= block[0] && !block[1];

@@ -13,11 +13,12 @@ module lane_prbs_checker (
   output logic [47:0] timer
 );
 
-  // While acquiring, the state is reloaded from every received word and the
-  // next word is compared with its prediction. Lock is declared after 64
-  // words in a row with no mismatch and a state other than all zeros, since
-  // a lane stuck at 0 would otherwise match for ever. From then on the state
-  // runs free and every mismatching bit counts once.
+  // A seed is the newest bits of one word. An all-zero seed is the lock-up
+  // state, so it is dropped and the next word seeds again; a lane stuck at 0
+  // therefore never locks. After a seed every word is compared with the
+  // prediction, a mismatch starts a new seed, and 64 clean words declare
+  // lock. From then on the state runs free and every mismatching bit counts
+  // once.
   logic        restart;
   logic        enable_previous;
   logic        prbs9_previous;
@@ -26,7 +27,7 @@ module lane_prbs_checker (
   logic [30:0] state_next;
   logic [30:0] seed;
   logic [49:0] predicted;
-  logic        state_zero;
+  logic        state_zero_unused;
 
   // A change of polynomial also restarts acquisition.
   assign restart = !datapath_rst_n || !enable || clear || (prbs9 != prbs9_previous);
@@ -46,72 +47,66 @@ module lane_prbs_checker (
     .gated_clk   (gated_clk)
   );
 
-  always_comb begin
-    logic [80:0] bits31;
-    logic [58:0] bits9;
-    bits31 = '0;
-    bits9  = '0;
-    bits31[30:0] = state;
-    for (int k = 0; k < 50; k++) begin
-      bits31[31 + k] = bits31[k] ^ bits31[k + 3];
-    end
-    bits9[8:0] = state[30:22];
-    for (int k = 0; k < 50; k++) begin
-      bits9[9 + k] = bits9[k] ^ bits9[k + 4];
-    end
-    if (prbs9) begin
-      predicted  = bits9[58:9];
-      state_next = {bits9[58:50], 22'd0};
-      seed       = {word[49:41], 22'd0};
-      state_zero = (state[30:22] == '0);
-    end else begin
-      predicted  = bits31[80:31];
-      state_next = bits31[80:50];
-      seed       = word[49:19];
-      state_zero = (state == '0);
-    end
-  end
+  lane_prbs_step u_step (
+    .prbs9      (prbs9),
+    .state      (state),
+    .word       (predicted),
+    .state_next (state_next),
+    .state_zero (state_zero_unused)
+  );
 
-  // COMPARE
-  logic [49:0] mismatch;
-  logic        mismatch_valid;      // a comparison against a usable state
-  logic        compare_locked;      // mismatch belongs to a locked word
+  assign seed = prbs9 ? {word[49:41], 22'd0} : word[49:19];
+
+  // ACQUISITION
+  logic [49:0] mismatch_now;
+  logic        wrong;
+  logic        seeded;
+  logic [5:0]  clean_words;
+  logic        lock_declared;
+
+  assign mismatch_now  = word ^ predicted;
+  assign wrong         = (mismatch_now != '0);
+  assign lock_declared = !locked && seeded && !wrong && (clean_words == 6'd63);
 
   always_ff @(posedge gated_clk) begin
-    mismatch <= word ^ predicted;
-    state    <= locked ? state_next : seed;
+    if (!locked && !seeded) begin
+      state <= seed;
+    end else begin
+      state <= state_next;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     if (restart) begin
-      mismatch_valid <= 1'b0;
-      compare_locked <= 1'b0;
-    end else begin
-      mismatch_valid <= !state_zero;
-      compare_locked <= locked;
-    end
-  end
-
-  // LOCK
-  logic [5:0] good_words;
-  logic       good;
-  logic       lock_declared;
-
-  assign good          = mismatch_valid && (mismatch == '0);
-  assign lock_declared = !locked && good && (good_words == 6'd63);
-
-  always_ff @(posedge gated_clk) begin
-    if (restart) begin
-      locked     <= 1'b0;
-      good_words <= '0;
+      seeded      <= 1'b0;
+      clean_words <= '0;
+      locked      <= 1'b0;
     end else if (!locked) begin
-      locked     <= lock_declared;
-      good_words <= good ? good_words + 1'b1 : '0;
+      if (!seeded) begin
+        seeded      <= (seed != '0);
+        clean_words <= '0;
+      end else if (wrong) begin
+        seeded <= 1'b0;
+      end else begin
+        clean_words <= clean_words + 1'b1;
+        locked      <= lock_declared;
+      end
     end
   end
 
   // ERROR COUNT
-  logic [5:0] error_bits;
+  // The mismatches of locked words are registered, then counted.
+  logic [49:0] mismatch;
+  logic [5:0]  error_bits;
+  logic [5:0]  error_step;
+
+  always_ff @(posedge gated_clk) begin
+    if (restart || !locked) begin
+      mismatch <= '0;
+    end else begin
+      mismatch <= mismatch_now;
+    end
+  end
 
   always_comb begin
     error_bits = '0;
@@ -120,10 +115,8 @@ module lane_prbs_checker (
     end
   end
 
-  logic [5:0] error_step;
-
   always_ff @(posedge gated_clk) begin
-    if (restart || lock_declared || !compare_locked) begin
+    if (restart) begin
       error_step <= '0;
     end else begin
       error_step <= error_bits;

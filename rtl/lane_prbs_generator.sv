@@ -13,32 +13,16 @@ module lane_prbs_generator (
   logic [49:0] word_next;
   logic        locked_up;
 
-  always_comb begin
-    logic [80:0] bits31;
-    logic [58:0] bits9;
-    bits31 = '0;
-    bits9  = '0;
-    bits31[30:0] = state;
-    for (int k = 0; k < 50; k++) begin
-      bits31[31 + k] = bits31[k] ^ bits31[k + 3];
-    end
-    bits9[8:0] = state[30:22];
-    for (int k = 0; k < 50; k++) begin
-      bits9[9 + k] = bits9[k] ^ bits9[k + 4];
-    end
-    if (prbs9) begin
-      word_next  = bits9[58:9];
-      state_next = {bits9[58:50], 22'd0};
-    end else begin
-      word_next  = bits31[80:31];
-      state_next = bits31[80:50];
-    end
-  end
+  lane_prbs_step u_step (
+    .prbs9      (prbs9),
+    .state      (state),
+    .word       (word_next),
+    .state_next (state_next),
+    .state_zero (locked_up)
+  );
 
   // An all-zero state would send zeros for ever, for example after a
   // change of polynomial, so it is restarted.
-  assign locked_up = prbs9 ? (state[30:22] == '0) : (state == '0);
-
   always_ff @(posedge clk) begin
     if (!rst_n || locked_up) begin
       state <= '1;

@@ -132,6 +132,11 @@ module lane_rx_registers (
   logic        capture;
   logic [31:0] selected;
   logic [47:0] timer_hold;
+  logic [31:0] timer_low;
+  logic [31:0] timer_high;
+
+  assign timer_low  = timer_hold[31:0];
+  assign timer_high = {16'd0, timer_hold[47:32]};
 
   sync_bit u_request_sync (
     .clk      (clk),
@@ -166,10 +171,10 @@ module lane_rx_registers (
         selected = prbs_errors;
       end
       5'd5: begin
-        selected = timer_hold[31:0];
+        selected = timer_low;
       end
       5'd6: begin
-        selected = {16'd0, timer_hold[47:32]};
+        selected = timer_high;
       end
       default: begin
         selected = '0;
