@@ -181,12 +181,25 @@ module lane_fifo #(
     .code    (write_code)
   );
 
+  // The read pointer steps in the cycle after an entry is taken, which
+  // keeps rxq_pop off the pointer logic. The head cannot take twice in two
+  // cycles, and available is held low in the cycle after a take.
+  logic read_taken;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= read && read_running;
+    end
+  end
+
   lane_fifo_pointer #(
     .DEPTH (DEPTH)
   ) u_read_pointer (
     .clk     (read_clk),
     .clear   (!read_running),
-    .advance (read),
+    .advance (read_taken),
     .index   (read_index),
     .select  (read_select),
     .code    (read_code)
@@ -233,7 +246,7 @@ module lane_fifo #(
 
   assign full           = (write_index == read_index_full);
   assign write_enable   = write_valid && write_running && !full;
-  assign read_available = read_running && (write_index_seen != read_index);
+  assign read_available = read_running && !read_taken && (write_index_seen != read_index);
 
   // STORAGE
   // Each entry has its own clock gate. The read side takes an entry only
