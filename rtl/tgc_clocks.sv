@@ -49,7 +49,7 @@ module tgc_clocks (
   // TX CLOCK DIVIDER
   // The divider keeps running in reset so that the tx_clk domain sees its
   // reset. It is set high in the one cycle in which the synchronized reset
-  // has released and the pipe has not, so tx_clk rises on the edge before
+  // has released and the pipe has not, so tx_clk is high in the cycle before
   // core_rst_n releases and core_rst_n always releases on a mid edge. If the
   // divider was already high, that tx_clk cycle is one core cycle longer.
   logic phase_align;
