@@ -1,4 +1,4 @@
-// Top of Kasama-PCS: two ports, eight lane partitions and the shared units.
+// Top of Kasama-PCS with two ports, eight lane partitions and the common units.
 module pcs_tgc (
   // PARTITION 0
   input  logic        rx_clk0,
