@@ -85,3 +85,73 @@ name = ["scan_out*", "tx_data*", "tx_clk_out", "cfg_ack", "cfg_err", "cfg_rdata*
         "rxq_header_ok", "rxq_lane*", "rxq_marker", "lane_locked*", "lane_overflow"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["am_spacing", "heartbeat", "prbs9", "prbs_locked", "rx_prbs", "rx_select", "tx_select", "snap_request",
+        "snap_acknowledge", "u_fifo.request", "u_fifo.acknowledge", "u_fifo.g_code_sync[*].u_read_code_sync.data_in",
+        "u_fifo.g_code_sync[*].u_write_code_sync.data_in", "u_fifo.g_overflow_sync[*].u_overflow_sync.data_in",
+        "u_rx_registers.g_clear_sync[*].u_clear_sync.data_in", "u_rx_reset_sync.stage2"]
+reason = "two-flop sync_bit on FIFO Gray pointers, request and acknowledge toggles, status levels and static settings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry"]
+to = ["rxq_payload", "rxq_header_ok", "rxq_lane", "rxq_marker"]
+reason = "FIFO entries are read only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snap_address", "snap_data"]
+reason = "the snapshot address and word are held while the request and acknowledge toggles cross"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tx_data"]
+to = ["g_slot[*].slot_word"]
+reason = "the loopback data mux selects the own tx_data register only after the select has crossed, while the datapath is held in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "datapath_hold"]
+to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2", "u_rx_datapath_reset_sync.stage1", "u_rx_datapath_reset_sync.stage2"]
+modes = ["func", "loopback"]
+reason = "rx_rst_n and the loopback hold assert the receive resets at once; reset_sync releases them on rx_lane_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "rx_force_off"]
+to = ["rx_enabled", "u_clock_mux.rx_select_meta", "u_clock_mux.rx_select_sync", "u_clock_mux.tx_enabled_meta",
+      "u_clock_mux.tx_enabled_sync"]
+reason = "the rx side of the glitch-free mux is cleared at once, so that it can be switched off while rx_clk is stopped; the sequencer forces it only after the rx side has let go, and at release every cleared flop's input is low or its own synchronizer's"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_data"]
+to = ["u_rx_input.capture"]
+modes = ["loopback"]
+reason = "in loopback the input register takes the PHY word on tx_clk, but the loopback data mux passes the own tx_data register instead"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the receive reset synchronizers; rx_rst_n is held inactive while the chains shift"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+         "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+         "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+         "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+         "cfg_wdata[31]"]
+reason = "no lane window register has a field in these write data bits"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the ports stand in the RTL"

@@ -64,6 +64,54 @@ name = ["scan_out*", "tx_data*", "tx_clk_out*", "hreadyout", "hresp", "hrdata*"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "hclk_alive", "core_ack", "core_ready"]
+reason = "two-flop sync_bit on the bridge's four-phase request and acknowledge and on each side's reset state"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_up"]
+reason = "the core half's reset state, a level taken through sync_bit into the hclk half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write", "req_addr", "req_wdata", "resp_err", "resp_rdata"]
+reason = "the request word and the response are held while the request and acknowledge cross"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_core_reset_sync.stage1", "u_clocks.u_core_reset_sync.stage2"]
+modes = ["func", "loopback"]
+reason = "rst_n asserts at once and reset_sync releases it on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each PHY's receive reset goes straight to its partition, which synchronizes it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the core reset synchronizer; rst_n is held inactive while the chains shift"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the ports stand in the RTL"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

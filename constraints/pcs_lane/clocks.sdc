@@ -11,10 +11,12 @@ set_clock_uncertainty -setup 50 [get_clocks tx_clk]
 set_clock_uncertainty -hold 10 [get_clocks tx_clk]
 
 # Forwarded clock, tx_clk inverted at the pin
-create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -master_clock tx_clk \
-  -divide_by 1 -invert [get_ports tx_clk_out]
-set_clock_uncertainty -setup 50 [get_clocks tx_clk_out]
-set_clock_uncertainty -hold 10 [get_clocks tx_clk_out]
+if {!$views} {
+  create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -master_clock tx_clk \
+    -divide_by 1 -invert [get_ports tx_clk_out]
+  set_clock_uncertainty -setup 50 [get_clocks tx_clk_out]
+  set_clock_uncertainty -hold 10 [get_clocks tx_clk_out]
+}
 
 # RECEIVE CLOCK
 # 515.625 MHz at the fast end of +-100 ppm

@@ -23,8 +23,9 @@ set_max_delay 969.697 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
 # CORE TO TRANSMIT HOP
-# The top loads txq_data and txq_valid on the core edge midway between two
-# tx_clk edges, never on an edge that tx_clk shares (the generator asserts
-# this), so they are held until the next mid edge. Hold is checked against
-# that edge, one core cycle after the default launch.
+# Outside reset, the top loads txq_data and txq_valid on the core edge
+# midway between two tx_clk edges, never on an edge that tx_clk shares (the
+# generator asserts this), so they hold until the next mid edge. Hold is
+# checked against that edge, one core cycle after the default launch. The
+# reset that clears them at any edge resets this transmit side too.
 set_multicycle_path -hold 1 -start -from [get_ports {txq_data[*] txq_valid}] -to [get_clocks tx_clk]

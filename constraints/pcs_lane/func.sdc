@@ -1,4 +1,11 @@
 set constraints [file dirname [info script]]
+
+# SDC_FOR_VIEWS=1 in the environment gives the constraints for this block's
+# timing views. They leave out the driving cells, which write_timing_model
+# would count into every arc, and the forwarded clock, so that the views
+# carry tx_clk through to tx_clk_out and the top generates tx_clk_out there.
+set views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
+
 source $constraints/clocks.sdc
 
 # MODE

@@ -9,8 +9,10 @@ set_input_delay -clock rx_clk -min 80 [get_ports {rx_data[*]}]
 # PHY TRANSMIT
 # The PHY samples on the rising edge of tx_clk_out, mid-word, and needs
 # 800 ps of setup and 60 ps of hold.
-set_output_delay -clock tx_clk_out -max 800 [get_ports {tx_data[*]}]
-set_output_delay -clock tx_clk_out -min -60 [get_ports {tx_data[*]}]
+if {!$views} {
+  set_output_delay -clock tx_clk_out -max 800 [get_ports {tx_data[*]}]
+  set_output_delay -clock tx_clk_out -min -60 [get_ports {tx_data[*]}]
+}
 
 # EAST EDGE ON CORE_CLK
 # Every east-edge pin meets a register on both sides. The top takes 60% of

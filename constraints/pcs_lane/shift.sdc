@@ -1,5 +1,10 @@
 set constraints [file dirname [info script]]
 
+# SDC_FOR_VIEWS=1 in the environment gives the constraints for this block's
+# timing views. They leave out the driving cells, which write_timing_model
+# would count into every arc.
+set views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
+
 # SCAN CLOCK
 # The top hands every tree to scan_clk, so it arrives on both clock pins.
 # rx_clk is not driven in shift, and the glitch-free mux is forced to its

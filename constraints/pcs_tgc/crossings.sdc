@@ -16,9 +16,10 @@ set_max_delay 969.697 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n*}]
 set_false_path -hold -from [get_ports {rst_n rx_rst_n*}]
 
 # CORE TO TRANSMIT HOP
-# The generator loads its output register on the core edge midway between
-# two tx_clk edges, never on an edge that tx_clk shares (the generator
-# asserts this), so txq_data and txq_valid hold until the next mid edge.
-# Hold is checked against that edge, one core cycle after the default
-# launch.
+# Outside reset, the generator loads its output register on the core edge
+# midway between two tx_clk edges, never on an edge that tx_clk shares (the
+# generator asserts this), so txq_data and txq_valid hold until the next
+# mid edge. Hold is checked against that edge, one core cycle after the
+# default launch. The reset that clears them at any edge resets the
+# partitions' transmit side too.
 set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_pins {u_lane*/txq_data[*] u_lane*/txq_valid}]

@@ -1,4 +1,9 @@
 set constraints [file dirname [info script]]
+
+# SDC_FOR_VIEWS=1 in the environment leaves the driving cells out, for
+# timing views that write_timing_model would otherwise count them into.
+set views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
+
 source $constraints/clocks.sdc
 
 # MODE

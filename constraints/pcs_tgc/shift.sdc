@@ -1,5 +1,9 @@
 set constraints [file dirname [info script]]
 
+# SDC_FOR_VIEWS=1 in the environment leaves the driving cells out, for
+# timing views that write_timing_model would otherwise count them into.
+set views [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
+
 # SCAN CLOCK
 # The muxes at the core_clk and hclk roots, after the divider and behind
 # each partition's glitch-free mux hand every tree to scan_clk.
