@@ -113,18 +113,16 @@ to = ["g_slot[*].slot_word"]
 reason = "the loopback data mux selects the own tx_data register only after the select has crossed, while the datapath is held in reset"
 
 [[crossing]]
-scheme = "reset"
-from = ["rx_rst_n", "datapath_hold"]
-to = ["u_rx_reset_sync.stage1", "u_rx_reset_sync.stage2", "u_rx_datapath_reset_sync.stage1", "u_rx_datapath_reset_sync.stage2"]
-modes = ["func", "loopback"]
-reason = "rx_rst_n and the loopback hold assert the receive resets at once; reset_sync releases them on rx_lane_clk"
-
-[[crossing]]
 scheme = "other"
 from = ["rx_rst_n", "rx_force_off"]
-to = ["rx_enabled", "u_clock_mux.rx_select_meta", "u_clock_mux.rx_select_sync", "u_clock_mux.tx_enabled_meta",
-      "u_clock_mux.tx_enabled_sync"]
+to = ["u_clock_mux.*"]
 reason = "the rx side of the glitch-free mux is cleared at once, so that it can be switched off while rx_clk is stopped; the sequencer forces it only after the rx side has let go, and at release every cleared flop's input is low or its own synchronizer's"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "datapath_hold", "u_rx_datapath_reset_sync.stage2"]
+modes = ["func", "loopback"]
+reason = "rx_rst_n, the loopback hold and the receive datapath reset assert at once; a reset_sync releases each on its own clock"
 
 [[crossing]]
 scheme = "other"
