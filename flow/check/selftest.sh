@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Each bad input must make the floorplan check fail on the expected line.
+set -uo pipefail
+
+out=$1
+mkdir -p "$out"
+failed=0
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  if env "$@" openroad -exit -no_init flow/check/floorplan_check.tcl > "$out/$name.log" 2>&1; then
+    echo "selftest $name: the check passed a bad input"
+    failed=1
+  elif grep -q "$pattern" "$out/$name.log"; then
+    echo "selftest $name: failed as expected: $(grep "$pattern" "$out/$name.log" | head -n 1)"
+  else
+    echo "selftest $name: failed, but not on '$pattern'"
+    tail -n 5 "$out/$name.log"
+    failed=1
+  fi
+}
+
+# Mangled pin map: core_clk moved to the west edge
+sed 's/^core_clk,E,/core_clk,W,/' flow/pins/pcs_lane.csv > "$out/pcs_lane_mangled.csv"
+expect_failure mangled_pin_map "^FAIL pcs_lane  pins .*core_clk on E, map says W" \
+  CHECK_LEVEL=pcs_lane CHECK_DB=build/flow/pcs_lane/3_place.odb CHECK_PINS="$out/pcs_lane_mangled.csv"
+
+# Rotated bank in a copy of the top floorplan
+SOURCE_DB=build/flow/pcs_tgc/2_floorplan.odb ROTATED_DB="$out/pcs_tgc_rotated.odb" \
+  openroad -exit -no_init flow/check/rotate_bank.tcl > "$out/rotate_bank.log" 2>&1 || {
+  echo "selftest: could not write the rotated copy"
+  exit 1
+}
+expect_failure rotated_bank "^FAIL pcs_tgc   macros .*is R180, not R0" \
+  CHECK_LEVEL=pcs_tgc CHECK_DB="$out/pcs_tgc_rotated.odb" CHECK_PINS=flow/pins/pcs_tgc.csv
+
+exit $failed

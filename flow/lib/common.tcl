@@ -1,0 +1,178 @@
+source flow/lib/kit.tcl
+source flow/$::env(DESIGN)/setup.tcl
+set out $::env(OUT_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# The top reads the partition's timing model only from placement on
+proc read_views { corners { lane_model 0 } } {
+  global tech_lef cell_lefs bank_lef bank_lib design
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  if { $design eq "pcs_tgc" } {
+    read_lef $bank_lef
+    read_lef $::env(LANE_LEF)
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    if { $design eq "pcs_tgc" } {
+      read_liberty -corner $corner $bank_lib
+      if { $lane_model } {
+        read_liberty -corner $corner $::env(LANE_LIB)
+      }
+    }
+  }
+}
+
+# Wire estimates. Clock nets are estimated on M5, where the tree is routed,
+# and not at the platform's mean of all layers.
+proc set_wire_estimates { } {
+  global platform_dir min_routing_layer max_routing_layer
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+}
+
+# A constraint that matches nothing is an error, not the timer's warning
+proc read_constraints { } {
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if { [llength $warnings] } {
+    error "$::env(SDC): [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+  if { $::env(DESIGN) eq "pcs_tgc" } {
+    # The bank has a typical view only
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+  }
+}
+
+# Worst and total negative setup slack of the paths each clock captures
+proc report_clock_slack { path } {
+  set report [open $path w]
+  puts $report [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
+  set endpoints [sta::endpoints]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach pin $endpoints {
+      set slack [sta::endpoint_slack $pin $name max]
+      if { $slack > 1e20 } {
+        continue
+      }
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+      if { $slack < 0 } {
+        set total [expr { $total + $slack }]
+        incr failing
+      }
+    }
+    if { $worst eq "" } {
+      puts $report [format "%-12s %10s %12s %10s" $name - - 0]
+    } else {
+      puts $report [format "%-12s %10.1f %12.1f %10d" $name $worst $total $failing]
+    }
+  }
+  close $report
+  puts [exec cat $path]
+}
+
+# Every endpoint must be timed
+proc check_constrained { } {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  if { [regexp {There (?:is|are) (\d+) unconstrained endpoints?} $messages -> count] } {
+    error "$count unconstrained endpoints"
+  }
+}
+
+# Setup repair on a legal placement. Cells that repair leaves alone stay
+# where they are, and only new and resized cells move in the legalization.
+proc repair_setup_legal { args } {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup {*}$args
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+         && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+
+# Every supply pin on its net, and each net's grid connected
+proc check_supply { args } {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if { [llength $open] } {
+    error "[llength $open] supply pins on no net, the first: [lindex $open 0]"
+  }
+  check_power_grid -net VDD {*}$args
+  check_power_grid -net VSS {*}$args
+}
+
+# Macros placed inside the core, apart from each other and from the rows
+proc check_macros { } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {expr { [[$inst getMaster] isBlock] ? $inst : [continue] }}]
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if { ![$inst isPlaced] } {
+      lappend faults "[$inst getName] is not placed"
+    } elseif { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+               || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+      lappend faults "[$inst getName] is outside the core"
+    }
+    foreach other $macros {
+      if { $other ne $inst && [boxes_overlap $box [$other getBBox]] } {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    foreach row [$block getRows] {
+      if { [boxes_overlap $box [$row getBBox]] } {
+        lappend faults "[$inst getName] lies on row [$row getName]"
+        break
+      }
+    }
+  }
+  if { [llength $faults] } {
+    error "[llength $faults] macro placement faults, the first: [lindex $faults 0]"
+  }
+  puts "[llength $macros] macros placed legally"
+}
+
+proc boxes_overlap { a b } {
+  return [expr { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+                 && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] }]
+}

@@ -1,0 +1,50 @@
+# ASAP7 views, read in place from the ORFS platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# LVT first: it gives the flops, tie cells and clock buffers
+set vt_tags {L R SL}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Liberty by corner: SS (WC) for setup, FF (BC) and TT (TC) for hold
+proc kit_libs { corner } {
+  global lib_dir vt_tags
+  set libs {}
+  foreach tag $vt_tags {
+    set vt ${tag}VT
+    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+set dont_use $::env(DONT_USE_CELLS)
+
+# Scan twins: both have D, CLK and QN, the twin adds SI and SE
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# Deskew bank, typical view only
+set bank_master fakeregfile_128x64
+set bank_lef $platform_dir/lef/$bank_master.lef
+set bank_lib $lib_dir/$bank_master.lib

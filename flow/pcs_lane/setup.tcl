@@ -1,0 +1,21 @@
+set design pcs_lane
+
+# SYNTHESIS
+set top_file $::env(RTL_DIR)/pcs_lane.sv
+set parameters {}
+set blackboxes {}
+set abc_target_ps 970
+set clock_gate_min_flops 8
+# Clock wrappers stay separate modules, so that no gate of a clock path
+# merges with data logic
+set kept_modules {clock_mux_scan clock_invert reset_sync clock_gate lane_clock_mux}
+
+# FLOORPLAN
+set utilization 0.60
+set aspect_ratio 3.0                    ;# east-west length over north-south height
+set pin_map flow/pins/pcs_lane.csv
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PLACEMENT
+set place_density 0.68

@@ -1,0 +1,23 @@
+set design pcs_tgc
+
+# SYNTHESIS
+set top_file $::env(RTL_DIR)/pcs_tgc.sv
+set parameters {}
+set blackboxes {pcs_lane}
+set abc_target_ps 970
+set clock_gate_min_flops 8
+# Clock wrappers stay separate modules, so that no gate of a clock path
+# merges with data logic
+set kept_modules {clock_mux_scan clock_invert reset_sync clock_gate}
+
+# FLOORPLAN
+set utilization 0.60                    ;# of the area east of the partitions
+set pin_map flow/pins/pcs_tgc.csv
+set lane_channel 4.0                    ;# between partitions, at most 10 um
+set macro_halo 2.0                      ;# rows cut around partitions and banks
+set bank_gap 1.08                       ;# between banks of one stack
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+set place_density 0.68

@@ -1,0 +1,104 @@
+# Each stage reruns only when the content of its inputs changes, which
+# flow/lib/run_stage.sh decides from hashes, not file dates.
+FLOW_OUT := $(BUILD)/flow
+RTL_DIR ?= rtl
+STAGE := flow/lib/run_stage.sh
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Placement is timed in func mode
+SDC_pcs_lane ?= constraints/pcs_lane/func.sdc
+SDC_pcs_tgc ?= constraints/pcs_tgc/func.sdc
+
+LANE_LEF := $(FLOW_OUT)/pcs_lane/pcs_lane.lef
+LANE_LIB := $(FLOW_OUT)/pcs_lane/pcs_lane.lib
+
+synth_env = env DESIGN=$(1) OUT_DIR=$(FLOW_OUT)/$(1) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+openroad_stage = $(call flow_env,$(1)) $(3) openroad -exit -no_init -threads $(THREADS) $(2)
+flow_lib := flow/lib/kit.tcl flow/lib/common.tcl
+
+.PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
+.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail,$(design)-$(stage)))
+.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-image pcs_tgc-image
+
+flow: flow-lane flow-tgc
+flow-lane: pcs_lane-detail pcs_lane-model pcs_lane-image
+flow-tgc: pcs_tgc-place pcs_tgc-image
+
+pin-maps:
+	python3 flow/pins/make_pin_maps.py
+
+# SYNTHESIS
+pcs_lane-synth pcs_tgc-synth: %-synth:
+	@mkdir -p $(FLOW_OUT)/$*
+	@$(STAGE) $(FLOW_OUT)/$*/1_synth.v $(FLOW_OUT)/$*/1_synth.log \
+	  flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/wrappers_map.v flow/$*/setup.tcl \
+	  $(RTL_DIR)/$*.sv @$(FLOW_OUT)/$*/synth_sources.txt -- \
+	  $(call synth_env,$*) yosys -q -c flow/lib/synth.tcl
+	@head -n 7 $(FLOW_OUT)/$*/synth_stat.txt
+
+# FLOORPLAN, PINS AND POWER GRID
+pcs_lane-floorplan: pcs_lane-synth
+pcs_tgc-floorplan: pcs_tgc-synth pcs_lane-abstract
+pcs_lane-floorplan pcs_tgc-floorplan: %-floorplan:
+	@$(STAGE) $(FLOW_OUT)/$*/2_floorplan.odb $(FLOW_OUT)/$*/2_floorplan.log \
+	  flow/lib/floorplan.tcl flow/lib/pins.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/floorplan.tcl \
+	  flow/pins/$*.csv $(if $(filter pcs_lane,$*),$(SDC_$*),$(LANE_LEF)) $(FLOW_OUT)/$*/1_synth.v -- \
+	  $(call openroad_stage,$*,flow/lib/floorplan.tcl)
+
+pcs_lane-abstract: pcs_lane-floorplan
+	@$(STAGE) $(LANE_LEF) $(FLOW_OUT)/pcs_lane/abstract.log \
+	  flow/lib/abstract.tcl $(flow_lib) flow/pcs_lane/setup.tcl \
+	  $(FLOW_OUT)/pcs_lane/2_floorplan.odb -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/abstract.tcl)
+
+# PLACEMENT
+pcs_lane-place: pcs_lane-floorplan
+pcs_tgc-place: pcs_tgc-floorplan pcs_lane-model
+pcs_lane-place pcs_tgc-place: %-place:
+	@$(STAGE) $(FLOW_OUT)/$*/3_place.odb $(FLOW_OUT)/$*/3_place.log \
+	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*) \
+	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  $(call openroad_stage,$*,flow/lib/place.tcl)
+
+pcs_lane-detail pcs_tgc-detail: %-detail: %-place
+	@$(STAGE) $(FLOW_OUT)/$*/4_detail.odb $(FLOW_OUT)/$*/4_detail.log \
+	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*) \
+	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  $(call openroad_stage,$*,flow/lib/detail.tcl)
+	@cat $(FLOW_OUT)/$*/4_detail_slack.rpt
+
+pcs_lane-model: pcs_lane-detail
+	@$(STAGE) $(LANE_LIB) $(FLOW_OUT)/pcs_lane/model.log \
+	  flow/lib/model.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(SDC_pcs_lane) \
+	  $(FLOW_OUT)/pcs_lane/4_detail.odb -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,SDC_FOR_VIEWS=1)
+
+# LAYOUT PICTURES
+pcs_lane-image: pcs_lane-detail
+pcs_tgc-image: pcs_tgc-place
+pcs_lane-image pcs_tgc-image: %-image:
+	@$(STAGE) $(FLOW_OUT)/$*/layout.png $(FLOW_OUT)/$*/image.log \
+	  flow/lib/image.tcl $(flow_lib) $(FLOW_OUT)/$*/$(if $(filter pcs_lane,$*),4_detail,3_place).odb -- \
+	  $(call openroad_stage,$*,flow/lib/image.tcl,STAGE_DB=$(if $(filter pcs_lane,$*),4_detail,3_place).odb)
+
+# CI
+# The partition through global placement, with its checks: constraints that
+# match nothing, unconstrained endpoints, legal placement and a connected
+# supply.
+ci-flow: pcs_lane-place
+
+check_env = env RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+check-floorplan: pcs_lane-place pcs_tgc-floorplan
+	@set -o pipefail; status=0; \
+	$(check_env) CHECK_LEVEL=pcs_lane CHECK_DB=$(FLOW_OUT)/pcs_lane/3_place.odb CHECK_PINS=flow/pins/pcs_lane.csv \
+	  openroad -exit -no_init flow/check/floorplan_check.tcl | grep -E '^(PASS|FAIL|floorplan)' || status=1; \
+	$(check_env) CHECK_LEVEL=pcs_tgc CHECK_DB=$(FLOW_OUT)/pcs_tgc/2_floorplan.odb CHECK_PINS=flow/pins/pcs_tgc.csv \
+	  openroad -exit -no_init flow/check/floorplan_check.tcl | grep -E '^(PASS|FAIL|floorplan)' || status=1; \
+	exit $$status
+
+check-floorplan-selftest: pcs_lane-place pcs_tgc-floorplan
+	@$(check_env) flow/check/selftest.sh $(FLOW_OUT)/selftest
