@@ -123,4 +123,4 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "pcs_lane"
 lef = "build/flow/pcs_lane/pcs_lane.lef"
 gds = "build/flow/pcs_lane/6_final.gds"
-lib = { slow = "build/flow/pcs_lane/pcs_lane.lib", typical = "build/flow/pcs_lane/pcs_lane_TT.lib", fast = "build/flow/pcs_lane/pcs_lane_FF.lib" }
+lib = { slow = "build/flow/pcs_lane/pcs_lane_SS.lib", typical = "build/flow/pcs_lane/pcs_lane_TT.lib", fast = "build/flow/pcs_lane/pcs_lane_FF.lib" }
