@@ -6,6 +6,7 @@ module lane_marker_lock (
   input  logic        block_valid,
   input  logic        block_lock,
   input  logic [13:0] am_spacing,       // data blocks between markers
+  input  logic        restart,          // AM_SPACING changed
   output logic        step,             // the block is decided in this cycle
   output logic        marker_position,  // with step
   output logic        bip_check,        // with step
@@ -131,7 +132,7 @@ module lane_marker_lock (
   assign am_lock         = (state == LOCKED);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !block_lock) begin
+    if (!rst_n || !block_lock || restart) begin
       state         <= FIND_FIRST;
       am_counter    <= '0;
       invalid_count <= '0;

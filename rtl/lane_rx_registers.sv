@@ -22,19 +22,31 @@ module lane_rx_registers (
   output logic          heartbeat,
   // receive settings
   output logic [13:0]   am_spacing_rx,
+  output logic          am_spacing_change,  // one cycle after a new value
   output logic          rx_prbs_rx,
   output logic          prbs9_rx,
   output logic          clear_prbs
 );
 
   // STATIC SETTINGS
-  // AM_SPACING changes only by a register write, after which the receive
-  // side relocks, so a plain two-register copy is enough.
+  // AM_SPACING changes only by a register write or a core reset. The marker
+  // locks then start again, without counting the markers that the old
+  // spacing misplaces, so a plain two-register copy is enough.
   logic [13:0] am_spacing_meta;
+  logic [13:0] am_spacing_seen;
 
   always_ff @(posedge clk) begin
     am_spacing_meta <= am_spacing;
     am_spacing_rx   <= am_spacing_meta;
+    am_spacing_seen <= am_spacing_rx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      am_spacing_change <= 1'b0;
+    end else begin
+      am_spacing_change <= (am_spacing_rx != am_spacing_seen);
+    end
   end
 
   sync_bit u_rx_prbs_sync (

@@ -5,6 +5,7 @@ module lane_rx_slot (
   input  logic        scan_en,
   input  logic [9:0]  slot_word,
   input  logic [13:0] am_spacing,
+  input  logic        am_spacing_change,
   output logic [65:0] block,            // held until the next block
   output logic        write_valid,      // pass the block to the holding register
   output logic        write_marker,
@@ -50,6 +51,7 @@ module lane_rx_slot (
     .block_valid     (block_valid),
     .block_lock      (block_lock),
     .am_spacing      (am_spacing),
+    .restart         (am_spacing_change),
     .step            (step),
     .marker_position (marker_position),
     .bip_check       (bip_check),

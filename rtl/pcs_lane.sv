@@ -138,6 +138,7 @@ module pcs_lane #(
   // RECEIVE SLOTS
   // Word bit i belongs to slot i mod 5.
   logic [13:0]   am_spacing_rx;
+  logic          am_spacing_change;
   logic [5*66-1:0] slot_block;
   logic [4:0]    slot_write_valid;
   logic [4:0]    slot_write_marker;
@@ -159,7 +160,8 @@ module pcs_lane #(
       .rst_n        (rx_datapath_reset_n),
       .scan_en      (scan_en),
       .slot_word    (slot_word),
-      .am_spacing   (am_spacing_rx),
+      .am_spacing        (am_spacing_rx),
+      .am_spacing_change (am_spacing_change),
       .block        (slot_block[66*s +: 66]),
       .write_valid  (slot_write_valid[s]),
       .write_marker (slot_write_marker[s]),
@@ -268,27 +270,28 @@ module pcs_lane #(
   end
 
   lane_rx_registers u_rx_registers (
-    .clk              (rx_lane_clk),
-    .rst_n            (rx_reset_n),
-    .bip_error        (bip_error),
-    .header_error     (header_error),
-    .am_invalid       (am_invalid),
-    .lane_map         (slot_lane),
-    .prbs_errors      (prbs_errors),
-    .prbs_timer       (prbs_timer),
-    .am_spacing       (am_spacing),
-    .rx_prbs          (rx_prbs),
-    .prbs9            (prbs9),
-    .clear_request    (clear_request),
-    .snap_request     (snap_request),
-    .snap_address     (snap_address),
-    .snap_acknowledge (snap_acknowledge),
-    .snap_data        (snap_data),
-    .heartbeat        (heartbeat),
-    .am_spacing_rx    (am_spacing_rx),
-    .rx_prbs_rx       (rx_prbs_rx),
-    .prbs9_rx         (prbs9_rx),
-    .clear_prbs       (clear_prbs)
+    .clk               (rx_lane_clk),
+    .rst_n             (rx_reset_n),
+    .bip_error         (bip_error),
+    .header_error      (header_error),
+    .am_invalid        (am_invalid),
+    .lane_map          (slot_lane),
+    .prbs_errors       (prbs_errors),
+    .prbs_timer        (prbs_timer),
+    .am_spacing        (am_spacing),
+    .rx_prbs           (rx_prbs),
+    .prbs9             (prbs9),
+    .clear_request     (clear_request),
+    .snap_request      (snap_request),
+    .snap_address      (snap_address),
+    .snap_acknowledge  (snap_acknowledge),
+    .snap_data         (snap_data),
+    .heartbeat         (heartbeat),
+    .am_spacing_rx     (am_spacing_rx),
+    .am_spacing_change (am_spacing_change),
+    .rx_prbs_rx        (rx_prbs_rx),
+    .prbs9_rx          (prbs9_rx),
+    .clear_prbs        (clear_prbs)
   );
 
   // CORE REGISTERS AND STATUS
