@@ -135,13 +135,12 @@ module lane_rx_registers (
 
   // SNAPSHOT
   // A request is served two cycles after it is seen, so that a clear seen
-  // in the same cycle has already acted, and acknowledged one cycle after
-  // its data is held. A capture in the cycle of an increment holds the
-  // value before it.
+  // in the same cycle has already acted. The acknowledge toggles with the
+  // capture; the core side takes the data two synchronizer stages later.
+  // A capture in the cycle of an increment holds the value before it.
   logic        request_sync;
   logic        request_seen;
   logic [1:0]  request_delay;
-  logic        capture;
   logic [31:0] selected;
   logic [47:0] timer_hold;
   logic [31:0] timer_low;
@@ -161,13 +160,11 @@ module lane_rx_registers (
     if (!rst_n) begin
       request_seen     <= 1'b0;
       request_delay    <= '0;
-      capture          <= 1'b0;
       snap_acknowledge <= 1'b0;
     end else begin
       request_seen     <= request_sync;
       request_delay    <= {request_delay[0], request_sync ^ request_seen};
-      capture          <= request_delay[1];
-      if (capture) begin
+      if (request_delay[1]) begin
         snap_acknowledge <= request_seen;
       end
     end
