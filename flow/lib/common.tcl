@@ -176,3 +176,37 @@ proc boxes_overlap { a b } {
   return [expr { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
                  && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] }]
 }
+
+# The worst paths of each clock with their depth, all paths and those
+# between registers: cells passed after the launch point, and of those the
+# buffers and inverters
+proc report_worst_paths { path count } {
+  set report [open $path w]
+  set registers [all_registers]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {title selection} [list "all paths" {} "register to register" \
+                                 [list -from $registers -to $registers]] {
+      puts $report "$name, $title"
+      foreach path_end [find_timing_paths -path_group $name -group_path_count $count \
+                          -endpoint_path_count 1 -sort_by_slack {*}$selection] {
+        set levels 0
+        set buffers 0
+        foreach point [lrange [get_property $path_end points] 1 end] {
+          set pin [get_property $point pin]
+          if { [get_property $pin direction] eq "output" && ![get_property $pin is_port] } {
+            incr levels
+            if { [regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+              incr buffers
+            }
+          }
+        }
+        puts $report [format "  %8.1f ps  %2d levels (%d buffers)  %s -> %s" \
+          [get_property $path_end slack] $levels $buffers \
+          [get_full_name [get_property $path_end startpoint]] \
+          [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+  }
+  close $report
+}

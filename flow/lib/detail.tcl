@@ -20,6 +20,7 @@ check_placement -verbose
 check_constrained
 check_supply
 report_clock_slack $out/4_detail_slack.rpt
+report_worst_paths $out/4_detail_worst.rpt 10
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $out/4_detail_paths.rpt
 report_design_area

@@ -1,65 +1,92 @@
-import os
+import collections
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1:3]
-lefs = [os.path.abspath(path) for path in sys.argv[3:]]
+table_path, png_path = sys.argv[1:3]
 
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.read_lef_with_def = False
-lefdef.lef_files = lefs
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE : 235/0"
-lefdef.produce_obstructions = False
-lefdef.produce_placement_blockages = False
-lefdef.produce_regions = False
-lefdef.produce_labels = False
-lefdef.produce_via_geometry = False
-lefdef.map_file = ""
+# Units with the most flops get their own colour, the rest are grey
+PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
+           0x17becf, 0xbcbd22, 0x393b79, 0xad494a, 0x637939, 0x7b4173, 0x3182bd]
+GREY = 0xc8c8c8
 
-# DISPLAY
-# Cells and blocks as outlines, supply straps on M5 to M7, pins in red
-styles = {
-    "OUTLINE": ("#404040", "#c8d8f0", 0),
-    "M5": ("#e0a030", "#e0a030", 1),
-    "M6": ("#30a060", "#30a060", 1),
-    "M7": ("#6040c0", "#6040c0", 1),
-}
+rows = []
+with open(table_path) as table:
+    for line in table:
+        group, *box = line.rstrip("\n").split("\t")
+        rows.append((group, [int(value) for value in box]))
+
+counts = collections.Counter(group for group, _ in rows
+                             if group not in ("die", "pin", "taps", "other") and not group.startswith("macro:"))
+colours = {group: PALETTE[index] for index, (group, _) in enumerate(counts.most_common(len(PALETTE)))}
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("layout")
+layers = {}
+
+
+def layer_for(key):
+    if key not in layers:
+        layers[key] = layout.layer(len(layers) + 1, 0, key)
+    return layers[key]
+
+
+boxes = collections.defaultdict(list)
+for group, (x1, y1, x2, y2) in rows:
+    if group in ("die", "pin") or group.startswith("macro:"):
+        key = group if group in ("die", "pin") else "macro"
+    else:
+        key = group if group in colours else "grey"
+    top.shapes(layer_for(key)).insert(db.Box(x1, y1, x2, y2))
+    boxes[group].append((x1, y1, x2, y2))
+
+# Labels at each coloured unit's centre and on each macro
+labels = layer_for("labels")
+for group, members in boxes.items():
+    if group in colours or group.startswith("macro:"):
+        x = sorted((x1 + x2) // 2 for x1, _, x2, _ in members)[len(members) // 2]
+        y = sorted((y1 + y2) // 2 for _, y1, _, y2 in members)[len(members) // 2]
+        top.shapes(labels).insert(db.Text(group.replace("macro:", ""), x, y))
 
 view = lay.LayoutView()
-view.load_layout(def_path, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-layout = view.active_cellview().layout()
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
+view.set_config("default-text-size", "0")
+index = view.create_layout(False)
+view.cellview(index).layout().assign(layout)
+view.cellview(index).cell_name = "layout"
 view.clear_layers()
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    name = info.name or ""
-    base = name.split(".")[0]
+for key, layer in layers.items():
     node = lay.LayerPropertiesNode()
+    info = layout.get_info(layer)
     node.source = f"{info.layer}/{info.datatype}@1"
-    node.visible = False
-    if name.endswith("PIN"):
-        node.visible = True
-        node.frame_color = node.fill_color = 0xd02020
-        node.dither_pattern = 0
-    elif base in styles and (base == "OUTLINE" or "." not in name):
-        frame, fill, pattern = styles[base]
-        node.visible = True
-        node.frame_color = int(frame[1:], 16)
-        node.fill_color = int(fill[1:], 16)
-        node.dither_pattern = pattern
+    node.dither_pattern = 0
+    node.width = 1
+    if key == "die":
+        node.frame_color = 0x000000
+        node.dither_pattern = 1
+    elif key == "macro":
+        node.frame_color, node.fill_color, node.dither_pattern = 0x000000, 0xf0e0a0, 0
+    elif key == "pin":
+        node.frame_color = node.fill_color = 0xff0000
+    elif key == "labels":
+        node.frame_color = node.fill_color = 0x000000
+    elif key == "grey":
+        node.frame_color = node.fill_color = GREY
+    else:
+        node.frame_color = node.fill_color = colours[key]
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
 
-bbox = layout.top_cell().bbox()
-height = 1600
-width = max(400, int(height * bbox.width() / bbox.height()))
-if width > 2400:
-    width, height = 2400, max(400, int(2400 * bbox.height() / bbox.width()))
+die = top.bbox()
+width = 2400
+height = max(300, int(width * die.height() / die.width()))
+if height > 2400:
+    height = 2400
+    width = max(300, int(height * die.width() / die.height()))
 view.save_image(png_path, width, height)

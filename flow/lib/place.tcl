@@ -14,6 +14,9 @@ set_dont_use $dont_use
 remove_buffers
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] isBlock] } {
       set_dont_touch [get_nets [$net getName]]
