@@ -64,30 +64,29 @@ module port_crossbar (
     end
   end
 
-  // POP
+  // POP AND GRANT REGISTER
+  logic [3:0] grant_q [4];
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rxq_pop <= '0;
+      for (int b = 0; b < 4; b++) begin
+        grant_q[b] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
         rxq_pop[p] <= grant[0][p] | grant[1][p] | grant[2][p] | grant[3][p];
+      end
+      for (int b = 0; b < 4; b++) begin
+        grant_q[b] <= grant[b];
       end
     end
   end
 
   // CROSSBAR REGISTER
-  // One-hot AND-OR selection keeps the data path at two gate levels behind
-  // the grant.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      bank_valid <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        bank_valid[b] <= |grant[b];
-      end
-    end
-  end
-
+  // The partition still shows a taken head in the cycle after the take, so
+  // the data is selected then, by the registered one-hot grant. This keeps
+  // the arbiter and the 70-bit selection in different cycles.
   logic [63:0] selected_payload [4];
   logic [2:0]  selected_group [4];
   logic [3:0]  selected_marker;
@@ -100,10 +99,20 @@ module port_crossbar (
       selected_marker[b] = 1'b0;
       selected_header_ok[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        selected_payload[b] = selected_payload[b] | ({64{grant[b][p]}} & rxq_payload[64 * p +: 64]);
-        selected_group[b] = selected_group[b] | ({3{grant[b][p]}} & rxq_lane[5 * p + 2 +: 3]);
-        selected_marker[b] = selected_marker[b] | (grant[b][p] & rxq_marker[p]);
-        selected_header_ok[b] = selected_header_ok[b] | (grant[b][p] & rxq_header_ok[p]);
+        selected_payload[b] = selected_payload[b] | ({64{grant_q[b][p]}} & rxq_payload[64 * p +: 64]);
+        selected_group[b] = selected_group[b] | ({3{grant_q[b][p]}} & rxq_lane[5 * p + 2 +: 3]);
+        selected_marker[b] = selected_marker[b] | (grant_q[b][p] & rxq_marker[p]);
+        selected_header_ok[b] = selected_header_ok[b] | (grant_q[b][p] & rxq_header_ok[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bank_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_valid[b] <= |grant_q[b];
       end
     end
   end

@@ -75,19 +75,34 @@ module port_deskew (
   logic [19:0] hit;
 
   // WRITE EVENTS
-  // The crossbar register holds lane div 4 for each bank; lane mod 4 is the
-  // bank itself.
+  // The crossbar register holds lane div 4 for each bank, and lane mod 4 is
+  // the bank itself. Arrivals set the bank write at once. The deskew state
+  // follows them a cycle later, through write_event and marker_event, which
+  // keeps the window and read pointer logic off the crossbar register.
+  logic [19:0] write_arrival;
+  logic [19:0] marker_arrival;
+  logic [19:0] lane_full;
   logic [19:0] write_event;
   logic [19:0] marker_event;
-  logic [19:0] lane_full;
   logic [19:0] overrun;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      write_event[l] = bank_valid[l % 4] & ~bank_marker[l % 4] & (bank_group[3 * (l % 4) +: 3] == 3'(l / 4));
-      marker_event[l] = bank_valid[l % 4] & bank_marker[l % 4] & (bank_group[3 * (l % 4) +: 3] == 3'(l / 4));
+      write_arrival[l] = bank_valid[l % 4] & ~bank_marker[l % 4] & (bank_group[3 * (l % 4) +: 3] == 3'(l / 4));
+      marker_arrival[l] = bank_valid[l % 4] & bank_marker[l % 4] & (bank_group[3 * (l % 4) +: 3] == 3'(l / 4));
       lane_full[l] = marked[l] & (fill[l] == FULL);
-      overrun[l] = write_event[l] & lane_full[l];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_event <= '0;
+      marker_event <= '0;
+      overrun <= '0;
+    end else begin
+      write_event <= write_arrival & ~lane_full;
+      marker_event <= marker_arrival;
+      overrun <= write_arrival & lane_full;
     end
   end
 
@@ -104,8 +119,8 @@ module port_deskew (
       write_enable_next[b] = 1'b0;
       write_address_next[b] = '0;
       for (int q = 0; q < 5; q++) begin
-        write_enable_next[b] = write_enable_next[b] | (write_event[4 * q + b] & ~lane_full[4 * q + b]);
-        write_address_next[b] = write_address_next[b] | ({7{write_event[4 * q + b]}} & write_row[4 * q + b]);
+        write_enable_next[b] = write_enable_next[b] | (write_arrival[4 * q + b] & ~lane_full[4 * q + b]);
+        write_address_next[b] = write_address_next[b] | ({7{write_arrival[4 * q + b]}} & write_row[4 * q + b]);
       end
     end
   end
@@ -161,7 +176,23 @@ module port_deskew (
     end
   end
 
-  assign window_open = (state == HUNT) & all_locked & quiet & any_marker;
+  // A round spread wider than the gap to the next round leaves no quiet
+  // marker at all. After 4095 locked cycles in HUNT any marker opens the
+  // window, so such skew still fails a window and sets SKEW_ERROR.
+  logic [11:0] hunt_count;
+  logic        hunt_stale;
+
+  assign hunt_stale = &hunt_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || (state != HUNT) || !all_locked) begin
+      hunt_count <= '0;
+    end else if (!hunt_stale) begin
+      hunt_count <= hunt_count + 12'd1;
+    end
+  end
+
+  assign window_open = (state == HUNT) & all_locked & (quiet | hunt_stale) & any_marker;
   assign accept_marker = marker_event & {LANES{window_open | (state == WINDOW)}};
   assign window_fail = (state == WINDOW) & ((|(marker_event & marked)) | (|over_limit));
   assign window_complete = (state == WINDOW) & (&marked);
@@ -264,9 +295,9 @@ module port_deskew (
 
   // PER-LANE POINTERS
   // fill counts rows written since the lane's marker and not yet read. It
-  // counts a write when the bank input register loads, one cycle before
-  // the macro write, so a row is read no earlier than the edge after it is
-  // written.
+  // counts a write on the edge that writes the macro, and a read takes the
+  // address register and then the macro edge, so a row is read two edges
+  // after it is written at the earliest.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       for (int l = 0; l < LANES; l++) begin
@@ -274,7 +305,7 @@ module port_deskew (
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        if (write_event[l]) begin
+        if (write_arrival[l]) begin
           write_row[l] <= next_row(write_row[l], l);
         end
       end
@@ -293,9 +324,9 @@ module port_deskew (
       for (int l = 0; l < LANES; l++) begin
         if (accept_marker[l]) begin
           fill[l] <= '0;
-        end else if (write_event[l] && marked[l] && !lane_full[l] && !read_event[l]) begin
+        end else if (write_event[l] && marked[l] && !read_event[l]) begin
           fill[l] <= fill[l] + 5'd1;
-        end else if (read_event[l] && !(write_event[l] && marked[l] && !lane_full[l])) begin
+        end else if (read_event[l] && !(write_event[l] && marked[l])) begin
           fill[l] <= fill[l] - 5'd1;
         end
         if ((state == ALIGNED) && marker_event[l]) begin

@@ -36,6 +36,14 @@ module port_tx_schedule (
     end
   end
 
+  // The decode is registered in the cycle before each tx_mid cycle, when
+  // frame_word already holds the word of that tx_mid cycle. The lane
+  // compares for the injection request are registered with it.
+  logic       word_active_q;
+  logic [2:0] word_group_q;
+  logic       first_match_q;
+  logic       second_match_q;
+
   always_comb begin
     word_active = 1'b1;
     word_group = 3'd0;
@@ -49,6 +57,20 @@ module port_tx_schedule (
     endcase
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      word_active_q <= 1'b1;
+      word_group_q <= 3'd0;
+      first_match_q <= 1'b0;
+      second_match_q <= 1'b0;
+    end else begin
+      word_active_q <= word_active;
+      word_group_q <= word_group;
+      first_match_q <= (inject_lane[4:1] == {word_group, 1'b0});
+      second_match_q <= (inject_lane[4:1] == {word_group_q, 1'b1});
+    end
+  end
+
   // PAIR ISSUE
   // The first pair of a group is issued in the tx_mid cycle and the second
   // pair in the cycle after, so the pipeline delivers the first pair to the
@@ -60,7 +82,7 @@ module port_tx_schedule (
   logic [3:0] pair_now;
   logic       round_start;
 
-  assign first_half = tx_mid & word_active;
+  assign first_half = tx_mid & word_active_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -68,49 +90,37 @@ module port_tx_schedule (
       second_group <= 3'd0;
     end else begin
       second_pending <= first_half;
-      second_group <= word_group;
+      second_group <= word_group_q;
     end
   end
 
   assign issue_now = first_half | second_pending;
-  assign pair_now = first_half ? {word_group, 1'b0} : {second_group, 1'b1};
-  assign round_start = first_half & (word_group == 3'd0);
+  assign pair_now = first_half ? {word_group_q, 1'b0} : {second_group, 1'b1};
+  assign round_start = first_half & (word_group_q == 3'd0);
 
   // MARKER ROUNDS
   // AM_SPACING data rounds lie between two marker rounds, and the spacing
   // is taken from the register at each marker. The first round after reset
-  // is a marker round, and the period that follows it compares against the
-  // live register instead, so a value written just after reset is used at
-  // once rather than after a full period at the reset value.
+  // is a marker round, so the first period always has the reset value.
   logic [13:0] data_rounds;
   logic [13:0] spacing_active;
-  logic        first_round;
-  logic        live_period;
   logic        upcoming_marker;
   logic        round_marker;
   logic        marker_now;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      data_rounds <= 14'd0;
+      data_rounds <= 14'h3fff;
       spacing_active <= 14'h3fff;
-      first_round <= 1'b1;
-      live_period <= 1'b1;
       upcoming_marker <= 1'b1;
       round_marker <= 1'b0;
     end else begin
-      if (live_period) begin
-        upcoming_marker <= first_round | (data_rounds >= am_spacing);
-      end else begin
-        upcoming_marker <= (data_rounds == spacing_active);
-      end
+      upcoming_marker <= (data_rounds == spacing_active);
       if (round_start) begin
-        first_round <= 1'b0;
         round_marker <= upcoming_marker;
         if (upcoming_marker) begin
           data_rounds <= 14'd0;
           spacing_active <= am_spacing;
-          live_period <= first_round;
         end else begin
           data_rounds <= data_rounds + 14'd1;
         end
@@ -123,19 +133,23 @@ module port_tx_schedule (
   // INJECTION SPACING
   // Kinds 1 and 2 hit a lane at most once per marker period, so two flips
   // never cancel in one BIP3. Every kind keeps one clean data block after
-  // the previous injection, so errored blocks never overlap.
+  // the previous injection, so errored blocks never overlap. The lane
+  // compares and lane_used lag the request by a cycle, so a request is
+  // only acted on from its second busy cycle.
   logic        data_issue;
   logic        lane_match;
+  logic        busy_settled;
   logic        recent;
   logic [19:0] lane_hit;
   logic        lane_used;
   logic        inject_now;
 
   assign data_issue = issue_now & ~marker_now;
-  assign lane_match = (inject_lane[4:1] == pair_now);
+  assign lane_match = first_half ? first_match_q : second_match_q;
 
   assign inject_now = data_issue
                     & inject_busy
+                    & busy_settled
                     & ~inject_valid
                     & lane_match
                     & (inject_lane[0] | ~recent)
@@ -146,8 +160,10 @@ module port_tx_schedule (
       recent <= 1'b0;
       lane_hit <= '0;
       lane_used <= 1'b0;
+      busy_settled <= 1'b0;
     end else begin
       lane_used <= lane_hit[inject_lane];
+      busy_settled <= inject_busy;
       if (data_issue) begin
         recent <= inject_now & inject_lane[0];
       end
