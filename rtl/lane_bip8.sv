@@ -5,8 +5,8 @@ module lane_bip8 (
   input  logic [65:0] block,            // held for at least six cycles
   input  logic        block_valid,
   input  logic        step,             // two cycles after block_valid
-  input  logic        marker_position,  // with step: this block is a marker
-  input  logic        check,            // with step: compare its BIP3 field
+  input  logic        marker_position,  // with step, the block is a marker
+  input  logic        check,            // with step, compare its BIP3 field
   output logic        error             // one cycle
 );
 

@@ -6,7 +6,7 @@ module lane_block_lock (
   input  logic [1:0] header,
   output logic       block_lock,
   output logic       slip,            // one cycle
-  output logic       header_error     // one cycle: invalid header while locked
+  output logic       header_error     // one cycle, invalid header while locked
 );
 
   // Lock after 64 valid headers in a row. While locked, a window of 1024

@@ -14,8 +14,8 @@ module lane_clock_mux (
 );
 
   // Every flop here stays out of scan. The rx side keeps an asynchronous
-  // clear so that it can be switched off while rx_clk is stopped; the
-  // sequencer only forces it after the rx side has had time to let go on
+  // clear so that it can be switched off while rx_clk is stopped. The
+  // sequencer forces it only after the rx side has had time to let go on
   // its own, so a running rx_clk is not cut short.
   logic rx_clear_n;
 
@@ -50,9 +50,9 @@ module lane_clock_mux (
   end
 
   // TX SIDE
-  // The enable flop has no asynchronous clear: a tx reset arrives while
-  // tx_clk is high and would cut a pulse short. It follows the cleared
-  // synchronizer at the next falling edge instead.
+  // The enable flop has no asynchronous clear, because a tx reset arrives
+  // while tx_clk is high and would cut a pulse short. It follows the
+  // cleared synchronizer at the next falling edge instead.
   logic tx_clear_n;
   logic tx_select_meta;
   logic tx_select_sync;

@@ -13,8 +13,8 @@ module lane_config (
   // status
   input  logic [4:0]  locked,
   input  logic        loopback_active,
-  input  logic        rx_pin_reset,       // synchronized: rx_rst_n is asserted
-  input  logic        rx_domain_reset,    // synchronized: the receive domain is in reset
+  input  logic        rx_pin_reset,       // rx_rst_n is asserted, synchronized
+  input  logic        rx_domain_reset,    // the receive domain is in reset, synchronized
   input  logic        prbs_lock,          // synchronized
   input  logic        overflow,           // one cycle per FIFO overflow
   // LANE_CTRL
@@ -26,7 +26,7 @@ module lane_config (
   output logic        inject_request,     // toggle
   input  logic        inject_done,        // toggle
   // counter clears, to the receive domain
-  output logic [3:0]  clear_request,      // toggles: BIP, SH, AM_INVALID, PRBS
+  output logic [3:0]  clear_request,      // toggles for BIP, SH, AM_INVALID, PRBS
   // snapshot reads, to and from the receive domain
   output logic        snap_request,       // toggle
   output logic [4:0]  snap_address,
@@ -145,8 +145,9 @@ module lane_config (
   // REQUEST HANDLING
   // Receive registers are read through a snapshot. The receive domain is
   // given 256 core cycles to answer, since rx_clk can stop while rx_rst_n
-  // stays high; the access then ends with an error. A request that finds
-  // the receive domain still leaving its reset is held back until it is out.
+  // stays high, and the access then ends with an error. A request that
+  // finds the receive domain still leaving its reset is held back until it
+  // is out.
   logic       waiting;
   logic       issued;
   logic [7:0] wait_count;

@@ -166,7 +166,7 @@ module lane_fifo #(
   logic [WIDTH-1:0]         write_index_decoded;
   logic [WIDTH-1:0]         read_index_decoded;
   logic [WIDTH-1:0]         write_index_seen;       // read side
-  logic [WIDTH-1:0]         read_index_full;        // write side: read index + DEPTH
+  logic [WIDTH-1:0]         read_index_full;        // write side, read index + DEPTH
   logic                     full;
   logic                     write_enable;
 

@@ -177,7 +177,7 @@ module lane_marker_lock (
 
   // Once locked, the block at every expected position is passed on as a
   // marker whatever it holds. The block that completes the lock is the
-  // first one written; the one that loses it is not written.
+  // first one written, and the one that loses it is not written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid  <= 1'b0;

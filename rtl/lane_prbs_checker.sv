@@ -14,8 +14,8 @@ module lane_prbs_checker (
 );
 
   // A seed is the newest bits of one word. An all-zero seed is the lock-up
-  // state, so it is dropped and the next word seeds again; a lane stuck at 0
-  // therefore never locks. After a seed every word is compared with the
+  // state, so it is dropped and the next word seeds again, and a lane stuck
+  // at 0 never locks. After a seed every word is compared with the
   // prediction, a mismatch starts a new seed, and 64 clean words declare
   // lock. From then on the state runs free and every mismatching bit counts
   // once.

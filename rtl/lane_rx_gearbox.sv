@@ -11,7 +11,7 @@ module lane_rx_gearbox (
 
   // history holds the last 75 received bits, the newest word at the top.
   // bit_count is the number of bits of the block being assembled that are
-  // in history; the block is complete from 66 on, and then ends at history
+  // in history. The block is complete from 66 on, and then ends at history
   // bit 140 - bit_count.
   logic [74:0] history;
   logic [6:0]  bit_count;

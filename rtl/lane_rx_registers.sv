@@ -13,7 +13,7 @@ module lane_rx_registers (
   input  logic [13:0]   am_spacing,         // static
   input  logic          rx_prbs,            // static
   input  logic          prbs9,              // static
-  input  logic [3:0]    clear_request,      // toggles: BIP, SH, AM_INVALID, PRBS
+  input  logic [3:0]    clear_request,      // toggles for BIP, SH, AM_INVALID, PRBS
   input  logic          snap_request,       // toggle
   input  logic [4:0]    snap_address,       // held from before the toggle
   // to the core domain
@@ -134,20 +134,23 @@ module lane_rx_registers (
   end
 
   // SNAPSHOT
-  // A request is served two cycles after it is seen, so that a clear seen
-  // in the same cycle has already acted. The acknowledge toggles with the
-  // capture; the core side takes the data two synchronizer stages later.
-  // A capture in the cycle of an increment holds the value before it.
+  // A request is served in the cycle after it is seen, and the acknowledge
+  // toggles with the capture. The core side takes the data two synchronizer
+  // stages later. A clear that is seen but has not yet acted reads as 0,
+  // and a capture in the cycle of an increment holds the value before it.
   logic        request_sync;
   logic        request_seen;
-  logic [1:0]  request_delay;
+  logic        request_new;
+  logic [3:0]  clear_pending;
   logic [31:0] selected;
   logic [47:0] timer_hold;
   logic [31:0] timer_low;
   logic [31:0] timer_high;
 
-  assign timer_low  = timer_hold[31:0];
-  assign timer_high = {16'd0, timer_hold[47:32]};
+  assign timer_low     = timer_hold[31:0];
+  assign timer_high    = {16'd0, timer_hold[47:32]};
+  assign request_new   = request_sync ^ request_seen;
+  assign clear_pending = (clear_sync ^ clear_seen) | clear_pulse;
 
   sync_bit u_request_sync (
     .clk      (clk),
@@ -159,13 +162,11 @@ module lane_rx_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_seen     <= 1'b0;
-      request_delay    <= '0;
       snap_acknowledge <= 1'b0;
     end else begin
       request_seen     <= request_sync;
-      request_delay    <= {request_delay[0], request_sync ^ request_seen};
-      if (request_delay[1]) begin
-        snap_acknowledge <= request_seen;
+      if (request_new) begin
+        snap_acknowledge <= request_sync;
       end
     end
   end
@@ -177,7 +178,7 @@ module lane_rx_registers (
         selected = {7'd0, lane_map};
       end
       5'd4: begin
-        selected = prbs_errors;
+        selected = clear_pending[3] ? '0 : prbs_errors;
       end
       5'd5: begin
         selected = timer_low;
@@ -191,13 +192,13 @@ module lane_rx_registers (
     endcase
     for (int s = 0; s < 5; s++) begin
       if (snap_address == 5'(8 + s)) begin
-        selected = {16'd0, bip_count[s]};
+        selected = clear_pending[0] ? '0 : {16'd0, bip_count[s]};
       end
       if (snap_address == 5'(13 + s)) begin
-        selected = {16'd0, header_count[s]};
+        selected = clear_pending[1] ? '0 : {16'd0, header_count[s]};
       end
       if (snap_address == 5'(18 + s)) begin
-        selected = {16'd0, am_count[s]};
+        selected = clear_pending[2] ? '0 : {16'd0, am_count[s]};
       end
     end
   end
@@ -206,10 +207,10 @@ module lane_rx_registers (
     if (!rst_n) begin
       snap_data  <= '0;
       timer_hold <= '0;
-    end else if (request_delay[1]) begin
+    end else if (request_new) begin
       snap_data <= selected;
       if (snap_address == 5'd4) begin
-        timer_hold <= prbs_timer;
+        timer_hold <= clear_pending[3] ? '0 : prbs_timer;
       end
     end
   end

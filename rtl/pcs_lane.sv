@@ -38,7 +38,7 @@ module pcs_lane #(
 );
 
   // SCAN
-  // Chains are stitched in the flow; the ports are declared here.
+  // Chains are stitched in the flow, so scan_out is tied low here.
   assign scan_out = 2'b00;
 
   logic scan_in_unused;
