@@ -142,6 +142,10 @@ module lane_rx_registers (
   logic        request_seen;
   logic        request_new;
   logic [3:0]  clear_pending;
+  logic        pending_bip;
+  logic        pending_header;
+  logic        pending_am;
+  logic        pending_prbs;
   logic [31:0] selected;
   logic [47:0] timer_hold;
   logic [31:0] timer_low;
@@ -151,6 +155,10 @@ module lane_rx_registers (
   assign timer_high    = {16'd0, timer_hold[47:32]};
   assign request_new   = request_sync ^ request_seen;
   assign clear_pending = (clear_sync ^ clear_seen) | clear_pulse;
+  assign pending_bip    = clear_pending[0];
+  assign pending_header = clear_pending[1];
+  assign pending_am     = clear_pending[2];
+  assign pending_prbs   = clear_pending[3];
 
   sync_bit u_request_sync (
     .clk      (clk),
@@ -178,7 +186,7 @@ module lane_rx_registers (
         selected = {7'd0, lane_map};
       end
       5'd4: begin
-        selected = clear_pending[3] ? '0 : prbs_errors;
+        selected = pending_prbs ? '0 : prbs_errors;
       end
       5'd5: begin
         selected = timer_low;
@@ -192,13 +200,13 @@ module lane_rx_registers (
     endcase
     for (int s = 0; s < 5; s++) begin
       if (snap_address == 5'(8 + s)) begin
-        selected = clear_pending[0] ? '0 : {16'd0, bip_count[s]};
+        selected = pending_bip ? '0 : {16'd0, bip_count[s]};
       end
       if (snap_address == 5'(13 + s)) begin
-        selected = clear_pending[1] ? '0 : {16'd0, header_count[s]};
+        selected = pending_header ? '0 : {16'd0, header_count[s]};
       end
       if (snap_address == 5'(18 + s)) begin
-        selected = clear_pending[2] ? '0 : {16'd0, am_count[s]};
+        selected = pending_am ? '0 : {16'd0, am_count[s]};
       end
     end
   end
@@ -210,7 +218,7 @@ module lane_rx_registers (
     end else if (request_new) begin
       snap_data <= selected;
       if (snap_address == 5'd4) begin
-        timer_hold <= clear_pending[3] ? '0 : prbs_timer;
+        timer_hold <= pending_prbs ? '0 : prbs_timer;
       end
     end
   end
