@@ -73,6 +73,13 @@ module lane_rx_slot (
     .error           (bip_error)
   );
 
-  assign locked = block_lock && am_lock;
+  // Registered, because it crosses to the core domain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else begin
+      locked <= block_lock && am_lock;
+    end
+  end
 
 endmodule
