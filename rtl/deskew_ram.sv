@@ -1,4 +1,4 @@
-// Deskew bank: one fakeregfile_128x64 with both clocks on core_clk.
+// Deskew bank on one fakeregfile_128x64, with both clocks on core_clk.
 module deskew_ram (
   input  logic        clk,
   input  logic        write_enable,

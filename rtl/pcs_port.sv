@@ -1,4 +1,4 @@
-// One port's datapath: generator, bank crossbar, deskew, descrambler, checker and registers.
+// Datapath of one port, from the transmit generator to the receive checker.
 module pcs_port (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,4 +1,4 @@
-// Error counting on the descrambled stream: checked blocks, errored blocks, bit errors.
+// Counts checked blocks, errored blocks and bit errors on the descrambled stream.
 module port_checker (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,4 +1,4 @@
-// Bank write crossbar: four receive queue heads to the four banks by lane mod 4.
+// Bank write crossbar that moves the four receive queue heads to the banks by lane mod 4.
 module port_crossbar (
   input  logic         core_clk,
   input  logic         core_rst_n,

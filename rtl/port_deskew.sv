@@ -24,9 +24,9 @@ module port_deskew (
 
   localparam int LANES = 20;
   localparam int ROWS_PER_LANE = 25;
-  localparam logic [4:0] WINDOW_LIMIT = 5'd20;   // rows written since a marker
+  localparam logic [4:0] WINDOW_LIMIT = 5'd21;   // rows written since a marker
   localparam logic [4:0] FULL = 5'd25;
-  localparam logic [8:0] QUIET_CYCLES = 9'd320;     // about 24 blocks
+  localparam logic [8:0] QUIET_CYCLES = 9'd320;  // about 24 blocks
 
   localparam logic [1:0] HUNT = 2'd0;
   localparam logic [1:0] WINDOW = 2'd1;
@@ -145,7 +145,7 @@ module port_deskew (
   // A window opens only on a marker that follows QUIET_CYCLES without any
   // marker, so it starts at the first marker of a round and never in the
   // middle of a round that a restart cut. A round that can align is spread
-  // over less than the window limit (20 blocks, 264 cycles).
+  // over less than the window limit (21 blocks, 277 cycles).
   logic [8:0] quiet_count;
   logic       quiet;
   logic       any_marker;
@@ -198,10 +198,10 @@ module port_deskew (
   assign window_complete = (state == WINDOW) & (&marked);
 
   // READ ISSUE
-  // Lanes 2j and 2j+1 are read together once both hold an unread row. The
-  // pair after a marker is a marker slot, found by lane 0 reaching its
-  // recorded marker row; in that round every lane must be at its marker row
-  // and in any other round none may be.
+  // Lanes 2j and 2j+1 are read together once both hold an unread row. A
+  // round that starts with lane 0 at its recorded marker row follows a
+  // marker slot. In that round every lane must be at its marker row, and
+  // in any other round none may be.
   logic [9:0]  pair;            // one-hot j
   logic        slot_round;
   logic        first_pending;

@@ -1,4 +1,4 @@
-// Port register block behind the preg bus: control, status, injection, counters and snapshot.
+// Port registers behind the preg bus, with the alignment counters and the snapshot.
 module port_registers (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -83,8 +83,8 @@ module port_registers (
   end
 
   // INJECTION REQUEST
-  // While BUSY the request is held as it is: a write with GO is dropped,
-  // and a write without GO changes nothing. Kind 3 and lanes above 19 are
+  // While BUSY the request is held as it is. A write with GO is then
+  // dropped, and a write without GO changes nothing. Kind 3 and lanes above 19 are
   // dropped too.
   logic inject_write;
   logic inject_go;

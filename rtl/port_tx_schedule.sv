@@ -19,7 +19,7 @@ module port_tx_schedule (
 
   // FRAME COUNTER
   // One count per tx_clk cycle, 33 per frame. Rounds are issued at words
-  // 0, 6, 13, 19 and 26; a round occupies five words, one lane group each.
+  // 0, 6, 13, 19 and 26, and each takes five words, one per lane group.
   logic [5:0] frame_word;
   logic       word_active;
   logic [2:0] word_group;
