@@ -26,11 +26,11 @@ PIPELINE := model/murphi/deskew_pipeline.m
 model:
 	@command -v rumur > /dev/null || { echo "rumur is not installed (Debian package rumur)"; exit 1; }
 	$(MURPHI_CHECK) $(MESSAGES) messages pass $(MURPHI_OUT)
-	$(MURPHI_CHECK) $(MESSAGES) messages_no_window "lanes aligned to markers of different rounds" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false
-	$(MURPHI_CHECK) $(MESSAGES) messages_any_lock "second marker of a lane in one window" $(MURPHI_OUT) LOCKED_ONLY=false
-	$(MURPHI_CHECK) $(MESSAGES) messages_first_failure "SKEW_ERROR only for skew past the accepted limit" $(MURPHI_OUT) SECOND_FAILURE=false
+	$(MURPHI_CHECK) $(MESSAGES) messages_no_window "lanes aligned to markers of different rounds" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false ROUND_START=false
+	$(MURPHI_CHECK) $(MESSAGES) messages_any_lock "SKEW_ERROR only for skew past the accepted limit" $(MURPHI_OUT) LOCKED_ONLY=false
+	$(MURPHI_CHECK) $(MESSAGES) messages_any_marker "SKEW_ERROR only for skew past the accepted limit" $(MURPHI_OUT) ROUND_START=false
 	$(MURPHI_CHECK) $(PIPELINE) pipeline pass $(MURPHI_OUT)
-	$(MURPHI_CHECK) $(PIPELINE) pipeline_no_window_skew "unread row overwritten" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false LATE_LOCK=false LOSSES=0
-	$(MURPHI_CHECK) $(PIPELINE) pipeline_no_window_late "lanes aligned to markers of different rounds" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false SKEW_MAX=1 LOSSES=0
-	$(MURPHI_CHECK) $(PIPELINE) pipeline_any_lock "two markers of one lane in one window" $(MURPHI_OUT) LOCKED_ONLY=false
+	$(MURPHI_CHECK) $(PIPELINE) pipeline_no_window_skew "unread row overwritten" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false ROUND_START=false LATE_LOCK=false LOSSES=0
+	$(MURPHI_CHECK) $(PIPELINE) pipeline_no_window_late "lanes aligned to markers of different rounds" $(MURPHI_OUT) WINDOW_RULE=false LOCKED_ONLY=false ROUND_START=false SKEW_MAX=1 LOSSES=0
+	$(MURPHI_CHECK) $(PIPELINE) pipeline_any_lock "unread row overwritten" $(MURPHI_OUT) LOCKED_ONLY=false
 	$(MURPHI_CHECK) $(PIPELINE) pipeline_margin_1 "row read and written at one edge" $(MURPHI_OUT) LIMIT=3 ACCEPTED=2

@@ -1,24 +1,27 @@
 from .pcs import LANES
 
 DEPTH = 25
-WINDOW_MARGIN = 4          # window fails at 21 data blocks past a marker
+WINDOW_LIMIT = 20           # data blocks past a marker that fail the window
+ROUND_GAP = 511 / 13.2      # 511 core cycles without a marker, in block times
 
 
 class Deskew:
     """Deskew and reorder of one port at block level.
 
     Each lane has its own ring of `depth` rows. Marker blocks are not stored;
-    the write address at each marker is recorded. The alignment window opens
-    at the first marker after a restart and fails when a lane that has its
-    marker has written `depth - margin` data blocks before every lane has its
-    marker. `window_rule=False` gives the plan without that rule, which aligns
-    as soon as every lane has a marker.
+    the write address at each marker is recorded. Once every lane is locked,
+    a window opens at the first marker of a round (the first marker after
+    ROUND_GAP without one). It fails when a lane that has its marker has
+    written `limit` data blocks past it, or brings a second marker. A write
+    into an unread row is an overrun. `window_rule=False` gives the plan
+    before the review: align as soon as every lane has a marker, with none
+    of these checks.
     """
 
-    def __init__(self, am_spacing, depth=DEPTH, margin=WINDOW_MARGIN, window_rule=True, lanes=LANES):
+    def __init__(self, am_spacing, depth=DEPTH, limit=WINDOW_LIMIT, window_rule=True, lanes=LANES):
         self.am_spacing = am_spacing
         self.depth = depth
-        self.limit = depth - margin
+        self.limit = limit
         self.window_rule = window_rule
         self.lanes = lanes
         self.rows = [[None] * depth for _ in range(lanes)]
@@ -29,6 +32,8 @@ class Deskew:
         self.read = [0] * lanes
         self.since_marker = [0] * lanes
         self.have_marker = [False] * lanes
+        self.locked = [False] * lanes
+        self.last_marker = None
         self.state = "search"
         self.alignments = 0
         self.losses = 0
@@ -38,17 +43,34 @@ class Deskew:
         self.output = []
 
     def restart(self, reason, time=None):
-        if self.state == "aligned":
+        if self.state == "aligned" and reason != "realign":
             self.losses += 1
+        if reason in ("skew", "second marker", "overrun"):
+            self.skew_errors += 1
         self.realign_log.append((time, reason))
         self.state = "search"
         self.have_marker = [False] * self.lanes
 
+    def lock(self, lane):
+        self.locked[lane] = True
+
+    def loss(self, lane, time=None):
+        self.locked[lane] = False
+        self.restart("lane loss", time)
+
     def write(self, item, time=None):
         lane = item.lane
         if item.marker:
+            round_start = self.last_marker is None or time - self.last_marker >= ROUND_GAP
+            self.last_marker = time
             self.marker_address[lane] = self.write_pointer[lane]
+            if self.state == "window" and self.have_marker[lane]:
+                if self.window_rule:
+                    self.restart("second marker", time)
+                    return
             if self.state == "search":
+                if self.window_rule and not (all(self.locked) and round_start):
+                    return
                 self.state = "window"
                 self.have_marker = [False] * self.lanes
             if self.state == "window":
@@ -63,12 +85,13 @@ class Deskew:
         if self.state == "window" and self.have_marker[lane]:
             self.since_marker[lane] += 1
             if self.window_rule and self.since_marker[lane] >= self.limit:
-                self.skew_errors += 1
                 self.restart("skew", time)
         elif self.state == "aligned":
             self.written[lane] += 1
             if self.written[lane] - self.read[lane] > self.depth:
                 self.overwritten.append((time, lane))
+                if self.window_rule:
+                    self.restart("overrun", time)
 
     def _align(self):
         self.state = "aligned"

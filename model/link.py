@@ -1,5 +1,5 @@
 from .checker import Checker
-from .deskew import DEPTH, WINDOW_MARGIN, Deskew
+from .deskew import DEPTH, WINDOW_LIMIT, Deskew
 from .pcs import GROUPS, LANES, SCRAMBLER_SEED, SLOTS, Generator, lane_streams
 from .phy import SLOT_BITS, WORD_BITS, bits_word, block_bits, deinterleave, transmit_words, word_bits
 from .receive import LaneReceiver
@@ -39,15 +39,17 @@ class PortResult:
 
 def run_port(rounds, am_spacing=63, injections=(), line_flips=(), skew=None, phy=False,
              partition_delay=None, seed=SCRAMBLER_SEED, spacing=True, depth=DEPTH,
-             margin=WINDOW_MARGIN, window_rule=True, lane_lock_time=None, realign_at=()):
+             limit=WINDOW_LIMIT, window_rule=True, lane_lock_time=None, realign_at=()):
     """Generator to checker for one port.
 
     `line_flips` holds (pcs_lane, lane_block, block_bit) errors on the line.
     `skew` delays PCS lanes at the deskew, in blocks. With `phy` the lanes go
     through the transmit gearbox and interleave, and `partition_delay` puts
     that many bits ahead of each partition's received line.
-    `lane_lock_time` holds each lane's entries back until that time, as a
-    late marker lock would. `realign_at` lists times at which REALIGN is written.
+    `lane_lock_time` holds each lane's entries back until its first marker at
+    or after that time, as a late marker lock would. `realign_at` lists times
+    at which REALIGN is written. A lane counts as locked at the deskew from
+    its first entry after a lock until its lane_locked falls.
     """
     generator = Generator(am_spacing, seed, spacing)
     for injection in injections:
@@ -74,28 +76,44 @@ def run_port(rounds, am_spacing=63, injections=(), line_flips=(), skew=None, phy
     lock_time = lane_lock_time or [0] * LANES
     events = []
     for receiver in receivers:
-        for item in receiver.items:
-            if item.time >= lock_time[item.lane]:
-                events.append((item.time + skew[item.lane], item.lane, item))
-        for time in receiver.losses:
-            events.append((time + skew[receiver.last_lane], -1, None))
+        lane_events = [(item.time, 1, item) for item in receiver.items]
+        lane_events += [(time, 0, lane) for time, lane in receiver.losses]
+        lane_events.sort(key=lambda event: (event[0], event[1]))
+        locked = False
+        for time, kind, value in lane_events:
+            if kind == 0:
+                if locked:
+                    events.append((time + skew[value], -1, "loss", value))
+                locked = False
+                continue
+            item = value
+            if not locked:
+                if item.time < lock_time[item.lane] or not item.marker:
+                    continue
+                locked = True
+                events.append((item.time + skew[item.lane], -1, "lock", item.lane))
+            events.append((item.time + skew[item.lane], item.lane, "item", item))
     for time in realign_at:
-        events.append((time, -1, None))
+        events.append((time, -1, "realign", None))
     # Skewed lanes run past the end of the others; cut the run where the first lane ends.
     events = [event for event in events if event[0] < rounds]
     events.sort(key=lambda event: (event[0], event[1]))
 
-    deskew = Deskew(am_spacing, depth, margin, window_rule)
+    deskew = Deskew(am_spacing, depth, limit, window_rule)
     checker = Checker()
     index = 0
     while index < len(events):
         time = events[index][0]
         while index < len(events) and events[index][0] == time:
-            item = events[index][2]
-            if item is None:
-                deskew.restart("lane loss or realign", time)
+            _, _, kind, value = events[index]
+            if kind == "item":
+                deskew.write(value, time)
+            elif kind == "lock":
+                deskew.lock(value)
+            elif kind == "loss":
+                deskew.loss(value, time)
             else:
-                deskew.write(item, time)
+                deskew.restart("realign", time)
             index += 1
         deskew.read_rounds(time)
         checker.consume(deskew.output)

@@ -36,8 +36,8 @@ def _marker_matches(block, lane):
 class LaneReceiver:
     """One receive slot: block lock with slip, marker lock, BIP-8 and sync header checks.
 
-    Entries go to `items` while the slot is locked, and the times at which
-    lane_locked fell to `losses`. Times are in blocks of line time.
+    Entries go to `items` while the slot is locked, and (time, lane) pairs
+    for each fall of lane_locked to `losses`. Times are in blocks of line time.
     """
 
     def __init__(self, am_spacing):
@@ -81,7 +81,7 @@ class LaneReceiver:
 
     def _drop_marker_lock(self):
         if self.am_state == "locked":
-            self.losses.append(self.time)
+            self.losses.append((self.time, self.lane))
         self.am_state = "search"
         self.lane = None
         self.bip_valid = False

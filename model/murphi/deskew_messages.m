@@ -9,10 +9,11 @@ const
   CAPACITY: 1;                -- entries queued per lane between line and deskew
   LIMIT: 3;                   -- window fails at this many data blocks past a marker
   SKEW_MAX: 4;
-  ACCEPTED: 1;                -- skew that always aligns: LIMIT - CAPACITY - 1
+  ACCEPTED: 2;                -- skew that always aligns without SKEW_ERROR
+  GAP: 3;                     -- block times without a marker before a round starts
   WINDOW_RULE: true;          -- false: align once every lane has a marker
   LOCKED_ONLY: true;          -- false: a window may open while a lane is not locked
-  SECOND_FAILURE: true;       -- false: every failed window sets SKEW_ERROR
+  ROUND_START: true;          -- false: a window may open at any marker of a round
 
 type
   lane_t: 0..LANES-1;
@@ -23,6 +24,7 @@ type
   unread_t: 0..DEPTH;
   since_t: 0..LIMIT;
   position_t: 0..SPACING;
+  quiet_t: 0..GAP;
   port_t: enum { SEARCH, WINDOW, ALIGNED };
 
 var
@@ -36,7 +38,7 @@ var
 
   -- deskew
   port: port_t;
-  failed_before: boolean;     -- the last window since the restart failed
+  quiet: quiet_t;             -- block times since the last marker, up to GAP
   have_marker: array [lane_t] of boolean;
   marker_id: array [lane_t] of id_t;
   since: array [lane_t] of since_t;
@@ -78,7 +80,7 @@ begin
   return forall l: lane_t do up[l] endforall;
 end;
 
-procedure drop_alignment();
+procedure restart();
 begin
   port := SEARCH;
   for l: lane_t do
@@ -94,21 +96,10 @@ begin
   undefine read_round;
 end;
 
-procedure restart();
-begin
-  failed_before := false;
-  drop_alignment();
-end;
-
--- A window that opens in the middle of a marker round fails once, so only a
--- second failure in a row is taken as skew.
 procedure window_failed();
 begin
-  if failed_before | !SECOND_FAILURE then
-    skew_flag := true;
-  endif;
-  failed_before := true;
-  drop_alignment();
+  skew_flag := true;
+  restart();
 end;
 
 procedure align();
@@ -134,10 +125,13 @@ end;
 -- MESSAGES AT THE DESKEW
 
 procedure marker(lane: lane_t; id: id_t);
+var round_start: boolean;
 begin
+  round_start := quiet = GAP;
+  quiet := 0;
   switch port
   case SEARCH:
-    if all_up() | !LOCKED_ONLY then
+    if (all_up() | !LOCKED_ONLY) & (round_start | !ROUND_START) then
       port := WINDOW;
       have_marker[lane] := true;
       marker_id[lane] := id;
@@ -209,6 +203,7 @@ begin
     undefine queue[l];
   endfor;
   skew_flag := false;
+  quiet := 0;
   restart();
 end;
 
@@ -239,6 +234,9 @@ begin
   endfor;
   time := (time + 1) % IDS;
   ticked := true;
+  if quiet < GAP then
+    quiet := quiet + 1;
+  endif;
 end;
 
 ruleset l: lane_t do

@@ -11,11 +11,13 @@ const
   LIMIT: 2;                   -- window fails at this many data blocks
   SKEW_MAX: 5;
   ACCEPTED: 1;                -- LIMIT - 1: skew that must align
+  GAP: 3;                     -- block times without a marker before a round starts
   QUEUE: 3;                   -- partition head register and FIFO entries
   LOSSES: 1;
   LATE_LOCK: true;            -- a lane may lock at any marker, not only its first
   WINDOW_RULE: true;          -- false: align once every lane has a marker
   LOCKED_ONLY: true;          -- false: a window may open while a lane is not locked
+  ROUND_START: true;          -- false: a window may open at any marker of a round
 
 type
   lane_t: 0..LANES-1;
@@ -26,6 +28,7 @@ type
   skew_t: 0..SKEW_MAX;
   queue_t: 0..QUEUE;
   since_t: 0..LIMIT;
+  quiet_t: 0..GAP;
   round_t: 0..SPACING-1;
   pair_t: 0..1;
   port_t: enum { SEARCH, WINDOW, ALIGNED };
@@ -76,6 +79,7 @@ var
 
   -- deskew
   port: port_t;
+  quiet: quiet_t;             -- block times since the last marker, up to GAP
   marker_address: array [lane_t] of row_t;
   marker_id: array [lane_t] of id_t;
   have_marker: array [lane_t] of boolean;
@@ -185,9 +189,14 @@ end;
 
 -- Marker leaving the crossbar register: record its address, run the window.
 procedure marker(lane: lane_t; id: id_t);
-var all_in: boolean;
+var all_in, round_start: boolean;
 begin
+  round_start := quiet = GAP;
+  quiet := 0;
   if port = SEARCH & LOCKED_ONLY & !(forall l: lane_t do up[l] endforall) then
+    return;
+  endif;
+  if port = SEARCH & ROUND_START & !round_start then
     return;
   endif;
   marker_address[lane] := write_pointer[lane];
@@ -255,6 +264,7 @@ begin
     write_pointer[l] := 0;
   endfor;
   losses := 0;
+  quiet := 0;
   for b: bank_t do
     priority[b] := false;
     crossbar[b].valid := false;
@@ -479,6 +489,9 @@ begin
   if phase = CYCLES - 1 then
     phase := 0;
     time := (time + 1) % IDS;
+    if quiet < GAP then
+      quiet := quiet + 1;
+    endif;
   else
     phase := phase + 1;
   endif;

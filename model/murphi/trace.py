@@ -16,12 +16,12 @@ def events(lines):
     in_trace = False
     for line in lines:
         line = line.strip()
-        if "error trace" in line:
+        if "error trace" in line or line.endswith("violated:"):
             in_trace = True
             continue
         if not in_trace:
             continue
-        if line.startswith("End of the error trace"):
+        if line.startswith("End of the error trace") or line.startswith("Status:"):
             break
         match = re.match(r'^(Startstate|Rule) "([^"]+)"(.*) fired\.$', line)
         if match:
@@ -44,6 +44,7 @@ def main(path):
         lines = log.readlines()
     failure = [lines[index + 2].strip() for index, line in enumerate(lines[:-2])
                if "error trace for the error" in line]
+    failure += [line.strip().rstrip(":") for line in lines if line.strip().endswith("violated:")]
     print(failure[0] if failure else "no error trace")
     state = {}
     for rule, changes, state in events(lines):

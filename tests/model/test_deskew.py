@@ -1,9 +1,7 @@
 import unittest
 
-from model.deskew import DEPTH, WINDOW_MARGIN
+from model.deskew import WINDOW_LIMIT as LIMIT, Deskew
 from model.link import run_port
-
-LIMIT = DEPTH - WINDOW_MARGIN
 
 
 def skewed(lane, blocks):
@@ -18,13 +16,29 @@ class DeskewTest(unittest.TestCase):
             result = run_port(400, skew=skewed(11, blocks))
             counts = result.counts()
             self.assertEqual((counts["alignments"], counts["skew_errors"], counts["errored"]), (1, 0, 0))
-            self.assertGreater(result.checked, 4000)
+            self.assertGreater(result.checked, 3000)
 
     def test_skew_past_limit(self):
-        result = run_port(400, skew=skewed(11, LIMIT + 1))
-        counts = result.counts()
-        self.assertEqual(counts["alignments"], 0)
+        for blocks in (LIMIT, LIMIT + 2, 39):
+            counts = run_port(400, skew=skewed(11, blocks)).counts()
+            self.assertEqual(counts["alignments"], 0)
+            self.assertGreater(counts["skew_errors"], 0)
+
+    @unittest.expectedFailure
+    def test_wide_skew_sets_skew_error(self):
+        # Listed miss: at AM_SPACING 63 a skew of 26 to 38 blocks leaves no gap of
+        # 511 core cycles between marker rounds, so no window ever opens and
+        # SKEW_ERROR stays clear, against the specification's "22 blocks or more
+        # always sets SKEW_ERROR".
+        counts = run_port(400, skew=skewed(11, 30)).counts()
         self.assertGreater(counts["skew_errors"], 0)
+
+    def test_skew_aliases_past_period(self):
+        # Markers carry no round number: 45 blocks late is 19 blocks early
+        # against the next round, so the port aligns one round apart.
+        result = run_port(500, skew=skewed(11, 45))
+        self.assertEqual(result.deskew.alignments, 1)
+        self.assertGreater(result.errored, 500)
 
     def test_thirty_blocks_without_window(self):
         # The early lanes overwrite their first rows before lane 0's marker arrives,
@@ -46,7 +60,7 @@ class DeskewTest(unittest.TestCase):
         self.assertGreater(without.errored, 700)
         with_rule = run_port(600, skew=skew, lane_lock_time=lock_time)
         counts = with_rule.counts()
-        self.assertEqual((counts["alignments"], counts["skew_errors"], counts["errored"]), (1, 1, 0))
+        self.assertEqual((counts["alignments"], counts["skew_errors"], counts["errored"]), (1, 0, 0))
 
     def test_corrupted_marker(self):
         result = run_port(400, line_flips=[(7, 192, 5)])
@@ -57,7 +71,7 @@ class DeskewTest(unittest.TestCase):
     def test_realign_first_block_loads_descrambler(self):
         result = run_port(400, realign_at=[230])
         counts = result.counts()
-        self.assertEqual((counts["alignments"], counts["losses"], counts["errored"]), (2, 1, 0))
+        self.assertEqual((counts["alignments"], counts["losses"], counts["errored"]), (2, 0, 0))
 
     def test_lane_loss_realigns(self):
         flips = [(3, index, 0) for index in range(200, 266)]
@@ -75,3 +89,52 @@ class DeskewTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class Entry:
+    def __init__(self, marker, lane):
+        self.marker = marker
+        self.lane = lane
+        self.header_ok = True
+        self.payload = 0
+
+
+class LineUpTest(unittest.TestCase):
+    """Two lanes fed by hand: spacing 7, ring of 5, window limit 3."""
+
+    def feed(self, deskew, time, skip=None):
+        for lane in range(2):
+            position = time % 8
+            if (time, lane) == skip:
+                continue
+            deskew.write(Entry(position == 0, lane), time)
+        deskew.read_rounds(time)
+
+    def make(self):
+        deskew = Deskew(7, depth=5, limit=3, lanes=2)
+        deskew.lock(0)
+        deskew.lock(1)
+        return deskew
+
+    def test_lined_up(self):
+        deskew = self.make()
+        for time in range(8, 60):
+            self.feed(deskew, time)
+        self.assertEqual((deskew.alignments, deskew.losses, deskew.realign_log), (1, 0, []))
+
+    def test_lost_block_realigns(self):
+        deskew = self.make()
+        for time in range(8, 60):
+            self.feed(deskew, time, skip=(20, 1))
+        self.assertEqual(deskew.realign_log[0][1], "marker address")
+        self.assertEqual(deskew.losses, 1)
+
+    def test_stalled_lane_overruns(self):
+        deskew = self.make()
+        for time in range(8, 12):
+            self.feed(deskew, time)
+        for time in range(12, 20):
+            deskew.write(Entry(time % 8 == 0, 0), time)
+            deskew.read_rounds(time)
+        self.assertEqual(deskew.realign_log[0][1], "overrun")
+        self.assertEqual(deskew.skew_errors, 1)

@@ -50,6 +50,7 @@ def reciprocal(poly, degree):
 class PrbsTest(unittest.TestCase):
     def test_prbs9_period(self):
         bits = PrbsGenerator(PRBS9).bits(3 * 511)
+        self.assertEqual(berlekamp_massey(bits[:100]), (1 | (1 << 5) | (1 << 9), 9))
         self.assertEqual(bits[:511], bits[511:1022])
         for divisor in (7, 73):
             self.assertNotEqual(bits[:511], bits[divisor:511 + divisor])
@@ -87,6 +88,12 @@ class PrbsTest(unittest.TestCase):
             checker = self.feed(taps, 300, inject={150})
             self.assertTrue(checker.locked)
             self.assertEqual(checker.errors, 1)
+
+    def test_line_error_counts_once(self):
+        # A flip among the newest bits of a word would also reach a checker
+        # that reseeded from the data, and then count again.
+        for taps in (PRBS31, PRBS9):
+            self.assertEqual(self.feed(taps, 300, flip={150: 45}).errors, 1)
 
     def test_each_injection_counts_once(self):
         checker = self.feed(PRBS31, 300, inject={100, 101, 140})
