@@ -1,7 +1,9 @@
 #!/bin/bash
-# Usage: check.sh MODEL.m NAME EXPECT OUT_DIR [CONSTANT=VALUE ...]
-# EXPECT is "pass", or the text of the assertion or invariant the run must fail on.
 set -u
+if [ $# -lt 4 ]; then
+  echo "usage: check.sh MODEL.m NAME pass|FAILURE_TEXT OUT_DIR [CONSTANT=VALUE ...]"
+  exit 1
+fi
 source=$1
 name=$2
 expect=$3

@@ -1,5 +1,3 @@
--- Deskew and reorder of one port as messages between lanes and the deskew
-
 const
   LANES: 3;
   DEPTH: 4;                   -- rows of one lane's ring

@@ -1,5 +1,3 @@
--- Deskew and reorder of one port, cycle by cycle, at reduced size
-
 const
   LANES: 4;
   BANKS: 2;                   -- lane l is in bank l mod 2

@@ -1,11 +1,9 @@
-"""Print a rumur counterexample as a short list of events."""
-
 import re
 import sys
 
-SHOWN = re.compile(r"^(port|up\[|skew\[|losses|marker_id|marker_address|have_marker|since|window|"
-                   r"aligned|lane_state|read_address\.(pair|rows)|unread|reads\[|offset|skew_flag)")
-FINAL = re.compile(r"^(read_address|bank_input|crossbar|unread|reads\[)")
+SHOWN = re.compile(r"^(port|up\[|losses|marker_id|marker_address|have_marker|since|"
+                   r"read_address\.(pair|rows)|unread|skew_flag)")
+FINAL = re.compile(r"^(read_address|bank_input|crossbar|unread)")
 CLOCK = ("time", "phase")
 
 
