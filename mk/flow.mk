@@ -7,9 +7,10 @@ STAGE := flow/lib/run_stage.sh
 # DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# Placement is timed in func mode
+# Placement is timed in func mode, the tree in loopback too
 SDC_pcs_lane ?= constraints/pcs_lane/func.sdc
 SDC_pcs_tgc ?= constraints/pcs_tgc/func.sdc
+LOOPBACK_SDC_pcs_lane ?= constraints/pcs_lane/loopback.sdc
 
 LANE_LEF := $(FLOW_OUT)/pcs_lane/pcs_lane.lef
 LANE_LIB := $(FLOW_OUT)/pcs_lane/pcs_lane.lib
@@ -20,11 +21,11 @@ openroad_stage = $(call flow_env,$(1)) $(3) openroad -exit -no_init -threads $(T
 flow_lib := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
-.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail,$(design)-$(stage)))
-.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-image pcs_tgc-image
+.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
+.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-loopback
 
 flow: flow-lane flow-tgc
-flow-lane: pcs_lane-detail pcs_lane-model pcs_lane-image
+flow-lane: pcs_lane-detail pcs_lane-model pcs_lane-image pcs_lane-loopback
 flow-tgc: pcs_tgc-place pcs_tgc-image
 
 pin-maps:
@@ -69,6 +70,22 @@ pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
 	  $(call openroad_stage,$*,flow/lib/detail.tcl)
 	@cat $(FLOW_OUT)/$*/4_detail_slack.rpt
+
+# CLOCK TREE
+# Insertion and skew are measured in func at the tree stage, and in
+# loopback for the partition, whose receive registers then run on tx_clk.
+pcs_lane-cts pcs_tgc-cts: %-cts: %-detail
+	@$(STAGE) $(FLOW_OUT)/$*/5_cts.odb $(FLOW_OUT)/$*/5_cts.log \
+	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(SDC_$*) \
+	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  $(call openroad_stage,$*,flow/lib/cts.tcl)
+	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/$*/5_cts_latency.rpt
+
+pcs_lane-loopback: pcs_lane-cts
+	@$(STAGE) $(FLOW_OUT)/pcs_lane/5_cts_loopback.slack $(FLOW_OUT)/pcs_lane/5_cts_loopback.log \
+	  flow/lib/clock_report.tcl $(flow_lib) $(LOOPBACK_SDC_pcs_lane) $(FLOW_OUT)/pcs_lane/5_cts.odb -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/clock_report.tcl,SDC=$(LOOPBACK_SDC_pcs_lane) REPORT=$(FLOW_OUT)/pcs_lane/5_cts_loopback)
+	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/pcs_lane/5_cts_loopback.latency
 
 pcs_lane-model: pcs_lane-detail
 	@$(STAGE) $(LANE_LIB) $(FLOW_OUT)/pcs_lane/model.log \

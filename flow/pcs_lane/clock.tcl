@@ -1,0 +1,116 @@
+set block [ord::get_db_block]
+
+# Driver of a net, as an instance
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# RECEIVE CLOCK MUX
+# The receive logic spans the partition from the capture register at the
+# west pins to the FIFO write side at the east end. Its tree starts at the
+# glitch-free mux, which is moved to the centre of the partition, so rx_clk
+# from the west pin and tx_clk from the east pin each run half the length
+# and the tree reaches both ends alike. The mux cells are the combinational
+# cells between the rx_clk port and the receive tree, with the mux's own
+# control flops. Synthesis gave them the smallest drive, so they are
+# upsized.
+set mux_cells {}
+set nets [list [$block findNet rx_clk]]
+while { [llength $nets] } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+         || [dict exists $mux_cells [$inst getName]] } {
+      continue
+    }
+    dict set mux_cells [$inst getName] $inst
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match u_clock_mux.* [$inst getName]] } {
+    dict set mux_cells [$inst getName] $inst
+  }
+}
+set core [$block getCoreArea]
+set centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set centre_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+foreach inst [dict values $mux_cells] {
+  $inst setLocation $centre_x $centre_y
+  set master [[$inst getMaster] getName]
+  if { [regexp {^[A-Z0-9]+x1_ASAP7_75t_} $master] && ![regexp {^(DFF|SDF|ICG)} $master] } {
+    set stronger [regsub {x1_ASAP7_75t_.*$} $master x2_ASAP7_75t_L]
+    if { [[ord::get_db] findMaster $stronger] ne "NULL" } {
+      replace_cell [$inst getName] $stronger
+    }
+  }
+}
+puts "[dict size $mux_cells] clock mux cells at the centre"
+
+# BRANCHES TAKEN OFF THE TREE
+# The mux's tx_clk inputs leave the tree, so that the tree builder does not
+# delay them to the registers' insertion: in loopback the receive tree must
+# start early, as it does from rx_clk. The forwarded clock's inverter leaves
+# it too and is hung on the tx_data registers' leaf after the tree, so
+# tx_clk_out keeps the insertion of the word it frames.
+set mux_pins {}
+set forward_pin ""
+foreach iterm [[$block findNet tx_clk] getITerms] {
+  set inst [$iterm getInst]
+  if { [dict exists $mux_cells [$inst getName]] && ![string match u_clock_mux.* [$inst getName]] } {
+    lappend mux_pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+}
+set net [[$block findBTerm tx_clk_out] getNet]
+while { $forward_pin eq "" } {
+  set inst [net_driver $net]
+  set input [lindex [lmap iterm [$inst getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0]
+  if { [[$input getNet] getName] eq "tx_clk" } {
+    set forward_pin [$inst getName]/[[$input getMTerm] getName]
+  }
+  set net [$input getNet]
+}
+foreach pin [list {*}$mux_pins $forward_pin] {
+  disconnect_pin tx_clk [get_pins $pin]
+}
+detailed_placement
+
+# TREES
+# Every clock root gets its own tree. The tree builder gives the clock gates
+# a tree of their own from the root and delays it by the insertion of the
+# registers below them. Wide LVT buffers keep the insertion short, and the
+# trunks take double width and spacing.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -apply_ndr half
+
+# BRANCHES HUNG BACK
+# The mux inputs take a buffer of their own at the root net, placed midway
+# to the mux, and the inverter joins the leaf net of the tx_data[0]
+# register.
+foreach pin $mux_pins {
+  connect_pin tx_clk [get_pins $pin]
+}
+set port_x [[[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox] xMin]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net tx_clk -load_pins [get_pins $mux_pins] \
+  -location [list [expr { ($port_x + $centre_x) / 2000.0 }] [expr { $centre_y / 1000.0 }]] \
+  -buffer_name tx_clk_mux_branch -net_name tx_clk_mux
+
+set inst [net_driver [[$block findBTerm {tx_data[0]}] getNet]]
+while { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+  set inst [net_driver [[$inst findITerm A] getNet]]
+}
+connect_pin [[[$inst findITerm CLK] getNet] getName] [get_pins $forward_pin]
