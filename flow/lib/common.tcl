@@ -48,10 +48,6 @@ proc read_constraints { } {
   if { [llength $warnings] } {
     error "$::env(SDC): [llength $warnings] warnings, the first: [lindex $warnings 0]"
   }
-  if { $::env(DESIGN) eq "pcs_tgc" } {
-    # The bank has a typical view only
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
-  }
 }
 
 # Worst and total negative setup slack of the paths each clock captures

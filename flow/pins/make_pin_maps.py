@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
-"""Write the pin maps of pcs_lane and pcs_tgc from the port tables of doc/interface.rst.
-
-Each edge lists its port groups from south to north. Every port of the
-interface tables must fall in exactly one group.
-"""
 import argparse
 import re
 import sys
 from pathlib import Path
 
 LANES = 8
+
+# Each edge lists its port groups from south to north. Every port of the
+# interface tables must fall in exactly one group, and bus bits run upward.
 
 # PARTITION
 # The PHY side: transmit word, forwarded clock, receive clock and word.
