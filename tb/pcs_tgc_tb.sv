@@ -1,0 +1,1683 @@
+`timescale 1ns / 1ps
+
+module pcs_tgc_tb;
+
+  import pcs_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CYCLE_LO = 12'h004;
+  localparam logic [11:0] CYCLE_HI = 12'h008;
+
+  localparam logic [11:0] PORT_CTRL = 12'h00;
+  localparam logic [11:0] AM_SPACING = 12'h04;
+  localparam logic [11:0] PORT_STATUS = 12'h08;
+  localparam logic [11:0] INJECT = 12'h0C;
+  localparam logic [11:0] CHECKED_LO = 12'h10;
+  localparam logic [11:0] CHECKED_HI = 12'h14;
+  localparam logic [11:0] ERRORED = 12'h18;
+  localparam logic [11:0] BIT_ERRORS = 12'h1C;
+  localparam logic [11:0] SLOTS_LO = 12'h20;
+  localparam logic [11:0] SLOTS_HI = 12'h24;
+  localparam logic [11:0] ALIGNMENTS = 12'h28;
+  localparam logic [11:0] LANE_LOSSES = 12'h2C;
+  localparam logic [11:0] SNAP_CTRL = 12'h30;
+  localparam logic [11:0] SNAP_SLOTS_LO = 12'h34;
+  localparam logic [11:0] SNAP_SLOTS_HI = 12'h38;
+  localparam logic [11:0] SNAP_CYCLE_LO = 12'h3C;
+  localparam logic [11:0] SNAP_CYCLE_HI = 12'h40;
+  localparam logic [11:0] PORT_CLEAR = 12'h44;
+
+  localparam logic [11:0] LANE_CTRL = 12'h00;
+  localparam logic [11:0] LANE_STATUS = 12'h04;
+  localparam logic [11:0] LANE_MAP = 12'h08;
+  localparam logic [11:0] PRBS_INJECT = 12'h0C;
+  localparam logic [11:0] PRBS_ERRORS = 12'h10;
+  localparam logic [11:0] PRBS_TIME_LO = 12'h14;
+  localparam logic [11:0] PRBS_TIME_HI = 12'h18;
+  localparam logic [11:0] LANE_CLEAR = 12'h1C;
+  localparam logic [11:0] BIP_ERRORS = 12'h20;
+  localparam logic [11:0] SH_ERRORS = 12'h34;
+  localparam logic [11:0] AM_INVALID = 12'h48;
+  localparam logic [11:0] OVERFLOWS = 12'h5C;
+
+  localparam logic [31:0] ALIGNED = 32'h1;
+  localparam logic [31:0] LANES_LOCKED = 32'h2;
+  localparam logic [31:0] INJECT_BUSY = 32'h4;
+  localparam logic [31:0] SKEW_ERROR = 32'h100;
+  localparam logic [31:0] INJECT_DROPPED = 32'h200;
+  localparam logic [31:0] OVERFLOW = 32'h400;
+
+  localparam logic [31:0] LOOPBACK = 32'h1;
+  localparam logic [31:0] TX_PRBS = 32'h10;
+  localparam logic [31:0] PRBS9 = 32'h20;
+  localparam logic [31:0] RX_PRBS = 32'h100;
+  localparam logic [31:0] LOOPBACK_ACTIVE = 32'h100;
+  localparam logic [31:0] RX_RESET = 32'h200;
+  localparam logic [31:0] PRBS_LOCK = 32'h400;
+
+  // IEEE 802.3 Clause 82.2.7: 16,383 data blocks between alignment markers
+  localparam int STANDARD_SPACING = 16383;
+  localparam int SHORT_SPACING = 63;
+
+  // Skew at the PHY pins that always aligns, and that always sets SKEW_ERROR
+  localparam int MAX_SKEW_BLOCKS = 17;
+  localparam int EXCESS_SKEW_BLOCKS = 23;
+
+  // Schedule after reset: E0 is the first core_clk rising edge that samples
+  // rst_n high, the output register first loads at E0 + 9 and lane group g
+  // of round 0 at E0 + 9 + 2g.
+  localparam int FIRST_LOAD_EDGE = 9;
+
+  // Receive snapshot timeout of the lane window
+  localparam int SNAPSHOT_TIMEOUT = 256;
+
+  // RUN SETTINGS
+  string   test_name;
+  real     period_argument;
+  realtime core_period = 0.969697;
+  realtime watchdog_ns = 50000.0;
+  bit      clocks_go = 0;
+  int      failures = 0;
+  realtime release_time = 0.0;       // rst_n released at this core_clk falling edge
+
+  // CLOCKS
+  logic       core_clk = 0;
+  logic       hclk = 0;
+  logic       scan_clk = 0;
+  logic [7:0] rx_clk_free = '0;
+  logic [7:0] rx_clk;
+  real        rx_ppm [2];            // per port
+  real        rx_offset [2];         // first edge after the core_clk edge, ns
+  bit         rx_running [8];
+  bit         loop_source [8];       // rx_clk and rx_data follow the lane's own tx pins
+  longint     core_cycles = 0;
+
+  // RESETS
+  logic       rst_n = 0;
+  logic       hresetn = 0;
+  logic [7:0] rx_rst_n = '0;
+
+  // AHB
+  logic        hsel = 0;
+  logic [11:0] haddr = '0;
+  logic        hwrite = 0;
+  logic [1:0]  htrans = '0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  bit          data_phase = 0;
+
+  // PHY
+  logic [7:0][49:0] rx_data;
+  logic [7:0][49:0] tx_data;
+  logic [7:0]       tx_clk_out;
+  logic [3:0][49:0] far_word0;
+  logic [3:0][49:0] far_word1;
+  logic [7:0][49:0] loop_word = '0;
+  logic [1:0]       loop_stuck [8];
+  longint           loop_words [8];
+  longint           loop_flip_word [8];   // flip one looped bit in this word
+  int               loop_flip_bit = 7;
+
+  // SCAN, held in functional mode
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // DESIGN
+  pcs_tgc dut (
+    .rx_clk0(rx_clk[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .tx_data0(tx_data[0]),
+    .tx_clk_out0(tx_clk_out[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .tx_data1(tx_data[1]),
+    .tx_clk_out1(tx_clk_out[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .tx_data2(tx_data[2]),
+    .tx_clk_out2(tx_clk_out[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .tx_data3(tx_data[3]),
+    .tx_clk_out3(tx_clk_out[3]),
+    .rx_clk4(rx_clk[4]),
+    .rx_rst_n4(rx_rst_n[4]),
+    .rx_data4(rx_data[4]),
+    .tx_data4(tx_data[4]),
+    .tx_clk_out4(tx_clk_out[4]),
+    .rx_clk5(rx_clk[5]),
+    .rx_rst_n5(rx_rst_n[5]),
+    .rx_data5(rx_data[5]),
+    .tx_data5(tx_data[5]),
+    .tx_clk_out5(tx_clk_out[5]),
+    .rx_clk6(rx_clk[6]),
+    .rx_rst_n6(rx_rst_n[6]),
+    .rx_data6(rx_data[6]),
+    .tx_data6(tx_data[6]),
+    .tx_clk_out6(tx_clk_out[6]),
+    .rx_clk7(rx_clk[7]),
+    .rx_rst_n7(rx_rst_n[7]),
+    .rx_data7(rx_data[7]),
+    .tx_data7(tx_data[7]),
+    .tx_clk_out7(tx_clk_out[7]),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .hwrite(hwrite),
+    .htrans(htrans),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_clk(scan_clk),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // FAR END AND TRANSMIT MONITORS
+  far_end_port u_far0 (
+    .rx_clk(rx_clk[3:0]),
+    .rx_word(far_word0)
+  );
+
+  far_end_port u_far1 (
+    .rx_clk(rx_clk[7:4]),
+    .rx_word(far_word1)
+  );
+
+  tx_monitor_port u_monitor0 (
+    .tx_clk_out(tx_clk_out[3:0]),
+    .tx_data(tx_data[3:0])
+  );
+
+  tx_monitor_port u_monitor1 (
+    .tx_clk_out(tx_clk_out[7:4]),
+    .tx_data(tx_data[7:4])
+  );
+
+  // PHY LANES: far end or loopback of the lane's own transmit pins
+  for (genvar k = 0; k < 8; k++) begin : g_phy
+    assign rx_clk[k] = loop_source[k] ? tx_clk_out[k] : rx_clk_free[k];
+    assign rx_data[k] = loop_source[k] ? loop_word[k] : ((k < 4) ? far_word0[k % 4] : far_word1[k % 4]);
+
+    always @(posedge tx_clk_out[k]) begin
+      logic [49:0] word;
+      word = tx_data[k];
+      if (loop_words[k] == loop_flip_word[k]) begin
+        word[loop_flip_bit] = ~word[loop_flip_bit];
+      end
+      if (loop_stuck[k] == 2'd1) begin
+        word = '0;
+      end
+      if (loop_stuck[k] == 2'd2) begin
+        word = '1;
+      end
+      loop_words[k] = loop_words[k] + 1;
+      loop_word[k] <= word;
+    end
+  end
+
+  // CLOCKS
+  // One process places every edge on an exact grid, so ppm offsets hold over
+  // long runs. The four receive clocks of a port share one source, and a
+  // stopped clock stops and restarts low.
+  initial begin
+    realtime next_core;
+    realtime next_hclk;
+    realtime next_rx [2];
+    realtime now;
+    logic    rx_phase [2];
+    wait (clocks_go);
+    next_core = core_period / 2.0;
+    next_hclk = 0.37;
+    for (int port = 0; port < 2; port++) begin
+      next_rx[port] = core_period / 2.0 + rx_offset[port];
+      rx_phase[port] = 1'b0;
+    end
+    forever begin
+      now = next_core;
+      if (next_hclk < now) begin
+        now = next_hclk;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (next_rx[port] < now) begin
+          now = next_rx[port];
+        end
+      end
+      #(now - $realtime);
+      if (next_core < now + 0.0005) begin
+        core_clk = ~core_clk;
+        next_core = next_core + core_period / 2.0;
+      end
+      if (next_hclk < now + 0.0005) begin
+        hclk = ~hclk;
+        next_hclk = next_hclk + 1.25;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (next_rx[port] < now + 0.0005) begin
+          rx_phase[port] = ~rx_phase[port];
+          for (int k = 4 * port; k < 4 * port + 4; k++) begin
+            if (rx_running[k] || rx_clk_free[k]) begin
+              rx_clk_free[k] = rx_phase[port];
+            end
+          end
+          next_rx[port] = next_rx[port] + core_period / (1.0 + rx_ppm[port] * 1.0e-6);
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  assign hready = data_phase ? hreadyout : 1'b1;
+
+  // PIN RULES
+  int  reset_low_cycles = 0;
+  bit  tx_reset_reported = 0;
+  int  hreset_low_cycles = 0;
+  bit  hready_reset_reported = 0;
+
+  // tx_data is 0 while rst_n is held, once the reset has reached the pins
+  always @(negedge core_clk) begin
+    if (rst_n) begin
+      reset_low_cycles = 0;
+    end else begin
+      reset_low_cycles = reset_low_cycles + 1;
+    end
+    if (reset_low_cycles > 16 && tx_data != '0 && !tx_reset_reported) begin
+      tx_reset_reported = 1;
+      fail($sformatf("tx_data is not 0 %0d core cycles into rst_n", reset_low_cycles));
+    end
+  end
+
+  // AHB-Lite: a slave keeps HREADYOUT high in reset
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      hreset_low_cycles = 0;
+    end else begin
+      hreset_low_cycles = hreset_low_cycles + 1;
+    end
+    if (hreset_low_cycles > 1 && !hreadyout && !hready_reset_reported) begin
+      hready_reset_reported = 1;
+      fail("hreadyout is low while hresetn is held");
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_go);
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog: run %s still going at %0t", test_name, $realtime);
+    $finish;
+  end
+
+  // CHECKS
+  function automatic void fail(input string what);
+    failures++;
+    $display("BENCH FAIL %0t %s", $realtime, what);
+  endfunction
+
+  function automatic void check(input bit condition, input string what);
+    if (!condition) begin
+      fail(what);
+    end
+  endfunction
+
+  function automatic void check_equal(input longint got, input longint want, input string what);
+    if (got != want) begin
+      fail($sformatf("%s: got %0d, expected %0d", what, got, want));
+    end
+  endfunction
+
+  function automatic logic [11:0] port_base(input int port);
+    return 12'h100 + 12'h080 * 12'(port);
+  endfunction
+
+  function automatic logic [11:0] lane_base(input int partition);
+    return 12'h400 + 12'h080 * 12'(partition);
+  endfunction
+
+  function automatic realtime block_time();
+    return 13.2 * core_period;
+  endfunction
+
+  function automatic realtime marker_period(input int spacing);
+    return (spacing + 1) * block_time();
+  endfunction
+
+  // AHB MASTER
+  // Inputs change at the falling edge of hclk, 1.25 ns after the rising
+  // edge, which is the input delay the slave is timed for.
+  bit          last_error;
+  bit          last_aborted;
+  int          last_wait_cycles;
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit at_once, output logic [31:0] rdata);
+    bit error_first;
+    int waited;
+    if (!at_once) begin
+      @(negedge hclk);
+    end
+    hsel = 1'b1;
+    haddr = address;
+    hwrite = write;
+    htrans = 2'd2;
+    hsize = size;
+
+    // address phase ends at the next rising edge
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'd0;
+    hwrite = 1'b0;
+    hwdata = write ? wdata : 32'h0;
+    data_phase = 1;
+    error_first = 0;
+    waited = 0;
+    last_aborted = 0;
+    while (!hreadyout) begin
+      if (!hresetn) begin
+        last_aborted = 1;
+        break;
+      end
+      error_first = hresp;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("AHB transfer to %h did not end", address));
+        $display("BENCH FAIL bus hang");
+        $finish;
+      end
+      @(negedge hclk);
+    end
+    if (!hresetn) begin
+      last_aborted = 1;
+    end
+    rdata = hrdata;
+    last_error = hresp && !last_aborted;
+    last_wait_cycles = waited;
+    if (last_error && !error_first) begin
+      fail($sformatf("ERROR response to %h without its first cycle", address));
+    end
+    @(posedge hclk);
+    data_phase = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused);
+    check(!last_error, $sformatf("write %h got ERROR", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data);
+    check(!last_error, $sformatf("read %h got ERROR", address));
+  endtask
+
+  task automatic reg_read_error(input logic [11:0] address, input string what);
+    logic [31:0] data;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, 1'b0, data);
+    check(last_error, $sformatf("%s: read %h got OKAY", what, address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want) begin
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, want));
+    end
+  endtask
+
+  // COUNTERS
+  typedef struct {
+    longint checked;
+    longint errored;
+    longint bit_errors;
+    longint slots;
+    longint alignments;
+    longint losses;
+    logic [31:0] status;
+  } port_counts_t;
+
+  typedef struct {
+    longint bip [5];
+    longint header [5];
+    longint marker [5];
+    longint overflows;
+    logic [31:0] status;
+    logic [31:0] map;
+  } lane_counts_t;
+
+  task automatic read_port(input int port, output port_counts_t counts);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [11:0] base;
+    base = port_base(port);
+    reg_read(base + PORT_STATUS, counts.status);
+    reg_read(base + CHECKED_LO, low);
+    reg_read(base + CHECKED_HI, high);
+    counts.checked = {high[15:0], low};
+    reg_read(base + ERRORED, low);
+    counts.errored = low;
+    reg_read(base + BIT_ERRORS, low);
+    counts.bit_errors = low;
+    reg_read(base + SLOTS_LO, low);
+    reg_read(base + SLOTS_HI, high);
+    counts.slots = {high[15:0], low};
+    reg_read(base + ALIGNMENTS, low);
+    counts.alignments = low;
+    reg_read(base + LANE_LOSSES, low);
+    counts.losses = low;
+  endtask
+
+  task automatic read_lane(input int partition, output lane_counts_t counts);
+    logic [31:0] value;
+    logic [11:0] base;
+    base = lane_base(partition);
+    reg_read(base + LANE_STATUS, counts.status);
+    reg_read(base + LANE_MAP, counts.map);
+    for (int s = 0; s < 5; s++) begin
+      reg_read(base + BIP_ERRORS + 12'(4 * s), value);
+      counts.bip[s] = value;
+      reg_read(base + SH_ERRORS + 12'(4 * s), value);
+      counts.header[s] = value;
+      reg_read(base + AM_INVALID + 12'(4 * s), value);
+      counts.marker[s] = value;
+    end
+    reg_read(base + OVERFLOWS, value);
+    counts.overflows = value;
+  endtask
+
+  task automatic show_port(input int port, input port_counts_t counts);
+    $display("%0t port %0d: status %h checked %0d errored %0d bit errors %0d slots %0d alignments %0d losses %0d",
+             $realtime, port, counts.status, counts.checked, counts.errored, counts.bit_errors, counts.slots,
+             counts.alignments, counts.losses);
+  endtask
+
+  // A port that is aligned and counts nothing; -1 skips a count
+  task automatic check_port_clean(input int port, input longint alignments, input longint losses, input string what);
+    port_counts_t counts;
+    read_port(port, counts);
+    show_port(port, counts);
+    check(counts.status[0], $sformatf("%s: port %0d not aligned", what, port));
+    check(counts.status[1], $sformatf("%s: port %0d lanes not locked", what, port));
+    check((counts.status & (SKEW_ERROR | OVERFLOW)) == 0, $sformatf("%s: port %0d status %h", what, port, counts.status));
+    check(counts.checked > 0, $sformatf("%s: port %0d checked no block", what, port));
+    check_equal(counts.errored, 0, $sformatf("%s: port %0d errored blocks", what, port));
+    check_equal(counts.bit_errors, 0, $sformatf("%s: port %0d bit errors", what, port));
+    if (alignments >= 0) begin
+      check_equal(counts.alignments, alignments, $sformatf("%s: port %0d alignments", what, port));
+    end
+    if (losses >= 0) begin
+      check_equal(counts.losses, losses, $sformatf("%s: port %0d lost alignments", what, port));
+    end
+  endtask
+
+  // Lane counters all zero, and the lane map as the far end sends it
+  task automatic check_lanes_clean(input int port, input bit far_end, input string what);
+    lane_counts_t counts;
+    int expected;
+    for (int p = 0; p < 4; p++) begin
+      read_lane(4 * port + p, counts);
+      check(counts.status[4:0] == 5'h1F, $sformatf("%s: partition %0d locked %b", what, 4 * port + p, counts.status[4:0]));
+      for (int s = 0; s < 5; s++) begin
+        if (far_end) begin
+          expected = (port == 0) ? u_far0.lane_at[5 * p + s] : u_far1.lane_at[5 * p + s];
+        end else begin
+          expected = p + 4 * s;
+        end
+        check_equal(counts.map[5 * s +: 5], expected, $sformatf("%s: LANE_MAP of partition %0d slot %0d", what, 4 * port + p, s));
+        check_equal(counts.bip[s], 0, $sformatf("%s: BIP_ERRORS of partition %0d slot %0d", what, 4 * port + p, s));
+        check_equal(counts.header[s], 0, $sformatf("%s: SH_ERRORS of partition %0d slot %0d", what, 4 * port + p, s));
+        check_equal(counts.marker[s], 0, $sformatf("%s: AM_INVALID of partition %0d slot %0d", what, 4 * port + p, s));
+      end
+      check_equal(counts.overflows, 0, $sformatf("%s: OVERFLOWS of partition %0d", what, 4 * port + p));
+    end
+  endtask
+
+  task automatic wait_aligned(input int port, input realtime limit, input string what);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(port_base(port) + PORT_STATUS, status);
+      if (status[0]) begin
+        $display("%0t port %0d aligned (%s)", $realtime, port, what);
+        return;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: port %0d not aligned after %0.0f ns, status %h", what, port, limit, status));
+        return;
+      end
+      #(150.0);
+    end
+  endtask
+
+  task automatic wait_checked(input int port);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(port_base(port) + CHECKED_LO, value);
+      if (value != 0) begin
+        return;
+      end
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("port %0d checks no block after aligning", port));
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
+  // Lane slot that carries a PCS lane, from LANE_MAP
+  task automatic find_lane(input int port, input int lane, output int partition, output int slot);
+    logic [31:0] map;
+    partition = -1;
+    slot = -1;
+    for (int p = 4 * port; p < 4 * port + 4; p++) begin
+      reg_read(lane_base(p) + LANE_MAP, map);
+      for (int s = 0; s < 5; s++) begin
+        if (map[5 * s +: 5] == 5'(lane)) begin
+          partition = p;
+          slot = s;
+        end
+      end
+    end
+    check(partition >= 0, $sformatf("PCS lane %0d of port %0d is in no LANE_MAP", lane, port));
+  endtask
+
+  // RESET AND SETUP
+  task automatic power_on();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    u_monitor0.restart();
+    u_monitor1.restart();
+    u_monitor0.enabled = 1;
+    u_monitor1.enabled = 1;
+    repeat (10) @(posedge core_clk);
+    rx_rst_n = '1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    repeat (16) @(posedge core_clk);
+  endtask
+
+  task automatic set_spacing(input int spacing);
+    reg_write(port_base(0) + AM_SPACING, spacing);
+    reg_write(port_base(1) + AM_SPACING, spacing);
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] value;
+    logic [31:0] first;
+    longint elapsed;
+    reg_expect(ID, 32'h50435301, "ID");
+    for (int port = 0; port < 2; port++) begin
+      reg_expect(port_base(port) + PORT_CTRL, 32'h1, "PORT_CTRL reset");
+      reg_expect(port_base(port) + AM_SPACING, 32'h3FFF, "AM_SPACING reset");
+      reg_expect(port_base(port) + INJECT, 32'h0, "INJECT reset");
+      reg_expect(port_base(port) + SNAP_CTRL, 32'h0, "SNAP_CTRL reset");
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + LANE_CTRL, 32'h0, "LANE_CTRL reset");
+    end
+
+    // cycle counter runs from the end of the core reset
+    reg_read(CYCLE_LO, first);
+    elapsed = longint'(($realtime - release_time) / core_period);
+    reg_read(CYCLE_LO, value);
+    check(value > first, "CYCLE_LO does not advance");
+    check(longint'(value) <= longint'(($realtime - release_time) / core_period) && longint'(value) + 40 >= elapsed,
+          $sformatf("CYCLE_LO reads %0d, %0d core cycles after the rst_n release", value, elapsed));
+    reg_expect(CYCLE_HI, 32'h0, "CYCLE_HI");
+
+    // ERROR responses
+    reg_read_error(12'h010, "unlisted global address");
+    reg_read_error(port_base(0) + 12'h048, "unlisted port address");
+    reg_read_error(12'h200, "address between windows");
+    reg_read_error(lane_base(3) + 12'h060, "unlisted lane address");
+    reg_read_error(port_base(1) + 12'h005, "unaligned address");
+    ahb_transfer(1'b1, port_base(0) + AM_SPACING, 32'h40, 3'd1, 1'b0, value);
+    check(last_error, "16-bit write gets OKAY");
+    reg_expect(port_base(0) + AM_SPACING, 32'h3FFF, "AM_SPACING after a refused 16-bit write");
+    reg_write(ID, 32'h0);
+    reg_expect(ID, 32'h50435301, "ID after a write");
+  endtask
+
+  // THROUGHPUT, whole marker periods between two snapshots
+  task automatic measure_throughput(input int periods, output real slowest);
+    longint slots [2][2];
+    longint cycles [2][2];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] control;
+    real rate;
+    slowest = 1000.0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int port = 0; port < 2; port++) begin
+        reg_write(port_base(port) + SNAP_CTRL, 32'h1);
+      end
+      for (int port = 0; port < 2; port++) begin
+        realtime start;
+        start = $realtime;
+        forever begin
+          reg_read(port_base(port) + SNAP_CTRL, control);
+          if (control[1:0] == 2'b10) begin
+            break;
+          end
+          if ($realtime - start > 2.0 * marker_period(SHORT_SPACING)) begin
+            fail($sformatf("port %0d snapshot not taken, SNAP_CTRL %h", port, control));
+            break;
+          end
+          #(40.0);
+        end
+        reg_read(port_base(port) + SNAP_SLOTS_LO, low);
+        reg_read(port_base(port) + SNAP_SLOTS_HI, high);
+        slots[port][pass] = {high[15:0], low};
+        reg_read(port_base(port) + SNAP_CYCLE_LO, low);
+        reg_read(port_base(port) + SNAP_CYCLE_HI, high);
+        cycles[port][pass] = {high[15:0], low};
+      end
+      if (pass == 0) begin
+        #(periods * marker_period(SHORT_SPACING));
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      longint delta_slots;
+      longint delta_cycles;
+      delta_slots = slots[port][1] - slots[port][0];
+      delta_cycles = cycles[port][1] - cycles[port][0];
+      rate = (delta_cycles > 0) ? (real'(delta_slots) * 66.0) / (real'(delta_cycles) * core_period) : 0.0;
+      $display("port %0d: %0d block slots in %0d core cycles, %0.4f Gb/s", port, delta_slots, delta_cycles, rate);
+      check(delta_slots >= 10000, $sformatf("port %0d window has %0d block slots", port, delta_slots));
+      check(delta_slots % (20 * (SHORT_SPACING + 1)) == 0, $sformatf("port %0d window of %0d slots is not whole marker periods", port, delta_slots));
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+  endtask
+
+  // TRANSMIT LATENCY FROM THE FIRST MARKER ROUND
+  // rst_n is released on a falling edge, so E0 is half a period later.
+  int max_latency_cycles = -1;
+
+  function automatic void check_tx_latency(input int port);
+    real launch;
+    real latency;
+    real first;
+    int q;
+    first = -1.0;
+    for (int lane = 0; lane < 20; lane++) begin
+      q = (lane % 4) * 5 + lane / 4;
+      if (port == 0) begin
+        check(u_monitor0.first_marker_bit[q] >= 0, $sformatf("port 0 lane %0d: no marker round after reset", lane));
+        check(u_monitor0.first_marker_bit[q] % 10 == 0, $sformatf("port 0 lane %0d: first marker at bit offset %0d", lane, u_monitor0.first_marker_bit[q] % 10));
+        launch = u_monitor0.first_marker_launch[q];
+      end else begin
+        check(u_monitor1.first_marker_bit[q] >= 0, $sformatf("port 1 lane %0d: no marker round after reset", lane));
+        check(u_monitor1.first_marker_bit[q] % 10 == 0, $sformatf("port 1 lane %0d: first marker at bit offset %0d", lane, u_monitor1.first_marker_bit[q] % 10));
+        launch = u_monitor1.first_marker_launch[q];
+      end
+      latency = (launch - release_time) / core_period - 0.5 - FIRST_LOAD_EDGE - 2.0 * (lane / 4);
+      if (first < 0.0) begin
+        first = latency;
+        $display("port %0d: transmit latency %0.2f core cycles on lane 0", port, latency);
+      end
+      if (latency > first + 0.01 || latency < first - 0.01) begin
+        fail($sformatf("port %0d lane %0d: transmit latency %0.2f core cycles, lane 0 has %0.2f", port, lane, latency, first));
+      end
+      if (latency < 0.5 || latency > 16.01) begin
+        fail($sformatf("port %0d lane %0d: transmit latency %0.2f core cycles", port, lane, latency));
+      end
+      if (int'(latency) > max_latency_cycles) begin
+        max_latency_cycles = int'(latency);
+      end
+    end
+  endfunction
+
+  function automatic void check_monitor(input int port, input string what);
+    int errors;
+    int checked;
+    errors = (port == 0) ? u_monitor0.error_total() : u_monitor1.error_total();
+    checked = (port == 0) ? u_monitor0.checked_blocks : u_monitor1.checked_blocks;
+    check_equal(errors, 0, $sformatf("%s: transmit errors seen on port %0d", what, port));
+    check(checked > 1000, $sformatf("%s: transmit monitor of port %0d checked %0d blocks", what, port, checked));
+  endfunction
+
+  // RUNS
+  // INJECTION
+  task automatic inject(input int port, input int kind, input int lane, input int bit_index);
+    logic [31:0] request;
+    request = 32'h8000_0000 | (32'(kind) << 16) | (32'(lane) << 8) | 32'(bit_index);
+    reg_write(port_base(port) + INJECT, request);
+  endtask
+
+  task automatic wait_inject_idle(input int port, input string what);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(port_base(port) + INJECT, value);
+      if (!value[31]) begin
+        return;
+      end
+      if ($realtime - start > 2.5 * marker_period(SHORT_SPACING)) begin
+        fail($sformatf("%s: INJECT of port %0d still busy, %h", what, port, value));
+        return;
+      end
+      #(30.0);
+    end
+  endtask
+
+  task automatic read_slot_counter(input int port, input int lane, input logic [11:0] offset, output longint count);
+    int partition;
+    int slot;
+    logic [31:0] value;
+    find_lane(port, lane, partition, slot);
+    count = -1;
+    if (partition >= 0) begin
+      reg_read(lane_base(partition) + offset + 12'(4 * slot), value);
+      count = value;
+    end
+  endtask
+
+  // Each kind against the table, with the spacing cases of two close requests
+  task automatic run_injections(input int port);
+    logic [31:0] value;
+    port_counts_t earlier;
+    port_counts_t later;
+    longint count;
+    int bip_expected [20];
+    int header_expected [20];
+    longint bip_before [20];
+    longint header_before [20];
+    int monitor_bits;
+    int monitor_blocks;
+    int monitor_headers;
+    int monitor_bip [20];
+
+    for (int lane = 0; lane < 20; lane++) begin
+      bip_expected[lane] = 0;
+      header_expected[lane] = 0;
+      read_slot_counter(port, lane, BIP_ERRORS, bip_before[lane]);
+      read_slot_counter(port, lane, SH_ERRORS, header_before[lane]);
+    end
+    read_port(port, earlier);
+    monitor_bits = (port == 0) ? u_monitor0.bit_errors : u_monitor1.bit_errors;
+    monitor_blocks = (port == 0) ? u_monitor0.errored_blocks : u_monitor1.errored_blocks;
+    monitor_headers = (port == 0) ? u_monitor0.bad_headers : u_monitor1.bad_headers;
+    for (int lane = 0; lane < 20; lane++) begin
+      monitor_bip[lane] = (port == 0) ? u_monitor0.bip_errors[lane] : u_monitor1.bip_errors[lane];
+    end
+
+    // one of each kind
+    inject(port, 0, 3, 10);
+    wait_inject_idle(port, "kind 0");
+    inject(port, 1, 5, 3);
+    wait_inject_idle(port, "kind 1 low bit");
+    bip_expected[5] += 1;
+    inject(port, 1, 7, 40);
+    wait_inject_idle(port, "kind 1 high bit");
+    bip_expected[7] += 1;
+    inject(port, 2, 9, 0);
+    wait_inject_idle(port, "kind 2 bit 0");
+    bip_expected[9] += 1;
+    header_expected[9] += 1;
+    inject(port, 2, 11, 1);
+    wait_inject_idle(port, "kind 2 bit 1");
+    bip_expected[11] += 1;
+    header_expected[11] += 1;
+    inject(port, 3, 2, 0);
+    wait_inject_idle(port, "kind 3");
+    reg_read(port_base(port) + INJECT, value);
+    check_equal(value, 32'h0003_0200, $sformatf("port %0d INJECT reads back the last request", port));
+
+    // same lane twice in one marker period: the second waits for the next
+    inject(port, 1, 13, 20);
+    wait_inject_idle(port, "first of two on one lane");
+    inject(port, 1, 13, 20);
+    bip_expected[13] += 2;
+    reg_read(port_base(port) + PORT_STATUS, value);
+    if (value[2]) begin
+      inject(port, 1, 16, 30);
+      reg_read(port_base(port) + PORT_STATUS, value);
+      check(value[9], $sformatf("port %0d: request while BUSY does not set INJECT_DROPPED", port));
+      reg_write(port_base(port) + PORT_STATUS, INJECT_DROPPED);
+      reg_read(port_base(port) + PORT_STATUS, value);
+      check(!value[9], $sformatf("port %0d: INJECT_DROPPED does not clear", port));
+    end else begin
+      fail($sformatf("port %0d: second request on lane 13 in one marker period was not held", port));
+    end
+    wait_inject_idle(port, "second of two on one lane");
+
+    // neighbours in port order: the second comes at least two blocks later
+    inject(port, 1, 14, 20);
+    inject(port, 1, 15, 20);
+    wait_inject_idle(port, "neighbour lanes");
+    bip_expected[14] += 1;
+    bip_expected[15] += 1;
+
+    // BIP-8 is counted at the next marker
+    #(2.2 * marker_period(SHORT_SPACING));
+    read_port(port, later);
+    show_port(port, later);
+    check_equal(later.errored - earlier.errored, 14, $sformatf("port %0d injections: errored blocks", port));
+    check_equal(later.bit_errors - earlier.bit_errors, 19, $sformatf("port %0d injections: bit errors", port));
+    check(later.status[0], $sformatf("port %0d lost alignment to injections", port));
+    check_equal(later.alignments, earlier.alignments, $sformatf("port %0d injections: alignments", port));
+    for (int lane = 0; lane < 20; lane++) begin
+      read_slot_counter(port, lane, BIP_ERRORS, count);
+      check_equal(count - bip_before[lane], bip_expected[lane], $sformatf("port %0d lane %0d injections: BIP_ERRORS", port, lane));
+      read_slot_counter(port, lane, SH_ERRORS, count);
+      check_equal(count - header_before[lane], header_expected[lane], $sformatf("port %0d lane %0d injections: SH_ERRORS", port, lane));
+    end
+
+    // the transmit pins show the same
+    if (port == 0) begin
+      check_equal(u_monitor0.bit_errors - monitor_bits, 19, "port 0 injections: bit errors at the tx pins");
+      check_equal(u_monitor0.errored_blocks - monitor_blocks, 14, "port 0 injections: errored blocks at the tx pins");
+      check_equal(u_monitor0.bad_headers - monitor_headers, 2, "port 0 injections: sync headers at the tx pins");
+      for (int lane = 0; lane < 20; lane++) begin
+        check_equal(u_monitor0.bip_errors[lane] - monitor_bip[lane], bip_expected[lane], $sformatf("port 0 lane %0d injections: BIP3 at the tx pins", lane));
+      end
+    end else begin
+      check_equal(u_monitor1.bit_errors - monitor_bits, 19, "port 1 injections: bit errors at the tx pins");
+      check_equal(u_monitor1.errored_blocks - monitor_blocks, 14, "port 1 injections: errored blocks at the tx pins");
+      check_equal(u_monitor1.bad_headers - monitor_headers, 2, "port 1 injections: sync headers at the tx pins");
+      for (int lane = 0; lane < 20; lane++) begin
+        check_equal(u_monitor1.bip_errors[lane] - monitor_bip[lane], bip_expected[lane], $sformatf("port 1 lane %0d injections: BIP3 at the tx pins", lane));
+      end
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    real rate;
+    port_counts_t counts;
+    watchdog_ns = 60000.0;
+    clocks_go = 1;
+    u_far0.start(58'h0123456789ABCDE);
+    u_far1.start(58'h3FEDCBA98765432);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    check_reset_values();
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "workload");
+    wait_aligned(1, 20000.0, "workload");
+    wait_checked(0);
+    wait_checked(1);
+
+    measure_throughput(10, rate);
+    $display("FIGURE min_port_gbps %0.3f", rate);
+    check(rate >= 103.1, $sformatf("slower port moves %0.3f Gb/s", rate));
+    check_port_clean(0, 1, 0, "workload");
+    check_port_clean(1, 1, 0, "workload");
+
+    // realignments count nothing
+    for (int round = 0; round < 2; round++) begin
+      reg_write(port_base(0) + PORT_CTRL, 32'h101);
+      reg_write(port_base(1) + PORT_CTRL, 32'h101);
+      for (int port = 0; port < 2; port++) begin
+        realtime start;
+        start = $realtime;
+        forever begin
+          read_port(port, counts);
+          if (counts.alignments == round + 2 && counts.status[0]) begin
+            break;
+          end
+          if ($realtime - start > 4.0 * marker_period(SHORT_SPACING)) begin
+            fail($sformatf("port %0d does not realign after REALIGN", port));
+            break;
+          end
+          #(200.0);
+        end
+      end
+    end
+    wait_checked(0);
+    #(2.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 3, 0, "after REALIGN");
+    check_port_clean(1, 3, 0, "after REALIGN");
+    reg_expect(port_base(0) + PORT_CTRL, 32'h1, "PORT_CTRL after REALIGN");
+    check_lanes_clean(0, 1, "workload");
+    check_lanes_clean(1, 1, "workload");
+
+    check_tx_latency(0);
+    check_tx_latency(1);
+    $display("FIGURE max_tx_latency_cycles %0d", max_latency_cycles);
+    check_monitor(0, "workload");
+    check_monitor(1, "workload");
+  endtask
+
+  // RECEIVE CLOCK OFFSET, PHY LANE SWAP AND LANE POSITIONS
+  task automatic run_ppm();
+    int order [4];
+    watchdog_ns = 40000.0;
+    rx_ppm[0] = 100.0;
+    rx_ppm[1] = -100.0;
+    order = '{3, 2, 1, 0};
+    u_far0.swap_lanes(order);
+    for (int q = 0; q < 20; q++) begin
+      u_far1.lane_at[q] = (7 * q + 3) % 20;
+    end
+    clocks_go = 1;
+    u_far0.start(58'h15555555AAAAAAA);
+    u_far1.start(58'h2D2D2D2D2D2D2D2);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "+100 ppm");
+    wait_aligned(1, 20000.0, "-100 ppm");
+    wait_checked(0);
+    #(8.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 1, 0, "+100 ppm, PHY lanes swapped");
+    check_port_clean(1, 1, 0, "-100 ppm, lanes placed anew");
+    check_lanes_clean(0, 1, "+100 ppm, PHY lanes swapped");
+    check_lanes_clean(1, 1, "-100 ppm, lanes placed anew");
+    check_tx_latency(0);
+    check_tx_latency(1);
+    check_monitor(0, "ppm");
+    check_monitor(1, "ppm");
+  endtask
+
+  // SKEW
+  task automatic run_skew();
+    int order [4];
+    logic [31:0] status;
+    port_counts_t counts;
+    bit seen_aligned;
+    watchdog_ns = 60000.0;
+
+    // port 0: skew up to the limit and PHY lanes swapped
+    order = '{1, 0, 3, 2};
+    u_far0.swap_lanes(order);
+    for (int lane = 0; lane < 20; lane++) begin
+      u_far0.skew_bits[u_far0.position_of(lane)] = (lane * MAX_SKEW_BLOCKS * 66) / 19;
+    end
+
+    // port 1: one partition beyond the limit
+    for (int s = 0; s < 5; s++) begin
+      u_far1.skew_bits[5 * 2 + s] = EXCESS_SKEW_BLOCKS * 66 + 3;
+    end
+
+    clocks_go = 1;
+    u_far0.start(58'h0F0F0F0F0F0F0F0);
+    u_far1.start(58'h1234512345ABCDE);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+
+    // excess skew is flagged and never aligned
+    seen_aligned = 0;
+    for (int i = 0; i < 30; i++) begin
+      reg_read(port_base(1) + PORT_STATUS, status);
+      if (status[0]) begin
+        seen_aligned = 1;
+      end
+      #(300.0);
+    end
+    read_port(1, counts);
+    show_port(1, counts);
+    check(counts.status[1], "excess skew: lanes not locked");
+    check(counts.status[8], "excess skew: SKEW_ERROR not set");
+    check(!seen_aligned, "excess skew: port reported ALIGNED");
+    check_equal(counts.alignments, 0, "excess skew: alignments");
+    check_equal(counts.errored, 0, "excess skew: errored blocks");
+    check_equal(counts.bit_errors, 0, "excess skew: bit errors");
+
+    wait_aligned(0, 20000.0, "skew at the limit");
+    wait_checked(0);
+    #(6.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 1, 0, "skew at the limit");
+    check_lanes_clean(0, 1, "skew at the limit");
+
+    // port 1 recovers once the skew is gone
+    for (int s = 0; s < 5; s++) begin
+      u_far1.skew_bits[5 * 2 + s] = 0;
+    end
+    u_far1.start(58'h1234512345ABCDE);
+    reg_write(port_base(1) + PORT_STATUS, SKEW_ERROR);
+    wait_aligned(1, 20000.0, "skew removed");
+    wait_checked(1);
+    reg_write(port_base(1) + PORT_STATUS, SKEW_ERROR);
+    #(4.0 * marker_period(SHORT_SPACING));
+    check_port_clean(1, 1, 0, "skew removed");
+    check_tx_latency(0);
+    check_tx_latency(1);
+    check_monitor(0, "skew");
+    check_monitor(1, "skew");
+  endtask
+
+  // DESKEW MODEL COUNTEREXAMPLES
+  task automatic run_murphi();
+    logic [31:0] status;
+    logic [31:0] value;
+    port_counts_t counts;
+    port_counts_t earlier;
+    longint count;
+    int q;
+    int round;
+    bit bad;
+    realtime start;
+    watchdog_ns = 60000.0;
+
+    // port 0: partition 0 (lane 0) locks a marker period after the others,
+    // lane 0 skewed 2 blocks and lane 5 12 blocks
+    u_far0.skew_bits[u_far0.position_of(0)] = 2 * 66;
+    u_far0.skew_bits[u_far0.position_of(5)] = 12 * 66;
+    u_far0.stuck[0] = 2'd1;
+
+    // port 1: partitions one block apart
+    for (int s = 0; s < 5; s++) begin
+      u_far1.skew_bits[5 * 1 + s] = 66;
+      u_far1.skew_bits[5 * 3 + s] = 66;
+    end
+
+    clocks_go = 1;
+    u_far0.start(58'h0777777777AAAAA);
+    u_far1.start(58'h1999999999CCCCC);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+
+    start = $realtime;
+    forever begin
+      bad = 0;
+      for (int p = 1; p < 4; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        if (value[4:0] != 5'h1F) begin
+          bad = 1;
+        end
+      end
+      if (!bad || $realtime - start > 20000.0) begin
+        break;
+      end
+      #(200.0);
+    end
+    check(!bad, "partitions 1 to 3 do not lock");
+    #(1.3 * marker_period(SHORT_SPACING));
+    u_far0.stuck[0] = 2'd0;
+    start = $realtime;
+    forever begin
+      reg_read(port_base(0) + PORT_STATUS, status);
+      reg_read(lane_base(0) + LANE_STATUS, value);
+      if (status[0]) begin
+        break;
+      end
+      if ($realtime - start > 20000.0) begin
+        fail("late lane: port 0 does not align");
+        break;
+      end
+      #(100.0);
+    end
+    check(value[4:0] == 5'h1F, $sformatf("late lane: port 0 aligned while partition 0 reads locked %b", value[4:0]));
+    wait_checked(0);
+    #(4.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 1, 0, "late lane");
+
+    // port 1: the lane drops lock one block after its marker, its last marker still queued
+    wait_aligned(1, 20000.0, "partitions one block apart");
+    wait_checked(1);
+    q = u_far1.position_of(10);
+    round = u_far1.block_index[q] / (SHORT_SPACING + 1) + 3;
+    u_far1.header_error_first = round * SHORT_SPACING - 64;
+    u_far1.header_error_last = round * SHORT_SPACING;
+    u_far1.header_error_lane = 10;
+    read_port(1, earlier);
+    start = $realtime;
+    bad = 0;
+    while ($realtime - start < 7.0 * marker_period(SHORT_SPACING)) begin
+      reg_read(port_base(1) + PORT_STATUS, status);
+      if (status[0] && !status[1]) begin
+        bad = 1;
+      end
+      #(60.0);
+    end
+    check(!bad, "lost lane: port 1 ALIGNED while LANES_LOCKED is clear");
+    read_port(1, counts);
+    show_port(1, counts);
+    check(counts.status[0], "lost lane: port 1 does not realign");
+    check(!counts.status[8], "lost lane: SKEW_ERROR set");
+    check_equal(counts.alignments, 2, "lost lane: alignments");
+    check_equal(counts.losses, 1, "lost lane: lane losses");
+    check(counts.errored - earlier.errored >= 64 && counts.errored - earlier.errored <= 65,
+          $sformatf("lost lane: %0d errored blocks for 64 or 65 invalid headers", counts.errored - earlier.errored));
+    check_equal(counts.bit_errors, earlier.bit_errors, "lost lane: bit errors");
+    read_slot_counter(1, 10, SH_ERRORS, count);
+    check_equal(count, 65, "lost lane: SH_ERRORS of lane 10");
+    earlier = counts;
+    #(3.0 * marker_period(SHORT_SPACING));
+    read_port(1, counts);
+    check_equal(counts.errored, earlier.errored, "lost lane: errored blocks after realignment");
+
+    // REALIGN at points spread over a marker period never sets SKEW_ERROR
+    for (int i = 0; i < 5; i++) begin
+      #((0.23 + 0.19 * i) * marker_period(SHORT_SPACING));
+      reg_write(port_base(1) + PORT_CTRL, 32'h101);
+      #(50.0);
+      wait_aligned(1, 5.0 * marker_period(SHORT_SPACING), "REALIGN in mid-period");
+    end
+    wait_checked(1);
+    #(2.0 * marker_period(SHORT_SPACING));
+    read_port(1, counts);
+    show_port(1, counts);
+    check(!counts.status[8], "REALIGN with one block of skew set SKEW_ERROR");
+    check_equal(counts.alignments, earlier.alignments + 5, "REALIGN: alignments");
+    check_equal(counts.errored, earlier.errored, "REALIGN: errored blocks");
+    check_equal(counts.bit_errors, earlier.bit_errors, "REALIGN: bit errors");
+    check_monitor(0, "deskew cases");
+    check_monitor(1, "deskew cases");
+  endtask
+
+  // RESETS, each alone in mid-traffic, with an access in the first cycle after it
+  task automatic run_resets();
+    logic [31:0] value;
+    lane_counts_t lane_counts;
+    port_counts_t counts;
+    int partition;
+    int slot;
+    int q;
+    watchdog_ns = 60000.0;
+    clocks_go = 1;
+    u_far0.start(58'h2468ACE13579BDF);
+    u_far1.start(58'h0AAAA5555AAAA55);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "resets");
+    wait_aligned(1, 20000.0, "resets");
+    wait_checked(0);
+    wait_checked(1);
+
+    // corrupted marker on lane 7: one AM_INVALID, one BIP-8 error, nothing lasting
+    q = u_far0.position_of(7);
+    u_far0.corrupt_bit = 12;
+    u_far0.corrupt_round = u_far0.block_index[q] / (SHORT_SPACING + 1) + 2;
+    u_far0.corrupt_lane = 7;
+    #(5.0 * marker_period(SHORT_SPACING));
+    find_lane(0, 7, partition, slot);
+    read_lane(partition, lane_counts);
+    for (int s = 0; s < 5; s++) begin
+      check_equal(lane_counts.marker[s], (s == slot) ? 1 : 0, $sformatf("corrupted marker: AM_INVALID of slot %0d", s));
+      check_equal(lane_counts.bip[s], (s == slot) ? 1 : 0, $sformatf("corrupted marker: BIP_ERRORS of slot %0d", s));
+    end
+    check_port_clean(0, 1, 0, "corrupted marker");
+
+    // hresetn alone, during a receive register read
+    fork
+      begin
+        ahb_transfer(1'b0, lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h0, 3'd2, 1'b0, value);
+      end
+      begin
+        repeat (3) @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    check(last_aborted, "hresetn during a read: the read was not cut short");
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_transfer(1'b1, lane_base(1) + LANE_CTRL, PRBS9, 3'd2, 1'b1, value);
+    check(!last_error, "write in the first cycle after hresetn got ERROR");
+    reg_expect(lane_base(1) + LANE_CTRL, PRBS9, "write in the first cycle after hresetn");
+    reg_write(lane_base(1) + LANE_CTRL, 32'h0);
+    reg_expect(lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h1, "AM_INVALID after hresetn");
+    check_port_clean(0, 1, 0, "after hresetn");
+    check_port_clean(1, 1, 0, "after hresetn");
+
+    // rx_rst_n of the partition with the counts
+    @(negedge hclk);
+    rx_rst_n[partition] = 1'b0;
+    #(60.0);
+    reg_read_error(lane_base(partition) + AM_INVALID + 12'(4 * slot), "rx_rst_n held");
+    reg_read(lane_base(partition) + LANE_STATUS, value);
+    check(value[9], "rx_rst_n held: LANE_STATUS.RX_RESET clear");
+    check(value[4:0] == 5'h0, "rx_rst_n held: lanes still locked");
+    reg_read(port_base(0) + PORT_STATUS, value);
+    check(!value[0], "rx_rst_n held: port 0 still aligned");
+    @(negedge hclk);
+    rx_rst_n[partition] = 1'b1;
+    ahb_transfer(1'b0, lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h0, 3'd2, 1'b1, value);
+    check(last_error || value == 0, $sformatf("read in the first cycle after rx_rst_n: OKAY with %h", value));
+    wait_aligned(0, 20000.0, "after rx_rst_n");
+    wait_checked(0);
+    #(3.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 2, 1, "after rx_rst_n");
+    check_port_clean(1, 1, 0, "port 1 during rx_rst_n of port 0");
+    check_lanes_clean(0, 1, "after rx_rst_n");
+
+    // rst_n alone
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #(20.0);
+    reg_read_error(ID, "rst_n held");
+    ahb_transfer(1'b1, lane_base(1) + LANE_CTRL, PRBS9, 3'd2, 1'b0, value);
+    check(last_error, "write while rst_n is held got OKAY");
+    #(100.0);
+    u_monitor0.restart();
+    u_monitor1.restart();
+    @(negedge hclk);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    ahb_transfer(1'b1, lane_base(1) + LANE_CTRL, PRBS9, 3'd2, 1'b1, value);
+    check(last_error, "write in the first cycle after rst_n rises got OKAY");
+    #(20.0);
+    reg_expect(lane_base(1) + LANE_CTRL, 32'h0, "write in the first cycle after rst_n");
+    reg_expect(port_base(0) + AM_SPACING, 32'h3FFF, "AM_SPACING after rst_n");
+    reg_read(CYCLE_LO, value);
+    check(value < 2000, $sformatf("CYCLE_LO reads %0d just after rst_n", value));
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "after rst_n");
+    wait_aligned(1, 20000.0, "after rst_n");
+    wait_checked(0);
+    wait_checked(1);
+    #(3.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, 1, 0, "after rst_n");
+    check_port_clean(1, 1, 0, "after rst_n");
+    check_lanes_clean(0, 1, "after rst_n");
+    check_lanes_clean(1, 1, "after rst_n");
+    check_tx_latency(0);
+    check_tx_latency(1);
+    check_monitor(0, "after rst_n");
+    check_monitor(1, "after rst_n");
+  endtask
+
+  // PRBS
+  task automatic wait_prbs_lock(input int partition, input realtime limit, input string what);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(lane_base(partition) + LANE_STATUS, value);
+      if (value[10]) begin
+        return;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: partition %0d has no PRBS lock", what, partition));
+        return;
+      end
+      #(100.0);
+    end
+  endtask
+
+  task automatic run_prbs();
+    logic [31:0] value;
+    logic [31:0] time_low [2];
+    logic [31:0] time_high [2];
+    longint elapsed;
+    int expected [8];
+    watchdog_ns = 40000.0;
+    for (int k = 0; k < 8; k++) begin
+      loop_source[k] = 1;
+    end
+    clocks_go = 1;
+    power_on();
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, (p < 4) ? (TX_PRBS | RX_PRBS) : (TX_PRBS | RX_PRBS | PRBS9));
+    end
+    #(200.0);
+    for (int k = 0; k < 4; k++) begin
+      u_monitor0.prbs_order[k] = 31;
+      u_monitor1.prbs_order[k] = 9;
+    end
+    u_monitor0.restart();
+    u_monitor1.restart();
+    for (int p = 0; p < 8; p++) begin
+      wait_prbs_lock(p, 3000.0, "clean pattern");
+      expected[p] = 0;
+    end
+
+    // one error per injected bit
+    reg_write(lane_base(1) + PRBS_INJECT, 32'h1);
+    reg_write(lane_base(5) + PRBS_INJECT, 32'h1);
+    reg_write(lane_base(2) + PRBS_INJECT, 32'h1);
+    reg_write(lane_base(2) + PRBS_INJECT, 32'h1);
+    reg_write(lane_base(6) + PRBS_INJECT, 32'h1);
+    reg_write(lane_base(6) + PRBS_INJECT, 32'h1);
+    expected[1] = 1;
+    expected[5] = 1;
+    expected[2] = 2;
+    expected[6] = 2;
+    #(300.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + PRBS_ERRORS, expected[p], "PRBS errors after injection");
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[10], $sformatf("partition %0d lost PRBS lock to an injection", p));
+    end
+    for (int k = 0; k < 4; k++) begin
+      check_equal(u_monitor0.prbs_mismatch[k][u_monitor0.prbs_form(k)], 3 * expected[k], $sformatf("PRBS31 recurrence breaks at the tx pins of partition %0d", k));
+      check_equal(u_monitor1.prbs_mismatch[k][u_monitor1.prbs_form(k)], 3 * expected[k + 4], $sformatf("PRBS9 recurrence breaks at the tx pins of partition %0d", k + 4));
+      check(u_monitor0.prbs_form(k) == 0, $sformatf("partition %0d sends PRBS31 in form %0d", k, u_monitor0.prbs_form(k)));
+      check(u_monitor1.prbs_form(k) == 0, $sformatf("partition %0d sends PRBS9 in form %0d", k + 4, u_monitor1.prbs_form(k)));
+    end
+
+    // timer counts receive cycles while locked
+    for (int i = 0; i < 2; i++) begin
+      reg_read(lane_base(3) + PRBS_ERRORS, value);
+      reg_read(lane_base(3) + PRBS_TIME_LO, time_low[i]);
+      reg_read(lane_base(3) + PRBS_TIME_HI, time_high[i]);
+      if (i == 0) begin
+        #(1000.0);
+      end
+    end
+    elapsed = {time_high[1], time_low[1]} - {time_high[0], time_low[0]};
+    check(elapsed > 480 && elapsed < 560, $sformatf("PRBS timer moved %0d rx cycles in 1000 ns and the reads", elapsed));
+
+    // a dead lane never locks, stuck at 0 or at 1
+    loop_stuck[2] = 2'd2;
+    loop_stuck[3] = 2'd1;
+    loop_stuck[6] = 2'd2;
+    loop_stuck[7] = 2'd1;
+    #(50.0);
+    for (int p = 2; p < 8; p++) begin
+      if (p == 2 || p == 3 || p == 6 || p == 7) begin
+        reg_write(lane_base(p) + LANE_CLEAR, 32'h8);
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      #(250.0);
+      for (int p = 2; p < 8; p++) begin
+        if (p == 2 || p == 3 || p == 6 || p == 7) begin
+          reg_read(lane_base(p) + LANE_STATUS, value);
+          check(!value[10], $sformatf("partition %0d locks PRBS on a lane stuck at %0d", p, loop_stuck[p] - 1));
+        end
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      loop_stuck[k] = 2'd0;
+    end
+
+    // a bit error while the checker seeds must not leave it at the wrong phase
+    reg_write(lane_base(0) + LANE_CLEAR, 32'h8);
+    loop_flip_word[0] = loop_words[0] + 12;
+    reg_write(lane_base(4) + LANE_CLEAR, 32'h8);
+    loop_flip_word[4] = loop_words[4] + 12;
+    for (int p = 0; p < 8; p++) begin
+      wait_prbs_lock(p, 3000.0, "after seeding");
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h8);
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_prbs_lock(p, 3000.0, "after clear");
+    end
+    #(500.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + PRBS_ERRORS, 32'h0, "PRBS errors on a clean pattern after clear");
+    end
+  endtask
+
+  // MARKER DISTANCE, STOPPED RECEIVE CLOCKS, LOOPBACK AND INJECTION
+  task automatic run_markers();
+    logic [31:0] value;
+    logic [31:0] map;
+    lane_counts_t lane_counts;
+    port_counts_t counts [2];
+    longint start_cycle;
+    longint bip_kept [20];
+    longint header_kept [20];
+    int partition;
+    int slot;
+    realtime round_zero;
+    watchdog_ns = 300000.0;
+
+    // port 1 receives nothing until the generators run short periods
+    for (int k = 4; k < 8; k++) begin
+      rx_running[k] = 0;
+    end
+    clocks_go = 1;
+    u_far0.start(58'h3C3C3C3C3C3C3C3);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    u_monitor0.verbose = 1;
+    power_on();
+    rx_rst_n[7:4] = '0;
+
+    // the write lands in the first marker period and acts at the second marker
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "far end before the stopped clock");
+    wait_checked(0);
+
+    // a counter with counts, then all of port 0's receive clocks stop
+    u_far0.corrupt_bit = 5;
+    u_far0.corrupt_round = u_far0.block_index[u_far0.position_of(6)] / (SHORT_SPACING + 1) + 2;
+    u_far0.corrupt_lane = 6;
+    #(4.0 * marker_period(SHORT_SPACING));
+    find_lane(0, 6, partition, slot);
+    reg_expect(lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h1, "AM_INVALID of the corrupted marker");
+    reg_read(lane_base(partition) + LANE_MAP, map);
+    for (int k = 0; k < 4; k++) begin
+      rx_running[k] = 0;
+    end
+    #(20.0);
+
+    // receive register read with rx_clk stopped and rx_rst_n high ends in ERROR
+    start_cycle = core_cycles;
+    reg_read_error(lane_base(partition) + AM_INVALID + 12'(4 * slot), "rx_clk stopped");
+    check(core_cycles - start_cycle >= SNAPSHOT_TIMEOUT, $sformatf("rx_clk stopped: ERROR after %0d core cycles", core_cycles - start_cycle));
+    check(core_cycles - start_cycle < SNAPSHOT_TIMEOUT + 80, $sformatf("rx_clk stopped: ERROR only after %0d core cycles", core_cycles - start_cycle));
+    start_cycle = core_cycles;
+    reg_expect(lane_base(partition) + LANE_CTRL, 32'h0, "core register with rx_clk stopped");
+    check(core_cycles - start_cycle < 60, $sformatf("core register read took %0d core cycles", core_cycles - start_cycle));
+    reg_read_error(lane_base(partition) + LANE_MAP, "rx_clk stopped, second read");
+
+    // the late acknowledge of the abandoned read is dropped
+    for (int k = 0; k < 4; k++) begin
+      rx_running[k] = 1;
+    end
+    reg_expect(lane_base(partition) + LANE_MAP, map, "first read after rx_clk restarts");
+    reg_expect(lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h1, "AM_INVALID after rx_clk restarts");
+    #(3.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, -1, -1, "after rx_clk stopped and restarted");
+
+    // idle to the end of the first generator period
+    for (int k = 0; k < 4; k++) begin
+      rx_running[k] = 0;
+    end
+    reg_write(port_base(0) + PORT_CLEAR, 32'h3);
+    round_zero = u_monitor0.cluster_time;
+    check(u_monitor0.cluster_round == 0 && u_monitor1.cluster_round == 0, "no marker round after reset at the tx pins");
+    #(round_zero + marker_period(STANDARD_SPACING) - 4000.0 - $realtime);
+
+    // loopback entry with rx_clk stopped and rx_rst_n high
+    for (int p = 0; p < 4; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, LOOPBACK);
+    end
+    #(100.0);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[8], $sformatf("partition %0d: LOOPBACK_ACTIVE clear with rx_clk stopped", p));
+    end
+
+    // second marker round: 16,383 data blocks after the first
+    while (u_monitor0.cluster_round < 1 || u_monitor1.cluster_round < 1) begin
+      #(200.0);
+      if ($realtime > round_zero + marker_period(STANDARD_SPACING) + 2000.0) begin
+        fail("no second marker round at the tx pins");
+        break;
+      end
+    end
+    #(100.0);
+    for (int q = 0; q < 20; q++) begin
+      check_equal(u_monitor0.first_distance[q], STANDARD_SPACING, $sformatf("port 0 lane %0d: first marker distance", u_monitor0.expected_lane(q)));
+      check_equal(u_monitor1.first_distance[q], STANDARD_SPACING, $sformatf("port 1 lane %0d: first marker distance", u_monitor1.expected_lane(q)));
+    end
+
+    // port 1 through the far-end loopback
+    for (int k = 4; k < 8; k++) begin
+      @(negedge tx_clk_out[k]);
+      loop_source[k] = 1;
+    end
+    rx_rst_n[7:4] = '1;
+    wait_aligned(0, 20000.0, "internal loopback");
+    wait_aligned(1, 20000.0, "far-end loopback");
+    wait_checked(0);
+    wait_checked(1);
+    #(3.0 * marker_period(SHORT_SPACING));
+    check_port_clean(0, -1, -1, "internal loopback");
+    check_port_clean(1, 1, 0, "far-end loopback");
+    check_monitor(0, "short marker periods");
+    check_monitor(1, "short marker periods");
+    check(u_monitor0.bip_checked > 40 && u_monitor1.bip_checked > 40, "transmit BIP3 hardly checked");
+    for (int p = 0; p < 4; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h1F);
+    end
+    #(50.0);
+    check_lanes_clean(0, 0, "internal loopback");
+    check_lanes_clean(1, 0, "far-end loopback");
+
+    run_injections(0);
+    run_injections(1);
+
+    // loopback exit with rx_clk stopped and rx_rst_n high, then the far end
+    for (int lane = 0; lane < 20; lane++) begin
+      read_slot_counter(0, lane, BIP_ERRORS, bip_kept[lane]);
+      read_slot_counter(0, lane, SH_ERRORS, header_kept[lane]);
+    end
+    read_port(0, counts[0]);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, 32'h0);
+    end
+    #(200.0);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(!value[8], $sformatf("partition %0d: LOOPBACK_ACTIVE set after leaving with rx_clk stopped", p));
+    end
+    reg_read(port_base(0) + PORT_STATUS, value);
+    check(!value[0], "port 0 aligned with no receive clock");
+    for (int k = 0; k < 4; k++) begin
+      @(negedge tx_clk_out[k]);
+      loop_source[k] = 1;
+    end
+    wait_aligned(0, 20000.0, "after loopback exit");
+    wait_checked(0);
+    #(2.0 * marker_period(SHORT_SPACING));
+    read_port(0, counts[1]);
+    check_equal(counts[1].errored, counts[0].errored, "errored blocks across loopback exit");
+    check_equal(counts[1].bit_errors, counts[0].bit_errors, "bit errors across loopback exit");
+    for (int lane = 0; lane < 20; lane++) begin
+      longint count;
+      read_slot_counter(0, lane, BIP_ERRORS, count);
+      check_equal(count, bip_kept[lane], $sformatf("lane %0d BIP_ERRORS kept across loopback exit", lane));
+      read_slot_counter(0, lane, SH_ERRORS, count);
+      check_equal(count, header_kept[lane], $sformatf("lane %0d SH_ERRORS kept across loopback exit", lane));
+    end
+
+    // port 1 in and out of loopback in mid-traffic
+    read_port(1, counts[0]);
+    for (int lane = 0; lane < 20; lane++) begin
+      read_slot_counter(1, lane, BIP_ERRORS, bip_kept[lane]);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 4; p < 8; p++) begin
+        reg_write(lane_base(p) + LANE_CTRL, (pass == 0) ? LOOPBACK : 32'h0);
+      end
+      #(300.0);
+      for (int p = 4; p < 8; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        check(value[8] == (pass == 0), $sformatf("partition %0d: LOOPBACK_ACTIVE %0d in mid-traffic", p, value[8]));
+      end
+      wait_aligned(1, 20000.0, (pass == 0) ? "loopback entered in mid-traffic" : "loopback left in mid-traffic");
+      wait_checked(1);
+      #(2.0 * marker_period(SHORT_SPACING));
+    end
+    read_port(1, counts[1]);
+    show_port(1, counts[1]);
+    check_equal(counts[1].errored, counts[0].errored, "port 1 errored blocks across loopback changes");
+    check_equal(counts[1].bit_errors, counts[0].bit_errors, "port 1 bit errors across loopback changes");
+    check(counts[1].alignments >= counts[0].alignments + 2, "port 1 did not realign twice");
+    for (int lane = 0; lane < 20; lane++) begin
+      longint count;
+      read_slot_counter(1, lane, BIP_ERRORS, count);
+      check_equal(count, bip_kept[lane], $sformatf("port 1 lane %0d BIP_ERRORS kept across loopback changes", lane));
+    end
+    check_tx_latency(0);
+    check_tx_latency(1);
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "ppm": run_ppm();
+      "skew": run_skew();
+      "resets": run_resets();
+      "prbs": run_prbs();
+      "markers": run_markers();
+      "murphi": run_murphi();
+      default: begin
+        clocks_go = 1;
+        fail($sformatf("no run named %s", test_name));
+      end
+    endcase
+  endtask
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_argument)) begin
+      core_period = period_argument;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    for (int port = 0; port < 2; port++) begin
+      rx_ppm[port] = 0.0;
+      rx_offset[port] = 0.0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      rx_running[k] = 1;
+      loop_source[k] = 0;
+      loop_stuck[k] = 2'd0;
+      loop_words[k] = 0;
+      loop_flip_word[k] = -1;
+    end
+    u_far0.default_map();
+    u_far1.default_map();
+    u_monitor0.core_period = core_period;
+    u_monitor1.core_period = core_period;
+    $display("run %s, core_clk period %0.6f ns", test_name, core_period);
+    run_selected();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
