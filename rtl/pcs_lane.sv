@@ -1,6 +1,6 @@
 // Lane partition: five PCS lanes of one PHY lane, receive and transmit.
 module pcs_lane #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 12
 ) (
   // west edge
   input  logic         rx_clk,
