@@ -179,6 +179,9 @@ module tx_monitor_port (
   function automatic void take_marker(input int q, input logic [63:0] block, input logic [1:0] sync, input realtime launch);
     int lane;
     lane = marker_lane(block);
+    if (lane < 0) begin
+      lane = expected_lane(q);
+    end
     markers_seen++;
     if (block[63:32] != ~block[31:0]) begin
       marker_errors++;
@@ -259,8 +262,17 @@ module tx_monitor_port (
     end else begin
       bad_run[q] = 0;
     end
-    looks_marker = sync == HEADER_CONTROL && marker_lane(block) >= 0;
-    if (looks_marker) begin
+    // A marker is due at its position once the lane has one. Elsewhere only
+    // a full match counts, since 24 bits of scrambled data match one of the
+    // 20 codes about once in a million blocks.
+    looks_marker = sync == HEADER_CONTROL && marker_lane(block) >= 0 && block[55:32] == ~block[23:0];
+    if (have_marker[q] && since_marker[q] == spacing_of(round_of[q])) begin
+      take_marker(q, block, sync, launch);
+    end else if (looks_marker) begin
+      if (have_marker[q]) begin
+        spacing_errors++;
+        $display("%t tx monitor: lane %0d sends a marker %0d data blocks after the last", $realtime, lane_of[q], since_marker[q]);
+      end
       take_marker(q, block, sync, launch);
     end else begin
       take_data(q, block, sync);
