@@ -88,7 +88,8 @@ tx_clk_out         out   --        forwarded clock, tx_clk inverted
 ================== ===== ========= ===========================================
 
 East edge. Every input is captured in a register and every output comes
-from one, except the clocks and scan ports.
+from one, except the clocks, the scan ports and ``rxq_pop``, which enables
+the head register directly (see below).
 
 ===================== ===== ========= ========================================
 Port                  Dir   Clock     Description
@@ -119,10 +120,12 @@ txq_data[65:0]        in    core_clk  next block for this partition
 txq_valid             in    core_clk  txq_data holds a block (same timing)
 lane_locked[4:0]      out   core_clk  slot has block lock and marker lock
 lane_overflow         out   core_clk  one-cycle pulse per FIFO overflow
-scan_en               in    scan_clk  shift enable
+scan_en               in    static    shift enable
 scan_mode             in    static    test mode
-scan_in[1:0]          in    scan_clk  chain inputs
-scan_out[1:0]         out   scan_clk  chain outputs
+scan_in[1:0]          in    core_clk  chain inputs (scan_clk reaches
+                                      the partition on core_clk and
+                                      tx_clk in shift)
+scan_out[1:0]         out   core_clk  chain outputs
 ===================== ===== ========= ========================================
 
 Receive queue handshake
@@ -188,7 +191,8 @@ Offsets are from 0x100 for port 0 and 0x180 for port 1.
 ======= ============== ===== ========== =======================================
 Offset  Name           Type  Reset      Description
 ======= ============== ===== ========== =======================================
-0x00    PORT_CTRL      RW    0x00000001 bit 0 CHECK_EN: the checker counts.
+0x00    PORT_CTRL      RW    0x00000001 bit 0 CHECK_EN: CHECKED, ERRORED and
+                                        BIT_ERRORS count.
                                         bit 8 REALIGN (W1): restart alignment
 0x04    AM_SPACING     RW    0x00003FFF bits 13:0: data blocks between two
                                         markers on a lane; the marker period
@@ -209,13 +213,17 @@ Offset  Name           Type  Reset      Description
 0x18    ERRORED        RO    0          errored blocks (32 bits)
 0x1C    BIT_ERRORS     RO    0          bit errors (32 bits)
 0x20    SLOTS_LO       RO    0          block slots that left the deskew
-                                        since alignment, markers and the
-                                        first block included, bits 31:0; a read
+                                        while aligned, markers and the
+                                        first block included, bits 31:0.
+                                        Only CLEAR resets it; a read
                                         holds bits 47:32 for SLOTS_HI
 0x24    SLOTS_HI       RO    0          bits 47:32 as held
 0x28    ALIGNMENTS     RO    0          completed alignments (16 bits)
 0x2C    LANE_LOSSES    RO    0          alignments lost to lane loss,
-                                        overflow, skew or marker mismatch
+                                        overflow, an overrun of an unread
+                                        row or a marker mismatch. A window
+                                        that fails with SKEW_ERROR before
+                                        alignment counts none
                                         (16 bits)
 0x30    SNAP_CTRL      RW    0          bit 0 ARM (W1): capture at the next
                                         marker slot. Reads bit 0 ARMED,
@@ -249,11 +257,14 @@ Kind Point                  Exact effect, per request
 ==== ====================== ===================================================
 
 A request is taken when GO is written while BUSY is 0. BUSY stays set until
-the request has been applied. A request written while BUSY is set is dropped
-and sets INJECT_DROPPED. The generator applies kinds 1 and 2 at most once per
-lane in a marker period and at least two blocks after the previous injection
-on the port, holding the request until both hold, so injections never cancel
-in BIP-8 and never share an errored block. The checker counts a bit error
+the request has been applied. A request written while BUSY is set, a kind 3
+request and a request for a lane above 19 are dropped and set
+INJECT_DROPPED. A write without GO changes only the fields read back. The
+generator applies kinds 1 and 2 at most once per lane in a marker period,
+and every kind at least two data blocks after the previous injection on the
+port, holding the request until both hold, so injections never cancel in
+BIP-8 and never share an errored block. Where a sticky status bit is set
+and cleared in the same cycle, it stays set. The checker counts a bit error
 for each payload bit that differs from the idle block after descrambling,
 and an errored block for each block with a bad header or any bit error.
 The first block read after each alignment only loads the descrambler's
@@ -294,8 +305,11 @@ Offset Name           Type  Reset      Dom.  Description
                                              SH_ERRORS, bit 2 AM_INVALID,
                                              bit 3 PRBS_ERRORS and the timer,
                                              bit 4 OVERFLOWS
-0x20+4s BIP_ERRORS s  RO    0          rx    BIP-8 mismatches on slot s
-                                             (16 bits), s = 0 to 4
+0x20+4s BIP_ERRORS s  RO    0          rx    markers whose BIP3 differs from
+                                             the computed BIP-8 on slot s,
+                                             one count per marker (16 bits),
+                                             s = 0 to 4. BIP7 is not
+                                             compared
 0x34+4s SH_ERRORS s   RO    0          rx    blocks with an invalid sync
                                              header on slot s while block
                                              locked (16 bits)
@@ -347,8 +361,11 @@ two PRBS_INJECT writes close      each write flips one bit, one tx_clk cycle
 together                          apart at least; a write while one is
                                   pending is dropped
 AM_SPACING written mid-period     the generator uses the new value from its
-                                  next marker; the receive side follows its
-                                  static input and relocks
+                                  next marker. Each partition restarts marker
+                                  lock on the new value without counting
+                                  AM_INVALID or BIP-8 errors, so the port
+                                  realigns. The deskew finds marker slots
+                                  from the markers themselves
 ================================= ============================================
 
 Resets
@@ -361,7 +378,9 @@ rst_n            core and tx_clk domains of the top and of every partition:
                  generators, deskew, checkers, register file, FIFO read sides
                  and the transmit paths. tx_data is 0 while it is held. The
                  FIFO write sides are cleared too. AHB accesses get ERROR
-hresetn          the AHB slave and the hclk half of the bridge only
+hresetn          the AHB slave and the hclk half of the bridge. The core half
+                 sees it through a synchronizer, drops any answer in flight
+                 and reports idle before the next request
 rx_rst_n{k}      lane k's receive domain: capture, lanes, counters, PRBS
                  checker and the FIFO write side. The FIFO read side is
                  cleared too. The lane reports not locked, so its port
