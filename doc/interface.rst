@@ -276,49 +276,49 @@ Lane window
 The word address is ``cfg_addr`` = ``haddr[6:2]``. Registers marked rx live
 in the lane's receive domain and are read through a snapshot.
 
-====== ============== ===== ========== ===== ================================
-Offset Name           Type  Reset      Dom.  Description
-====== ============== ===== ========== ===== ================================
-0x00   LANE_CTRL      RW    0          core  bit 0 LOOPBACK. bit 4 TX_PRBS:
-                                             tx_data carries the PRBS
-                                             pattern. bit 5 PRBS9 (0:
-                                             PRBS31). bit 8 RX_PRBS: the
-                                             PRBS checker runs
-0x04   LANE_STATUS    RO    0          core  bits 4:0 LOCKED per slot. bit 8
-                                             LOOPBACK_ACTIVE: the receive
-                                             logic runs on tx_clk. bit 9
-                                             RX_RESET: rx_rst_n is asserted.
-                                             bit 10 PRBS_LOCK
-0x08   LANE_MAP       RO    0          rx    bits 5s+4:5s: PCS lane number
-                                             on slot s (valid while slot s
-                                             is locked)
-0x0C   PRBS_INJECT    W1    0          core  bit 0: flip one bit of the
-                                             transmitted PRBS pattern
-0x10   PRBS_ERRORS    RO    0          rx    PRBS bit errors since lock or
-                                             clear (32 bits). The read also
-                                             captures the timer for the two
-                                             registers below
-0x14   PRBS_TIME_LO   RO    0          rx    rx cycles with the checker
-                                             locked, bits 31:0, as captured
-0x18   PRBS_TIME_HI   RO    0          rx    bits 47:32, as captured
-0x1C   CLEAR          W1    0          core  bit 0 BIP_ERRORS, bit 1
-                                             SH_ERRORS, bit 2 AM_INVALID,
-                                             bit 3 PRBS_ERRORS and the timer,
-                                             bit 4 OVERFLOWS
+======= ============== ===== ========== ===== ================================
+Offset  Name           Type  Reset      Dom.  Description
+======= ============== ===== ========== ===== ================================
+0x00    LANE_CTRL      RW    0          core  bit 0 LOOPBACK. bit 4 TX_PRBS:
+                                              tx_data carries the PRBS
+                                              pattern. bit 5 PRBS9 (0:
+                                              PRBS31). bit 8 RX_PRBS: the
+                                              PRBS checker runs
+0x04    LANE_STATUS    RO    0          core  bits 4:0 LOCKED per slot. bit 8
+                                              LOOPBACK_ACTIVE: the receive
+                                              logic runs on tx_clk. bit 9
+                                              RX_RESET: rx_rst_n is asserted.
+                                              bit 10 PRBS_LOCK
+0x08    LANE_MAP       RO    0          rx    bits 5s+4:5s: PCS lane number
+                                              on slot s (valid while slot s
+                                              is locked)
+0x0C    PRBS_INJECT    W1    0          core  bit 0: flip one bit of the
+                                              transmitted PRBS pattern
+0x10    PRBS_ERRORS    RO    0          rx    PRBS bit errors since lock or
+                                              clear (32 bits). The read also
+                                              captures the timer for the two
+                                              registers below
+0x14    PRBS_TIME_LO   RO    0          rx    rx cycles with the checker
+                                              locked, bits 31:0, as captured
+0x18    PRBS_TIME_HI   RO    0          rx    bits 47:32, as captured
+0x1C    CLEAR          W1    0          core  bit 0 BIP_ERRORS, bit 1
+                                              SH_ERRORS, bit 2 AM_INVALID,
+                                              bit 3 PRBS_ERRORS and the timer,
+                                              bit 4 OVERFLOWS
 0x20+4s BIP_ERRORS s  RO    0          rx    markers whose BIP3 differs from
-                                             the computed BIP-8 on slot s,
-                                             one count per marker (16 bits),
-                                             s = 0 to 4. BIP7 is not
-                                             compared
+                                              the computed BIP-8 on slot s,
+                                              one count per marker (16 bits),
+                                              s = 0 to 4. BIP7 is not
+                                              compared
 0x34+4s SH_ERRORS s   RO    0          rx    blocks with an invalid sync
-                                             header on slot s while block
-                                             locked (16 bits)
+                                              header on slot s while block
+                                              locked (16 bits)
 0x48+4s AM_INVALID s  RO    0          rx    expected marker positions that
-                                             held no valid marker for the
-                                             slot's lane (16 bits)
-0x5C   OVERFLOWS      RO    0          core  crossing FIFO overflows (16
-                                             bits)
-====== ============== ===== ========== ===== ================================
+                                              held no valid marker for the
+                                              slot's lane (16 bits)
+0x5C    OVERFLOWS      RO    0          core  crossing FIFO overflows (16
+                                              bits)
+======= ============== ===== ========== ===== ================================
 
 Where requests meet
 -------------------
