@@ -940,6 +940,7 @@ module pcs_tgc_tb;
   task automatic run_workload();
     real rate;
     port_counts_t counts;
+    port_counts_t later;
     watchdog_ns = 60000.0;
     clocks_go = 1;
     u_far0.start(58'h0123456789ABCDE);
@@ -987,6 +988,17 @@ module pcs_tgc_tb;
     check_port_clean(0, 3, 0, "after REALIGN");
     check_port_clean(1, 3, 0, "after REALIGN");
     reg_expect(port_base(0) + PORT_CTRL, 32'h1, "PORT_CTRL after REALIGN");
+
+    // CHECK_EN low stops the checker's counts
+    reg_write(port_base(0) + PORT_CTRL, 32'h0);
+    read_port(0, counts);
+    #(500.0);
+    read_port(0, later);
+    check_equal(later.checked, counts.checked, "CHECK_EN low: CHECKED");
+    reg_write(port_base(0) + PORT_CTRL, 32'h1);
+    #(100.0);
+    read_port(0, later);
+    check(later.checked > counts.checked, "CHECK_EN high again: CHECKED does not move");
     check_lanes_clean(0, 1, "workload");
     check_lanes_clean(1, 1, "workload");
 
@@ -1309,6 +1321,7 @@ module pcs_tgc_tb;
   // RESETS, each alone in mid-traffic, with an access in the first cycle after it
   task automatic run_resets();
     logic [31:0] value;
+    logic [31:0] map;
     lane_counts_t lane_counts;
     port_counts_t counts;
     int partition;
@@ -1361,6 +1374,22 @@ module pcs_tgc_tb;
     reg_expect(lane_base(1) + LANE_CTRL, PRBS9, "write in the first cycle after hresetn");
     reg_write(lane_base(1) + LANE_CTRL, 32'h0);
     reg_expect(lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h1, "AM_INVALID after hresetn");
+
+    // again, with a read in the first cycle: the abandoned answer must not end it
+    reg_read(lane_base(partition) + LANE_MAP, map);
+    fork
+      begin
+        ahb_transfer(1'b0, lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h0, 3'd2, 1'b0, value);
+      end
+      begin
+        repeat (2) @(negedge hclk);
+        hresetn = 1'b0;
+      end
+    join
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_transfer(1'b0, lane_base(partition) + LANE_MAP, 32'h0, 3'd2, 1'b1, value);
+    check(!last_error && value == map, $sformatf("read in the first cycle after hresetn: %h, error %0d, LANE_MAP is %h", value, last_error, map));
     check_port_clean(0, 1, 0, "after hresetn");
     check_port_clean(1, 1, 0, "after hresetn");
 
