@@ -9,11 +9,16 @@ set_max_delay 969.697 -ignore_clock_latency -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # RESETS
-# rst_n and the PHYs' rx_rst_n are asynchronous. rst_n clears the core
-# reset synchronizer, and each rx_rst_n goes to its partition, which
-# synchronizes it. They are bounded like crossings, with no hold check.
-set_max_delay 969.697 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n*}]
-set_false_path -hold -from [get_ports {rst_n rx_rst_n*}]
+# rst_n is asynchronous and clears the core reset synchronizer. It is
+# bounded like a crossing, with no hold check.
+set_max_delay 969.697 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Each PHY's rx_rst_n goes straight to its partition, which synchronizes
+# it. No clock launches it, so the bound is set at the partition's pin,
+# where the view's setup arcs add the path inside the partition.
+set_max_delay 969.697 -ignore_clock_latency -to [get_pins u_lane*/rx_rst_n]
+set_false_path -hold -to [get_pins u_lane*/rx_rst_n]
 
 # CORE TO TRANSMIT HOP
 # Outside reset, the generator loads its output register on the core edge

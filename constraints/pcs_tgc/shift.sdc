@@ -48,6 +48,8 @@ set_output_delay {*}$scan -min 0 $data_outputs
 
 # RESETS
 # rst_n and rx_rst_n stay asynchronous, and scan_mode bypasses their
-# synchronizers.
-set_max_delay 969.697 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n*}]
-set_false_path -hold -from [get_ports {rst_n rx_rst_n*}]
+# synchronizers. rx_rst_n is bounded at the partition's pin, as in func.
+set_max_delay 969.697 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 969.697 -ignore_clock_latency -to [get_pins u_lane*/rx_rst_n]
+set_false_path -hold -to [get_pins u_lane*/rx_rst_n]
