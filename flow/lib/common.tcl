@@ -4,7 +4,8 @@ set out $::env(OUT_DIR)
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
-# The top reads the partition's timing model only from placement on
+# The top reads the partition's timing views only from placement on, one
+# for each corner loaded
 proc read_views { corners { lane_model 0 } } {
   global tech_lef cell_lefs bank_lef bank_lib design
   read_lef $tech_lef
@@ -24,7 +25,7 @@ proc read_views { corners { lane_model 0 } } {
     if { $design eq "pcs_tgc" } {
       read_liberty -corner $corner $bank_lib
       if { $lane_model } {
-        read_liberty -corner $corner $::env(LANE_LIB)
+        read_liberty -corner $corner $::env(LANE_VIEWS)/pcs_lane_$corner.lib
       }
     }
   }
@@ -83,14 +84,82 @@ proc report_clock_slack { path } {
   puts [exec cat $path]
 }
 
-# Every endpoint must be timed
+# Every endpoint must be timed. check_setup wants a clocked path to each
+# endpoint, and three kinds that it lists are taken out and judged here:
+# - The source port of a generated clock is a forwarded clock. The data
+#   that it frames is timed against it, and nothing is timed to it.
+# - A pin reached only from an asynchronous input counts if a set_max_delay
+#   gives it a path with a slack.
+# - A scan output driven by a partition pin counts as tied while this level
+#   has no scan flop. Its chains are not stitched yet, and the partition's
+#   view cannot show the tie cell inside.
 proc check_constrained { } {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints
   set messages [utl::teeStringEnd]
-  if { [regexp {There (?:is|are) (\d+) unconstrained endpoints?} $messages -> count] } {
-    error "$count unconstrained endpoints"
+  set names {}
+  set count 0
+  set listing 0
+  foreach line [split $messages \n] {
+    if { [regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count] } {
+      set listing 1
+    } elseif { $listing && [regexp {^  (\S+)$} $line -> name] } {
+      lappend names $name
+    } else {
+      set listing 0
+    }
   }
+  if { [llength $names] != $count } {
+    error "check_setup listed [llength $names] of $count unconstrained endpoints"
+  }
+
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    if { [$clock is_generated] } {
+      foreach pin [$clock sources] {
+        dict set clock_sources [get_full_name $pin] [get_name $clock]
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set stitched 0
+  foreach inst [$block getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } {
+      set stitched 1
+      break
+    }
+  }
+
+  set forwarded 0
+  set bounded 0
+  set tied 0
+  set open {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" && [dict exists $clock_sources $name] && [$bterm getIoType] eq "OUTPUT" } {
+      incr forwarded
+      continue
+    }
+    set pin [expr { $bterm ne "NULL" ? [get_ports -quiet $name] : [get_pins -quiet $name] }]
+    if { [llength $pin] == 1 } {
+      set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+      if { [llength $ends] && [[lindex $ends 0] is_path_delay] } {
+        incr bounded
+        continue
+      }
+    }
+    if { !$stitched && $bterm ne "NULL" && [string match scan_out* $name]
+         && [llength [lmap iterm [[$bterm getNet] getITerms] \
+              {expr { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue] }}]] } {
+      incr tied
+      continue
+    }
+    lappend open $name
+  }
+  if { [llength $open] } {
+    error "[llength $open] unconstrained endpoints, the first: [lindex $open 0]"
+  }
+  puts "endpoints: none unconstrained; $forwarded forwarded clock ports, $bounded pins bounded by set_max_delay, $tied scan outputs of unstitched chains"
 }
 
 # Setup repair on a legal placement. Cells that repair leaves alone stay
