@@ -7,22 +7,28 @@ STAGE := flow/lib/run_stage.sh
 # DFFHQx4 and DFFLQx4 have no scan twin, so synthesis must not use them
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# Placement is timed in func mode, the tree in loopback too
-SDC_pcs_lane ?= constraints/pcs_lane/func.sdc
-SDC_pcs_tgc ?= constraints/pcs_tgc/func.sdc
+# The flow times func with scan_en free (flow.sdc), the partition's tree
+# in loopback too. A stage hashes every constraint file of its level,
+# since the top file sources the others.
+SDC_pcs_lane ?= constraints/pcs_lane/flow.sdc
+SDC_pcs_tgc ?= constraints/pcs_tgc/flow.sdc
 LOOPBACK_SDC_pcs_lane ?= constraints/pcs_lane/loopback.sdc
+sdc_files = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)/*.sdc))
 
+# The partition's timing views, one for each corner, as sign-off names them
 LANE_LEF := $(FLOW_OUT)/pcs_lane/pcs_lane.lef
-LANE_LIB := $(FLOW_OUT)/pcs_lane/pcs_lane.lib
+LANE_CORNERS := SS TT FF
+LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(FLOW_OUT)/pcs_lane/pcs_lane_$(corner).lib)
 
 synth_env = env DESIGN=$(1) OUT_DIR=$(FLOW_OUT)/$(1) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_VIEWS=$(FLOW_OUT)/pcs_lane
 openroad_stage = $(call flow_env,$(1)) $(3) openroad -exit -no_init -threads $(THREADS) $(2)
 flow_lib := flow/lib/kit.tcl flow/lib/common.tcl
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
-.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-loopback
+.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%)
+.PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
 
 flow: flow-lane flow-tgc
 flow-lane: pcs_lane-detail pcs_lane-model pcs_lane-image pcs_lane-loopback
@@ -46,7 +52,7 @@ pcs_tgc-floorplan: pcs_tgc-synth pcs_lane-abstract
 pcs_lane-floorplan pcs_tgc-floorplan: %-floorplan:
 	@$(STAGE) $(FLOW_OUT)/$*/2_floorplan.odb $(FLOW_OUT)/$*/2_floorplan.log \
 	  flow/lib/floorplan.tcl flow/lib/pins.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/floorplan.tcl \
-	  flow/pins/$*.csv $(if $(filter pcs_lane,$*),$(SDC_$*),$(LANE_LEF)) $(FLOW_OUT)/$*/1_synth.v -- \
+	  flow/pins/$*.csv $(if $(filter pcs_lane,$*),$(call sdc_files,$*),$(LANE_LEF)) $(FLOW_OUT)/$*/1_synth.v -- \
 	  $(call openroad_stage,$*,flow/lib/floorplan.tcl)
 
 pcs_lane-abstract: pcs_lane-floorplan
@@ -60,14 +66,14 @@ pcs_lane-place: pcs_lane-floorplan
 pcs_tgc-place: pcs_tgc-floorplan pcs_lane-model
 pcs_lane-place pcs_tgc-place: %-place:
 	@$(STAGE) $(FLOW_OUT)/$*/3_place.odb $(FLOW_OUT)/$*/3_place.log \
-	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*) \
-	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
 	  $(call openroad_stage,$*,flow/lib/place.tcl)
 
 pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 	@$(STAGE) $(FLOW_OUT)/$*/4_detail.odb $(FLOW_OUT)/$*/4_detail.log \
-	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*) \
-	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
 	  $(call openroad_stage,$*,flow/lib/detail.tcl)
 	@cat $(FLOW_OUT)/$*/4_detail_slack.rpt
 
@@ -76,22 +82,25 @@ pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 # loopback for the partition, whose receive registers then run on tx_clk.
 pcs_lane-cts pcs_tgc-cts: %-cts: %-detail
 	@$(STAGE) $(FLOW_OUT)/$*/5_cts.odb $(FLOW_OUT)/$*/5_cts.log \
-	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(SDC_$*) \
-	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_LIB)) -- \
+	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
 	  $(call openroad_stage,$*,flow/lib/cts.tcl)
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/$*/5_cts_latency.rpt
 
 pcs_lane-loopback: pcs_lane-cts
 	@$(STAGE) $(FLOW_OUT)/pcs_lane/5_cts_loopback.slack $(FLOW_OUT)/pcs_lane/5_cts_loopback.log \
-	  flow/lib/clock_report.tcl $(flow_lib) $(LOOPBACK_SDC_pcs_lane) $(FLOW_OUT)/pcs_lane/5_cts.odb -- \
+	  flow/lib/clock_report.tcl $(flow_lib) $(call sdc_files,pcs_lane) $(LOOPBACK_SDC_pcs_lane) $(FLOW_OUT)/pcs_lane/5_cts.odb -- \
 	  $(call openroad_stage,pcs_lane,flow/lib/clock_report.tcl,SDC=$(LOOPBACK_SDC_pcs_lane) REPORT=$(FLOW_OUT)/pcs_lane/5_cts_loopback)
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/pcs_lane/5_cts_loopback.latency
 
-pcs_lane-model: pcs_lane-detail
-	@$(STAGE) $(LANE_LIB) $(FLOW_OUT)/pcs_lane/model.log \
-	  flow/lib/model.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(SDC_pcs_lane) \
-	  $(FLOW_OUT)/pcs_lane/4_detail.odb -- \
-	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,SDC_FOR_VIEWS=1)
+# TIMING VIEWS
+# Written from the built tree, each corner in a session of its own
+pcs_lane-model: $(LANE_CORNERS:%=pcs_lane-model-%)
+$(LANE_CORNERS:%=pcs_lane-model-%): pcs_lane-model-%: pcs_lane-cts
+	@$(STAGE) $(FLOW_OUT)/pcs_lane/pcs_lane_$*.lib $(FLOW_OUT)/pcs_lane/model_$*.log \
+	  flow/lib/model.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
+	  $(FLOW_OUT)/pcs_lane/5_cts.odb -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,CORNER=$* SDC_FOR_VIEWS=1)
 
 # LAYOUT PICTURES
 pcs_lane-image: pcs_lane-detail
@@ -107,6 +116,22 @@ pcs_lane-image pcs_tgc-image: %-image:
 # supply.
 ci-flow: pcs_lane-place
 
+# Early sign-off of both levels' constraints. The top is judged on its
+# synthesized netlist without the partition's views, because building them
+# needs the partition's tree and takes longer than CI allows. Paths into the
+# partitions are then judged by pcs_tgc-early and the whole run.
+ci-early-lane: ci-flow
+	signoff run signoff/pcs_lane.toml -j $(THREADS) -D flow=$(FLOW_OUT) \
+	  --early $(FLOW_OUT)/pcs_lane/3_place.odb --out $(BUILD)/ci/early_lane
+
+ci-early-tgc: pcs_tgc-synth pcs_lane-abstract
+	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(BUILD)/ci/no_views \
+	  --early $(FLOW_OUT)/pcs_tgc/1_synth.v --out $(BUILD)/ci/early_tgc
+
+pcs_tgc-early: pcs_tgc-synth pcs_lane-abstract pcs_lane-model
+	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
+	  --early $(FLOW_OUT)/pcs_tgc/1_synth.v --out $(FLOW_OUT)/pcs_tgc/early
+
 check_env = env RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 check-floorplan: pcs_lane-place pcs_tgc-floorplan
@@ -118,4 +143,4 @@ check-floorplan: pcs_lane-place pcs_tgc-floorplan
 	exit $$status
 
 check-floorplan-selftest: pcs_lane-place pcs_tgc-floorplan
-	@$(check_env) flow/check/selftest.sh $(FLOW_OUT)/selftest
+	@$(check_env) flow/check/selftest.sh $(FLOW_OUT) $(FLOW_OUT)/selftest

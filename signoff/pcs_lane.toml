@@ -5,10 +5,14 @@ design = "designs/pcs_lane.json"
 # together here, where both enter as ports.
 related_clocks = [["core_clk", "tx_clk"]]
 
+# The flow's output folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/pcs_lane/1_synth.v"
-odb = "build/flow/pcs_lane/6_final.odb"
-gds = "build/flow/pcs_lane/6_final.gds"
+synth = "$flow/pcs_lane/1_synth.v"
+odb = "$flow/pcs_lane/6_final.odb"
+gds = "$flow/pcs_lane/6_final.gds"
 
 # MODES
 [[mode]]

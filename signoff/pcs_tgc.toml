@@ -1,10 +1,16 @@
 include = "signoff/pcs_tgc.limits.toml"
 design = "design.json"
 
+# The flow's output folder, and the partition's timing views in it. CI
+# points lane_views at a folder without views for its early run.
+[vars]
+flow = "build/flow"
+lane_views = "build/flow/pcs_lane"
+
 [files]
-synth = "build/flow/pcs_tgc/1_synth.v"
-odb = "build/flow/pcs_tgc/6_final.odb"
-gds = "build/flow/pcs_tgc/6_final.gds"
+synth = "$flow/pcs_tgc/1_synth.v"
+odb = "$flow/pcs_tgc/6_final.odb"
+gds = "$flow/pcs_tgc/6_final.gds"
 
 # MODES
 [[mode]]
@@ -121,6 +127,6 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "pcs_lane"
-lef = "build/flow/pcs_lane/pcs_lane.lef"
-gds = "build/flow/pcs_lane/6_final.gds"
-lib = { slow = "build/flow/pcs_lane/pcs_lane_SS.lib", typical = "build/flow/pcs_lane/pcs_lane_TT.lib", fast = "build/flow/pcs_lane/pcs_lane_FF.lib" }
+lef = "$flow/pcs_lane/pcs_lane.lef"
+gds = "$flow/pcs_lane/6_final.gds"
+lib = { slow = "$lane_views/pcs_lane_SS.lib", typical = "$lane_views/pcs_lane_TT.lib", fast = "$lane_views/pcs_lane_FF.lib" }

@@ -2,7 +2,8 @@
 # Each bad input must make the floorplan check fail on the expected line.
 set -uo pipefail
 
-out=$1
+flow=$1
+out=$2
 mkdir -p "$out"
 failed=0
 
@@ -24,10 +25,10 @@ expect_failure() {
 # Mangled pin map: core_clk moved to the west edge
 sed 's/^core_clk,E,/core_clk,W,/' flow/pins/pcs_lane.csv > "$out/pcs_lane_mangled.csv"
 expect_failure mangled_pin_map "^FAIL pcs_lane  pins .*core_clk on E, map says W" \
-  CHECK_LEVEL=pcs_lane CHECK_DB=build/flow/pcs_lane/3_place.odb CHECK_PINS="$out/pcs_lane_mangled.csv"
+  CHECK_LEVEL=pcs_lane CHECK_DB="$flow/pcs_lane/3_place.odb" CHECK_PINS="$out/pcs_lane_mangled.csv"
 
 # Rotated bank in a copy of the top floorplan
-SOURCE_DB=build/flow/pcs_tgc/2_floorplan.odb ROTATED_DB="$out/pcs_tgc_rotated.odb" \
+SOURCE_DB="$flow/pcs_tgc/2_floorplan.odb" ROTATED_DB="$out/pcs_tgc_rotated.odb" \
   openroad -exit -no_init flow/check/rotate_bank.tcl > "$out/rotate_bank.log" 2>&1 || {
   echo "selftest: could not write the rotated copy"
   exit 1
