@@ -41,9 +41,6 @@ module pcs_tgc_tb;
   localparam logic [11:0] AM_INVALID = 12'h48;
   localparam logic [11:0] OVERFLOWS = 12'h5C;
 
-  localparam logic [31:0] ALIGNED = 32'h1;
-  localparam logic [31:0] LANES_LOCKED = 32'h2;
-  localparam logic [31:0] INJECT_BUSY = 32'h4;
   localparam logic [31:0] SKEW_ERROR = 32'h100;
   localparam logic [31:0] INJECT_DROPPED = 32'h200;
   localparam logic [31:0] OVERFLOW = 32'h400;
@@ -52,9 +49,6 @@ module pcs_tgc_tb;
   localparam logic [31:0] TX_PRBS = 32'h10;
   localparam logic [31:0] PRBS9 = 32'h20;
   localparam logic [31:0] RX_PRBS = 32'h100;
-  localparam logic [31:0] LOOPBACK_ACTIVE = 32'h100;
-  localparam logic [31:0] RX_RESET = 32'h200;
-  localparam logic [31:0] PRBS_LOCK = 32'h400;
 
   // IEEE 802.3 Clause 82.2.7: 16,383 data blocks between alignment markers
   localparam int STANDARD_SPACING = 16383;
@@ -79,7 +73,7 @@ module pcs_tgc_tb;
   realtime watchdog_ns = 50000.0;
   bit      clocks_go = 0;
   int      failures = 0;
-  realtime release_time = 0.0;       // rst_n released at this core_clk falling edge
+  realtime release_time = 0.0;       // last release of rst_n
 
   // CLOCKS
   logic       core_clk = 0;
@@ -381,7 +375,6 @@ module pcs_tgc_tb;
   logic [31:0] response_data;
   bit          last_error;
   bit          last_aborted;
-  int          last_wait_cycles;
 
   initial begin : ahb_master
     bit error_first;
@@ -420,7 +413,6 @@ module pcs_tgc_tb;
       last_aborted = !hresetn;
       response_data = hrdata;
       last_error = hresp && !last_aborted;
-      last_wait_cycles = waited;
       if (last_error && !error_first) begin
         fail($sformatf("ERROR response to %h without its first cycle", request_address));
       end
@@ -942,6 +934,7 @@ module pcs_tgc_tb;
     port_counts_t counts;
     port_counts_t later;
     watchdog_ns = 60000.0;
+    rx_offset[1] = 0.41;
     clocks_go = 1;
     u_far0.start(58'h0123456789ABCDE);
     u_far1.start(58'h3FEDCBA98765432);
