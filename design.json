@@ -177,7 +177,8 @@
       "+test=skew",
       "+test=resets",
       "+test=prbs",
-      "+test=markers"
+      "+test=markers",
+      "+test=murphi"
     ],
     "timescale": "1ns/1ps"
   },
