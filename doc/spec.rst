@@ -66,11 +66,11 @@ side are on core_clk.
 =================== ===== ====================================================
 Unit                Clock Job and pipeline stages
 =================== ===== ====================================================
-RX capture          rx    Input register on the falling edge. The loopback
-                          data mux selects the partition's own tx_data
-                          register in loopback. Word register on the rising
-                          edge, then de-interleave into five 10-bit slot
-                          registers. 3 stages
+RX capture          rx    Input register on the falling edge, then the word
+                          register on the rising edge behind the loopback
+                          data mux, which selects the partition's own
+                          tx_data register in loopback. The de-interleave
+                          into five 10-bit slots is wiring. 2 stages
 Gearbox, x5         rx    10-to-66 with a one-bit slip. Accumulator and block
                           register. 2 stages
 Block lock, x5      rx    Lock after 64 consecutive valid headers, loss after
@@ -82,7 +82,9 @@ Marker lock, x5     rx    Compares the block with the 20 marker encodings and
                           takes the lane number. Locks on two markers
                           AM_SPACING + 1 blocks apart and loses lock after 4
                           consecutive bad markers at the expected position.
-                          Counts AM_INVALID. 2 stages (match flags, state)
+                          A change of AM_SPACING restarts it without
+                          counting. Counts AM_INVALID. 3 stages (match
+                          flags, lane number and position, state)
 BIP-8, x5           rx    BIP3 as in IEEE 802.3 82.2.8, sync header bits
                           included. Parity fold and accumulator, compared at
                           each marker. 2 stages
@@ -167,6 +169,10 @@ fill 33 cycles exactly. Block ``k`` of a 33-cycle frame starts at word
   same frame.
 - The first round after reset carries markers on all 20 lanes. Then
   AM_SPACING data rounds follow each marker round.
+- The generator takes AM_SPACING from the register at each marker round.
+  Round 0 is one, so the first marker period after a core reset always has
+  the reset value (16,384 blocks, 210 us). A value written during that
+  period takes effect at the second marker.
 
 Relative to the first load ``L0`` of the output register after reset, the
 block of round ``r`` for lane group ``g`` is loaded on core edge::
@@ -177,7 +183,8 @@ The first bit of a block appears on ``tx_data[5 * o + s]``, where ``s`` is the
 lane's slot and ``o`` the block's bit offset. Transmit latency runs from the
 load of the output register to the core edge that launches that first bit at
 the pin. It must be equal on all 20 lanes of a port and at most 16 core cycles.
-The pipeline gives 5 core cycles on every lane. The partition captures the
+The pipeline gives 5 core cycles on every lane, and the workload run
+measures that (``FIGURE max_tx_latency_cycles 5``). The partition captures the
 block one core cycle after the load, and its gearbox takes it at the next
 tx_clk edge, with the first bit in the word then due. The pin register
 launches that word one tx_clk cycle later. Lane groups leave up to four tx_clk
@@ -197,8 +204,11 @@ to either pipeline must update them. The workload measures the latency.
 Event                                          Core edge
 ============================================== ================================
 Top core reset released (reset_sync output)    after ``E0 + 1``
-First tx_clk rising edge, divider set high     ``E0 + 2``
+Divider forced high (tx_clk phase set)         ``E0 + 2``
 ``core_rst_n`` released at the partition pins  after ``E0 + 3``, a mid edge
+Partition core logic out of reset              from ``E0 + 4``
+``tx_rst_n`` released                          tx_clk rising edge at
+                                               ``E0 + 4``
 tx frame counter at word 0 of its first frame  tx_clk cycle from ``E0 + 4``
 First output register load ``L0`` (round 0,    ``E0 + 9``
 lanes 0 to 3, markers)
@@ -210,9 +220,10 @@ Scrambler state at reset                       all zeros
 The divider keeps running in reset, so that the tx_clk domains see their
 reset and ``tx_data`` is 0 while ``rst_n`` is held. At the release it is set
 high on ``E0 + 2`` whatever its state, so that ``core_rst_n`` always releases
-on a mid edge. If it was already high, that tx_clk cycle is one core cycle
-longer. Until the first release after power-up the divider has no defined
-phase.
+on a mid edge. If it was low, ``E0 + 2`` is a tx_clk rising edge. If it was
+already high, ``E0 + 2`` is no rising edge and that tx_clk cycle is one core
+cycle longer. Until the first release after power-up the divider has no
+defined phase.
 
 Receive alignment
 -----------------
@@ -230,22 +241,34 @@ Alignment window
 ~~~~~~~~~~~~~~~~
 
 - Once all 20 lanes of the port are locked, a window opens at the first
-  marker of a round, which is the first marker after 511 core cycles without
-  one. The markers of a round that aligns come within 20 blocks (264 core
-  cycles) of each other, and the next round starts at least 44 blocks
-  (581 core cycles) after the last of them, so a window never mixes rounds.
+  marker of a round, which is the first marker after 320 core cycles
+  (about 24 blocks) without one. The markers of a round that aligns come
+  within 21 blocks (277 core cycles) of each other, and at AM_SPACING = 63
+  the next round starts at least 43 blocks (568 core cycles) after the last
+  of them. A window therefore never opens in mid-round and never mixes
+  rounds.
+- A round spread so widely that no gap of 320 cycles is left would never
+  open a window. After 4,095 core cycles with all lanes locked and no
+  window, any marker therefore opens one. Such a round spans more than the
+  window limit from any of its markers, so the window fails.
 - The port aligns when all 20 lanes have recorded a marker while no lane
-  that already has its marker has written 20 data blocks past it. The
-  accepted skew at the banks is therefore 19 blocks (243 ns), which leaves
-  6 rows of the ring for the read pipeline and the partitions' queueing.
-- If a lane reaches 20 blocks first, or a lane brings a second marker, the
-  recorded markers are discarded, PORT_STATUS.SKEW_ERROR is set and the
-  window opens again at the next round. A failed window completes no
-  alignment, and ALIGNMENTS and LANE_LOSSES stay as they are.
+  that already has its marker has written 21 data blocks past it. The
+  accepted skew at the banks is therefore just under 21 blocks (about
+  260 ns), which leaves 4 rows of the ring for the read pipeline.
+- If a lane reaches 21 blocks first, or a lane brings a second marker, the
+  recorded markers are discarded, PORT_STATUS.SKEW_ERROR is set and a new
+  window opens at a later round. A failed window completes no alignment,
+  and ALIGNMENTS and LANE_LOSSES stay as they are.
 - Queueing in the partitions and the crossbar moves a lane's blocks by up to
-  about two block times. At the PHY pins a skew of up to 17 blocks (218 ns)
-  therefore always aligns, and one of 22 blocks (282 ns) or more always sets
-  SKEW_ERROR.
+  about two block times. At the PHY pins a skew of up to about 18 blocks
+  (230 ns) therefore always aligns, and one of 23 blocks (294 ns) or more
+  sets SKEW_ERROR. The skew run aligns with 17 blocks and a PHY lane swap,
+  and sets SKEW_ERROR without ever aligning at 23 and 30 blocks.
+- Markers carry no round number. A lane late by more than a marker period
+  less the window limit is taken for an early lane of the next round. At
+  AM_SPACING = 63 a skew of 44 blocks or more at the banks therefore aligns
+  one round apart and counts errors in every round. The reference model
+  shows this limit, and the testbench stays below it.
 
 Reading
 ~~~~~~~
@@ -261,7 +284,8 @@ Reading
 - At every marker round the read side checks that each lane's recorded marker
   address is the row from which it will read that lane's first block after
   the marker. If any lane does not line up, the port drops ALIGNED, counts a
-  lane loss and opens a new window.
+  lane loss and opens a new window. A lane whose next marker arrives before
+  the read side has reached its previous one fails in the same way.
 - A write into a row that has not yet been read is an overrun. It sets
   SKEW_ERROR, and the port drops ALIGNED, counts a lane loss and realigns.
 
@@ -295,7 +319,9 @@ request, one for the copy and 3 core cycles for the acknowledge. If no
 acknowledge arrives within 256 core cycles (248 ns), the access ends with
 ``cfg_err``. An acknowledge whose tag does not match the open request is
 discarded. If the core side sees ``rx_rst_n`` asserted, the access ends with
-``cfg_err`` at once. The longest AHB wait is then the timeout and the bridge
+``cfg_err`` at once. A request that finds the receive domain still leaving
+its reset waits until it is out, within the same 256 cycles, and then reads
+the reset value. The longest AHB wait is the timeout and the bridge
 crossing, about 260 ns.
 
 A write of a CLEAR bit for a receive counter is carried to the receive
@@ -306,17 +332,32 @@ holds the value before the increment.
 BIP-8 is compared at every marker from the second one found after block
 lock, that is from the marker that declares marker lock on. The accumulator
 restarts at each marker found, so the first compared period is complete.
+Only BIP3 is compared, and a mismatch counts once per marker however many
+bits differ. BIP7 is not checked.
+
+Receive clock stopped
+~~~~~~~~~~~~~~~~~~~~~
+
+The PHY may stop rx_clk without asserting ``rx_rst_n``. The receive flops
+then hold their lock flags, so the receive domain toggles a heartbeat every
+two rx_clk cycles. If the core side sees no change for 64 core cycles, it
+reports the lane's five slots unlocked and clears PRBS_LOCK. About 95 ns
+after rx_clk stops the port drops ALIGNED and counts a lane loss. It
+realigns once the clock returns. Snapshot reads end with ``cfg_err`` after
+the timeout above, and the lane's core-domain registers answer as usual.
 
 PRBS
 ----
 
 Each partition has one PRBS generator and one checker. PRBS31
 (x^31 + x^28 + 1) or PRBS9 (x^9 + x^5 + 1) is chosen by LANE_CTRL.PRBS9 for
-both.
+both. The pattern is not inverted: bit ``n`` is bit ``n-28`` xor bit
+``n-31`` for PRBS31, and bit ``n-5`` xor bit ``n-9`` for PRBS9.
 
 - The generator makes 50 bits per tx_clk cycle, bit 0 first in the sequence,
   and replaces ``tx_data`` while LANE_CTRL.TX_PRBS is set. Its LFSR resets to
-  all ones.
+  all ones, and restarts from all ones if a change of polynomial leaves it
+  at zero.
 - A PRBS_INJECT write flips bit 0 of the next transmitted word without
   touching the LFSR. A write while one is pending is dropped.
 - The checker runs on the receive word after the loopback mux while
@@ -328,7 +369,8 @@ Lock rules:
 
 - A seed is the 31 (PRBS9: 9) most recent bits of one received word. An
   all-zero seed is the LFSR's lock-up state. It is rejected, and the checker
-  seeds again from the next word. A lane stuck at 0 therefore never locks.
+  seeds again from the next word. A lane stuck at 0 therefore never locks,
+  and one stuck at 1 fails the first prediction every time.
 - After seeding, the LFSR predicts each following word. Lock is declared
   after 64 consecutive words (3,200 bits) without a mismatch. Any mismatch
   before that starts a new seed.
@@ -336,9 +378,10 @@ Lock rules:
   itself. Each mismatching bit counts one error, and one injected bit
   counts once. The timer counts receive cycles while locked.
 - The error counter and the timer are cleared when lock is declared. A
-  counter clear, RX_PRBS = 0 or a reset of the receive datapath restarts
-  acquisition. LANE_STATUS.PRBS_LOCK shows lock. Software must read it with
-  the counter, since a lane that never locks counts no errors.
+  counter clear, RX_PRBS = 0, a change of LANE_CTRL.PRBS9 or a reset of the
+  receive datapath restarts acquisition. A restart alone keeps the counts.
+  LANE_STATUS.PRBS_LOCK shows lock. Software must read it with the counter,
+  since a lane that never locks counts no errors.
 
 Error injection
 ---------------
@@ -407,25 +450,36 @@ Loopback switch
 ~~~~~~~~~~~~~~~
 
 The mux selects rx_clk or tx_clk. Its control flops run on the raw clocks,
-have asynchronous clears and stay out of scan. A write of LANE_CTRL.LOOPBACK
-switches the lane in four steps:
+have asynchronous clears and stay out of scan. A sequencer on core_clk
+switches the lane when LANE_CTRL.LOOPBACK changes. Its waits are fixed
+counts of core cycles.
+
+Entering loopback:
 
 1. The receive datapath is put in reset asynchronously, through a reset
    synchronizer whose input is ``rx_rst_n`` and not switching. A request
    synchronized into the receive domain would not do, since rx_clk may be
-   stopped.
-2. The enable of the side being left is cleared. The tx side is cleared on
-   tx_clk edges. The rx side lets go on rx_clk edges if rx_clk runs, and 16
-   core cycles later it is forced off asynchronously in any case, so a
+   stopped. At the same time the rx side is told to let go, which it does
+   on rx_clk edges if rx_clk runs.
+2. After 16 core cycles the rx side is forced off asynchronously, so a
    stopped rx_clk cannot hold it. The wait keeps a running rx_clk from being
    cut short.
-3. The other side is enabled on edges of its clock. If rx_clk is stopped
-   when the lane leaves loopback, the rx side stays off, which is harmless.
-4. The datapath reset is released on the new clock.
+3. Once the rx side reads off, the tx side is enabled on tx_clk edges.
+4. 16 core cycles after the tx side reads on, the datapath reset is
+   released and LOOPBACK_ACTIVE is set.
 
-LANE_STATUS.LOOPBACK_ACTIVE shows the selected side. ``rx_rst_n`` low also
-clears the rx side asynchronously. The lane then locks again on the new
-source and its port realigns. The switch does not clear the receive counters.
+Leaving loopback:
+
+1. The datapath is put in reset, and LOOPBACK_ACTIVE is cleared.
+2. After 16 core cycles the tx side is cleared on tx_clk edges.
+3. Once the tx side reads off, the rx side is enabled on rx_clk edges. If
+   rx_clk is stopped the rx side stays off, which is harmless.
+4. 32 core cycles later the datapath reset is released, whether or not
+   rx_clk runs.
+
+``rx_rst_n`` low also clears the rx side asynchronously. After a switch the
+lane locks again on the new source and its port realigns. The switch does
+not clear the receive counters.
 
 Resets
 ------
@@ -451,10 +505,12 @@ Reset alone      Effect
                  LANE_CTRL returns to 0, and a lane in loopback leaves it
                  through the switch above, which may end after the release.
                  AHB transfers get ERROR until the core half of the bridge
-                 is out of reset and the hclk half has seen it, at most 4
-                 core cycles and 3 hclk cycles (12 ns) after ``rst_n``
-                 rises. The receive domains keep running and keep their
-                 counters
+                 is out of reset and the hclk half has seen it, at most 3
+                 hclk edges after ``E0 + 4`` (about 12.4 ns after ``rst_n``
+                 rises). The receive domains keep their counters. AM_SPACING
+                 returns to 16,383. Where that changes it, every lane
+                 restarts marker lock without counting and relocks. The
+                 ports realign in any case
 ``hresetn``      Clears the AHB slave and the hclk half of the bridge at
                  once, and the core half through a synchronizer. A request
                  already handed to the core half either completes or is
@@ -466,8 +522,10 @@ Reset alone      Effect
                  counters, PRBS checker and the FIFO write side. The FIFO
                  read side is cleared too. The lane reports not locked, so
                  its port realigns. Accesses to the lane's rx registers get
-                 ERROR. Transmit and the core-domain registers of the lane,
-                 OVERFLOWS included, carry on
+                 ERROR until the core side sees the release (2 core
+                 cycles), then wait for the receive domain and read reset
+                 values. Transmit and the core-domain registers of the
+                 lane, OVERFLOWS included, carry on
 ================ =============================================================
 
 While ``rx_rst_n`` is low the rx side of the mux is off, so the receive flops
@@ -486,10 +544,11 @@ pointer never reaches the other side before the notice of its reset.
 Sizes
 -----
 
-Cell counts and areas below are estimates from the kit's cell sizes
-(``asap7sc7p5t_28_R_1x_220121a.lef``, row height 0.27 um). The first
-synthesis replaces them, and FIFO_DEPTH is set then to bring ``pcs_lane``
-nearest 22,000 cells.
+Cell counts and areas in the first tables below are estimates from the
+kit's cell sizes (``asap7sc7p5t_28_R_1x_220121a.lef``, row height 0.27 um).
+They remain the planning basis for the outlines, the hold-buffer
+allowances and the scan chains in this document. The figures measured at
+the first synthesis follow them.
 
 =================================== ========= ================================
 Cell                                Area um2  Use
@@ -546,6 +605,33 @@ Total                                            6,224 17,900
 The area is 6,224 x 0.3645 + 11,676 x 0.095 um2, about 3,380 um2, beside
 eight macros of 280.9 um2. The design then holds about 194,000 cells.
 
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These counts come from the first synthesis of each level with the project
+flow at SS, on the RTL of commit 17f8abb and its parent.
+
+========= ========== ====== ========
+Level     FIFO_DEPTH Cells  Estimate
+========= ========== ====== ========
+pcs_lane  6          16,653 22,000
+pcs_lane  8          16,815 22,000
+pcs_lane  12         17,445 22,000
+pcs_tgc   --         38,003 18,000
+========= ========== ====== ========
+
+- FIFO_DEPTH was meant to bring the partition nearest 22,000 cells. Even
+  the deepest accepted value leaves it about 21% below, so it is set to 12.
+  Nothing was added to reach a size.
+- pcs_tgc has 28,718 logic cells, 7,968 flops, 1,288 buffers and 13 clock
+  gates, more than twice its estimate. The top strip grows accordingly.
+- The flow derives its outlines from these areas. It gave a ``pcs_lane``
+  core of 119.124 x 39.690 um in a die of 121.284 x 41.850 um (at
+  FIFO_DEPTH 8), and a ``pcs_tgc`` die of 160.110 x 365.310 um with 4.1 um
+  channels between partitions and a 34.55 um strip east of them.
+- The final outline is fixed at RTL freeze, from the measured areas at
+  60% utilization.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
@@ -573,8 +659,8 @@ Die outline
 - With a 2.16 um margin all round, the die is 153.62 x 371.52 um
   (0.057 mm2).
 
-The outline is fixed at RTL freeze from the measured cell area at 60%, and
-the strip width from the top's measured area.
+The die derived here is the planning estimate. The flow's measured
+outline above replaces it, and the final one is fixed at RTL freeze.
 
 Floorplan
 ---------
@@ -875,33 +961,40 @@ The self-checking testbench is written from this document and
 ``doc/interface.rst``, with expected values from the Python reference model.
 Its runs are:
 
-============== ==============================================================
-Run            Checks
-============== ==============================================================
-workload       Both ports at line rate, nominal rx_clk, several realignments
-               with zero errors. Prints ``FIGURE min_port_gbps`` and
-               ``FIGURE max_tx_latency_cycles``, asserts equal latency on a
-               port's 20 lanes and the hop assertion
-ppm_plus,      rx_clk at +100 and -100 ppm
-ppm_minus
-skew_swap      Lane skew of 17 blocks aligns, 22 blocks sets SKEW_ERROR, and
-               a PHY lane swap
-inject         Each injection kind against the table, with requests close
-               together and twice per lane in a marker period
-resets         Each reset alone in mid-traffic, and an access in the first
-               cycle after each reset ends
-loopback       Loopback in and out, once with rx_clk stopped and ``rx_rst_n``
-               high
-markers        Marker distance at reset value (16,384 blocks, IEEE 802.3
-               Clause 82), and one corrupted marker
-prbs           PRBS31 and PRBS9 with injection, a lane stuck at 0 and an
-               error inside the seed
-rx_stopped     A counter read with rx_clk stopped and ``rx_rst_n`` high
-murphi         The counterexamples of the deskew models
-============== ==============================================================
+=========== =================================================================
+Run         Checks
+=========== =================================================================
+workload    Both ports at line rate with nominal rx_clk. Reset values and
+            ERROR responses, ``FIGURE min_port_gbps`` over 10 marker
+            periods, two REALIGN rounds with zero errors, CHECK_EN low, and
+            ``FIGURE max_tx_latency_cycles`` with equal latency on a port's
+            20 lanes
+ppm         Port 0 at +100 ppm with its PHY lanes in reverse order, port 1
+            at -100 ppm with its PCS lanes placed anew. Then port 1's rx_clk
+            45% fast until its FIFOs overflow, and its recovery
+skew        Port 0 with skew spread up to 17 blocks and PHY lanes swapped
+            aligns with zero errors. Port 1 with one partition 23 blocks
+            late, and later 30 blocks late, sets SKEW_ERROR and never aligns
+resets      One corrupted marker, then ``hresetn``, ``rx_rst_n`` and
+            ``rst_n`` each alone in mid-traffic, with an access in the first
+            cycle after each reset ends
+prbs        PRBS31 and PRBS9 looped at the pins, injection, the timer, lanes
+            stuck at 0 and at 1, and a bit error while the checker seeds
+markers     A receive register read with rx_clk stopped and ``rx_rst_n``
+            high, the first marker distance at the reset value (IEEE 802.3
+            Clause 82), loopback entered and left with rx_clk stopped and in
+            mid-traffic, and each injection kind with the spacing cases
+murphi      The counterexamples of the deskew models: a partition that locks
+            a marker period late, a lane that drops lock one block after its
+            marker, and REALIGN at five points of a marker period
+=========== =================================================================
+
+The generator's hop assertions are checked in every run. Every run except
+prbs also checks the scrambled stream at the tx pins with the testbench's
+own monitor. ``make bench`` runs all seven.
 
 The throughput figure counts all block slots that leave the deskew,
 markers included, times 66 bits, over a window that starts at a marker slot
 after the first checked block once both ports are aligned. The window spans
-whole marker periods and at least 10,000 block slots per port (for example
-AM_SPACING = 63 and 16 marker periods). Line rate reads 103.125 Gb/s.
+whole marker periods and at least 10,000 block slots per port (the workload
+run takes 10 periods at AM_SPACING = 63, 12,800 slots). Line rate reads 103.125 Gb/s.
