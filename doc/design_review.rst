@@ -5,21 +5,33 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 the plan now carries its fix. No requirement was eased. DR1 to DR10 are the
 findings of the first round. R1 to R5 are cases from a second reading of the
-plan. The runs named are those of the testbench, the project's own scripts
-and ``signoff run`` in the modes func, loopback and shift.
+plan.
+
+The runs named are the seven testbench runs (``make bench``), the reference
+model tests (``make model-test``), the Murphi models (``make model``), the
+first synthesis, and the project's scripts and ``signoff run`` in the modes
+func, loopback and shift. The last column says where each case stands:
+
+- bench passes: all seven testbench runs pass at commit f084c01, on the RTL
+  of commit 17f8abb.
+- not run yet: the insertion and skew script, the hold-buffer script, the
+  scan shift simulation and sign-off in shift mode and at FF come with the
+  clock-tree and routing stages. None of them has been run, so these cases
+  are still open there.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 8 26 20
+   :widths: 14 26 7 22 19 12
 
    * - Finding
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR1. Throughput figure could not read line rate
      - Markers leave the stream before the checker, so counting checked
        blocks gives at most 101.5 Gb/s at AM_SPACING = 63. A window from
@@ -28,7 +40,9 @@ Findings
      - Count every block slot that leaves the deskew, markers included,
        over whole marker periods from the first checked block after both
        ports align.
-     - workload (``FIGURE min_port_gbps``, at least 103.1)
+     - workload (``FIGURE min_port_gbps`` of at least 103.1 over 10 marker
+       periods)
+     - bench passes
    * - DR2. Checker miscounts
      - The first block after an alignment is descrambled against a lost
        history (about 29 bit errors with nothing injected). One scrambled
@@ -37,7 +51,9 @@ Findings
      - The first block after each alignment only loads the descrambler.
        Each injection point has a tabulated exact count, and requests are
        spaced.
-     - workload (several realignments, zero errors), inject
+     - workload (two REALIGN rounds, zero errors), markers (each kind
+       against the table), model tests (the table for every bit)
+     - bench passes
    * - DR3. First AHB transfer after ``hresetn`` dropped
      - With a synchronizer on ``hresetn``, a NONSEQ write in the first cycle
        is lost and answered OKAY. A stale acknowledge in the core half
@@ -46,24 +62,30 @@ Findings
      - The slave uses ``hresetn`` directly as a synchronous reset. Both
        bridge halves reset on either reset, and the hclk half waits for the
        core half to be idle.
-     - resets
+     - resets (``hresetn`` during a receive read, then a write and a read
+       in the first cycle after it)
+     - bench passes
    * - DR4. Loopback broke the clock budgets
      - The RX tree behind tx_clk reached 780 to 815 ps (limit 715) with up
        to 220 ps of skew. A lane could not enter loopback while rx_clk was
        stopped.
      - high
      - Dedicated tx_clk branch to the mux, RX tree built to the TX tree's
-       insertion, budgets measured in loopback. ``rx_rst_n`` clears the
-       mux's rx side without rx_clk edges.
-     - insertion and skew script in func and loopback, partition sign-off
-       in loopback, loopback
+       insertion, budgets measured in loopback. The switch forces the
+       mux's rx side off without rx_clk edges.
+     - markers (loopback entered and left with rx_clk stopped, and in
+       mid-traffic). Insertion and skew script in func and loopback,
+       partition sign-off in loopback
+     - bench passes. Script and sign-off not run yet
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
      - medium
      - AM_SPACING counts data blocks between markers. The period is
        AM_SPACING + 1.
-     - markers (distance at reset value against IEEE 802.3 Clause 82)
+     - markers (first marker distance at the reset value against IEEE 802.3
+       Clause 82)
+     - bench passes
    * - DR6. Lane slipped by one entry never realigned
      - A bit flip in a marker makes it pass as data. The lane then returns
        the previous round's block, two errored blocks per round for ever.
@@ -71,8 +93,9 @@ Findings
      - After marker lock the block at each expected position is removed as
        a marker, and a mismatch counts AM_INVALID. Every marker round checks
        that the marker addresses line up.
-     - markers (one corrupted marker: one AM_INVALID, one BIP-8 error, no
-       lasting errors)
+     - resets (one corrupted marker: one AM_INVALID, one BIP-8 error, no
+       errored block)
+     - bench passes
    * - DR7. Core-to-tx hop had 9 ps of hold at FF
      - A launch on the coinciding core edge fails hold by up to 45 ps at FF,
        two or three buffers on each of 2,640 bits, above the top's 8%.
@@ -80,16 +103,19 @@ Findings
      - Launch on the mid edge with one core period of setup, a one-cycle
        multicycle hold exception with its reason, and a testbench
        assertion.
-     - hop assertion in every run, hold at FF in top sign-off and flat
-       timing, hold-buffer script
+     - hop assertions in every bench run. Hold at FF in top sign-off and
+       flat timing, hold-buffer script
+     - bench passes. Timing and script not run yet
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
      - medium
      - No round register. The 4 x 66-bit output register sends one block
        per partition per tx_clk cycle.
-     - cell count per level at the first synthesis, workload
-       (``FIGURE max_tx_latency_cycles``, equal-latency assertion)
+     - workload (``FIGURE max_tx_latency_cycles`` and equal latency on 20
+       lanes), cell count at the first synthesis
+     - bench passes. The first synthesis gave 38,003 cells for the top,
+       more than twice its estimate, and the top strip is sized from that
    * - DR9. RX scan chains unclocked at the top in shift
      - The abstract relates RX chain pins to rx_clk, which is not defined
        in shift mode.
@@ -97,6 +123,7 @@ Findings
      - Partition chains begin and end on tx_clk or core_clk flops, with
        DLLx1 lockup latches into and out of the receive domain.
      - top sign-off in shift mode, scan shift simulation
+     - not run yet
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -104,36 +131,46 @@ Findings
      - Macro clock pins hung on the register tree about 50 ps ahead of
        their flops.
      - hold at FF on macro inputs in top sign-off, hold-buffer script
+     - not run yet
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.
      - high
      - A 256-cycle core_clk timeout ends the read with ERROR. A one-bit tag
        discards a late acknowledge.
-     - rx_stopped
+     - markers (read with rx_clk stopped and ``rx_rst_n`` high, then the
+       first reads after the clock returns)
+     - bench passes
    * - R2. PRBS checker passes a dead lane
      - A lane stuck at 0 seeds the LFSR with zeros, which match for ever. A
        bit error in the seed counts half of all later bits.
      - high
      - An all-zero seed is rejected. Lock needs 64 clean words and a
        mismatch before that reseeds. PRBS_LOCK is reported.
-     - prbs (stuck lane, error inside the seed, injection)
+     - prbs (lanes stuck at 0 and at 1, an error while seeding, injection),
+       model tests
+     - bench passes
    * - R3. Deskew aligns markers of different rounds or beyond its depth
      - A late lane's marker of round n+1 completes a set from round n. With
        30 blocks of skew an early lane is read 25 blocks out of place for
        ever while the addresses still line up.
      - high
-     - A window opens at the first marker of a round and aligns only if all
-       20 markers arrive before any lane has written 20 blocks past its
-       own. Otherwise SKEW_ERROR and a new window.
-     - skew_swap (17 blocks align, 22 set SKEW_ERROR), murphi
+     - A window opens at the first marker of a round (320 quiet cycles, or
+       any marker after 4,095 locked cycles) and aligns only if all 20
+       markers arrive before any lane has written 21 blocks past its own.
+       Otherwise SKEW_ERROR and a new window.
+     - skew (17 blocks align, 23 and 30 blocks set SKEW_ERROR), murphi (the
+       model counterexamples), Murphi models, model tests
+     - bench passes
    * - R4. Loopback entry with rx_clk stopped and ``rx_rst_n`` high
      - The glitch-free mux waits for an rx_clk edge to release its rx side,
        so loopback never starts on a lane without signal.
      - medium
-     - The switch puts the receive datapath in reset and clears the rx side
-       asynchronously, whatever ``rx_rst_n`` is.
-     - loopback (entry and exit with rx_clk stopped and ``rx_rst_n`` high)
+     - The switch puts the receive datapath in reset and forces the rx
+       side off asynchronously, whatever ``rx_rst_n`` is.
+     - markers (entry and exit with rx_clk stopped and ``rx_rst_n`` high,
+       and in mid-traffic)
+     - bench passes
    * - R5. Injection spacing gives wrong counts
      - Two flips of one bit on a lane in one marker period cancel in BIP-8.
        Flips in adjacent blocks share an errored block, 3 counted for 4.
@@ -141,7 +178,9 @@ Findings
      - The generator holds a request so that each lane gets at most one
        kind 1 or 2 injection per marker period and injections are at least
        two blocks apart.
-     - inject (two requests per lane per period, requests back to back)
+     - markers (two requests on one lane in a period, neighbouring lanes
+       back to back), model tests (close cases with the rule on and off)
+     - bench passes
 
 Points raised but not pursued
 -----------------------------
