@@ -21,6 +21,34 @@ Bit and block order
   as in 82.2.8). They are control blocks and are not scrambled.
 - The aggregate stream of a port is block ``n`` on PCS lane ``n mod 20``. A
   round is the 20 blocks of one value of ``n div 20``.
+- On transmit, partition ``p`` of a port (``u_lane{p}`` of port 0,
+  ``u_lane{p+4}`` of port 1) sends PCS lanes ``p``, ``p+4``, ``p+8``,
+  ``p+12`` and ``p+16`` on its slots 0 to 4. On receive, any lane may arrive
+  on any slot of any partition of the port. LANE_MAP shows where each one
+  was found.
+- PRBS patterns are sent in the non-inverted form: bit ``n`` is bit
+  ``n-28`` xor bit ``n-31`` for PRBS31, and bit ``n-5`` xor bit ``n-9`` for
+  PRBS9.
+
+Receive skew
+------------
+
+Skew is measured between the PCS lanes of a port at the ``rx_data`` pins.
+
+======================== ======================================================
+Skew                     Outcome
+======================== ======================================================
+up to about 18 blocks    the port aligns
+(230 ns)
+19 to 22 blocks          either outcome, depending on queueing in the
+                         partitions
+23 blocks (294 ns) or    SKEW_ERROR is set and the port never aligns. Markers
+more                     carry no round number, so this holds below a marker
+                         period less 21 blocks (about 43 blocks at
+                         AM_SPACING = 63). Beyond that a late lane is taken
+                         for an early one of the next round, and the port
+                         aligns one round apart and counts errors
+======================== ======================================================
 
 Top-level ports
 ---------------
@@ -69,6 +97,35 @@ scan_out[19:0]     out   scan_clk  chain outputs, numbered as scan_in
 
 The AHB outputs come from registers. Scan ports are declared in the RTL and
 are connected when the chains are stitched.
+
+AHB-Lite transfers
+~~~~~~~~~~~~~~~~~~
+
+- NONSEQ and SEQ transfers are served alike, one at a time. IDLE and BUSY
+  transfers get OKAY with no wait state.
+- An accepted transfer holds ``hreadyout`` low while the bridge crosses to
+  core_clk and back. An ERROR response takes the usual two cycles.
+- ``hrdata`` changes only when a read completes with OKAY. It keeps its
+  previous value through writes and ERROR responses.
+
+Wait states seen by the testbench (hclk 400 MHz, core_clk 1.03125 GHz) are
+given below. They move by about one cycle with the phase between the
+clocks.
+
+======================================= =======================================
+Transfer                                Wait states
+======================================= =======================================
+ID, CYCLE_LO, CYCLE_HI                  6
+port register, lane core-domain         7 to 8
+register
+lane rx register (snapshot)             12
+second of two back-to-back transfers    9
+size other than 32 bits, or unaligned   1, then ERROR
+any transfer during a core reset or its 2, then ERROR
+release
+lane rx register with rx_clk stopped    256 core cycles and the crossing, then
+                                        ERROR
+======================================= =======================================
 
 Partition ports
 ---------------
@@ -197,7 +254,9 @@ Offset  Name           Type  Reset      Description
 0x04    AM_SPACING     RW    0x00003FFF bits 13:0: data blocks between two
                                         markers on a lane; the marker period
                                         is AM_SPACING + 1 blocks. Takes effect
-                                        in the generator at its next marker.
+                                        in the generator at its next marker,
+                                        so the first period after a core
+                                        reset always has the reset value.
                                         Values below 63 are not supported
 0x08    PORT_STATUS    RO/   0          bit 0 ALIGNED. bit 1 LANES_LOCKED (all
                 W1C                     20 lanes have block and marker lock).
@@ -225,10 +284,13 @@ Offset  Name           Type  Reset      Description
                                         that fails with SKEW_ERROR before
                                         alignment counts none
                                         (16 bits)
-0x30    SNAP_CTRL      RW    0          bit 0 ARM (W1): capture at the next
-                                        marker slot. Reads bit 0 ARMED,
-                                        bit 1 TAKEN
-0x34    SNAP_SLOTS_LO  RO    0          SLOTS at the capture, bits 31:0
+0x30    SNAP_CTRL      RW    0          bit 0 ARM (W1): clear TAKEN and
+                                        capture at the next marker slot
+                                        (or alignment round). Reads bit 0
+                                        ARMED, bit 1 TAKEN. The capture
+                                        clears ARMED and sets TAKEN
+0x34    SNAP_SLOTS_LO  RO    0          SLOTS at the capture, before the
+                                        marker slot's own 20, bits 31:0
 0x38    SNAP_SLOTS_HI  RO    0          bits 47:32
 0x3C    SNAP_CYCLE_LO  RO    0          core cycle counter at the capture
 0x40    SNAP_CYCLE_HI  RO    0          bits 47:32
@@ -259,11 +321,13 @@ Kind Point                  Exact effect, per request
 A request is taken when GO is written while BUSY is 0. BUSY stays set until
 the request has been applied. A request written while BUSY is set, a kind 3
 request and a request for a lane above 19 are dropped and set
-INJECT_DROPPED. A write without GO changes only the fields read back. The
-generator applies kinds 1 and 2 at most once per lane in a marker period,
-and every kind at least two data blocks after the previous injection on the
-port, holding the request until both hold, so injections never cancel in
-BIP-8 and never share an errored block. Where a sticky status bit is set
+INJECT_DROPPED. While BUSY is 0, a write without GO and a dropped kind 3 or
+lane request change only the fields read back. While BUSY is 1 every write
+leaves the request as it is. The generator applies kinds 1 and 2 at most
+once per lane in a marker period, and every kind at least two data blocks
+after the previous injection on the port, holding the request until both
+hold, so injections never cancel in BIP-8 and never share an errored
+block. Where a sticky status bit is set
 and cleared in the same cycle, it stays set. The checker counts a bit error
 for each payload bit that differs from the idle block after descrambling,
 and an errored block for each block with a bad header or any bit error.
@@ -285,15 +349,20 @@ Offset  Name           Type  Reset      Dom.  Description
                                               PRBS31). bit 8 RX_PRBS: the
                                               PRBS checker runs
 0x04    LANE_STATUS    RO    0          core  bits 4:0 LOCKED per slot. bit 8
-                                              LOOPBACK_ACTIVE: the receive
-                                              logic runs on tx_clk. bit 9
-                                              RX_RESET: rx_rst_n is asserted.
-                                              bit 10 PRBS_LOCK
+                                              LOOPBACK_ACTIVE: the switch
+                                              into loopback has completed
+                                              and the receive logic runs on
+                                              tx_clk. bit 9 RX_RESET:
+                                              rx_rst_n is asserted. bit 10
+                                              PRBS_LOCK. LOCKED and
+                                              PRBS_LOCK read 0 once the
+                                              receive clock has stopped for
+                                              64 core cycles
 0x08    LANE_MAP       RO    0          rx    bits 5s+4:5s: PCS lane number
                                               on slot s (valid while slot s
                                               is locked)
-0x0C    PRBS_INJECT    W1    0          core  bit 0: flip one bit of the
-                                              transmitted PRBS pattern
+0x0C    PRBS_INJECT    W1    0          core  bit 0: flip bit 0 (sent first)
+                                              of the next PRBS word
 0x10    PRBS_ERRORS    RO    0          rx    PRBS bit errors since lock or
                                               clear (32 bits). The read also
                                               captures the timer for the two
@@ -305,17 +374,19 @@ Offset  Name           Type  Reset      Dom.  Description
                                               SH_ERRORS, bit 2 AM_INVALID,
                                               bit 3 PRBS_ERRORS and the timer,
                                               bit 4 OVERFLOWS
-0x20+4s BIP_ERRORS s  RO    0          rx    markers whose BIP3 differs from
+0x20+4s BIP_ERRORS s   RO    0          rx    markers whose BIP3 differs from
                                               the computed BIP-8 on slot s,
                                               one count per marker (16 bits),
                                               s = 0 to 4. BIP7 is not
                                               compared
-0x34+4s SH_ERRORS s   RO    0          rx    blocks with an invalid sync
+0x34+4s SH_ERRORS s    RO    0          rx    blocks with an invalid sync
                                               header on slot s while block
                                               locked (16 bits)
-0x48+4s AM_INVALID s  RO    0          rx    expected marker positions that
+0x48+4s AM_INVALID s   RO    0          rx    expected marker positions that
                                               held no valid marker for the
-                                              slot's lane (16 bits)
+                                              slot's lane (16 bits). Such a
+                                              block is still removed as the
+                                              marker
 0x5C    OVERFLOWS      RO    0          core  crossing FIFO overflows (16
                                               bits)
 ======= ============== ===== ========== ===== ================================
@@ -337,13 +408,31 @@ bank write and read of one row    never in the same cycle: the deskew reads a
                                   row at least one cycle after it is written
 two crossbar requests for one     one write per bank per cycle, round robin
 bank                              among the port's four partitions
-AHB access while rst_n is low or  ERROR, nothing is written
-within the core reset's release
+AHB access while rst_n is low or  ERROR, nothing is written. The ERROR
+within the core reset's release   window ends at most 3 hclk edges after
+                                  core_clk edge ``E0 + 4``, where ``E0`` is
+                                  the first edge that samples rst_n high
+                                  (about 12.4 ns after rst_n rises)
 AHB access to an rx register of   ERROR
 lane k while rx_rst_n{k} is low
+AHB access to an rx register of   ERROR while the core side still sees the
+lane k just after rx_rst_n{k}     reset (2 core cycles). Later accesses wait
+rises                             for the receive domain to leave its reset
+                                  and return the reset value 0
 AHB access to an rx register of   ERROR after 256 core cycles without an
 lane k while rx_clk{k} is stopped acknowledge. A late acknowledge is
                                   discarded
+rx_clk{k} stops with rx_rst_n{k}  lane k reads unlocked (LANE_STATUS). About
+high on an aligned port           95 ns after the clock stops the port drops
+                                  ALIGNED and counts a lane loss. It
+                                  realigns once the clock returns
+marker corrupted on the line,     the block is removed as the marker all the
+lane marker-locked                same: one AM_INVALID, and one BIP-8 error at
+                                  the next marker. No errored block is
+                                  counted at the checker
+SNAP_CTRL.ARM written while ARMED the capture still comes at the next marker
+                                  slot. Written after a capture, TAKEN clears
+                                  and a new capture replaces the old one
 first cycle after hresetn rises   a NONSEQ transfer is accepted and completes
                                   normally
 hresetn asserted during an        the data phase ends at the reset; the core
@@ -377,12 +466,17 @@ Reset            Effect
 rst_n            core and tx_clk domains of the top and of every partition:
                  generators, deskew, checkers, register file, FIFO read sides
                  and the transmit paths. tx_data is 0 while it is held. The
-                 FIFO write sides are cleared too. AHB accesses get ERROR
+                 FIFO write sides are cleared too. AHB accesses get ERROR.
+                 The receive counters are kept. AM_SPACING returns to
+                 16,383, and where that changes it every lane restarts
+                 marker lock without counting and relocks. The first marker
+                 period after the release has 16,384 blocks
 hresetn          the AHB slave and the hclk half of the bridge. The core half
                  sees it through a synchronizer, drops any answer in flight
                  and reports idle before the next request
 rx_rst_n{k}      lane k's receive domain: capture, lanes, counters, PRBS
                  checker and the FIFO write side. The FIFO read side is
                  cleared too. The lane reports not locked, so its port
-                 realigns
+                 realigns. Transmit and the lane's core-domain registers
+                 carry on
 ================ ===============================================================
