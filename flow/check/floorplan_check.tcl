@@ -218,7 +218,7 @@ proc check_level { level db_path map_path } {
     } elseif { [string match DFF* $base] } {
       lappend bad "[$inst getName] is $master, which has no scan twin"
     } elseif { [string match ICG* $base] } {
-      set enable [[$inst findITerm SE] getNet]
+      set enable [buffered_source [[$inst findITerm SE] getNet]]
       set scan_en [[$block findBTerm scan_en] getNet]
       if { $enable eq "NULL" || $scan_en eq "NULL" || [$enable getName] ne [$scan_en getName] } {
         lappend bad "clock gate [$inst getName] has no scan_en on SE"
@@ -302,6 +302,24 @@ proc check_level { level db_path map_path } {
   }
   result $level macros [expr { [llength $bad] == 0 }] \
     [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "8 partitions in lane order on the west edge, 8 banks R0 at the east edge, keep-outs of $macro_halo um clear" }]
+}
+
+# The net ahead of any buffers that placement put on a net, since a timed
+# scan_en gets a port buffer and a buffer tree
+proc buffered_source { net } {
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 # Follows each chain from scan_in to scan_out through the SI pins of scan

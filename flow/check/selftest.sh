@@ -27,6 +27,15 @@ sed 's/^core_clk,E,/core_clk,W,/' flow/pins/pcs_lane.csv > "$out/pcs_lane_mangle
 expect_failure mangled_pin_map "^FAIL pcs_lane  pins .*core_clk on E, map says W" \
   CHECK_LEVEL=pcs_lane CHECK_DB="$flow/pcs_lane/3_place.odb" CHECK_PINS="$out/pcs_lane_mangled.csv"
 
+# A clock gate's test enable on its clock net in a copy of the partition
+SOURCE_DB="$flow/pcs_lane/3_place.odb" MOVED_DB="$out/pcs_lane_gate_enable.odb" \
+  openroad -exit -no_init flow/check/move_gate_enable.tcl > "$out/move_gate_enable.log" 2>&1 || {
+  echo "selftest: could not write the copy with a moved test enable"
+  exit 1
+}
+expect_failure gate_enable "^FAIL pcs_lane  scan .*has no scan_en on SE" \
+  CHECK_LEVEL=pcs_lane CHECK_DB="$out/pcs_lane_gate_enable.odb" CHECK_PINS=flow/pins/pcs_lane.csv
+
 # Rotated bank in a copy of the top floorplan
 SOURCE_DB="$flow/pcs_tgc/2_floorplan.odb" ROTATED_DB="$out/pcs_tgc_rotated.odb" \
   openroad -exit -no_init flow/check/rotate_bank.tcl > "$out/rotate_bank.log" 2>&1 || {
