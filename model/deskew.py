@@ -1,8 +1,10 @@
 from .pcs import LANES
 
 DEPTH = 25
-WINDOW_LIMIT = 20           # data blocks past a marker that fail the window
-ROUND_GAP = 511 / 13.2      # 511 core cycles without a marker, in block times
+WINDOW_LIMIT = 21           # data blocks past a marker that fail the window
+CYCLES_PER_BLOCK = 13.2     # core cycles per block time of one lane
+QUIET_CYCLES = 320          # without a marker before one opens a window
+HUNT_CYCLES = 4095          # all lanes locked without a window, then any marker opens one
 
 
 class Deskew:
@@ -11,11 +13,13 @@ class Deskew:
     Each lane has its own ring of `depth` rows. Marker blocks are not stored;
     the write address at each marker is recorded. Once every lane is locked,
     a window opens at the first marker of a round (the first marker after
-    ROUND_GAP without one). It fails when a lane that has its marker has
-    written `limit` data blocks past it, or brings a second marker. A write
-    into an unread row is an overrun. `window_rule=False` gives the plan
-    before the review: align as soon as every lane has a marker, with none
-    of these checks.
+    QUIET_CYCLES without one), or at any marker once all lanes have been
+    locked for HUNT_CYCLES without a window, so that a round spread over the
+    whole period still fails a window. It fails when a lane that has its
+    marker has written `limit` data blocks past it, or brings a second
+    marker. A write into an unread row is an overrun. `window_rule=False`
+    gives the plan before the review: align as soon as every lane has a
+    marker, with none of these checks.
     """
 
     def __init__(self, am_spacing, depth=DEPTH, limit=WINDOW_LIMIT, window_rule=True, lanes=LANES):
@@ -34,6 +38,7 @@ class Deskew:
         self.have_marker = [False] * lanes
         self.locked = [False] * lanes
         self.last_marker = None
+        self.hunt_start = None
         self.state = "search"
         self.alignments = 0
         self.losses = 0
@@ -50,9 +55,12 @@ class Deskew:
         self.realign_log.append((time, reason))
         self.state = "search"
         self.have_marker = [False] * self.lanes
+        self.hunt_start = time if all(self.locked) else None
 
-    def lock(self, lane):
+    def lock(self, lane, time=None):
         self.locked[lane] = True
+        if self.state == "search" and all(self.locked) and self.hunt_start is None:
+            self.hunt_start = time
 
     def loss(self, lane, time=None):
         self.locked[lane] = False
@@ -61,7 +69,8 @@ class Deskew:
     def write(self, item, time=None):
         lane = item.lane
         if item.marker:
-            round_start = self.last_marker is None or time - self.last_marker >= ROUND_GAP
+            round_start = self.last_marker is None or time - self.last_marker >= QUIET_CYCLES / CYCLES_PER_BLOCK
+            stale = self.hunt_start is not None and time - self.hunt_start >= HUNT_CYCLES / CYCLES_PER_BLOCK
             self.last_marker = time
             self.marker_address[lane] = self.write_pointer[lane]
             if self.state == "window" and self.have_marker[lane]:
@@ -69,7 +78,7 @@ class Deskew:
                     self.restart("second marker", time)
                     return
             if self.state == "search":
-                if self.window_rule and not (all(self.locked) and round_start):
+                if self.window_rule and not (all(self.locked) and (round_start or stale)):
                     return
                 self.state = "window"
                 self.have_marker = [False] * self.lanes

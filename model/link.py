@@ -109,7 +109,7 @@ def run_port(rounds, am_spacing=63, injections=(), line_flips=(), skew=None, phy
             if kind == "item":
                 deskew.write(value, time)
             elif kind == "lock":
-                deskew.lock(value)
+                deskew.lock(value, time)
             elif kind == "loss":
                 deskew.loss(value, time)
             else:

@@ -1,6 +1,6 @@
 import unittest
 
-from model.deskew import WINDOW_LIMIT as LIMIT, Deskew
+from model.deskew import CYCLES_PER_BLOCK, HUNT_CYCLES, WINDOW_LIMIT as LIMIT, Deskew
 from model.link import run_port
 
 
@@ -19,23 +19,34 @@ class DeskewTest(unittest.TestCase):
             self.assertGreater(result.checked, 3000)
 
     def test_skew_past_limit(self):
-        for blocks in (LIMIT, LIMIT + 2, 39):
+        for blocks in (LIMIT, LIMIT + 2, 43):
             counts = run_port(400, skew=skewed(11, blocks)).counts()
             self.assertEqual(counts["alignments"], 0)
             self.assertGreater(counts["skew_errors"], 0)
 
-    @unittest.expectedFailure
     def test_wide_skew_sets_skew_error(self):
-        # Listed miss: at AM_SPACING 63 a skew of 26 to 38 blocks leaves no gap of
-        # 511 core cycles between marker rounds, so no window ever opens and
-        # SKEW_ERROR stays clear, against the specification's "22 blocks or more
-        # always sets SKEW_ERROR".
-        counts = run_port(400, skew=skewed(11, 30)).counts()
+        # Review case 3 at 30 blocks: the gaps of 30 and 34 blocks both pass for
+        # quiet, so windows open and fail at the limit.
+        result = run_port(400, skew=skewed(11, 30))
+        counts = result.counts()
+        self.assertEqual(counts["alignments"], 0)
         self.assertGreater(counts["skew_errors"], 0)
+
+    def test_round_without_quiet_gap(self):
+        # Three groups 21 blocks apart leave no gap of 320 core cycles at
+        # AM_SPACING 63, so only the fallback after 4095 locked cycles opens a
+        # window, and it fails.
+        skew = [21 * (lane % 3) for lane in range(20)]
+        result = run_port(900, skew=skew)
+        self.assertEqual(result.deskew.alignments, 0)
+        self.assertGreater(result.deskew.skew_errors, 0)
+        first_window = result.deskew.realign_log[0][0]
+        self.assertGreater(first_window, HUNT_CYCLES / CYCLES_PER_BLOCK)
 
     def test_skew_aliases_past_period(self):
         # Markers carry no round number: 45 blocks late is 19 blocks early
-        # against the next round, so the port aligns one round apart.
+        # against the next round, so the port aligns one round apart. 44 blocks
+        # is the least at AM_SPACING 63.
         result = run_port(500, skew=skewed(11, 45))
         self.assertEqual(result.deskew.alignments, 1)
         self.assertGreater(result.errored, 500)
