@@ -6,7 +6,7 @@ CONTROL_HEADER = 0b01  # bit 0 = 1, bit 1 = 0 on the line
 DATA_HEADER = 0b10
 IDLE_PAYLOAD = 0x000000000000001E
 AM_SPACING_RESET = 16383
-SCRAMBLER_SEED = (1 << 58) - 1
+SCRAMBLER_SEED = 0           # scrambler state after reset
 
 MASK58 = (1 << 58) - 1
 MASK64 = (1 << 64) - 1
@@ -135,16 +135,20 @@ class Generator:
 
     Data block n of the port (markers not counted) is on PCS lane n mod 20.
     A marker round comes first after reset and then after every AM_SPACING
-    data rounds. Requests are held by the hardware spacing rules (kinds 1 and
-    2 once per lane in a marker period, every kind two blocks after the
-    previous injection) unless `spacing` is False, which shows what the rules
-    prevent.
+    data rounds. The spacing is taken at each marker round, so after a reset
+    the first period has the register's reset value whatever is written
+    later: `first_spacing` gives it, and None starts at `am_spacing`, which
+    keeps reference runs short. Requests are held by the hardware spacing
+    rules (kinds 1 and 2 once per lane in a marker period, every kind two
+    blocks after the previous injection) unless `spacing` is False, which
+    shows what the rules prevent.
     """
 
-    def __init__(self, am_spacing=AM_SPACING_RESET, seed=SCRAMBLER_SEED, spacing=True):
+    def __init__(self, am_spacing=AM_SPACING_RESET, seed=SCRAMBLER_SEED, spacing=True, first_spacing=None):
         self.scrambler = Scrambler(seed)
         self.am_spacing = am_spacing
         self.next_am_spacing = am_spacing
+        self.first_spacing = first_spacing
         self.spacing = spacing
         self.bip = [0] * LANES
         self.data_rounds_left = 0
@@ -177,6 +181,8 @@ class Generator:
     def next_round(self):
         if self.data_rounds_left == 0:
             self.am_spacing = self.next_am_spacing
+            if self.period < 0 and self.first_spacing is not None:
+                self.am_spacing = self.first_spacing
             self.data_rounds_left = self.am_spacing
             self.period += 1
             blocks = []

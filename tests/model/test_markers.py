@@ -74,6 +74,13 @@ class MarkerTest(unittest.TestCase):
         positions = [index for index in range(2 * 16384 + 1) if generator.next_round()[0]]
         self.assertEqual(positions, [0, 16384, 32768])
 
+    def test_first_period_keeps_reset_spacing(self):
+        # Round 0 after reset is a marker round and takes the spacing then in
+        # the register, so a value written later acts from the second marker.
+        generator = Generator(63, first_spacing=100)
+        positions = [index for index in range(240) if generator.next_round()[0]]
+        self.assertEqual(positions, [0, 101, 165, 229])
+
 
 if __name__ == "__main__":
     unittest.main()
