@@ -192,7 +192,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/pcs_tgc/func.sdc"
+      "constraints/pcs_tgc/flow.sdc"
     ]
   },
   "goal": {

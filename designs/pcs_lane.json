@@ -109,7 +109,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/pcs_lane/func.sdc"
+      "constraints/pcs_lane/flow.sdc"
     ]
   },
   "goal": {
