@@ -98,7 +98,13 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm",
+      "+test=skew",
+      "+test=resets",
+      "+test=prbs",
+      "+test=markers",
+      "+test=murphi"
     ],
     "timescale": "1ns/1ps"
   },
