@@ -1,0 +1,54 @@
+First passing bench and first mutants run
+=========================================
+
+``signoff run signoff/pcs_tgc.toml -j 8 --only lock,design,bench,mutants``
+at commit 2de772f (RTL as of 17f8abb, bench as of f084c01).
+
+Bench
+-----
+
+All seven runs pass in 100 s, the Verilator build included::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        20 of 20 items passed, 100 s
+          note: no run toggles the clock scan_clk
+  figures: bench_min_port_gbps=103.13 bench_max_tx_latency_cycles=5
+
+========= ======= =====================================================
+Run       Seconds Main checks
+========= ======= =====================================================
+workload  1.7     line rate on both ports, no errors, throughput and
+                  transmit latency figures, transmit side decoded
+ppm       2.4     +100 and -100 ppm, PHY lane swap, FIFO overflow
+skew      2.0     17 blocks align, 23 and 30 set SKEW_ERROR
+resets    2.0     each reset alone, corrupted marker
+prbs      0.4     PRBS31 and PRBS9, injection, stuck lanes never lock
+markers   14.5    marker distance at reset value, loopback with rx_clk
+                  stopped, read with rx_clk stopped, every injection kind
+murphi    2.7     the deskew models' counterexamples
+========= ======= =====================================================
+
+Run times are from ``make bench`` on the same commit. The bench prints
+``FIGURE min_port_gbps 103.134`` over 14,080 block slots per port in 9,292
+core cycles (11 marker periods) and ``FIGURE max_tx_latency_cycles 5``.
+
+Mutants
+-------
+
+The check took 1,155 s on 8 cores and failed::
+
+  FAIL  mutants      0 of 2 items passed, 1155 s
+          fail all: 56.667 % (at least 85), 17 of 30 caught
+          fail control: 55 % (at least 70), 11 of 20 caught
+
+Most survivors sit in one partition copy or one port, on a feature that the
+bench exercises on another copy only: PRBS enable on lane 6, a receive
+counter clear on lane 7, block-lock header checks on lane 6 slot 4, the
+arbiter's rotation on lanes 3 and 7, the PRBS timer's upper sections, a
+FIFO reset handshake on lane 4. Others are the AHB slave's transfer
+qualification (``htrans[1]`` stuck at 1), the register decoder's response
+select, the deskew's fill count on a marker write, and a clock mux control
+flop without a reset. Each survivor is to be answered by a better test; the
+design and the draw stay as they are. Until then the figures stand in
+``signoff/pending``.

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per stage of each recorded run. Slack is the worst setup slack over
+all clocks at SS with 5% OCV, in ps, with ideal clocks before the tree. Hold,
+routing overflow and DRC are filled in from the stages that produce them.
+
+========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
+Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC       Cell area um2
+========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
+2026-12-20 0cd3b24  pcs_lane    synthesis --      --      --       --     --        17,445 cells
+2026-12-20 0cd3b24  pcs_lane    placement +28.8   0       not run  --     --        2,661
+2026-12-20 0cd3b24  pcs_lane    trial CTS +30.1   0       not run  --     --        --
+2026-12-20 0cd3b24  pcs_tgc     synthesis --      --      --       --     --        38,003 cells
+2026-12-20 0cd3b24  pcs_tgc     placement +158.6  0       not run  --     --        5,206 and 8 banks
+========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts per level and the choice of FIFO_DEPTH.
+- ``trial_placement.rst``: placed timing at both levels, worst paths and the
+  first look at the partition's clock tree.
+- ``bench_and_mutants.rst``: the first passing bench and the first mutants
+  run.
