@@ -1,21 +1,23 @@
 # CI: function sign-off at both levels, the placed partition, early
 # constraint checks and the floorplan check
 
-SIGNOFF_JOBS ?= $(THREADS)
+# The two function runs go side by side, 7 cores each
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_JOBS ?= 7
 
-CI_STEPS := ci-function-lane ci-function-tgc model-test formal-fifo \
-            ci-flow ci-early-lane ci-early-tgc check-floorplan \
-            check-floorplan-selftest
+CI_STEPS := ci-function model-test formal-fifo ci-flow ci-early-lane \
+            ci-early-tgc check-floorplan check-floorplan-selftest
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-function ci-function-lane ci-function-tgc
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
+ci-function:
+	$(MAKE) --no-print-directory -j 2 ci-function-lane ci-function-tgc
+
 ci-function-lane:
-	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function_lane
+	signoff run signoff/pcs_lane.toml -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function_lane
 
 ci-function-tgc:
-	signoff run signoff/pcs_tgc.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function_tgc
-
-CI_FUNCTION_CHECKS ?= lock,design,bench
+	signoff run signoff/pcs_tgc.toml -j $(CI_FUNCTION_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/ci/function_tgc
