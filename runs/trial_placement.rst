@@ -46,7 +46,21 @@ hclk       --                        +922.5       about -125
 
 The target at placement is a worst slack within about 5% of each period.
 
-No endpoint fails, so no RTL fix was needed at this stage. The worst paths:
+No endpoint fails, so no RTL fix was needed at this stage. Four long paths
+had been fixed in the RTL before it, from unit-level timing estimates with
+ideal wires (ASAP7 SS, Yosys and OpenSTA), not from this run:
+
+- 48-bit core cycle counter: -207 ps as one counter. Three 16-bit sections
+  with early carries (0189a20) left 573 ps of logic, +396 ps.
+- Lane counters and the rxq_pop fanout: 8-bit counter sections with
+  registered carries, and the FIFO read pointer steps a cycle after a take
+  (a97f932). No figure was taken before the change.
+- Crossbar grant to bank data: +4 ps. The data is now selected a cycle after
+  the registered grant (e0d5df3), over +200 ps.
+- Deskew state and injection decode: marginal. The deskew state follows the
+  bank writes a cycle later and the lane compares are registered (e0d5df3).
+
+The worst paths of this run:
 
 ::
 
