@@ -52,3 +52,24 @@ select, the deskew's fill count on a marker write, and a clock mux control
 flop without a reset. Each survivor is to be answered by a better test; the
 design and the draw stay as they are. Until then the figures stand in
 ``signoff/pending``.
+
+Partition level and CI rehearsal
+--------------------------------
+
+``make ci`` on a clean clone of commit a4a769e, with the machine's tools,
+took 34 minutes and passed all eight steps. Its function step ran both
+levels side by side on 7 cores each (1,301 s). The partition's mutants,
+drawn from its own RTL and run through the whole bench, gave::
+
+  FAIL  mutants      1 of 2 items passed, 544 s
+          fail all: 63.333 % (at least 85), 19 of 30 caught
+
+The control draw passed with 14 of 20. The top gave the same figures as
+above, 17 of 30 and 11 of 20. Both misses stand in ``signoff/pending``, so
+the runs end SIGNOFF PARTIAL with the mutants open.
+
+The partition's survivors are in the marker lock's invalid count, the
+arbiter's holding register reset, the FIFO pointer and overflow replay
+logic, the PRBS checker's seeding flag, a reset synchronizer's scan bypass,
+the slot lock output, and the upper sections of the counters, which no
+short run reaches.
