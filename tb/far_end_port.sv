@@ -20,6 +20,11 @@ module far_end_port (
   int          header_error_lane;    // invalid sync headers on a run of data blocks
   int          header_error_first;
   int          header_error_last;
+  int          fault_first [20][6];  // header faults on data blocks of a lane, six ranges
+  int          fault_last [20][6];
+  int          fault_kind [20][6];   // 1 invalid headers, 2 invalid and data headers in turn, 3 data headers
+  int          corrupt_all_first;    // markers of every lane corrupted over these rounds
+  int          corrupt_all_last;
 
   // AGGREGATE SCRAMBLED STREAM
   logic [63:0] stream [$];
@@ -39,6 +44,9 @@ module far_end_port (
   int           delay_left [20];
   int           block_index [20];
   logic [7:0]   parity [20];
+  logic [7:0]   line_parity [20];    // parity of the bits as sent
+  bit           line_parity_valid [20];
+  int           bip_mismatches [20]; // BIP3 fields that differ from line_parity
 
   function automatic void default_map();
     for (int q = 0; q < 20; q++) begin
@@ -55,7 +63,60 @@ module far_end_port (
     header_error_lane = -1;
     header_error_first = 0;
     header_error_last = -1;
+    for (int lane = 0; lane < 20; lane++) begin
+      for (int r = 0; r < 6; r++) begin
+        fault_first[lane][r] = 0;
+        fault_last[lane][r] = -1;
+        fault_kind[lane][r] = 0;
+      end
+    end
+    corrupt_all_first = 0;
+    corrupt_all_last = -1;
     spacing = 63;
+  endfunction
+
+  // Data blocks and marker rounds already queued on the most advanced position
+  function automatic int data_index_now();
+    int latest;
+    latest = 0;
+    for (int q = 0; q < 20; q++) begin
+      if ((block_index[q] / (spacing + 1)) * spacing + block_index[q] % (spacing + 1) > latest) begin
+        latest = (block_index[q] / (spacing + 1)) * spacing + block_index[q] % (spacing + 1);
+      end
+    end
+    return latest;
+  endfunction
+
+  function automatic int round_now();
+    int latest;
+    latest = 0;
+    for (int q = 0; q < 20; q++) begin
+      if (block_index[q] / (spacing + 1) > latest) begin
+        latest = block_index[q] / (spacing + 1);
+      end
+    end
+    return latest;
+  endfunction
+
+  function automatic void add_faults(input int lane, input int range, input int first, input int count, input int kind);
+    fault_first[lane][range] = first;
+    fault_last[lane][range] = first + count - 1;
+    fault_kind[lane][range] = kind;
+  endfunction
+
+  // Sync header of a data block: 00, 11 and, for kind 2, the data header 10
+  function automatic logic [1:0] data_header(input int lane, input int data_index);
+    int step;
+    for (int r = 0; r < 6; r++) begin
+      if (data_index >= fault_first[lane][r] && data_index <= fault_last[lane][r] && fault_kind[lane][r] == 3) begin
+        return HEADER_DATA;
+      end
+      if (data_index >= fault_first[lane][r] && data_index <= fault_last[lane][r]) begin
+        step = (data_index - fault_first[lane][r]) % ((fault_kind[lane][r] == 2) ? 3 : 2);
+        return (step == 0) ? 2'b00 : ((step == 1) ? 2'b11 : HEADER_DATA);
+      end
+    end
+    return HEADER_CONTROL;
   endfunction
 
   // Physical lane k carries what lane order[k] would carry
@@ -88,6 +149,9 @@ module far_end_port (
       queued[q] = 0;
       block_index[q] = 0;
       parity[q] = '0;
+      line_parity[q] = '0;
+      line_parity_valid[q] = 0;
+      bip_mismatches[q] = 0;
     end
     running = 1;
   endfunction
@@ -112,16 +176,23 @@ module far_end_port (
     if (offset == 0) begin
       payload = marker_payload(lane, parity[q]);
       parity[q] = bip_of(payload, HEADER_CONTROL);
-      if (lane == corrupt_lane && round == corrupt_round) begin
+      if ((lane == corrupt_lane && round == corrupt_round) || (round >= corrupt_all_first && round <= corrupt_all_last)) begin
         payload[corrupt_bit] = ~payload[corrupt_bit];
       end
+      if (line_parity_valid[q] && payload[31:24] != line_parity[q]) begin
+        bip_mismatches[q]++;
+      end
+      line_parity[q] = bip_of(payload, sync);
+      line_parity_valid[q] = 1;
     end else begin
       data_index = round * spacing + offset - 1;
       payload = stream_at(20 * data_index + lane);
       parity[q] = parity[q] ^ bip_of(payload, HEADER_CONTROL);
+      sync = data_header(lane, data_index);
       if (lane == header_error_lane && data_index >= header_error_first && data_index <= header_error_last) begin
         sync = 2'b00;
       end
+      line_parity[q] = line_parity[q] ^ bip_of(payload, sync);
     end
     low = queue_low[q];
     high = queue_high[q];
