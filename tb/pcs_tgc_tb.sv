@@ -115,8 +115,9 @@ module pcs_tgc_tb;
   logic [7:0][49:0] loop_word = '0;
   logic [1:0]       loop_stuck [8];
   longint           loop_words [8];
-  longint           loop_flip_word [8];   // flip one looped bit in this word
-  int               loop_flip_bit = 7;
+  longint           loop_flip_word [8];   // flip looped bits from this word on
+  longint           loop_flip_count [8];  // for this many words
+  logic [49:0]      loop_flip_mask [8];   // these bits
 
   // SCAN, held in functional mode
   logic [19:0] scan_in = '0;
@@ -214,8 +215,8 @@ module pcs_tgc_tb;
     always @(posedge tx_clk_out[k]) begin
       logic [49:0] word;
       word = tx_data[k];
-      if (loop_words[k] == loop_flip_word[k]) begin
-        word[loop_flip_bit] = ~word[loop_flip_bit];
+      if (loop_words[k] >= loop_flip_word[k] && loop_words[k] < loop_flip_word[k] + loop_flip_count[k]) begin
+        word = word ^ loop_flip_mask[k];
       end
       if (loop_stuck[k] == 2'd1) begin
         word = '0;
@@ -928,6 +929,45 @@ module pcs_tgc_tb;
     end
   endtask
 
+  // Kind 0 on each payload bit of an even and of an odd lane, which enter
+  // the scrambler in different halves, on both ports in turn
+  task automatic run_payload_sweep();
+    port_counts_t earlier [2];
+    port_counts_t later [2];
+    int monitor_bits [2];
+    int monitor_blocks [2];
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, earlier[port]);
+    end
+    monitor_bits[0] = u_monitor0.bit_errors;
+    monitor_bits[1] = u_monitor1.bit_errors;
+    monitor_blocks[0] = u_monitor0.errored_blocks;
+    monitor_blocks[1] = u_monitor1.errored_blocks;
+    for (int b = 0; b < 64; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int port = 0; port < 2; port++) begin
+          inject(port, 0, 2 * (b % 10) + half, b);
+        end
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      wait_inject_idle(port, "payload sweep");
+    end
+    #(marker_period(SHORT_SPACING));
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      show_port(port, later[port]);
+      check(!later[port].status[9], $sformatf("payload sweep: port %0d dropped a request", port));
+      check_equal(later[port].errored - earlier[port].errored, 128, $sformatf("payload sweep: port %0d errored blocks", port));
+      check_equal(later[port].bit_errors - earlier[port].bit_errors, 128, $sformatf("payload sweep: port %0d bit errors", port));
+      check_equal(later[port].alignments, earlier[port].alignments, $sformatf("payload sweep: port %0d alignments", port));
+    end
+    check_equal(u_monitor0.bit_errors - monitor_bits[0], 128, "payload sweep: bit errors at the port 0 tx pins");
+    check_equal(u_monitor1.bit_errors - monitor_bits[1], 128, "payload sweep: bit errors at the port 1 tx pins");
+    check_equal(u_monitor0.errored_blocks - monitor_blocks[0], 128, "payload sweep: errored blocks at the port 0 tx pins");
+    check_equal(u_monitor1.errored_blocks - monitor_blocks[1], 128, "payload sweep: errored blocks at the port 1 tx pins");
+  endtask
+
   // WORKLOAD
   task automatic run_workload();
     real rate;
@@ -1006,10 +1046,10 @@ module pcs_tgc_tb;
   task automatic run_ppm();
     int order [4];
     port_counts_t counts;
-    port_counts_t earlier;
+    port_counts_t steady [2];
     logic [31:0] value;
-    longint overflows;
-    watchdog_ns = 40000.0;
+    logic [31:0] overflows_seen [8];
+    watchdog_ns = 45000.0;
     rx_ppm[0] = 100.0;
     rx_ppm[1] = -100.0;
     order = '{3, 2, 1, 0};
@@ -1040,33 +1080,54 @@ module pcs_tgc_tb;
     check_monitor(1, "ppm");
 
     // 45% above the line rate a partition makes 0.55 blocks per core cycle,
-    // more than its queue delivers, so the crossing FIFOs overflow
+    // more than its queue delivers, so the crossing FIFOs of both ports overflow
+    rx_ppm[0] = 450000.0;
     rx_ppm[1] = 450000.0;
     #(4.0 * marker_period(SHORT_SPACING));
-    read_port(1, counts);
-    show_port(1, counts);
-    check(counts.status[10], "receive clock 45% fast: PORT_STATUS.OVERFLOW clear");
-    check(counts.losses >= 1, "receive clock 45% fast: no lane loss counted");
-    overflows = 0;
-    for (int p = 4; p < 8; p++) begin
-      reg_read(lane_base(p) + OVERFLOWS, value);
-      overflows += value;
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, counts);
+      show_port(port, counts);
+      check(counts.status[10], $sformatf("port %0d receive clock 45%% fast: PORT_STATUS.OVERFLOW clear", port));
+      check(counts.losses >= 1, $sformatf("port %0d receive clock 45%% fast: no lane loss counted", port));
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        reg_read(lane_base(p) + OVERFLOWS, value);
+        check(value > 0, $sformatf("receive clock 45%% fast: OVERFLOWS of partition %0d is 0", p));
+      end
     end
-    check(overflows > 0, "receive clock 45% fast: OVERFLOWS all 0");
+    rx_ppm[0] = 100.0;
     rx_ppm[1] = -100.0;
     #(2.0 * marker_period(SHORT_SPACING));
-    reg_write(port_base(1) + PORT_STATUS, OVERFLOW);
-    reg_read(port_base(1) + PORT_STATUS, value);
-    check(!value[10], "OVERFLOW does not clear");
+    for (int port = 0; port < 2; port++) begin
+      reg_write(port_base(port) + PORT_STATUS, OVERFLOW);
+      reg_read(port_base(port) + PORT_STATUS, value);
+      check(!value[10], $sformatf("port %0d OVERFLOW does not clear", port));
+    end
+    wait_aligned(0, 20000.0, "back to +100 ppm");
     wait_aligned(1, 20000.0, "back to -100 ppm");
+    wait_checked(0);
     wait_checked(1);
-    read_port(1, earlier);
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + OVERFLOWS, value);
+      overflows_seen[p] = value;
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, steady[port]);
+    end
     #(4.0 * marker_period(SHORT_SPACING));
-    read_port(1, counts);
-    show_port(1, counts);
-    check(counts.status[0] && !counts.status[10], $sformatf("back to -100 ppm: PORT_STATUS %h", counts.status));
-    check_equal(counts.errored, earlier.errored, "back to -100 ppm: errored blocks");
-    check_equal(counts.alignments, earlier.alignments, "back to -100 ppm: alignments");
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, counts);
+      show_port(port, counts);
+      check(counts.status[0] && !counts.status[10], $sformatf("port %0d back at its rate: PORT_STATUS %h", port, counts.status));
+      check_equal(counts.errored, steady[port].errored, $sformatf("port %0d back at its rate: errored blocks", port));
+      check_equal(counts.alignments, steady[port].alignments, $sformatf("port %0d back at its rate: alignments", port));
+    end
+
+    // the overflow counts stand still once the rate is back, and CLEAR empties them
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + OVERFLOWS, overflows_seen[p], $sformatf("OVERFLOWS of partition %0d after the rate is back", p));
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h10);
+      reg_expect(lane_base(p) + OVERFLOWS, 32'h0, $sformatf("OVERFLOWS of partition %0d after CLEAR", p));
+    end
   endtask
 
   // SKEW
@@ -1467,11 +1528,11 @@ module pcs_tgc_tb;
 
   task automatic run_prbs();
     logic [31:0] value;
-    logic [31:0] time_low [2];
-    logic [31:0] time_high [2];
+    logic [31:0] time_low [8][2];
+    logic [31:0] time_high [8][2];
     longint elapsed;
     real expected_cycles;
-    realtime read_done [2];
+    realtime read_done [8][2];
     int expected [8];
     watchdog_ns = 40000.0;
     for (int k = 0; k < 8; k++) begin
@@ -1522,18 +1583,22 @@ module pcs_tgc_tb;
 
     // timer counts receive cycles while locked; each PRBS_ERRORS read captures it
     for (int i = 0; i < 2; i++) begin
-      reg_read(lane_base(3) + PRBS_ERRORS, value);
-      read_done[i] = $realtime;
-      reg_read(lane_base(3) + PRBS_TIME_LO, time_low[i]);
-      reg_read(lane_base(3) + PRBS_TIME_HI, time_high[i]);
+      for (int p = 0; p < 8; p++) begin
+        reg_read(lane_base(p) + PRBS_ERRORS, value);
+        read_done[p][i] = $realtime;
+        reg_read(lane_base(p) + PRBS_TIME_LO, time_low[p][i]);
+        reg_read(lane_base(p) + PRBS_TIME_HI, time_high[p][i]);
+      end
       if (i == 0) begin
         #(1000.0);
       end
     end
-    elapsed = {time_high[1], time_low[1]} - {time_high[0], time_low[0]};
-    expected_cycles = (read_done[1] - read_done[0]) / (2.0 * core_period);
-    check(elapsed > expected_cycles - 8.0 && elapsed < expected_cycles + 8.0,
-          $sformatf("PRBS timer moved %0d rx cycles between captures %0.0f cycles apart", elapsed, expected_cycles));
+    for (int p = 0; p < 8; p++) begin
+      elapsed = {time_high[p][1], time_low[p][1]} - {time_high[p][0], time_low[p][0]};
+      expected_cycles = (read_done[p][1] - read_done[p][0]) / (2.0 * core_period);
+      check(elapsed > expected_cycles - 8.0 && elapsed < expected_cycles + 8.0,
+            $sformatf("partition %0d: PRBS timer moved %0d rx cycles between captures %0.0f cycles apart", p, elapsed, expected_cycles));
+    end
 
     // a dead lane never locks, stuck at 0 or at 1
     loop_stuck[2] = 2'd2;
@@ -1577,6 +1642,26 @@ module pcs_tgc_tb;
     for (int p = 0; p < 8; p++) begin
       reg_expect(lane_base(p) + PRBS_ERRORS, 32'h0, "PRBS errors on a clean pattern after clear");
     end
+
+    // every looped bit wrong for 1,400 words, then 13 bits of one word: the
+    // count passes 65,535 and each bit of the per-word step is used
+    for (int k = 0; k < 8; k++) begin
+      loop_flip_word[k] = loop_words[k] + 20;
+      loop_flip_count[k] = 1400;
+      loop_flip_mask[k] = '1;
+    end
+    #(1440.0 * 2.0 * core_period);
+    for (int k = 0; k < 8; k++) begin
+      loop_flip_word[k] = loop_words[k] + 10;
+      loop_flip_count[k] = 1;
+      loop_flip_mask[k] = 50'h1FFF;
+    end
+    #(100.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + PRBS_ERRORS, 32'd70013, "PRBS errors after 1,400 inverted words and 13 bits");
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[10], $sformatf("partition %0d lost PRBS lock to inverted words", p));
+    end
   endtask
 
   // MARKER DISTANCE, STOPPED RECEIVE CLOCKS, LOOPBACK AND INJECTION
@@ -1591,7 +1676,7 @@ module pcs_tgc_tb;
     int partition;
     int slot;
     realtime round_zero;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 330000.0;
 
     // port 1 receives nothing until the generators run short periods
     for (int k = 4; k < 8; k++) begin
@@ -1711,6 +1796,7 @@ module pcs_tgc_tb;
     for (int port = 0; port < 2; port++) begin
       run_injections(port);
     end
+    run_payload_sweep();
 
     // loopback exit with rx_clk stopped and rx_rst_n high, then the far end
     for (int lane = 0; lane < 20; lane++) begin
@@ -1856,6 +1942,8 @@ module pcs_tgc_tb;
       loop_stuck[k] = 2'd0;
       loop_words[k] = 0;
       loop_flip_word[k] = -1;
+      loop_flip_count[k] = 1;
+      loop_flip_mask[k] = 50'd1 << 7;
     end
     u_far0.default_map();
     u_far1.default_map();
