@@ -373,9 +373,12 @@ module pcs_tgc_tb;
   logic [31:0] request_data;
   logic [2:0]  request_size;
   bit          request_at_once;
+  logic [1:0]  request_trans = 2'd2;  // NONSEQ
+  bit          request_select = 1;
   logic [31:0] response_data;
   bit          last_error;
   bit          last_aborted;
+  int          last_waited;
 
   initial begin : ahb_master
     bit error_first;
@@ -385,10 +388,10 @@ module pcs_tgc_tb;
       if (!request_at_once) begin
         @(negedge hclk);
       end
-      hsel = 1'b1;
+      hsel = request_select;
       haddr = request_address;
       hwrite = request_write;
-      htrans = 2'd2;
+      htrans = request_trans;
       hsize = request_size;
 
       // address phase ends at the next rising edge
@@ -412,6 +415,7 @@ module pcs_tgc_tb;
         @(negedge hclk);
       end
       last_aborted = !hresetn;
+      last_waited = waited;
       response_data = hrdata;
       last_error = hresp && !last_aborted;
       if (last_error && !error_first) begin
@@ -433,6 +437,18 @@ module pcs_tgc_tb;
     request_valid = 1;
     wait (!request_valid);
     rdata = response_data;
+  endtask
+
+  // A transfer that the slave must not start: IDLE, BUSY, or hsel low
+  task automatic ahb_ignored(input logic [1:0] trans, input bit select, input logic [11:0] address,
+                             input logic [31:0] data, input string what);
+    logic [31:0] unused;
+    request_trans = trans;
+    request_select = select;
+    ahb_transfer(1'b1, address, data, 3'd2, 1'b0, unused);
+    request_trans = 2'd2;
+    request_select = 1;
+    check(!last_error && last_waited == 0, $sformatf("%s: %0d wait states, error %0d", what, last_waited, last_error));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1372,6 +1388,395 @@ module pcs_tgc_tb;
     check_monitor(1, "deskew cases");
   endtask
 
+  // LANE COUNTERS OF EVERY SLOT
+  function automatic int far_lane(input int port, input int q);
+    return (port == 0) ? u_far0.lane_at[q] : u_far1.lane_at[q];
+  endfunction
+
+  function automatic int far_bip(input int port, input int q);
+    return (port == 0) ? u_far0.bip_mismatches[q] : u_far1.bip_mismatches[q];
+  endfunction
+
+  function automatic logic [31:0] far_map(input int partition);
+    logic [31:0] map;
+    map = '0;
+    for (int s = 0; s < 5; s++) begin
+      map[5 * s +: 5] = 5'(far_lane(partition / 4, 5 * (partition % 4) + s));
+    end
+    return map;
+  endfunction
+
+  // Slot s of partition p carries far-end position 5 (p mod 4) + s. BIP-8
+  // errors follow the far end's count of wrong BIP3 fields since bip_base.
+  task automatic check_slots(input int port, input int header_errors, input int marker_errors, input int bip_base [2][20],
+                             input string what);
+    lane_counts_t counts;
+    int q;
+    for (int p = 0; p < 4; p++) begin
+      read_lane(4 * port + p, counts);
+      check(counts.status[4:0] == 5'h1F, $sformatf("%s: partition %0d locked %b", what, 4 * port + p, counts.status[4:0]));
+      check_equal(counts.map, far_map(4 * port + p), $sformatf("%s: LANE_MAP of partition %0d", what, 4 * port + p));
+      for (int s = 0; s < 5; s++) begin
+        q = 5 * p + s;
+        check_equal(counts.bip[s], far_bip(port, q) - bip_base[port][q], $sformatf("%s: BIP_ERRORS of partition %0d slot %0d", what, 4 * port + p, s));
+        check_equal(counts.header[s], header_errors, $sformatf("%s: SH_ERRORS of partition %0d slot %0d", what, 4 * port + p, s));
+        check_equal(counts.marker[s], marker_errors, $sformatf("%s: AM_INVALID of partition %0d slot %0d", what, 4 * port + p, s));
+      end
+    end
+  endtask
+
+  task automatic take_bip_base(output int bip_base [2][20]);
+    for (int port = 0; port < 2; port++) begin
+      for (int q = 0; q < 20; q++) begin
+        bip_base[port][q] = far_bip(port, q);
+      end
+    end
+  endtask
+
+  task automatic wait_far_rounds(input int rounds);
+    int target;
+    target = u_far0.round_now() + rounds;
+    while (u_far0.round_now() < target || u_far1.round_now() < target) begin
+      #(50.0);
+    end
+  endtask
+
+  // Bus qualification, line faults on every lane, CLEAR bits and rx_rst_n on
+  // every partition
+  task automatic run_counters();
+    logic [31:0] value;
+    logic [31:0] unused;
+    port_counts_t earlier [2];
+    port_counts_t later [2];
+    int bip_base [2][20];
+    int first;
+    int round;
+    watchdog_ns = 60000.0;
+
+    // both ports off the nominal rate, without skew, so that every lane's
+    // rows wait about a round before they are read
+    rx_ppm[0] = -100.0;
+    rx_ppm[1] = 100.0;
+    clocks_go = 1;
+    u_far0.start(58'h1F2E3D4C5B6A798);
+    u_far1.start(58'h06D5C4B3A291807);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+
+    // IDLE, BUSY and deselected transfers start nothing, and refused ones change nothing
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, RX_PRBS | PRBS9);
+    end
+    ahb_ignored(2'd0, 1'b1, lane_base(0) + LANE_CTRL, 32'h0, "IDLE write");
+    ahb_ignored(2'd1, 1'b1, lane_base(5) + LANE_CTRL, 32'h0, "BUSY write");
+    ahb_ignored(2'd2, 1'b0, lane_base(2) + LANE_CTRL, 32'h0, "NONSEQ write with hsel low");
+    ahb_ignored(2'd1, 1'b1, port_base(0) + AM_SPACING, 32'h40, "BUSY write");
+    ahb_ignored(2'd0, 1'b1, port_base(1) + AM_SPACING, 32'h40, "IDLE write");
+    ahb_ignored(2'd3, 1'b0, port_base(1) + AM_SPACING, 32'h40, "SEQ write with hsel low");
+    for (int port = 0; port < 2; port++) begin
+      reg_expect(port_base(port) + AM_SPACING, 32'h3FFF, "AM_SPACING after transfers that must not start");
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read_error(lane_base(p) + 12'h060, "unlisted lane address");
+      ahb_transfer(1'b1, lane_base(p) + 12'h07C, 32'h0, 3'd2, 1'b0, unused);
+      check(last_error, $sformatf("write to an unlisted address of partition %0d got OKAY", p));
+      ahb_transfer(1'b1, lane_base(p) + LANE_CTRL, 32'h0, 3'd0, 1'b0, unused);
+      check(last_error, $sformatf("8-bit write to partition %0d got OKAY", p));
+      reg_expect(lane_base(p) + LANE_CTRL, RX_PRBS | PRBS9, "LANE_CTRL after transfers that start nothing or get ERROR");
+    end
+
+    // block lock alone is not LOCKED: the far end's 64-block marker period
+    // never matches the reset spacing
+    if ($realtime - release_time < 5000.0) begin
+      #(5000.0 - ($realtime - release_time));
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[4:0] == 5'h0, $sformatf("partition %0d reads LOCKED %b without marker lock", p, value[4:0]));
+    end
+
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "counters");
+    wait_aligned(1, 20000.0, "counters");
+    wait_checked(0);
+    wait_checked(1);
+
+    // a receive register read right after a global or port read
+    for (int p = 0; p < 8; p++) begin
+      reg_read((p % 2 == 0) ? ID : CYCLE_LO, value);
+      reg_expect(lane_base(p) + LANE_MAP, far_map(p), "LANE_MAP read right after a global register");
+      reg_read(port_base(p / 4) + PORT_STATUS, value);
+      reg_expect(lane_base(p) + SH_ERRORS + 12'(4 * (p % 5)), 32'h0, "SH_ERRORS read right after a port register");
+    end
+
+    // every lane: 26 data blocks with headers 00, 11 and 10 in turn, lane
+    // groups 32 blocks apart so that each bank's rows meet them one lane at
+    // a time. Then data headers, which block lock accepts and the checker
+    // counts, on all lanes but one group, for each group in turn and with
+    // the errored blocks read after each. Markers are corrupted once and
+    // then three times in a row, three times over.
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, earlier[port]);
+    end
+    take_bip_base(bip_base);
+    for (int q = 0; q < 20; q++) begin
+      check_equal(bip_base[0][q] + bip_base[1][q], 0, "far end counts BIP3 mismatches on a clean line");
+    end
+    first = u_far0.data_index_now() + 40;
+    if (u_far1.data_index_now() + 40 > first) begin
+      first = u_far1.data_index_now() + 40;
+    end
+    for (int lane = 0; lane < 20; lane++) begin
+      u_far0.add_faults(lane, 0, first + 32 * (lane / 4), 26, 2);
+      u_far1.add_faults(lane, 0, first + 32 * (lane / 4), 26, 2);
+      for (int g = 0; g < 5; g++) begin
+        if (g != lane / 4) begin
+          u_far0.add_faults(lane, 1 + g, first + 200 + 48 * g, 26, 3);
+          u_far1.add_faults(lane, 1 + g, first + 200 + 48 * g, 26, 3);
+        end
+      end
+    end
+    fork
+      begin
+        u_far0.corrupt_bit = 17;
+        u_far1.corrupt_bit = 2;
+        round = u_far0.round_now() + 1;
+        u_far0.corrupt_all_first = round;
+        u_far0.corrupt_all_last = round;
+        round = u_far1.round_now() + 1;
+        u_far1.corrupt_all_first = round;
+        u_far1.corrupt_all_last = round;
+        wait_far_rounds(2);
+        for (int burst = 0; burst < 3; burst++) begin
+          round = u_far0.round_now() + 1;
+          u_far0.corrupt_all_first = round;
+          u_far0.corrupt_all_last = round + 2;
+          round = u_far1.round_now() + 1;
+          u_far1.corrupt_all_first = round;
+          u_far1.corrupt_all_last = round + 2;
+          wait_far_rounds(4);
+        end
+      end
+      begin
+        for (int phase = 0; phase < 6; phase++) begin
+          int ready;
+          ready = (phase == 0) ? first + 32 * 4 + 26 + 10 : first + 200 + 48 * (phase - 1) + 26 + 10;
+          while (u_far0.data_index_now() < ready || u_far1.data_index_now() < ready) begin
+            #(20.0);
+          end
+          for (int port = 0; port < 2; port++) begin
+            reg_read(port_base(port) + ERRORED, value);
+            check_equal(value - earlier[port].errored, 520 + 416 * phase,
+                        $sformatf("line faults: port %0d errored blocks after phase %0d", port, phase));
+          end
+        end
+      end
+    join
+    wait_far_rounds(2);
+    #(marker_period(SHORT_SPACING));
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      show_port(port, later[port]);
+      check(later[port].status[0], $sformatf("line faults: port %0d not aligned", port));
+      check_equal(later[port].errored - earlier[port].errored, 520 + 2080, $sformatf("line faults: port %0d errored blocks", port));
+      check_equal(later[port].bit_errors, earlier[port].bit_errors, $sformatf("line faults: port %0d bit errors", port));
+      check_equal(later[port].losses, earlier[port].losses, $sformatf("line faults: port %0d lost alignments", port));
+      check_slots(port, 18, 10, bip_base, "line faults");
+    end
+
+    // each CLEAR bit empties its own counters only
+    for (int p = 0; p < 8; p++) begin
+      logic [11:0] slot_offset;
+      slot_offset = 12'(4 * (p % 5));
+      value = 32'(far_bip(p / 4, 5 * (p % 4) + p % 5));
+      check(value != 0, $sformatf("line faults: no BIP3 mismatch sent to partition %0d slot %0d", p, p % 5));
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h1);
+      reg_expect(lane_base(p) + BIP_ERRORS + slot_offset, 32'h0, "BIP_ERRORS after CLEAR bit 0");
+      reg_expect(lane_base(p) + SH_ERRORS + slot_offset, 32'd18, "SH_ERRORS after CLEAR bit 0");
+      reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'd10, "AM_INVALID after CLEAR bit 0");
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h2);
+      reg_expect(lane_base(p) + SH_ERRORS + slot_offset, 32'h0, "SH_ERRORS after CLEAR bit 1");
+      reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'd10, "AM_INVALID after CLEAR bit 1");
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h4);
+      reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'h0, "AM_INVALID after CLEAR bit 2");
+    end
+
+    // rx_rst_n of every partition at once
+    for (int port = 0; port < 2; port++) begin
+      reg_write(port_base(port) + PORT_CLEAR, 32'h1);
+      read_port(port, earlier[port]);
+    end
+    @(negedge hclk);
+    rx_rst_n = '0;
+    #(60.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[9], $sformatf("rx_rst_n held: partition %0d RX_RESET clear", p));
+      check(value[4:0] == 5'h0 && !value[10], $sformatf("rx_rst_n held: partition %0d LANE_STATUS %h", p, value));
+      reg_read_error(lane_base(p) + AM_INVALID + 12'(4 * (p % 5)), "rx_rst_n held");
+      reg_expect(lane_base(p) + LANE_CTRL, RX_PRBS | PRBS9, "LANE_CTRL after an rx read during rx_rst_n");
+    end
+    for (int port = 0; port < 2; port++) begin
+      reg_read(port_base(port) + PORT_STATUS, value);
+      check(!value[0], $sformatf("rx_rst_n held: port %0d still aligned", port));
+    end
+    @(negedge hclk);
+    rx_rst_n = '1;
+    take_bip_base(bip_base);
+    wait_aligned(0, 20000.0, "after rx_rst_n of every partition");
+    wait_aligned(1, 20000.0, "after rx_rst_n of every partition");
+    wait_checked(0);
+    wait_checked(1);
+    #(2.0 * marker_period(SHORT_SPACING));
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(!value[9], $sformatf("after rx_rst_n: partition %0d RX_RESET set", p));
+      reg_write(lane_base(p) + LANE_CTRL, 32'h0);
+    end
+    for (int port = 0; port < 2; port++) begin
+      check_port_clean(port, earlier[port].alignments + 1, earlier[port].losses + 1, "after rx_rst_n of every partition");
+      check_slots(port, 0, 0, bip_base, "after rx_rst_n of every partition");
+    end
+  endtask
+
+  // Loopback entered with the receive clock stopped on port 1, marker lock
+  // lost to four bad markers, and the block lock window of 1,024 headers
+  task automatic run_locks();
+    logic [31:0] value;
+    port_counts_t earlier [2];
+    port_counts_t later [2];
+    int bip_base [2][20];
+    int first [2];
+    int round;
+    watchdog_ns = 70000.0;
+    rx_offset[0] = 0.23;
+    clocks_go = 1;
+    u_far0.start(58'h2B2B2B2B1C1C1C1);
+    u_far1.start(58'h3A5A5A5A5A5A5A5);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "locks");
+    wait_aligned(1, 20000.0, "locks");
+
+    // port 1: receive clocks stop, loopback is entered and left. The own
+    // transmit stream has no marker until the end of the first period, so
+    // only the switch itself is checked.
+    for (int k = 4; k < 8; k++) begin
+      rx_running[k] = 0;
+    end
+    #(100.0);
+    for (int p = 4; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, LOOPBACK);
+    end
+    #(150.0);
+    for (int p = 4; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[8], $sformatf("partition %0d: LOOPBACK_ACTIVE clear after entry with rx_clk stopped", p));
+    end
+    for (int k = 4; k < 8; k++) begin
+      rx_running[k] = 1;
+    end
+    for (int p = 4; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, 32'h0);
+    end
+    #(150.0);
+    for (int p = 4; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(!value[8], $sformatf("partition %0d: LOOPBACK_ACTIVE set after leaving", p));
+    end
+    wait_aligned(0, 20000.0, "before bad markers");
+    wait_aligned(1, 20000.0, "far end again after loopback");
+    wait_checked(1);
+
+    // four bad markers in a row on every lane lose marker lock
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h1F);
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, earlier[port]);
+    end
+    u_far0.corrupt_bit = 0;
+    u_far1.corrupt_bit = 23;
+    round = u_far0.round_now() + 1;
+    u_far0.corrupt_all_first = round;
+    u_far0.corrupt_all_last = round + 3;
+    round = u_far1.round_now() + 1;
+    u_far1.corrupt_all_first = round;
+    u_far1.corrupt_all_last = round + 3;
+    wait_far_rounds(6);
+    wait_aligned(0, 20000.0, "after four bad markers");
+    wait_aligned(1, 20000.0, "after four bad markers");
+    wait_checked(0);
+    wait_checked(1);
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      show_port(port, later[port]);
+      check_equal(later[port].losses - earlier[port].losses, 1, $sformatf("four bad markers: port %0d lost alignments", port));
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        for (int s = 0; s < 5; s++) begin
+          reg_expect(lane_base(p) + AM_INVALID + 12'(4 * s), 32'd4, "AM_INVALID after four bad markers");
+        end
+      end
+    end
+
+    // 64 invalid headers in a window keep block lock; 65 in the next lose it
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h1F);
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, earlier[port]);
+    end
+    first[0] = u_far0.data_index_now() + 30;
+    first[1] = u_far1.data_index_now() + 30;
+    for (int lane = 0; lane < 20; lane++) begin
+      u_far0.add_faults(lane, 0, first[0], 64, 1);
+      u_far0.add_faults(lane, 1, first[0] + 1100, 65, 1);
+      u_far1.add_faults(lane, 0, first[1], 64, 1);
+      u_far1.add_faults(lane, 1, first[1] + 1100, 65, 1);
+    end
+    while (u_far0.data_index_now() < first[0] + 64 + 80 || u_far1.data_index_now() < first[1] + 64 + 80) begin
+      #(100.0);
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      check(later[port].status[0], $sformatf("64 invalid headers: port %0d not aligned", port));
+      check_equal(later[port].losses, earlier[port].losses, $sformatf("64 invalid headers: port %0d lost alignments", port));
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        check(value[4:0] == 5'h1F, $sformatf("64 invalid headers: partition %0d locked %b", p, value[4:0]));
+        for (int s = 0; s < 5; s++) begin
+          reg_expect(lane_base(p) + SH_ERRORS + 12'(4 * s), 32'd64, "SH_ERRORS after 64 invalid headers");
+        end
+      end
+    end
+    while (u_far0.data_index_now() < first[0] + 1100 + 65 + 80 || u_far1.data_index_now() < first[1] + 1100 + 65 + 80) begin
+      #(200.0);
+    end
+    wait_aligned(0, 20000.0, "after 65 invalid headers");
+    wait_aligned(1, 20000.0, "after 65 invalid headers");
+    wait_checked(0);
+    wait_checked(1);
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      show_port(port, later[port]);
+      check_equal(later[port].losses - earlier[port].losses, 1, $sformatf("65 invalid headers: port %0d lost alignments", port));
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        for (int s = 0; s < 5; s++) begin
+          reg_expect(lane_base(p) + SH_ERRORS + 12'(4 * s), 32'd129, "SH_ERRORS after 64 and 65 invalid headers");
+        end
+      end
+    end
+    check_monitor(0, "locks");
+    check_monitor(1, "locks");
+  endtask
+
   // RESETS, each alone in mid-traffic, with an access in the first cycle after it
   task automatic run_resets();
     logic [31:0] value;
@@ -1865,7 +2270,7 @@ module pcs_tgc_tb;
   endtask
 
   // One process per run keeps each coroutine small enough to compile.
-  string run_names [7] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi"};
+  string run_names [9] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi", "counters", "locks"};
   bit    run_started = 0;
   bit    run_finished = 0;
 
@@ -1921,6 +2326,22 @@ module pcs_tgc_tb;
     wait (run_started);
     if (test_name == "murphi") begin
       run_murphi();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "counters") begin
+      run_counters();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "locks") begin
+      run_locks();
       run_finished = 1;
     end
   end
