@@ -178,7 +178,9 @@
       "+test=resets",
       "+test=prbs",
       "+test=markers",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=counters",
+      "+test=locks"
     ],
     "timescale": "1ns/1ps"
   },
