@@ -7,13 +7,14 @@ the plan now carries its fix. No requirement was eased. DR1 to DR10 are the
 findings of the first round. R1 to R5 are cases from a second reading of the
 plan.
 
-The runs named are the seven testbench runs (``make bench``), the reference
+The runs named are the nine testbench runs (``make bench``), the reference
 model tests (``make model-test``), the Murphi models (``make model``), the
 first synthesis, and the project's scripts and ``signoff run`` in the modes
 func, loopback and shift. The last column says where each case stands:
 
-- bench passes: all seven testbench runs pass at commit f084c01, on the RTL
-  of commit 17f8abb.
+- bench passes: the seven original testbench runs pass at commit f084c01,
+  on the RTL of commit 17f8abb, and all nine, with counters and locks, at
+  commit d645c3a.
 - not run yet: the insertion and skew script, the hold-buffer script, the
   scan shift simulation and sign-off in shift mode and at FF come with the
   clock-tree and routing stages. None of them has been run, so these cases

@@ -987,11 +987,18 @@ markers     A receive register read with rx_clk stopped and ``rx_rst_n``
 murphi      The counterexamples of the deskew models: a partition that locks
             a marker period late, a lane that drops lock one block after its
             marker, and REALIGN at five points of a marker period
+counters    AHB transfers that must start nothing (IDLE, BUSY, deselected),
+            sync header and marker faults on every slot with exact BIP-8,
+            sync header, marker and errored-block counts, each CLEAR bit
+            alone, rx_rst_n on all partitions, loopback with port 1's
+            receive clocks stopped
+locks       Three and four bad markers in a row, and 64 and 65 invalid
+            headers in a window of 1,024
 =========== =================================================================
 
 The generator's hop assertions are checked in every run. Every run except
 prbs also checks the scrambled stream at the tx pins with the testbench's
-own monitor. ``make bench`` runs all seven.
+own monitor. ``make bench`` runs all nine.
 
 The throughput figure counts all block slots that leave the deskew,
 markers included, times 66 bits, over a window that starts at a marker slot

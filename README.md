@@ -40,7 +40,7 @@ from commit 0cd3b24 (flow) and from the bench and sign-off runs named below.
 | Insertion delay and skew | 595/715/350 ps, 80 ps in a partition | not met by the trial tree | `runs/trial_placement.rst` |
 | Hold, hold buffers, routing, IR drop, DRC, LVS | see specification | not run | |
 
-Closed: the RTL at full size, the testbench (seven runs, all passing), the
+Closed: the RTL at full size, the testbench (nine runs, all passing), the
 reference model, the Murphi models of deskew and reorder, the three-mode
 constraints, and the flow through placement at both levels with placed
 timing met.
