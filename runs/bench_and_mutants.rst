@@ -73,3 +73,25 @@ arbiter's holding register reset, the FIFO pointer and overflow replay
 logic, the PRBS checker's seeding flag, a reset synchronizer's scan bypass,
 the slot lock output, and the upper sections of the counters, which no
 short run reaches.
+
+Better tests
+------------
+
+Two runs were added (counters and locks) and the prbs, ppm and markers runs
+extended: AHB transfers that must start nothing, line faults on every slot
+with exact counts, each CLEAR bit alone, PRBS errors past 65,535 on all eight
+lanes, FIFO overflow on both ports, three and four bad markers, and 64 and 65
+invalid headers in a window of 1,024. At commit d645c3a, both levels side by
+side on 7 cores each:
+
+========= =============== =============== ======= ==========
+Level     All (bar 26/30) Control (14/20) Seconds Verdict
+========= =============== =============== ======= ==========
+pcs_tgc   28 of 30        15 of 20        1,031   met
+pcs_lane  21 of 30        met             571     open
+========= =============== =============== ======= ==========
+
+The bench's nine runs took 41.6 s of simulation together on the loaded
+machine (markers 18.5 s), just over the 40 s budget; on an idle machine the
+markers run takes about 14.5 s. The partition's miss stays in
+``signoff/pending``.

@@ -36,7 +36,7 @@ from commit 0cd3b24 (flow) and from the bench and sign-off runs named below.
 | Cells at the top | about 18,000 | 38,003 (synthesis) | `runs/first_synthesis.rst` |
 | SLVT share | 35% or less | 7.6% partition, 8.0% top (placed) | `runs/trial_placement.rst` |
 | Utilization of partitions | 60% | 60.6% of the rows | `make check-floorplan` |
-| Mutants caught | 85% of 30, 70% of 20 | top 57% and 55%, partition 63% and met | `runs/bench_and_mutants.rst`, CI |
+| Mutants caught | 85% of 30, 70% of 20 | top 93% and 75% (met), partition 70% (open) and control met | `runs/bench_and_mutants.rst`, CI |
 | Insertion delay and skew | 595/715/350 ps, 80 ps in a partition | not met by the trial tree | `runs/trial_placement.rst` |
 | Hold, hold buffers, routing, IR drop, DRC, LVS | see specification | not run | |
 
@@ -46,7 +46,7 @@ constraints, and the flow through placement at both levels with placed
 timing met.
 
 Open: scan stitching, the clock trees to their budgets, routing, GDS and
-full sign-off, coverage, and the surviving mutants. Items that fail a
+full sign-off, coverage, and the partition's surviving mutants. Items that fail a
 sign-off check are listed in `signoff/pending`.
 
 ## Tools
