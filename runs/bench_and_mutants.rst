@@ -95,3 +95,21 @@ The bench's nine runs took 41.6 s of simulation together on the loaded
 machine (markers 18.5 s), just over the 40 s budget; on an idle machine the
 markers run takes about 14.5 s. The partition's miss stays in
 ``signoff/pending``.
+
+Finding: generator staging race in simulation
+---------------------------------------------
+
+In Verilator, the staging register of ``port_generator``, which sits behind
+a latch-and-AND clock gate (``clock_gate``), sometimes captures the next
+pair of blocks instead of the current one. At that mid edge partitions 0
+and 1 send the blocks meant for lanes 4g+2 and 4g+3, on both ports. It was
+seen in the ppm and counters runs about every 19.4 us with the receive
+clocks at +-100 ppm (lane 16, block 33216 carried lane 18's payload), and
+not at 0 ppm; the block it hits moves between builds. The gated clock rises
+a simulation step after core_clk, so the register samples data that other
+core_clk registers have already updated. The committed ppm run checks the
+transmit monitor before the race shows, and the counters run has no monitor
+check, so the bench passes; any run whose monitor check comes later can
+fail in a future build. The RTL is unchanged: the fix, loading the staging
+and output registers with enables on core_clk or a gate model without the
+race, is still open.
