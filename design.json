@@ -3,7 +3,6 @@
   "files": [
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
     "rtl/clock_mux_scan.sv",
     "rtl/clock_invert.sv",
     "rtl/lane_bip8.sv",

@@ -924,8 +924,10 @@ The static IR limit is 2% per rail. It is split 0.8% in the partition and
 Scan
 ----
 
-The design has full scan and clock gating, and ``scan_en`` drives the test
-enable of each clock gate. Chains are stitched in the flow. In the RTL the
+The design has full scan and clock gating. The RTL holds no clock gate, and
+registers load through enables on their own clock. Synthesis infers an
+ICGx1 for each enable that loads eight or more flops and connects its test
+enable to ``scan_en``. Chains are stitched in the flow. In the RTL the
 partition chain ports are connected straight through and the top's own scan
 outputs are tied low.
 

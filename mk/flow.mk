@@ -41,7 +41,7 @@ pin-maps:
 pcs_lane-synth pcs_tgc-synth: %-synth:
 	@mkdir -p $(FLOW_OUT)/$*
 	@$(STAGE) $(FLOW_OUT)/$*/1_synth.v $(FLOW_OUT)/$*/1_synth.log \
-	  flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/wrappers_map.v flow/$*/setup.tcl \
+	  flow/lib/synth.tcl flow/lib/kit.tcl flow/$*/setup.tcl \
 	  $(RTL_DIR)/$*.sv @$(FLOW_OUT)/$*/synth_sources.txt -- \
 	  $(call synth_env,$*) yosys -q -c flow/lib/synth.tcl
 	@head -n 7 $(FLOW_OUT)/$*/synth_stat.txt

@@ -1,4 +1,4 @@
-LANE_RTL := rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/clock_mux_scan.sv \
+LANE_RTL := rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_mux_scan.sv \
             rtl/clock_invert.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/pcs_lane.sv
 LANE_BUILD := $(BUILD)/lane_rtl
 

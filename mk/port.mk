@@ -1,7 +1,7 @@
 # PORT RTL CHECKS
 
 PORT_RTL := rtl/pcs_port.sv $(sort $(wildcard rtl/port_*.sv)) rtl/deskew_ram.sv \
-            rtl/clock_gate.sv rtl/macros/fakeregfile_128x64.sv
+            rtl/macros/fakeregfile_128x64.sv
 
 .PHONY: lint-port synth-port-smoke
 

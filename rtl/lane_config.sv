@@ -114,11 +114,12 @@ module lane_config (
   assign clear_overflows = request && write && (address == CLEAR) && write_data[4];
 
   lane_counter u_overflow_count (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .clear (clear_overflows),
-    .step  (overflow),
-    .value (overflow_count)
+    .clk    (clk),
+    .enable (1'b1),
+    .rst_n  (rst_n),
+    .clear  (clear_overflows),
+    .step   (overflow),
+    .value  (overflow_count)
   );
 
   // READ DATA OF CORE REGISTERS

@@ -4,6 +4,7 @@ module lane_counter #(
   parameter int STEP_WIDTH = 1
 ) (
   input  logic                  clk,
+  input  logic                  enable,       // reset and clear act only with it
   input  logic                  rst_n,
   input  logic                  clear,
   input  logic [STEP_WIDTH-1:0] step,
@@ -28,12 +29,14 @@ module lane_counter #(
   assign saturate    = carry_in[SECTIONS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      low <= '0;
-    end else if (saturate) begin
-      low <= '1;
-    end else begin
-      low <= low_sum[LOW-1:0];
+    if (enable) begin
+      if (!rst_n || clear) begin
+        low <= '0;
+      end else if (saturate) begin
+        low <= '1;
+      end else begin
+        low <= low_sum[LOW-1:0];
+      end
     end
   end
 
@@ -49,15 +52,17 @@ module lane_counter #(
     assign carry_in[k + 1] = carry_in[k] && full;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || clear) begin
-        section <= '0;
-        full    <= 1'b0;
-      end else if (saturate) begin
-        section <= '1;
-        full    <= 1'b1;
-      end else if (carry_in[k]) begin
-        section <= section + 1'b1;
-        full    <= (section == {{(SIZE - 1){1'b1}}, 1'b0});
+      if (enable) begin
+        if (!rst_n || clear) begin
+          section <= '0;
+          full    <= 1'b0;
+        end else if (saturate) begin
+          section <= '1;
+          full    <= 1'b1;
+        end else if (carry_in[k]) begin
+          section <= section + 1'b1;
+          full    <= (section == {{(SIZE - 1){1'b1}}, 1'b0});
+        end
       end
     end
 

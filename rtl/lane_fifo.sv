@@ -4,7 +4,6 @@ module lane_fifo #(
   parameter  int ENTRY_WIDTH = 71,
   localparam int WIDTH       = $clog2(2 * DEPTH)
 ) (
-  input  logic                   scan_en,
   // write side, receive clock
   input  logic                   write_clk,
   input  logic                   write_rst_n,
@@ -249,23 +248,17 @@ module lane_fifo #(
   assign read_available = read_running && !read_taken && (write_index_seen != read_index);
 
   // STORAGE
-  // Each entry has its own clock gate. The read side takes an entry only
-  // after its pointer has crossed, so the word is stable when it is read.
+  // The read side takes an entry only after its pointer has crossed, so the
+  // word is stable when it is read.
   logic [ENTRY_WIDTH-1:0] storage [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic                   entry_clk;
     logic [ENTRY_WIDTH-1:0] entry;
 
-    clock_gate u_entry_gate (
-      .clk         (write_clk),
-      .enable      (write_enable && write_select[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= write_entry;
+    always_ff @(posedge write_clk) begin
+      if (write_enable && write_select[i]) begin
+        entry <= write_entry;
+      end
     end
 
     assign storage[i] = entry;

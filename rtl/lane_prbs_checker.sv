@@ -1,7 +1,6 @@
 // Free-running PRBS31 or PRBS9 checker with a 32-bit error counter and a 48-bit timer.
 module lane_prbs_checker (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        rst_n,          // receive domain reset, keeps the counters otherwise
   input  logic        datapath_rst_n, // receive datapath reset, restarts acquisition
   input  logic        enable,         // LANE_CTRL.RX_PRBS, synchronized
@@ -22,7 +21,7 @@ module lane_prbs_checker (
   logic        restart;
   logic        enable_previous;
   logic        prbs9_previous;
-  logic        gated_clk;
+  logic        active;
   logic [30:0] state;
   logic [30:0] state_next;
   logic [30:0] seed;
@@ -32,20 +31,16 @@ module lane_prbs_checker (
   // A change of polynomial also restarts acquisition.
   assign restart = !datapath_rst_n || !enable || clear || (prbs9 != prbs9_previous);
 
-  // CLOCK GATE
-  // The checker's clock runs while it is enabled, for one cycle after, so
-  // that the restart takes effect, and for resets and clears.
+  // ACTIVITY
+  // The checker runs while it is enabled, for one cycle after, so that the
+  // restart takes effect, and for resets and clears. Resets and clears act
+  // only while it runs, so synthesis can gate every register below.
   always_ff @(posedge clk) begin
     enable_previous <= enable;
     prbs9_previous  <= prbs9;
   end
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable || enable_previous || clear || !rst_n || !datapath_rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
+  assign active = enable || enable_previous || clear || !rst_n || !datapath_rst_n;
 
   lane_prbs_step u_step (
     .prbs9      (prbs9),
@@ -68,28 +63,32 @@ module lane_prbs_checker (
   assign wrong         = (mismatch_now != '0);
   assign lock_declared = !locked && seeded && !wrong && (clean_words == 6'd63);
 
-  always_ff @(posedge gated_clk) begin
-    if (!locked && !seeded) begin
-      state <= seed;
-    end else begin
-      state <= state_next;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (!locked && !seeded) begin
+        state <= seed;
+      end else begin
+        state <= state_next;
+      end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (restart) begin
-      seeded      <= 1'b0;
-      clean_words <= '0;
-      locked      <= 1'b0;
-    end else if (!locked) begin
-      if (!seeded) begin
-        seeded      <= (seed != '0);
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (restart) begin
+        seeded      <= 1'b0;
         clean_words <= '0;
-      end else if (wrong) begin
-        seeded <= 1'b0;
-      end else begin
-        clean_words <= clean_words + 1'b1;
-        locked      <= lock_declared;
+        locked      <= 1'b0;
+      end else if (!locked) begin
+        if (!seeded) begin
+          seeded      <= (seed != '0);
+          clean_words <= '0;
+        end else if (wrong) begin
+          seeded <= 1'b0;
+        end else begin
+          clean_words <= clean_words + 1'b1;
+          locked      <= lock_declared;
+        end
       end
     end
   end
@@ -100,11 +99,13 @@ module lane_prbs_checker (
   logic [5:0]  error_bits;
   logic [5:0]  error_step;
 
-  always_ff @(posedge gated_clk) begin
-    if (restart || !locked) begin
-      mismatch <= '0;
-    end else begin
-      mismatch <= mismatch_now;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (restart || !locked) begin
+        mismatch <= '0;
+      end else begin
+        mismatch <= mismatch_now;
+      end
     end
   end
 
@@ -115,11 +116,13 @@ module lane_prbs_checker (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (restart) begin
-      error_step <= '0;
-    end else begin
-      error_step <= error_bits;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (restart) begin
+        error_step <= '0;
+      end else begin
+        error_step <= error_bits;
+      end
     end
   end
 
@@ -129,22 +132,24 @@ module lane_prbs_checker (
     .WIDTH      (32),
     .STEP_WIDTH (6)
   ) u_errors (
-    .clk   (gated_clk),
-    .rst_n (rst_n),
-    .clear (clear || lock_declared),
-    .step  (error_step),
-    .value (errors)
+    .clk    (clk),
+    .enable (active),
+    .rst_n  (rst_n),
+    .clear  (clear || lock_declared),
+    .step   (error_step),
+    .value  (errors)
   );
 
   lane_counter #(
     .WIDTH      (48),
     .STEP_WIDTH (1)
   ) u_timer (
-    .clk   (gated_clk),
-    .rst_n (rst_n),
-    .clear (clear || lock_declared),
-    .step  (locked && !restart),
-    .value (timer)
+    .clk    (clk),
+    .enable (active),
+    .rst_n  (rst_n),
+    .clear  (clear || lock_declared),
+    .step   (locked && !restart),
+    .value  (timer)
   );
 
 endmodule

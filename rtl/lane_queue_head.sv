@@ -2,7 +2,6 @@
 module lane_queue_head (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        running,        // FIFO read side runs
   input  logic        available,      // FIFO has an entry to show
   input  logic [70:0] entry,
@@ -30,20 +29,13 @@ module lane_queue_head (
     end
   end
 
-  logic head_clk;
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (read),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    rxq_marker    <= entry[70];
-    rxq_lane      <= entry[69:65];
-    rxq_header_ok <= entry[64];
-    rxq_payload   <= entry[63:0];
+  always_ff @(posedge clk) begin
+    if (read) begin
+      rxq_marker    <= entry[70];
+      rxq_lane      <= entry[69:65];
+      rxq_header_ok <= entry[64];
+      rxq_payload   <= entry[63:0];
+    end
   end
 
 endmodule

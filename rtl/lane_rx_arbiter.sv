@@ -2,7 +2,6 @@
 module lane_rx_arbiter (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [5*66-1:0]  block,          // slot s at 66s
   input  logic [4:0]       write_valid,
   input  logic [4:0]       write_marker,
@@ -21,18 +20,12 @@ module lane_rx_arbiter (
   logic [4:0]  grant;
 
   for (genvar s = 0; s < 5; s++) begin : g_holding
-    logic        holding_clk;
     logic [70:0] holding_entry;
 
-    clock_gate u_holding_gate (
-      .clk         (clk),
-      .enable      (write_valid[s]),
-      .test_enable (scan_en),
-      .gated_clk   (holding_clk)
-    );
-
-    always_ff @(posedge holding_clk) begin
-      holding_entry <= {write_marker[s], lane[5*s +: 5], block[66*s] && !block[66*s+1], block[66*s+2 +: 64]};
+    always_ff @(posedge clk) begin
+      if (write_valid[s]) begin
+        holding_entry <= {write_marker[s], lane[5*s +: 5], block[66*s] && !block[66*s+1], block[66*s+2 +: 64]};
+      end
     end
 
     assign holding[s] = holding_entry;

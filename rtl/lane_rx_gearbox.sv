@@ -2,7 +2,6 @@
 module lane_rx_gearbox (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [9:0]  slot_word,     // bit 0 first
   input  logic        slip,          // move the block boundary one bit later
   output logic [65:0] block,         // bit 0 first, held until the next block
@@ -57,17 +56,10 @@ module lane_rx_gearbox (
     end
   end
 
-  logic block_clk;
-
-  clock_gate u_block_gate (
-    .clk         (clk),
-    .enable      (complete),
-    .test_enable (scan_en),
-    .gated_clk   (block_clk)
-  );
-
-  always_ff @(posedge block_clk) begin
-    block <= block_next;
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      block <= block_next;
+    end
   end
 
   always_ff @(posedge clk) begin

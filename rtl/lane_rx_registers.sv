@@ -109,27 +109,30 @@ module lane_rx_registers (
 
   for (genvar s = 0; s < 5; s++) begin : g_slot
     lane_counter u_bip_count (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (clear_pulse[0]),
-      .step  (bip_error[s]),
-      .value (bip_count[s])
+      .clk    (clk),
+      .enable (1'b1),
+      .rst_n  (rst_n),
+      .clear  (clear_pulse[0]),
+      .step   (bip_error[s]),
+      .value  (bip_count[s])
     );
 
     lane_counter u_header_count (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (clear_pulse[1]),
-      .step  (header_error[s]),
-      .value (header_count[s])
+      .clk    (clk),
+      .enable (1'b1),
+      .rst_n  (rst_n),
+      .clear  (clear_pulse[1]),
+      .step   (header_error[s]),
+      .value  (header_count[s])
     );
 
     lane_counter u_am_count (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .clear (clear_pulse[2]),
-      .step  (am_invalid[s]),
-      .value (am_count[s])
+      .clk    (clk),
+      .enable (1'b1),
+      .rst_n  (rst_n),
+      .clear  (clear_pulse[2]),
+      .step   (am_invalid[s]),
+      .value  (am_count[s])
     );
   end
 

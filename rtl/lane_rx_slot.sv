@@ -2,7 +2,6 @@
 module lane_rx_slot (
   input  logic        clk,
   input  logic        rst_n,            // receive datapath reset
-  input  logic        scan_en,
   input  logic [9:0]  slot_word,
   input  logic [13:0] am_spacing,
   input  logic        am_spacing_change,
@@ -27,7 +26,6 @@ module lane_rx_slot (
   lane_rx_gearbox u_gearbox (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .slot_word   (slot_word),
     .slip        (slip),
     .block       (block),

@@ -2,7 +2,6 @@
 module lane_transmit (
   input  logic        clk,              // tx_clk
   input  logic        rst_n,            // tx domain reset, from a register
-  input  logic        scan_en,
   input  logic [65:0] txq_data,         // from the pins
   input  logic        txq_valid,
   input  logic        prbs_enable,      // core register LANE_CTRL.TX_PRBS
@@ -96,19 +95,12 @@ module lane_transmit (
   end
 
   // PRBS GENERATOR
-  // Its clock runs only while the pattern is sent, and during reset.
-  logic        prbs_clk;
+  // It runs only while the pattern is sent, and during reset.
   logic [49:0] prbs_word;
 
-  clock_gate u_prbs_gate (
-    .clk         (clk),
-    .enable      (prbs_enable_sync || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (prbs_clk)
-  );
-
   lane_prbs_generator u_prbs_generator (
-    .clk    (prbs_clk),
+    .clk    (clk),
+    .enable (prbs_enable_sync || !rst_n),
     .rst_n  (rst_n),
     .prbs9  (prbs9_sync),
     .inject (inject),

@@ -38,12 +38,14 @@ module pcs_lane #(
 );
 
   // SCAN
-  // Chains are stitched in the flow, so scan_out is tied low here.
+  // Chains are stitched in the flow, so scan_out is tied low here. The RTL
+  // has no clock gate, and synthesis connects scan_en to the test enable of
+  // each gate that it infers.
   assign scan_out = 2'b00;
 
-  logic scan_in_unused;
+  logic scan_unused;
 
-  assign scan_in_unused = ^scan_in;
+  assign scan_unused = ^{scan_en, scan_in};
 
   // RESETS
   // The core and tx resets arrive synchronized and are registered once more
@@ -158,7 +160,6 @@ module pcs_lane #(
     lane_rx_slot u_slot (
       .clk          (rx_lane_clk),
       .rst_n        (rx_datapath_reset_n),
-      .scan_en      (scan_en),
       .slot_word    (slot_word),
       .am_spacing        (am_spacing_rx),
       .am_spacing_change (am_spacing_change),
@@ -186,7 +187,6 @@ module pcs_lane #(
   lane_rx_arbiter u_arbiter (
     .clk          (rx_lane_clk),
     .rst_n        (rx_datapath_reset_n),
-    .scan_en      (scan_en),
     .block        (slot_block),
     .write_valid  (slot_write_valid),
     .write_marker (slot_write_marker),
@@ -200,7 +200,6 @@ module pcs_lane #(
     .DEPTH       (FIFO_DEPTH),
     .ENTRY_WIDTH (71)
   ) u_fifo (
-    .scan_en        (scan_en),
     .write_clk      (rx_lane_clk),
     .write_rst_n    (rx_datapath_reset_n),
     .write_valid    (entry_valid),
@@ -218,7 +217,6 @@ module pcs_lane #(
   lane_queue_head u_queue_head (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
     .running       (read_running),
     .available     (read_available),
     .entry         (read_entry),
@@ -241,7 +239,6 @@ module pcs_lane #(
 
   lane_prbs_checker u_prbs_checker (
     .clk            (rx_lane_clk),
-    .scan_en        (scan_en),
     .rst_n          (rx_reset_n),
     .datapath_rst_n (rx_datapath_reset_n),
     .enable         (rx_prbs_rx),
@@ -357,7 +354,6 @@ module pcs_lane #(
   lane_transmit u_transmit (
     .clk            (tx_clk),
     .rst_n          (tx_reset_n),
-    .scan_en        (scan_en),
     .txq_data       (txq_data),
     .txq_valid      (txq_valid),
     .prbs_enable    (tx_prbs),

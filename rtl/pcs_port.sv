@@ -21,8 +21,7 @@ module pcs_port (
   input  logic [31:0]  preg_wdata,
   output logic         preg_ack,
   output logic         preg_err,
-  output logic [31:0]  preg_rdata,
-  input  logic         scan_en
+  output logic [31:0]  preg_rdata
 );
 
   // REGISTERS
@@ -82,7 +81,6 @@ module pcs_port (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .tx_mid         (tx_mid),
-    .scan_en        (scan_en),
     .am_spacing     (am_spacing),
     .inject_busy    (inject_busy),
     .inject_kind    (inject_kind),

@@ -273,8 +273,7 @@ module pcs_tgc (
     .preg_wdata    (preg_wdata[0]),
     .preg_ack      (preg_ack[0]),
     .preg_err      (preg_err[0]),
-    .preg_rdata    (preg_rdata[0]),
-    .scan_en       (scan_en)
+    .preg_rdata    (preg_rdata[0])
   );
 
   pcs_port u_port1 (
@@ -299,8 +298,7 @@ module pcs_tgc (
     .preg_wdata    (preg_wdata[1]),
     .preg_ack      (preg_ack[1]),
     .preg_err      (preg_err[1]),
-    .preg_rdata    (preg_rdata[1]),
-    .scan_en       (scan_en)
+    .preg_rdata    (preg_rdata[1])
   );
 
   // LANE PARTITIONS

@@ -3,7 +3,6 @@ module port_generator (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         tx_mid,
-  input  logic         scan_en,
   input  logic [13:0]  am_spacing,
   input  logic         inject_busy,
   input  logic [1:0]   inject_kind,
@@ -211,37 +210,27 @@ module port_generator (
   // coinciding edge. All four blocks load on the mid edge only (tx_mid), so
   // the partitions capture them a full core period later.
   logic         staging_enable;
-  logic         staging_clk;
   logic [131:0] staging;
   logic         output_enable;
-  logic         output_clk;
 
   assign staging_enable = s2_valid & ~tx_mid;
   assign output_enable = (s2_valid & tx_mid) | ~core_rst_n;
 
-  clock_gate u_staging_gate (
-    .clk         (core_clk),
-    .enable      (staging_enable),
-    .test_enable (scan_en),
-    .gated_clk   (staging_clk)
-  );
-
-  clock_gate u_output_gate (
-    .clk         (core_clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge staging_clk) begin
-    staging <= {s2_block[1], s2_block[0]};
+  always_ff @(posedge core_clk) begin
+    if (staging_enable) begin
+      staging <= {s2_block[1], s2_block[0]};
+    end
   end
 
-  always_ff @(posedge output_clk) begin
-    if (!core_rst_n) begin
-      txq_data <= '0;
-    end else begin
-      txq_data <= {s2_block[1], s2_block[0], staging};
+  // Reset sits inside the enable, so synthesis can still gate the whole
+  // register.
+  always_ff @(posedge core_clk) begin
+    if (output_enable) begin
+      if (!core_rst_n) begin
+        txq_data <= '0;
+      end else begin
+        txq_data <= {s2_block[1], s2_block[0], staging};
+      end
     end
   end
 

@@ -49,8 +49,8 @@ synth -top $design -noabc -run fine:
 opt -purge
 
 # CLOCK GATES
-# Inferred gates take scan_en as test enable, like the wrapper's gates,
-# so that shift reaches every flop.
+# The RTL has none. Inferred gates take scan_en as test enable, so that
+# shift reaches every flop.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 set inferred_gates [tee -q -s result.string select -list $design/t:ICGx1_ASAP7_75t_R]
 yosys cd $design
@@ -58,8 +58,6 @@ foreach cell $inferred_gates {
   connect -port [string range $cell [string length $design/] end] SE scan_en
 }
 yosys cd
-chtype -set clock_gate {t:clock_gate$*}
-techmap -map flow/lib/wrappers_map.v
 hierarchy -top $design
 opt_clean
 

@@ -8,7 +8,7 @@ set abc_target_ps 970
 set clock_gate_min_flops 8
 # Clock wrappers stay separate modules, so that no gate of a clock path
 # merges with data logic
-set kept_modules {clock_mux_scan clock_invert reset_sync clock_gate lane_clock_mux}
+set kept_modules {clock_mux_scan clock_invert reset_sync lane_clock_mux}
 
 # FLOORPLAN
 set utilization 0.60

@@ -8,7 +8,7 @@ set abc_target_ps 970
 set clock_gate_min_flops 8
 # Clock wrappers stay separate modules, so that no gate of a clock path
 # merges with data logic
-set kept_modules {clock_mux_scan clock_invert reset_sync clock_gate}
+set kept_modules {clock_mux_scan clock_invert reset_sync}
 
 # FLOORPLAN
 set utilization 0.60                    ;# of the area east of the partitions
