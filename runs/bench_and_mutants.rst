@@ -113,3 +113,36 @@ check, so the bench passes; any run whose monitor check comes later can
 fail in a future build. The RTL is unchanged: the fix, loading the staging
 and output registers with enables on core_clk or a gate model without the
 race, is still open.
+
+The race was removed later, at commit 247bc49. Every register that sat
+behind a ``clock_gate`` instance, in the generator and in the partition, now
+loads through an enable on its own clock, and the RTL has no clock gate
+left. Synthesis still infers the ICGs, with ``scan_en`` on SE. After that
+commit ``signoff run --only design,bench`` passed at both levels, all nine
+runs each, with 103.134 Gb/s and a transmit latency of 5 cycles.
+
+To see the race itself, we bound a temporary check (not kept) to
+``port_generator`` in a Verilator build of the bench. It compares the
+staging register, after each enabled edge, with the pair that it should
+have taken. On the RTL of 6952535 it fired on both ports at 19.403 us and
+38.797 us in the counters run and at 21.288 us in the ppm run, and in none
+of the other seven runs. On 247bc49 it fired in none of the nine. It watches
+only the generator's staging register.
+
+Synthesis with the project flow, pcs_lane at FIFO_DEPTH 12:
+
+========= ======== ======== ============ ============ =============
+Level     Commit   Cells    Logic        Flops        Clock gates
+========= ======== ======== ============ ============ =============
+pcs_lane  6952535  17,445   12,722       4,224        30
+pcs_lane  247bc49  17,242   12,498       4,224        38
+pcs_tgc   6952535  38,003   28,718       7,968        13
+pcs_tgc   247bc49  38,032   28,730       7,968        13
+========= ======== ======== ============ ============ =============
+
+The figures for 6952535 equal those of the first synthesis. The eight new
+gates in the partition drive the upper sections of the PRBS error counter
+and timer, which now load through the checker's enable. Mutants, gate-level
+simulation and the flow after synthesis were not run again on 247bc49. The
+mutants draw from the text of each expression, so the edited modules may
+draw differently.
