@@ -19,20 +19,23 @@ sdc_files = $(sort $(SDC_$(1)) $(wildcard constraints/$(1)/*.sdc))
 LANE_LEF := $(FLOW_OUT)/pcs_lane/pcs_lane.lef
 LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(FLOW_OUT)/pcs_lane/pcs_lane_$(corner).lib)
+LANE_EARLY_VIEWS := $(FLOW_OUT)/pcs_lane/early
+LANE_EARLY_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_EARLY_VIEWS)/pcs_lane_$(corner).lib)
 
 synth_env = env DESIGN=$(1) OUT_DIR=$(FLOW_OUT)/$(1) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_VIEWS=$(FLOW_OUT)/pcs_lane
+flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_VIEWS=$(LANE_EARLY_VIEWS)
 openroad_stage = $(call flow_env,$(1)) $(3) openroad -exit -no_init -threads $(THREADS) $(2)
-flow_lib := flow/lib/kit.tcl flow/lib/common.tcl
+flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/clock_gates.tcl
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
-.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%)
+.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
+.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route final gds,$(design)-$(stage)))
 
 flow: flow-lane flow-tgc
-flow-lane: pcs_lane-detail pcs_lane-model pcs_lane-image pcs_lane-loopback
-flow-tgc: pcs_tgc-place pcs_tgc-image
+flow-lane: pcs_lane-gds pcs_lane-model pcs_lane-image pcs_lane-loopback
+flow-tgc: pcs_tgc-gds pcs_tgc-image
 
 pin-maps:
 	python3 flow/pins/make_pin_maps.py
@@ -63,17 +66,17 @@ pcs_lane-abstract: pcs_lane-floorplan
 
 # PLACEMENT
 pcs_lane-place: pcs_lane-floorplan
-pcs_tgc-place: pcs_tgc-floorplan pcs_lane-model
+pcs_tgc-place: pcs_tgc-floorplan pcs_lane-early-model
 pcs_lane-place pcs_tgc-place: %-place:
 	@$(STAGE) $(FLOW_OUT)/$*/3_place.odb $(FLOW_OUT)/$*/3_place.log \
 	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
 	  $(call openroad_stage,$*,flow/lib/place.tcl)
 
 pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 	@$(STAGE) $(FLOW_OUT)/$*/4_detail.odb $(FLOW_OUT)/$*/4_detail.log \
 	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
 	  $(call openroad_stage,$*,flow/lib/detail.tcl)
 	@cat $(FLOW_OUT)/$*/4_detail_slack.rpt
 
@@ -83,7 +86,7 @@ pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 pcs_lane-cts pcs_tgc-cts: %-cts: %-detail
 	@$(STAGE) $(FLOW_OUT)/$*/5_cts.odb $(FLOW_OUT)/$*/5_cts.log \
 	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
 	  $(call openroad_stage,$*,flow/lib/cts.tcl)
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/$*/5_cts_latency.rpt
 
@@ -93,14 +96,72 @@ pcs_lane-loopback: pcs_lane-cts
 	  $(call openroad_stage,pcs_lane,flow/lib/clock_report.tcl,SDC=$(LOOPBACK_SDC_pcs_lane) REPORT=$(FLOW_OUT)/pcs_lane/5_cts_loopback)
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/pcs_lane/5_cts_loopback.latency
 
+# REPAIR AFTER THE TREE, GLOBAL AND DETAILED ROUTE
+# Each stage starts from the database of the one before and saves its own.
+pcs_lane-repair pcs_tgc-repair: %-repair: %-cts
+	@$(STAGE) $(FLOW_OUT)/$*/5_repair.odb $(FLOW_OUT)/$*/5_repair.log \
+	  flow/lib/repair.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/5_cts.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
+	  $(call openroad_stage,$*,flow/lib/repair.tcl)
+	@cat $(FLOW_OUT)/$*/5_repair_slack.rpt
+
+pcs_lane-hold pcs_tgc-hold: %-hold: %-repair
+	@$(STAGE) $(FLOW_OUT)/$*/5_hold.odb $(FLOW_OUT)/$*/5_hold.log \
+	  flow/lib/hold.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/5_repair.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
+	  $(call openroad_stage,$*,flow/lib/hold.tcl)
+	@grep -E 'hold repair added|^worst slack' $(FLOW_OUT)/$*/5_hold.log
+
+pcs_lane-grt pcs_tgc-grt: %-grt: %-hold
+	@$(STAGE) $(FLOW_OUT)/$*/6_grt.odb $(FLOW_OUT)/$*/6_grt.log \
+	  flow/lib/global_route.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/5_hold.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
+	  $(call openroad_stage,$*,flow/lib/global_route.tcl)
+	@grep -E 'overflow|^worst slack' $(FLOW_OUT)/$*/6_grt.log | tail -n 3
+
+pcs_lane-route pcs_tgc-route: %-route: %-grt
+	@$(STAGE) $(FLOW_OUT)/$*/6_route.odb $(FLOW_OUT)/$*/6_route.log \
+	  flow/lib/detail_route.tcl $(flow_lib) flow/$*/setup.tcl \
+	  $(FLOW_OUT)/$*/6_grt.odb $(if $(filter pcs_tgc,$*),$(LANE_LEF)) -- \
+	  $(call openroad_stage,$*,flow/lib/detail_route.tcl)
+
+# FINAL VIEWS: SPEF, NETLIST, DEF AND GDS
+pcs_lane-final pcs_tgc-final: %-final: %-route
+	@$(STAGE) $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.log \
+	  flow/lib/final.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/6_route.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane)
+	@cat $(FLOW_OUT)/$*/6_final_slack.rpt
+
+KIT_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KIT_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+BANK_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+pcs_tgc-gds: pcs_lane-gds
+pcs_tgc-final: pcs_lane-model
+pcs_lane-gds pcs_tgc-gds: %-gds: %-final
+	@$(STAGE) $(FLOW_OUT)/$*/6_final.gds $(FLOW_OUT)/$*/6_gds.log \
+	  flow/lib/gds.sh $(FLOW_OUT)/$*/6_final.def $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds) -- \
+	  flow/lib/gds.sh $(FLOW_OUT)/$* $* $(KIT_LEFS) $(if $(filter pcs_tgc,$*),$(BANK_LEF) $(LANE_LEF)) -- \
+	  $(KIT_GDS) $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds)
+
 # TIMING VIEWS
-# Written from the built tree, each corner in a session of its own
+# Each corner in a session of its own. The top's placement, tree and repair
+# read early views from the partition's built tree, so that they need not
+# wait for its route. The top's final timing and sign-off read the views
+# from the routed partition with its extracted parasitics.
 pcs_lane-model: $(LANE_CORNERS:%=pcs_lane-model-%)
-$(LANE_CORNERS:%=pcs_lane-model-%): pcs_lane-model-%: pcs_lane-cts
+pcs_lane-early-model: $(LANE_CORNERS:%=pcs_lane-early-model-%)
+$(LANE_CORNERS:%=pcs_lane-model-%): pcs_lane-model-%: pcs_lane-final
 	@$(STAGE) $(FLOW_OUT)/pcs_lane/pcs_lane_$*.lib $(FLOW_OUT)/pcs_lane/model_$*.log \
 	  flow/lib/model.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
+	  $(FLOW_OUT)/pcs_lane/6_final.odb $(FLOW_OUT)/pcs_lane/6_final.spef -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,CORNER=$* SDC_FOR_VIEWS=1 MODEL_STAGE=6_final VIEWS_DIR=$(FLOW_OUT)/pcs_lane)
+$(LANE_CORNERS:%=pcs_lane-early-model-%): pcs_lane-early-model-%: pcs_lane-cts
+	@mkdir -p $(LANE_EARLY_VIEWS)
+	@$(STAGE) $(LANE_EARLY_VIEWS)/pcs_lane_$*.lib $(LANE_EARLY_VIEWS)/model_$*.log \
+	  flow/lib/model.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
 	  $(FLOW_OUT)/pcs_lane/5_cts.odb -- \
-	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,CORNER=$* SDC_FOR_VIEWS=1)
+	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,CORNER=$* SDC_FOR_VIEWS=1 MODEL_STAGE=5_cts VIEWS_DIR=$(LANE_EARLY_VIEWS))
 
 # LAYOUT PICTURES
 pcs_lane-image: pcs_lane-detail

@@ -24,7 +24,9 @@ source $constraints/ports.sdc
 source $constraints/crossings.sdc
 
 # SCAN ENABLE
-# The top drives scan_en from a port on the east edge and splits the core
-# period with the partition as for the other east-edge inputs.
-set_input_delay {*}$core -max 582 [get_ports scan_en]
+# scan_en changes only in shift, at a tenth of the core rate, and sign-off
+# holds it by case analysis in the other modes. Here it keeps its hold
+# check and gets the whole core period for setup, which its buffer tree to
+# every scan flop and clock gate needs.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]

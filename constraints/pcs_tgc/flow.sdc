@@ -18,9 +18,11 @@ source $constraints/ports.sdc
 source $constraints/crossings.sdc
 
 # SCAN ENABLE
-# A quarter of the core period outside, as for scan_in, which leaves the
-# route across the die to the partitions' pins.
-set_input_delay {*}$core -max 242 [get_ports scan_en]
+# scan_en changes only in shift, at a tenth of the core rate, and sign-off
+# holds it by case analysis in the other modes. Here it keeps its hold
+# check and gets the whole core period for setup, which its buffer tree to
+# every scan flop, clock gate and partition needs.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # In each partition scan_en also reaches the clock gates of the receive

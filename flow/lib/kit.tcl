@@ -48,3 +48,13 @@ set scan_twins {
 set bank_master fakeregfile_128x64
 set bank_lef $platform_dir/lef/$bank_master.lef
 set bank_lib $lib_dir/$bank_master.lib
+
+# Fill in every threshold flavor, since each row segment takes the implant
+# of the cells beside it. Decaps go first.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

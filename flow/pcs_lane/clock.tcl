@@ -86,16 +86,34 @@ foreach pin [list {*}$mux_pins $forward_pin] {
 }
 detailed_placement
 
+# CLOCK GATES BY LOCATION
+source flow/lib/clock_gates.tcl
+split_clock_gates 12 ICGx3_ASAP7_75t_L
+detailed_placement
+set_cts_config -skip_nets $gated_nets
+
 # TREES
-# Every clock root gets its own tree. The tree builder gives the clock gates
-# a tree of their own from the root and delays it by the insertion of the
-# registers below them. Wide LVT buffers keep the insertion short, and the
-# trunks take double width and spacing.
+# Every clock root gets its own tree. Wide LVT buffers keep the insertion
+# short, and the trunks take double width and spacing.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
   -apply_ndr half
+
+# TRANSMIT TREE DELAY
+# In loopback the receive registers take tx_clk through the branch buffer,
+# the mux and the receive tree, which arrives later than the transmit tree.
+# The transmit tree's root is delayed by a chain of buffers at the port,
+# so that both sides of the loopback paths are clocked alike.
+set port_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
+for { set index 0 } { $index < $tx_root_delay_cells } { incr index } {
+  set loads [lmap iterm [[$block findNet tx_clk] getITerms] \
+    {expr { [$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}]
+  insert_buffer -buffer_cell $tx_root_delay_master -net tx_clk -load_pins [get_pins $loads] \
+    -location [list [expr { [$port_box xMin] / 1000.0 - 1.0 - $index }] [expr { [$port_box yMin] / 1000.0 }]] \
+    -buffer_name tx_clk_delay$index -net_name tx_clk_delayed$index
+}
 
 # BRANCHES HUNG BACK
 # The mux inputs take a buffer of their own at the root net, placed midway

@@ -19,3 +19,15 @@ set max_routing_layer M6
 
 # PLACEMENT
 set place_density 0.68
+
+
+# REPAIR
+set setup_margin 20
+set hold_margin 15
+
+# ROUTING
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+
+# CLOCK TREE
+set tx_root_delay_cells 2
+set tx_root_delay_master BUFx4_ASAP7_75t_L

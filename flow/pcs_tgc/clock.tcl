@@ -26,6 +26,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DIVIDER AT THE ROOT
+# The tx_clk divider leaves the core_clk tree and is clocked from the root
+# net after the tree, so that tx_clk starts without the core tree's
+# insertion and its own tree can be balanced to core_clk at the hop.
+set divider [$block findInst {u_clocks.tx_divider$_SDFF_PP1_}]
+if { $divider eq "NULL" } {
+  error "no tx_clk divider register"
+}
+set divider_clock [[$divider findITerm CLK] getNet]
+[$divider findITerm CLK] disconnect
+
+# CLOCK GATES BY LOCATION
+source flow/lib/clock_gates.tcl
+split_clock_gates 12 ICGx3_ASAP7_75t_L
+detailed_placement
+set_cts_config -skip_nets $gated_nets
+
 # TREES
 # core_clk enters at mid-height on the east edge, the tx_clk divider hangs
 # at its root, and both trees reach the eight partitions' east pins, whose
@@ -55,3 +72,6 @@ dict for {pin original} $bank_pins {
     {expr { [$iterm isInputSignal] && [$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue] }}] 0] getNet]
   connect_pin [$upper getName] [get_pins $pin]
 }
+
+# DIVIDER HUNG BACK
+[$divider findITerm CLK] connect $divider_clock

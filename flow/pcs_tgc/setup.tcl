@@ -21,3 +21,11 @@ set max_routing_layer M7
 
 # PLACEMENT
 set place_density 0.68
+
+
+# REPAIR
+set setup_margin 20
+set hold_margin 15
+
+# ROUTING
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -1,0 +1,41 @@
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+read_views SS 1
+read_db $out/6_route.odb
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# EXTRACTION
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+set platform_rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_rules
+write_spef $out/6_final.spef
+
+# VIEWS
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match DECAP* [$master getName]]
+         || [string match FILLER* [$master getName]] } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out/6_final.v
+write_def $out/6_final.def
+write_db $out/6_final.odb
+
+# REPORTS ON EXTRACTED PARASITICS
+read_spef $out/6_final.spef
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $out/6_final.spef
+report_clock_slack $out/6_final_slack.rpt
+report_worst_paths $out/6_final_worst.rpt 10
+report_clock_latency -digits 1 > $out/6_final_latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_final_electrical.rpt
+report_design_area

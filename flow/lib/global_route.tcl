@@ -1,0 +1,40 @@
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+read_views {SS FF} 1
+read_db $out/5_hold.odb
+read_constraints
+set_wire_estimates
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Lower layers are derated more, since the pins and the rails crowd them.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $out/6_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED PARASITICS
+# Every repair is followed by an incremental route of the nets it moved.
+# Setup is left to the slow corner alone, at the final stage, since the
+# forwarded clock's latency mixes the corners here.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/6_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/6_grt_congestion_timing.rpt
+estimate_parasitics -global_routing
+
+# REPORTS
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_grt_electrical.rpt
+report_worst_slack -min
+report_design_area
+write_db $out/6_grt.odb
