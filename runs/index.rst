@@ -23,3 +23,5 @@ Records
   first look at the partition's clock tree.
 - ``bench_and_mutants.rst``: the first passing bench and the first mutants
   run.
+- ``dft_checks.rst``: the first four-state runs, which fail on both
+  netlists, and the partition's first scan flush.
