@@ -96,8 +96,10 @@ module lane_loopback_control (
     if (!rst_n) begin
       // A core reset clears LOOPBACK. A lane that is still on tx_clk leaves
       // through the switch with its datapath held, which the tx reset has
-      // already begun by clearing the tx side.
-      if (tx_enabled || (state == LEAVE_SWITCH)) begin
+      // already begun by clearing the tx side. The choice depends on
+      // tx_enabled alone, so that reset gives one state whatever the
+      // register held at power-up.
+      if (tx_enabled) begin
         state         <= LEAVE_SWITCH;
         rx_select     <= 1'b0;
         rx_force_off  <= 1'b1;

@@ -73,7 +73,12 @@ module pcs_lane #(
     .rst_n     (rx_reset_n)
   );
 
-  reset_sync u_rx_datapath_reset_sync (
+  // Four stages, so that the words captured while the receive clock mux
+  // settles after power-up have left the input and loopback registers
+  // before the datapath leaves reset.
+  reset_sync #(
+    .STAGES (4)
+  ) u_rx_datapath_reset_sync (
     .clk       (rx_lane_clk),
     .arst_n    (rx_rst_n & (scan_mode | ~datapath_hold)),
     .scan_mode (scan_mode),
