@@ -157,3 +157,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the ports stand in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "DLLx1 lockup latches that the flow adds where each chain leaves the receive domain for core_clk, clocked from the launching side"

@@ -118,6 +118,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the ports stand in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "DLLx1 lockup latches that the flow adds where chain 19 changes clock, from hclk to core_clk and from core_clk to tx_clk, clocked from the launching side"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/pins.tcl
+source flow/check/chain_trace.tcl
 
 set failures 0
 
@@ -44,12 +45,20 @@ proc overlaps { a b } {
 }
 
 proc check_level { level db_path map_path } {
-  global scan_twins bank_master
+  global scan_twins bank_master bank_lib
   if { ![file exists $db_path] } {
     result $level database 0 "$db_path is missing"
     return
   }
   source flow/$level/setup.tcl
+
+  # The slow corner's views give each flop's clock in the chain checks
+  foreach lib [kit_libs SS] {
+    read_liberty $lib
+  }
+  if { $level eq "pcs_tgc" } {
+    read_liberty $bank_lib
+  }
   read_db $db_path
   set block [ord::get_db_block]
   set die [box_um [$block getDieArea]]
@@ -185,9 +194,9 @@ proc check_level { level db_path map_path } {
     [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "signals, pins and supply pins up to $expected" }]
 
   # SCAN
-  # Ports, every flop a type with a scan twin except the asynchronous-clear
-  # flops of reset synchronizers and the clock mux, every clock gate's test
-  # enable on scan_en, and the chains once stitched.
+  # Ports, every flop with a scan twin swapped for it unless setup.tcl keeps
+  # it out, which only a flop that drives a clock or an asynchronous clear
+  # may be, and every clock gate's test enable on scan_en
   set bits [dict get {pcs_lane 2 pcs_tgc 20} $level]
   set bad {}
   foreach port {scan_en scan_mode} {
@@ -202,37 +211,51 @@ proc check_level { level db_path map_path } {
       }
     }
   }
-  set stitched 0
-  set flops 0
+  set scan_flops {}
   set kept_out 0
+  set asynchronous 0
+  set gates 0
   foreach inst $cells {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     set base [regsub {_ASAP7_75t_.*$} $master ""]
+    set excluded [llength [lmap pattern $scan_excluded {expr { [string match $pattern $name] ? 1 : [continue] }}]]
     if { [string match SDF* $base] } {
-      incr stitched
-      incr flops
+      lappend scan_flops $inst
+      if { $excluded } {
+        lappend bad "$name is kept out of scan by setup.tcl but is a scan flop"
+      }
     } elseif { [dict exists $scan_twins $base] } {
-      incr flops
+      if { $excluded } {
+        incr kept_out
+        if { ![drives_clock $inst] } {
+          lappend bad "$name is kept out of scan but drives no clock or asynchronous clear"
+        }
+      } else {
+        lappend bad "$name is $master, not its scan twin"
+      }
     } elseif { [string match DFFASRHQN* $base] } {
-      incr kept_out
+      incr asynchronous
     } elseif { [string match DFF* $base] } {
-      lappend bad "[$inst getName] is $master, which has no scan twin"
+      lappend bad "$name is $master, which has no scan twin"
     } elseif { [string match ICG* $base] } {
+      incr gates
       set enable [buffered_source [[$inst findITerm SE] getNet]]
       set scan_en [[$block findBTerm scan_en] getNet]
       if { $enable eq "NULL" || $scan_en eq "NULL" || [$enable getName] ne [$scan_en getName] } {
-        lappend bad "clock gate [$inst getName] has no scan_en on SE"
+        lappend bad "clock gate $name has no scan_en on SE"
       }
     }
   }
-  if { $stitched } {
-    set chained [check_chains $block $bits bad]
-    set chains "$chained of $flops flops in $bits chains"
-  } else {
-    set chains "chains not stitched yet"
-  }
   result $level scan [expr { [llength $bad] == 0 }] \
-    [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "ports present, $flops scan-ready flops, $kept_out asynchronous-clear flops kept out, $chains" }]
+    [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "ports present, [llength $scan_flops] scan flops, $kept_out kept out by setup.tcl, $asynchronous asynchronous-clear flops, $gates clock gates on scan_en" }]
+
+  # The chains are stitched after global placement
+  if { [llength $scan_flops] && [[lindex $scan_flops 0] isPlaced] } {
+    check_chains $level $block $bits $scan_flops
+  } else {
+    result $level chains 1 "not placed yet, so not stitched"
+  }
 
   # MACROS AND KEEP-OUTS
   if { [llength $macros] == 0 } {
@@ -304,6 +327,42 @@ proc check_level { level db_path map_path } {
     [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "8 partitions in lane order on the west edge, 8 banks R0 at the east edge, keep-outs of $macro_halo um clear" }]
 }
 
+# Whether a flop's output reaches a clock pin or an asynchronous clear or set
+# within a few levels of logic
+proc drives_clock { inst } {
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  for { set level 0 } { $level < 8 && [llength $nets] } { incr level } {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set load [$iterm getInst]
+        if { $pin in {CLK RESETN SETN} } {
+          return 1
+        }
+        if { [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$load getMaster] getName]] || [[$load getMaster] isBlock] } {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # The net ahead of any buffers that placement put on a net, since a timed
 # scan_en gets a port buffer and a buffer tree
 proc buffered_source { net } {
@@ -322,45 +381,182 @@ proc buffered_source { net } {
   return $net
 }
 
-# Follows each chain from scan_in to scan_out through the SI pins of scan
-# flops and the one input of buffers, inverters and lockup latches, and
-# returns the number of flops on the chains
-proc check_chains { block bits bad_name } {
-  upvar $bad_name bad
-  set total 0
+# SCAN CHAINS
+# Each chain runs from its scan_in to its scan_out, and every scan flop is
+# on exactly one. The level's own chains differ in length by at most 1% of
+# the longest. Where a chain changes clock between two rising-edge flops, a
+# lockup latch on the launching flop's clock stands between them, and no
+# latch stands anywhere else. No chain leaves a synchronizer's first stage
+# through a lockup latch or scan_out, and a partition's chains begin and end
+# on core_clk or tx_clk flops. The top's bits 2k and 2k+1 run through
+# partition k.
+proc check_chains { level block bits scan_flops } {
+  if { [catch { read_sdc constraints/$level/flow.sdc } message] } {
+    result $level chains 0 "no clock domains, the constraints stop: $message"
+    return
+  }
+
+  set chain_faults {}
+  set lockup_faults {}
+  set end_faults {}
+  set visits {}
+  set lengths {}
+  set lockups 0
+  set partitions 0
   for { set bit 0 } { $bit < $bits } { incr bit } {
-    set net [[$block findBTerm scan_in\[$bit\]] getNet]
-    set end [[$block findBTerm scan_out\[$bit\]] getNet]
+    lassign [trace_chain $block $bit] fault elements
+    if { $fault ne "" } {
+      lappend chain_faults $fault
+    }
+    set previous ""
+    set latches {}
+    set first ""
+    set last ""
     set length 0
-    set seen {}
-    while { $net ne "NULL" && $end ne "NULL" && [$net getName] ne [$end getName] } {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if { ($pin eq "SI" && [string match SDF* [$master getName]])
-             || ($pin in {A D} && [regexp {^(BUF|INV|HB|DLL)} [$master getName]]) } {
-          set next [$iterm getInst]
+    set own 1
+    foreach element $elements {
+      lassign $element kind inst pin
+      set name [$inst getName]
+      if { $kind eq "partition" } {
+        incr partitions
+        set own 0
+        if { $level ne "pcs_tgc" || $name ne "u_lane[expr { $bit / 2 }]" || $pin ne "scan_in\[[expr { $bit % 2 }]\]" } {
+          lappend chain_faults "chain $bit runs through $name/$pin"
+        }
+        continue
+      }
+      if { $kind eq "latch" } {
+        if { ![llength $latches] && $previous ne "" && [synchronizer_first_stage {*}[lrange $previous 0 1]] } {
+          lappend end_faults "chain $bit leaves synchronizer first stage [lindex $previous 0] through [$inst getName]"
+        }
+        lappend latches $inst
+        continue
+      }
+      incr length
+      dict incr visits $name
+      set domain [clock_domain $inst]
+      set rising [string match SDFH* [[$inst getMaster] getName]]
+      if { $first eq "" } {
+        set first [list $name $domain]
+        if { [llength $latches] } {
+          lappend lockup_faults "[[lindex $latches 0] getName] stands ahead of chain $bit's first flop"
+        }
+      } else {
+        lassign $previous previous_name previous_domain previous_rising
+        if { $domain eq $previous_domain } {
+          if { [llength $latches] } {
+            lappend lockup_faults "[[lindex $latches 0] getName] stands inside $domain after $previous_name"
+          }
+        } elseif { $previous_rising && $rising } {
+          if { [llength $latches] != 1 } {
+            lappend lockup_faults "[llength $latches] lockups from $previous_name ($previous_domain) to $name ($domain)"
+          } elseif { [clock_domain [lindex $latches 0]] ne $previous_domain } {
+            lappend lockup_faults "[[lindex $latches 0] getName] is on [clock_domain [lindex $latches 0]], not $previous_domain"
+          } else {
+            incr lockups
+          }
+        } elseif { !$previous_rising && !$rising } {
+          lappend lockup_faults "chain $bit changes clock between falling-edge flops $previous_name and $name"
+        } elseif { [llength $latches] } {
+          lappend lockup_faults "[[lindex $latches 0] getName] stands where the edges differ, after $previous_name"
         }
       }
-      if { $next eq "" || [dict exists $seen [$next getName]] } {
-        lappend bad "chain $bit breaks after $length flops at net [$net getName]"
-        break
-      }
-      dict set seen [$next getName] 1
-      if { [string match SDF* [[$next getMaster] getName]] } {
-        incr length
-      }
-      set net NULL
-      foreach iterm [$next getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set net [$iterm getNet]
+      set previous [list $name $domain $rising]
+      set latches {}
+    }
+    if { [llength $latches] } {
+      lappend lockup_faults "chain $bit ends on latch [[lindex $latches end] getName]"
+    }
+    if { $own } {
+      lappend lengths $length
+    }
+
+    # Ends of a complete chain
+    if { $fault ne "" || $previous eq "" } {
+      continue
+    }
+    lassign $previous last_name last_domain
+    if { [synchronizer_first_stage $last_name $last_domain] } {
+      lappend end_faults "chain $bit ends on synchronizer first stage $last_name"
+    }
+    if { $level eq "pcs_lane" } {
+      foreach {end name domain} [list begins {*}$first ends $last_name $last_domain] {
+        if { $domain ni {core_clk tx_clk} } {
+          lappend end_faults "chain $bit $end on $name, a $domain flop"
         }
       }
     }
-    incr total $length
   }
-  return $total
+
+  set missing {}
+  set repeated {}
+  foreach inst $scan_flops {
+    set name [$inst getName]
+    if { ![dict exists $visits $name] } {
+      lappend missing $name
+    } elseif { [dict get $visits $name] > 1 } {
+      lappend repeated $name
+    }
+  }
+
+  result $level chains [expr { [llength $chain_faults] == 0 }] \
+    [expr { [llength $chain_faults] ? "[llength $chain_faults] faults, first: [lindex $chain_faults 0]"
+            : "$bits chains from scan_in to scan_out[expr { $partitions ? ", $partitions of them through partitions" : "" }]" }]
+  result $level coverage [expr { [llength $missing] + [llength $repeated] == 0 }] \
+    [expr { [llength $missing] + [llength $repeated]
+            ? "[llength $missing] scan flops on no chain, [llength $repeated] on more than one, first: [lindex [concat $missing $repeated] 0]"
+            : "each of [llength $scan_flops] scan flops on exactly one chain" }]
+  if { [llength $lengths] } {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    result $level balance [expr { $longest - $shortest <= max(1, 0.01 * $longest) }] \
+      "[llength $lengths] chains of $shortest to $longest flops (at most 1% apart)"
+  } else {
+    result $level balance 0 "no chain of this level's own flops"
+  }
+  result $level lockups [expr { [llength $lockup_faults] == 0 }] \
+    [expr { [llength $lockup_faults] ? "[llength $lockup_faults] faults, first: [lindex $lockup_faults 0]"
+            : "$lockups lockup latches, one at each change of clock between rising-edge flops" }]
+  result $level chain_ends [expr { [llength $end_faults] == 0 }] \
+    [expr { [llength $end_faults] ? "[llength $end_faults] faults, first: [lindex $end_faults 0]"
+            : "no chain leaves a synchronizer first stage through a lockup or scan_out[expr { $level eq "pcs_lane" ? ", all begin and end on core_clk or tx_clk flops" : "" }]" }]
+}
+
+# A flop whose data comes from another clock and which feeds one endpoint
+# besides scan inputs, lockup latches and scan outputs
+proc synchronizer_first_stage { name domain } {
+  set loads 0
+  foreach pin [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
+    if { [get_property $pin is_port] } {
+      set scan [string match scan_out* [get_full_name $pin]]
+    } else {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set scan [expr { [string match */SI [get_full_name $pin]] || [string match DLL* $cell] }]
+    }
+    if { !$scan } {
+      incr loads
+    }
+  }
+  if { $loads != 1 } {
+    return 0
+  }
+  foreach pin [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
+    foreach clock [get_property $pin clocks] {
+      if { [get_name $clock] ne $domain } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The one clock at a flop's or latch's clock pin in func
+proc clock_domain { inst } {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if { [llength $clocks] != 1 } {
+    return "[llength $clocks] clocks"
+  }
+  return [get_name [lindex $clocks 0]]
 }
 
 check_level $::env(CHECK_LEVEL) $::env(CHECK_DB) $::env(CHECK_PINS)

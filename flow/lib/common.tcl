@@ -85,14 +85,11 @@ proc report_clock_slack { path } {
 }
 
 # Every endpoint must be timed. check_setup wants a clocked path to each
-# endpoint, and three kinds that it lists are taken out and judged here:
+# endpoint, and two kinds that it lists are taken out and judged here:
 # - The source port of a generated clock is a forwarded clock. The data
 #   that it frames is timed against it, and nothing is timed to it.
 # - A pin reached only from an asynchronous input counts if a set_max_delay
 #   gives it a path with a slack.
-# - A scan output driven by a partition pin counts as tied while this level
-#   has no scan flop. Its chains are not stitched yet, and the partition's
-#   view cannot show the tie cell inside.
 proc check_constrained { } {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints
@@ -122,17 +119,8 @@ proc check_constrained { } {
     }
   }
   set block [ord::get_db_block]
-  set stitched 0
-  foreach inst [$block getInsts] {
-    if { [string match SDF* [[$inst getMaster] getName]] } {
-      set stitched 1
-      break
-    }
-  }
-
   set forwarded 0
   set bounded 0
-  set tied 0
   set open {}
   foreach name $names {
     set bterm [$block findBTerm $name]
@@ -148,18 +136,12 @@ proc check_constrained { } {
         continue
       }
     }
-    if { !$stitched && $bterm ne "NULL" && [string match scan_out* $name]
-         && [llength [lmap iterm [[$bterm getNet] getITerms] \
-              {expr { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue] }}]] } {
-      incr tied
-      continue
-    }
     lappend open $name
   }
   if { [llength $open] } {
     error "[llength $open] unconstrained endpoints, the first: [lindex $open 0]"
   }
-  puts "endpoints: none unconstrained; $forwarded forwarded clock ports, $bounded pins bounded by set_max_delay, $tied scan outputs of unstitched chains"
+  puts "endpoints: none unconstrained; $forwarded forwarded clock ports, $bounded pins bounded by set_max_delay"
 }
 
 # Setup repair on a legal placement. Cells that repair leaves alone stay

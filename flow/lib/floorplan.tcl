@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_views SS
 read_verilog $out/1_synth.v
@@ -13,6 +14,9 @@ if { $design eq "pcs_lane" } {
 }
 
 source flow/$design/floorplan.tcl
+
+# SCAN FLOPS
+insert_scan_flops
 
 check_macros
 check_supply -floorplanning

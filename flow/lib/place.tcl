@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 
 read_views SS 1
 read_db $out/2_floorplan.odb
@@ -27,6 +28,10 @@ buffer_ports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains $out/scan_chains.rpt
+
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -20,6 +20,15 @@ set max_routing_layer M6
 # PLACEMENT
 set place_density 0.68
 
+# SCAN
+# Both chains start at the east edge on tx_clk flops, run west with them,
+# come back east through the receive flops and end on core_clk flops.
+set scan_chains {
+  {tx_clk rx_clk core_clk}
+  {tx_clk rx_clk core_clk}
+}
+set scan_first_bit 0
+set scan_excluded {u_clock_mux.*}           ;# glitch-free mux, on the raw clocks
 
 # REPAIR
 set setup_margin 20

@@ -22,6 +22,18 @@ set max_routing_layer M7
 # PLACEMENT
 set place_density 0.68
 
+# SCAN
+# Bits 0 to 15 of scan_in and scan_out are the partitions' chains. Chains
+# 16 to 18 hold core_clk flops. Chain 19 starts on the hclk flops, goes on
+# through core_clk flops and ends on the one tx_clk flop.
+set scan_chains {
+  {core_clk}
+  {core_clk}
+  {core_clk}
+  {hclk core_clk tx_clk}
+}
+set scan_first_bit 16
+set scan_excluded {u_clocks.tx_divider$*}   ;# tx_clk divider, drives the clock
 
 # REPAIR
 set setup_margin 20
