@@ -16,6 +16,14 @@ extract_parasitics -ext_model_file $platform_rules
 write_spef $out/6_final.spef
 
 # VIEWS
+# A net named like an instance makes the written netlist illegal Verilog
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename "[$net getName]_net"
+  }
+}
+
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
