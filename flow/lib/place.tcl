@@ -10,19 +10,18 @@ set_dont_use $dont_use
 # PORT BUFFERS
 # Synthesis buffers go, so that repair sizes from scratch. Each port then
 # gets its own buffer, which sets the pin load that the abstract shows. A
-# port wired straight to partition pins alone stays a plain wire: the
-# partition buffers it already. A port that also reaches the top's own cells,
-# such as scan_en, is buffered and repaired as usual.
+# port wired straight to a partition pin stays a plain wire: the partition
+# buffers it already.
 remove_buffers
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  set loads [$net getITerms]
-  set partition_loads [lmap iterm $loads {expr { [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue] }}]
-  if { [llength $partition_loads] && [llength $partition_loads] == [llength $loads] } {
-    set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
 }
 buffer_ports
