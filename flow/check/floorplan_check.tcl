@@ -196,7 +196,7 @@ proc check_level { level db_path map_path } {
   # SCAN
   # Ports, every flop with a scan twin swapped for it unless setup.tcl keeps
   # it out, which only a flop that drives a clock or an asynchronous clear
-  # may be, and every clock gate's test enable on scan_en
+  # may be, and every scan flop's and clock gate's test enable on scan_en
   set bits [dict get {pcs_lane 2 pcs_tgc 20} $level]
   set bad {}
   foreach port {scan_en scan_mode} {
@@ -211,6 +211,7 @@ proc check_level { level db_path map_path } {
       }
     }
   }
+  set scan_en [expr { [$block findBTerm scan_en] eq "NULL" ? "NULL" : [[$block findBTerm scan_en] getNet] }]
   set scan_flops {}
   set kept_out 0
   set asynchronous 0
@@ -241,17 +242,26 @@ proc check_level { level db_path map_path } {
     } elseif { [string match ICG* $base] } {
       incr gates
       set enable [buffered_source [[$inst findITerm SE] getNet]]
-      set scan_en [[$block findBTerm scan_en] getNet]
       if { $enable eq "NULL" || $scan_en eq "NULL" || [$enable getName] ne [$scan_en getName] } {
         lappend bad "clock gate $name has no scan_en on SE"
       }
     }
   }
-  result $level scan [expr { [llength $bad] == 0 }] \
-    [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "ports present, [llength $scan_flops] scan flops, $kept_out kept out by setup.tcl, $asynchronous asynchronous-clear flops, $gates clock gates on scan_en" }]
 
-  # The chains are stitched after global placement
-  if { [llength $scan_flops] && [[lindex $scan_flops 0] isPlaced] } {
+  # Flops get SE when the chains are stitched after global placement
+  set stitched [expr { [llength $scan_flops] && [[lindex $scan_flops 0] isPlaced] }]
+  if { $stitched } {
+    foreach inst $scan_flops {
+      set enable [buffered_source [[$inst findITerm SE] getNet]]
+      if { $enable eq "NULL" || $scan_en eq "NULL" || [$enable getName] ne [$scan_en getName] } {
+        lappend bad "scan flop [$inst getName] has no scan_en on SE"
+      }
+    }
+  }
+  result $level scan [expr { [llength $bad] == 0 }] \
+    [expr { [llength $bad] ? "[llength $bad] faults, first: [lindex $bad 0]" : "ports present, [llength $scan_flops] scan flops, $kept_out kept out by setup.tcl, $asynchronous asynchronous-clear flops, $gates clock gates[expr { $stitched ? " and every scan flop" : "" }] on scan_en" }]
+
+  if { $stitched } {
     check_chains $level $block $bits $scan_flops
   } else {
     result $level chains 1 "not placed yet, so not stitched"

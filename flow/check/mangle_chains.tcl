@@ -89,6 +89,10 @@ switch $::env(FAULT) {
     $flop setLocation {*}$location
     $flop setPlacementStatus PLACED
   }
+  enable {
+    # One flop of chain 0 with its test enable open
+    [[lindex $flops [expr { [llength $flops] / 2 }]] findITerm SE] disconnect
+  }
   broken {
     # Chain 0 open in the middle
     [[lindex $flops [expr { [llength $flops] / 2 }]] findITerm SI] disconnect

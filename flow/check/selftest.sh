@@ -51,6 +51,7 @@ mangled_chain() {
 }
 mangled_chain unswapped "^FAIL pcs_lane  scan .*, not its scan twin"
 mangled_chain kept_out "^FAIL pcs_lane  scan .*kept out of scan but drives no clock"
+mangled_chain enable "^FAIL pcs_lane  scan .*scan flop .* has no scan_en on SE"
 mangled_chain broken "^FAIL pcs_lane  chains .*chain 0 breaks"
 mangled_chain skipped "^FAIL pcs_lane  coverage .*1 scan flops on no chain"
 mangled_chain unbalanced "^FAIL pcs_lane  balance "

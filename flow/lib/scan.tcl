@@ -2,6 +2,7 @@
 # rising edge reaches the next domain half a period later
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_buffer_master BUFx2_ASAP7_75t_L
+set enable_group 32                     ;# scan flops on one scan_en buffer
 set column_width [expr { 8 * $row_height }]
 
 proc scan_excluded { name } {
@@ -183,7 +184,7 @@ proc synchronizer_first_stage { name domain } {
 # nearer to where the chain stands, or for the last group ends nearer to
 # scan_out.
 proc stitch_scan_chains { report_path } {
-  global scan_chains scan_first_bit lockup_master scan_buffer_master
+  global scan_chains scan_first_bit lockup_master scan_buffer_master enable_group
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -363,7 +364,6 @@ proc stitch_scan_chains { report_path } {
       lset runs end 1 [expr { [lindex $runs end 1] + 1 }]
 
       [$inst findITerm SI] connect $net
-      [$inst findITerm SE] connect $scan_enable
       set output [$inst findITerm QN]
       set net [$output getNet]
       if { $net eq "NULL" } {
@@ -375,6 +375,27 @@ proc stitch_scan_chains { report_path } {
       set previous $inst
     }
     set wire [expr { $wire + [distance $here [pin_location scan_out\[$bit\]]] }]
+
+    # Each run of flops along the chain takes SE from a buffer of its own at
+    # its centre. With every SE pin on one net, repair had built a chain of
+    # 12 buffers out to the far end of the partition.
+    set order [lindex $orders $chain]
+    for { set start 0 } { $start < [llength $order] } { incr start $enable_group } {
+      set group [lrange $order $start [expr { $start + $enable_group - 1 }]]
+      set name scan_chain${bit}_enable[expr { $start / $enable_group + 1 }]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_master] $name]
+      set enable [odb::dbNet_create $block ${name}_output]
+      [$buffer findITerm A] connect $scan_enable
+      [$buffer findITerm Y] connect $enable
+      set x 0.0
+      set y 0.0
+      foreach flop $group {
+        [[lindex $flop 0] findITerm SE] connect $enable
+        set x [expr { $x + [lindex $flop 1] / [llength $group] }]
+        set y [expr { $y + [lindex $flop 2] / [llength $group] }]
+      }
+      place_near $buffer [list $x $y]
+    }
 
     # The RTL ties scan_out low. The last flop drives it through the port
     # buffer, or through a new one where the tie left the port without.
