@@ -927,33 +927,70 @@ Scan
 The design has full scan and clock gating. The RTL holds no clock gate, and
 registers load through enables on their own clock. Synthesis infers an
 ICGx1 for each enable that loads eight or more flops and connects its test
-enable to ``scan_en``. Chains are stitched in the flow. In the RTL the
-partition chain ports are connected straight through and the top's own scan
-outputs are tied low.
+enable to ``scan_en``. The RTL declares the scan ports, connects the
+partitions' chain ports straight through and ties the scan outputs low. The
+flow swaps every flop for its scan twin after the floorplan and stitches the
+chains by location after global placement, which replaces the ties
+(``flow/lib/scan.tcl``, with the chain plan of each level in its
+``setup.tcl``).
 
-============ ====== ============================= =============================
-Level        Chains Ports                          Contents
-============ ====== ============================= =============================
-pcs_lane     2      ``scan_in[1:0]``,             about 1,950 flops each
-                    ``scan_out[1:0]``
-pcs_tgc      20     ``scan_in[19:0]``,            bits 2k and 2k+1 are
-                    ``scan_out[19:0]``            partition k's chains. 16 to
-                                                  19 are the top's own, about
-                                                  1,550 flops each
-============ ====== ============================= =============================
+The chains below were measured on the placed databases of both levels
+(``make pcs_lane-place`` and ``make pcs_tgc-place`` at commit 7d10f07, from
+each level's ``scan_chains.rpt``).
 
-- A chain stays in one clock domain where it can. Shift takes 1,950 cycles,
-  19.5 us at 100 MHz.
-- A partition's chains begin and end on tx_clk or core_clk flops at its east
-  edge. A DLLx1 lockup latch sits where a chain enters or leaves the receive
-  domain, four per partition, because the partition's abstract relates its
-  scan pins to the clock they have in func.
-- The top's chains 16 to 18 hold core_clk flops. Chain 19 starts on the hclk
-  and tx_clk flops and ends on core_clk flops, with a DLLx1 where it changes
-  clock.
-- The reset synchronizer flops, the glitch-free mux control flops and the
-  tx_clk divider stay out of scan. They keep asynchronous clears or drive a
-  clock. No chain ends on a synchronizer's first stage.
+========= ============ ====== ================================= =======
+Level     Chain        Flops  Clock domains in chain order      Lockups
+========= ============ ====== ================================= =======
+pcs_lane  0            2,104  tx_clk 305, rx_clk 1,654 (15 on   1
+                              the falling edge), core_clk 145
+pcs_lane  1            2,103  tx_clk 304, rx_clk 1,653 (35 on   1
+                              the falling edge), core_clk 146
+pcs_tgc   0 to 15      --     bits 2k and 2k+1 are partition    --
+                              k's chains 0 and 1
+pcs_tgc   16           1,992  core_clk                          0
+pcs_tgc   17, 18       1,991  core_clk                          0
+pcs_tgc   19           1,991  hclk 144, core_clk 1,846,         2
+                              tx_clk 1
+========= ============ ====== ================================= =======
+
+- Each chain takes its share of the domains listed for it, in that order,
+  so that the chains of a level differ by at most one flop. A domain that
+  several chains share is split among them south to north. Inside a domain
+  the falling-edge flops come first, and each group runs in columns of
+  2.16 um (eight rows), up one and down the next.
+- A partition's chains begin on tx_clk flops at the east edge, run west
+  through them, come back east through the receive domain and end on
+  core_clk flops at the east edge. Its timing view therefore relates
+  ``scan_in`` and ``scan_out`` to tx_clk and core_clk, which both carry
+  scan_clk in shift.
+- A DLLx1 lockup latch, open while its clock is low, stands where a chain
+  changes clock between two rising-edge flops. It takes the launching flop's
+  clock net. That is rx_clk to core_clk in each partition chain, and hclk to
+  core_clk and core_clk to tx_clk in chain 19.
+- A partition chain enters the receive domain on the capture register,
+  which samples on the falling edge. Launch on the tx_clk rising edge and
+  capture on the falling edge are already half a period apart in shift, and
+  a latch opening on that falling edge would race the capture, so this
+  change has no latch. The first falling-edge flop takes its bit in the same
+  cycle as the flop before it, so a partition chain shifts in one cycle
+  fewer than its flop count. Shift then takes 2,103 cycles, 21.0 us at
+  100 MHz.
+- Kept out of scan are the 11 flops of each partition's glitch-free mux
+  (``u_clock_mux``), which run on the raw clocks, the flops of the reset
+  synchronizers, which keep their asynchronous clears (8 in a partition, 2
+  at the top), and the tx_clk divider, which drives the clock. The floorplan
+  check accepts a flop kept out only if it drives a clock or an asynchronous
+  clear.
+- No chain leaves a synchronizer's first stage through a lockup latch or
+  ``scan_out``, since the crossing check counts either as a second load on
+  it. The flow finds a first stage by its data from another clock and its
+  single load. An SI pin after it is allowed, because ``scan_en`` deselects
+  it in func.
+- Each run of 32 flops along a chain takes ``scan_en`` from a buffer of its
+  own, placed among them, which keeps the ``scan_en`` tree shallow.
+- ``make check-floorplan`` holds the placed partition to these rules:
+  every scan flop on exactly one chain from its ``scan_in`` to its
+  ``scan_out``, lengths within 1%, the lockups, and the chain ends.
 - The project's scan shift simulation flushes a pattern through each chain.
 
 Verification
