@@ -12,7 +12,6 @@ variant=$3
 out=$4
 mkdir -p "$out"
 name=${level}_${view}_${variant}
-log=$out/$name.log
 timeout_seconds=${FOUR_STATE_TIMEOUT:-1800}
 
 json_files() {
@@ -34,12 +33,16 @@ case $level in
   *) echo "four-state: unknown level $level"; exit 1 ;;
 esac
 
+# The top's tx clock divider has no reset and is started at 0 and at 1 in
+# two runs (see the testbench).
+divider=()
 case $view in
   rtl)
     if [ "$level" = pcs_lane ]; then
       sources=$(json_files designs/pcs_lane.json)
     else
       sources="rtl/macros/fakeregfile_128x64.sv $(json_files design.json)"
+      divider=("-DDIVIDER_REGISTER=u_dut.u_clocks.tx_divider")
     fi
     register="$prefix.u_config.tx_prbs"
     ;;
@@ -49,6 +52,9 @@ case $view in
     if [ "$level" = pcs_tgc ]; then
       require "$TGC_NETLIST"
       sources="$sources rtl/macros/fakeregfile_128x64.sv $TGC_NETLIST"
+      divider_flop=$(grep -oE '\\u_clocks\.tx_divider\$[A-Za-z0-9_]+ ' "$TGC_NETLIST" | head -n 1 || true)
+      [ -n "$divider_flop" ] || { echo "four-state $name: no tx_divider flop in $TGC_NETLIST"; exit 1; }
+      divider=("-DDIVIDER_REGISTER=u_dut.$divider_flop.IQN" -DDIVIDER_INVERTED)
     fi
     flop=$(grep -oE '\\tx_prbs\$[A-Za-z0-9_]+ ' "$LANE_NETLIST" | head -n 1 || true)
     [ -n "$flop" ] || { echo "four-state $name: no tx_prbs flop in $LANE_NETLIST"; exit 1; }
@@ -69,24 +75,40 @@ if [ "${FOUR_STATE_ORIGIN:-0}" = 1 ] && [ "$view" = netlist ]; then
 fi
 start=$(date +%s)
 if ! iverilog -g2012 -o "$out/$name.vvp" -s "$(basename "$bench" .sv)" \
-     "-DX_REGISTER=$register" "${dump[@]}" "$bench" $sources > "$out/$name.build.log" 2>&1; then
+     "-DX_REGISTER=$register" "${divider[@]}" "${dump[@]}" "$bench" $sources > "$out/$name.build.log" 2>&1; then
   grep -v -E 'sorry: constant selects|cannot be synthesized' "$out/$name.build.log" | tail -n 20
   echo "four-state $name: iverilog failed"
   exit 1
 fi
-status=0
-timeout "$timeout_seconds" vvp -n "$out/$name.vvp" "+variant=$variant" > "$log" 2>&1 || status=$?
-seconds=$(( $(date +%s) - start ))
+built=$(( $(date +%s) - start ))
 
-grep -E '^(FAIL|- )' "$log" | grep -v 'never unknown' || true
-if [ $status -ne 0 ]; then
-  echo "four-state $name: simulator ended with status $status after $seconds s"
-  exit 1
+phases=(none)
+if [ "$level" = pcs_tgc ]; then
+  phases=(0 1)
 fi
-if [ "$(tail -n 2 "$log" | grep -c '^FOUR-STATE PASS$')" -eq 1 ] && ! grep -q '^FAIL' "$log"; then
-  echo "four-state $name: PASS in $seconds s"
-else
-  echo "four-state $name: FAIL in $seconds s"
+failed=0
+for phase in "${phases[@]}"; do
+  run=$name
+  [ "$phase" = none ] || run=${name}_divider$phase
+  log=$out/$run.log
+  start=$(date +%s)
+  status=0
+  timeout "$timeout_seconds" vvp -n "$out/$name.vvp" "+variant=$variant" "+divider=$phase" "+vcd=$out/$run.vcd" \
+    > "$log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  grep -E '^(FAIL|- )' "$log" | grep -v 'never unknown' || true
+  if [ $status -ne 0 ]; then
+    echo "four-state $run: simulator ended with status $status after $seconds s"
+    failed=1
+    continue
+  fi
+  if [ "$(tail -n 2 "$log" | grep -c '^FOUR-STATE PASS$')" -eq 1 ] && ! grep -q '^FAIL' "$log"; then
+    echo "four-state $run: PASS in $seconds s (built in $built s)"
+    continue
+  fi
+  echo "four-state $run: FAIL in $seconds s (built in $built s)"
+  failed=1
   if [ $origin = 1 ]; then
     outputs=$(sed -n 's/^FAIL [0-9]* ps: \([a-z_0-9]*\).* unknown .*/\1/p' "$log" | sort -u)
     end_time=$(sed -n 's/.*\$finish called at \([0-9]*\) .*/\1/p' "$log")
@@ -94,8 +116,8 @@ else
     if [ "$level" = pcs_tgc ]; then
       netlists+=(--netlist "$TGC_NETLIST" --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib")
     fi
-    [ -z "$outputs" ] || python3 scripts/dft/x_origin.py --top "$level" "${netlists[@]}" --vcd "$out/$name.vcd" \
+    [ -z "$outputs" ] || python3 scripts/dft/x_origin.py --top "$level" "${netlists[@]}" --vcd "$out/$run.vcd" \
       --json "$out/$name.json" --time "$end_time" $outputs
   fi
-  exit 1
-fi
+done
+exit $failed

@@ -62,6 +62,11 @@ case $mode in
       [ $variant = none ] && wanted=pass
       expect $wanted four_state_$variant scripts/dft/four_state.sh pcs_lane rtl $variant "$out/four_state"
     done
+
+    # FOUR-STATE, TOP RTL
+    # Without a start value the divider gives no tx_clk in reset.
+    expect pass four_state_top_none scripts/dft/four_state.sh pcs_tgc rtl none "$out/four_state"
+    expect fail four_state_top_free_divider scripts/dft/four_state.sh pcs_tgc rtl free_divider "$out/four_state"
     ;;
   mutants)
     netlist=$3

@@ -52,6 +52,41 @@ module four_state_tgc_tb;
     core_cycles <= core_cycles + 1;
   end
 
+  // TX CLOCK DIVIDER
+  // The top's divider has no reset and runs through reset whatever its
+  // power-up value. Unknown, it would stay unknown until the release and
+  // give the partitions no tx_clk edge while they are in reset, which
+  // silicon never does. Each run therefore starts it at one value, given by
+  // +divider, and the script runs both values. Netlist flops store QN.
+  int divider_start = -1;
+
+`ifdef DIVIDER_INVERTED
+  localparam bit DIVIDER_STORED_INVERTED = 1'b1;
+`else
+  localparam bit DIVIDER_STORED_INVERTED = 1'b0;
+`endif
+
+  initial begin
+    string run_variant;
+    if (!$value$plusargs("divider=%d", divider_start) || (divider_start != 0 && divider_start != 1)) begin
+      divider_start = -1;
+    end
+    if (!$value$plusargs("variant=%s", run_variant)) begin
+      run_variant = "none";
+    end
+`ifdef DIVIDER_REGISTER
+    if (divider_start >= 0 && run_variant != "free_divider") begin
+      if (divider_start[0] ^ DIVIDER_STORED_INVERTED) begin
+        force `DIVIDER_REGISTER = 1'b1;
+      end else begin
+        force `DIVIDER_REGISTER = 1'b0;
+      end
+      #0.05;
+      release `DIVIDER_REGISTER;
+    end
+`endif
+  end
+
   // DEVICE
   logic             rst_n;
   logic             hresetn;
@@ -298,10 +333,28 @@ module four_state_tgc_tb;
 
 `ifdef DUMP_VCD
   initial begin
-    $dumpfile(`DUMP_VCD);
+    string dump_file;
+    if (!$value$plusargs("vcd=%s", dump_file)) begin
+      dump_file = `DUMP_VCD;
+    end
+    $dumpfile(dump_file);
     $dumpvars(1, u_dut);
   end
 `endif
+
+  // TX CLOCK IN RESET
+  // The partitions clear their tx side and the clock mux on tx_clk edges
+  // while the core reset is held, so tx_clk must run then.
+  localparam int RESET_TX_EDGES = 8;
+  int   reset_tx_edges = 0;
+  logic last_tx_clk_out = 1'bx;
+
+  always @(tx_clk_out[0]) begin
+    if (last_tx_clk_out === 1'b1 && tx_clk_out[0] === 1'b0 && rst_n === 1'b0) begin
+      reset_tx_edges++;
+    end
+    last_tx_clk_out = tx_clk_out[0];
+  end
 
   // SEQUENCE
   initial begin
@@ -317,6 +370,14 @@ module four_state_tgc_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = '0;
+`ifndef DIVIDER_REGISTER
+    fail("compiled without DIVIDER_REGISTER");
+`endif
+    if (divider_start < 0) begin
+      fail("no +divider=0 or +divider=1");
+    end else if (variant != "free_divider") begin
+      $display("- tx clock divider starts at %0d", divider_start);
+    end
 
     // Resets asserted with the clocks running, then released as the
     // testbench of the design does: rx_rst_n, hresetn on hclk, rst_n.
@@ -328,6 +389,12 @@ module four_state_tgc_tb;
       hresetn = 1'b1;
     end
     @(negedge core_clk);
+    if (reset_tx_edges < RESET_TX_EDGES) begin
+      fail($sformatf("tx_clk rose %0d times while rst_n was held, at least %0d needed", reset_tx_edges,
+                     RESET_TX_EDGES));
+    end else begin
+      $display("- tx_clk rose %0d times while rst_n was held", reset_tx_edges);
+    end
     if (variant != "hold_core_reset") begin
       rst_n = 1'b1;
     end
