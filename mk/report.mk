@@ -23,9 +23,10 @@ LANE_DB ?= $(REPORT_FLOW)/pcs_lane/6_final.odb
 TOP_DB ?= $(REPORT_FLOW)/pcs_tgc/6_final.odb
 LANE_NETLIST ?= $(REPORT_FLOW)/pcs_lane/6_final.v
 TOP_NETLIST ?= $(REPORT_FLOW)/pcs_tgc/6_final.v
-LANE_PARASITICS ?= $(REPORT_FLOW)/pcs_lane/6_final_SS.spef
-TOP_PARASITICS ?= $(REPORT_FLOW)/pcs_tgc/6_final_SS.spef
-report_spef = $(REPORT_FLOW)/$(1)/6_final_$(2).spef
+LANE_PARASITICS ?= $(REPORT_FLOW)/pcs_lane/6_final.spef
+TOP_PARASITICS ?= $(REPORT_FLOW)/pcs_tgc/6_final.spef
+# The kit has one set of extraction rules, so one SPEF serves every corner
+report_spef = $(REPORT_FLOW)/$(1)/6_final.spef
 endif
 $(foreach corner,$(FLAT_CORNERS),$(eval LANE_SPEF_$(corner) ?= $(call report_spef,pcs_lane,$(corner))))
 $(foreach corner,$(FLAT_CORNERS),$(eval TOP_SPEF_$(corner) ?= $(call report_spef,pcs_tgc,$(corner))))
