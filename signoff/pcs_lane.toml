@@ -93,7 +93,7 @@ output_ns = [0.0, 5.0]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["am_spacing", "heartbeat", "prbs9", "prbs_locked", "rx_prbs", "rx_select", "tx_select", "snap_request",
+from = ["am_spacing", "heartbeat", "prbs9", "prbs_locked", "g_slot[*].u_slot.locked", "rx_prbs", "rx_select", "tx_select", "snap_request",
         "snap_acknowledge", "u_fifo.request", "u_fifo.acknowledge", "u_fifo.g_code_sync[*].u_read_code_sync.data_in",
         "u_fifo.g_code_sync[*].u_write_code_sync.data_in", "u_fifo.g_overflow_sync[*].u_overflow_sync.data_in",
         "u_rx_registers.g_clear_sync[*].u_clear_sync.data_in", "u_rx_reset_sync.stage2"]
