@@ -164,12 +164,16 @@ $(LANE_CORNERS:%=pcs_lane-early-model-%): pcs_lane-early-model-%: pcs_lane-cts
 	  $(call openroad_stage,pcs_lane,flow/lib/model.tcl,CORNER=$* SDC_FOR_VIEWS=1 MODEL_STAGE=5_cts VIEWS_DIR=$(LANE_EARLY_VIEWS))
 
 # LAYOUT PICTURES
-pcs_lane-image: pcs_lane-detail
-pcs_tgc-image: pcs_tgc-place
-pcs_lane-image pcs_tgc-image: %-image:
+# The placed cells by unit, from the final database, and the GDS as drawn
+pcs_lane-image pcs_tgc-image: %-image: %-gds
 	@$(STAGE) $(FLOW_OUT)/$*/layout.png $(FLOW_OUT)/$*/image.log \
-	  flow/lib/image.tcl $(flow_lib) $(FLOW_OUT)/$*/$(if $(filter pcs_lane,$*),4_detail,3_place).odb -- \
-	  $(call openroad_stage,$*,flow/lib/image.tcl,STAGE_DB=$(if $(filter pcs_lane,$*),4_detail,3_place).odb)
+	  flow/lib/image.tcl $(flow_lib) $(FLOW_OUT)/$*/6_final.odb -- \
+	  $(call openroad_stage,$*,flow/lib/image.tcl,STAGE_DB=6_final.odb)
+	@$(STAGE) $(FLOW_OUT)/$*/gds.png $(FLOW_OUT)/$*/gds_image.log \
+	  flow/lib/gds_image.py $(FLOW_OUT)/$*/6_final.gds -- \
+	  klayout -zz -rd gds=$(FLOW_OUT)/$*/6_final.gds -rd png=$(FLOW_OUT)/$*/gds.png \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd width=$(if $(filter pcs_lane,$*),2400,1400) \
+	    -r flow/lib/gds_image.py
 
 # CI
 # The partition through global placement, with its checks: constraints that
