@@ -15,8 +15,15 @@ if { [file exists $out/6_route_drc.rpt] } {
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $out/6_route_drc.rpt]]]
 }
 puts "detailed route: $violations violations"
-if { ![design_is_routed] } {
-  error "unrouted nets remain"
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+       && [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  error "$unrouted nets have no wire"
 }
 if { $violations > 0 } {
   error "detailed route left $violations violations, see $out/6_route_drc.rpt"
