@@ -1,7 +1,7 @@
 # PORT NETS
 # Placement keeps every port net that reaches a partition pin unbuffered.
-# scan_en also reaches the top's scan flops and clock gates, so the repair
-# may buffer it.
+# scan_en also reaches the top's scan flops and clock gates, so it is
+# buffered here, before the setup repair.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -16,6 +16,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+repair_design
+detailed_placement
+estimate_parasitics -placement
 
 # SETUP REPAIR
 # The margin covers the clock tree that placement does not see yet.
