@@ -18,12 +18,14 @@ source $constraints/ports.sdc
 source $constraints/crossings.sdc
 
 # SCAN ENABLE
-# scan_en changes only in shift, at a tenth of the core rate, and sign-off
-# holds it by case analysis in the other modes. Here it keeps its hold
-# check and gets the whole core period for setup, which its buffer tree to
-# every scan flop, clock gate and partition needs.
+# scan_en changes only in shift, where the scan clock has a 10 ns period,
+# and sign-off holds it by case analysis in the other modes. Here it keeps
+# its hold check, and its setup is bounded by half the scan period, so
+# that repair builds its buffer tree to every scan flop, clock gate and
+# partition without treating it as a core_clk path.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
 
 # In each partition scan_en also reaches the clock gates of the receive
 # logic on rx_clk, which the partition's view shows as setup and hold arcs
