@@ -26,7 +26,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_timing.rpt

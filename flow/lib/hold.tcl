@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # The repair names its buffers hold*, which the hold-buffer area counts.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
 detailed_placement
 estimate_parasitics -placement
 puts "hold repair added [expr { [llength [$block getInsts]] - $before }] cells"

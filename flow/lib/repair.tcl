@@ -18,7 +18,7 @@ report_clock_slack $out/5_repair_before.rpt
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_setup_legal -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+repair_setup_legal -setup_margin $setup_margin -repair_tns 100
 
 # REPORTS
 check_placement -verbose
