@@ -9,12 +9,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# EXTRACTION
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-set platform_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_rules
-write_spef $out/6_final.spef
-
 # VIEWS
 # A net named like an instance makes the written netlist illegal Verilog
 set block [ord::get_db_block]
@@ -36,6 +30,14 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $out/6_final.v
 write_def $out/6_final.def
 write_db $out/6_final.odb
+
+# EXTRACTION
+# Extraction drops the router's patches from the wires, so the database and
+# the DEF are written before it. The kit has one set of extraction rules,
+# so one SPEF serves every corner.
+set platform_rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_rules
+write_spef $out/6_final.spef
 
 # REPORTS ON EXTRACTED PARASITICS
 read_spef $out/6_final.spef
