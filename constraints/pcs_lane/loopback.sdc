@@ -29,3 +29,14 @@ source $constraints/crossings.sdc
 # bounded like a crossing and has no hold check here.
 set_max_delay 969.697 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
+
+# SYNCHRONIZERS IN LOOPBACK
+# The receive registers run on tx_clk here, so the paths from core_clk into
+# the receive side's synchronizers, and from the loopback hold to the
+# receive datapath's reset synchronizer, are timed as synchronous. A
+# synchronizer takes its input, or the release of its clear, on whichever
+# edge comes first, so these paths keep their setup check and have no hold
+# or removal check.
+set_false_path -hold -to [get_pins {u_fifo.u_request_sync.stage1*/D u_fifo.g_code_sync*.u_read_code_sync.stage1*/D
+  u_rx_registers.g_clear_sync*.u_clear_sync.stage1*/D}]
+set_false_path -hold -from [get_cells {datapath_hold*}] -to [get_pins {u_rx_datapath_reset_sync.*/RESETN}]
