@@ -1,8 +1,8 @@
-# CI: function sign-off at both levels, the placed partition, early
-# constraint checks and the floorplan check
+# CI: function sign-off at both levels, with coverage from the RTL freeze
+# on, the placed partition, early constraint checks and the floorplan check
 
 # The two function runs go side by side, 7 cores each
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 7
 
 CI_STEPS := ci-function model-test formal-fifo ci-flow ci-early-lane \
