@@ -25,6 +25,7 @@ module far_end_port (
   int          fault_kind [20][6];   // 1 invalid headers, 2 invalid and data headers in turn, 3 data headers
   int          corrupt_all_first;    // markers of every lane corrupted over these rounds
   int          corrupt_all_last;
+  int          corrupt_all_every;    // every this many rounds in that range
 
   // AGGREGATE SCRAMBLED STREAM
   logic [63:0] stream [$];
@@ -72,6 +73,7 @@ module far_end_port (
     end
     corrupt_all_first = 0;
     corrupt_all_last = -1;
+    corrupt_all_every = 1;
     spacing = 63;
   endfunction
 
@@ -176,7 +178,8 @@ module far_end_port (
     if (offset == 0) begin
       payload = marker_payload(lane, parity[q]);
       parity[q] = bip_of(payload, HEADER_CONTROL);
-      if ((lane == corrupt_lane && round == corrupt_round) || (round >= corrupt_all_first && round <= corrupt_all_last)) begin
+      if ((lane == corrupt_lane && round == corrupt_round) ||
+          (round >= corrupt_all_first && round <= corrupt_all_last && (round - corrupt_all_first) % corrupt_all_every == 0)) begin
         payload[corrupt_bit] = ~payload[corrupt_bit];
       end
       if (line_parity_valid[q] && payload[31:24] != line_parity[q]) begin

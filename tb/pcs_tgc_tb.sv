@@ -60,8 +60,10 @@ module pcs_tgc_tb;
 
   // Schedule after reset: E0 is the first core_clk rising edge that samples
   // rst_n high, the output register first loads at E0 + 9 and lane group g
-  // of round 0 at E0 + 9 + 2g.
+  // of round 0 at E0 + 9 + 2g. The first bit of each block is launched at the
+  // pins 5 core cycles after its load.
   localparam int FIRST_LOAD_EDGE = 9;
+  localparam int TX_LATENCY_CYCLES = 5;
 
   // Receive snapshot timeout of the lane window
   localparam int SNAPSHOT_TIMEOUT = 256;
@@ -86,6 +88,7 @@ module pcs_tgc_tb;
   bit         rx_running [8];
   bit         loop_source [8];       // rx_clk and rx_data follow the lane's own tx pins
   bit         hclk_running = 1;
+  bit         core_running = 1;
   longint     core_cycles = 0;
 
   // RESETS
@@ -118,6 +121,8 @@ module pcs_tgc_tb;
   longint           loop_flip_word [8];   // flip looped bits from this word on
   longint           loop_flip_count [8];  // for this many words
   logic [49:0]      loop_flip_mask [8];   // these bits
+  longint           loop_flip_every [8];  // in every this many words of the range
+  bit               loop_clock_held [8];  // the looped clock stands low
 
   // SCAN, held in functional mode
   logic [19:0] scan_in = '0;
@@ -209,13 +214,14 @@ module pcs_tgc_tb;
 
   // PHY LANES: far end or loopback of the lane's own transmit pins
   for (genvar k = 0; k < 8; k++) begin : g_phy
-    assign rx_clk[k] = loop_source[k] ? tx_clk_out[k] : rx_clk_free[k];
+    assign rx_clk[k] = loop_source[k] ? (tx_clk_out[k] && !loop_clock_held[k]) : rx_clk_free[k];
     assign rx_data[k] = loop_source[k] ? loop_word[k] : ((k < 4) ? far_word0[k % 4] : far_word1[k % 4]);
 
     always @(posedge tx_clk_out[k]) begin
       logic [49:0] word;
       word = tx_data[k];
-      if (loop_words[k] >= loop_flip_word[k] && loop_words[k] < loop_flip_word[k] + loop_flip_count[k]) begin
+      if (loop_words[k] >= loop_flip_word[k] && loop_words[k] < loop_flip_word[k] + loop_flip_count[k] &&
+          (loop_words[k] - loop_flip_word[k]) % loop_flip_every[k] == 0) begin
         word = word ^ loop_flip_mask[k];
       end
       if (loop_stuck[k] == 2'd1) begin
@@ -258,7 +264,9 @@ module pcs_tgc_tb;
       end
       #(now - $realtime);
       if (next_core < now + 0.0005) begin
-        core_clk = ~core_clk;
+        if (core_running || core_clk) begin
+          core_clk = ~core_clk;
+        end
         next_core = next_core + core_period / 2.0;
       end
       if (next_hclk < now + 0.0005) begin
@@ -784,6 +792,10 @@ module pcs_tgc_tb;
       if (latency < 0.5 || latency > 16.01) begin
         fail($sformatf("port %0d lane %0d: transmit latency %0.2f core cycles", port, lane, latency));
       end
+      if (latency > TX_LATENCY_CYCLES + 0.01 || latency < TX_LATENCY_CYCLES - 0.01) begin
+        fail($sformatf("port %0d lane %0d: transmit latency %0.2f core cycles, the pipeline gives %0d", port, lane, latency,
+                       TX_LATENCY_CYCLES));
+      end
       if (int'(latency) > max_latency_cycles) begin
         max_latency_cycles = int'(latency);
       end
@@ -1242,6 +1254,34 @@ module pcs_tgc_tb;
     check_equal(counts.errored, 0, "30 blocks of skew: errored blocks");
     check_equal(counts.bit_errors, 0, "30 blocks of skew: bit errors");
 
+    // lanes spread evenly over 42 blocks leave no quiet gap of 320 cycles
+    // between rounds, so only the 4,095-cycle fallback opens a window, and
+    // that window fails
+    for (int position = 0; position < 20; position++) begin
+      u_far1.skew_bits[position] = (u_far1.lane_at[position] * 42 * 66) / 19;
+    end
+    rx_rst_n[7:4] = '0;
+    u_far1.start(58'h2A2A15151A1A0F0);
+    #(50.0);
+    reg_write(port_base(1) + PORT_STATUS, SKEW_ERROR);
+    reg_write(port_base(1) + PORT_CLEAR, 32'h3);
+    rx_rst_n[7:4] = '1;
+    seen_aligned = 0;
+    for (int i = 0; i < 36; i++) begin
+      reg_read(port_base(1) + PORT_STATUS, status);
+      if (status[0]) begin
+        seen_aligned = 1;
+      end
+      #(300.0);
+    end
+    read_port(1, counts);
+    show_port(1, counts);
+    check(counts.status[1], "skew spread over 42 blocks: lanes not locked");
+    check(counts.status[8], "skew spread over 42 blocks: SKEW_ERROR not set");
+    check(!seen_aligned, "skew spread over 42 blocks: port reported ALIGNED");
+    check_equal(counts.alignments, 0, "skew spread over 42 blocks: alignments");
+    check_equal(counts.errored, 0, "skew spread over 42 blocks: errored blocks");
+
     check_tx_latency(0);
     check_tx_latency(1);
     check_monitor(0, "skew");
@@ -1441,6 +1481,34 @@ module pcs_tgc_tb;
     end
   endtask
 
+  // A CLEAR write and a read after it. With in_flight set, the receive clocks
+  // of the partition's port stand still from before the write until the read
+  // has sent its snapshot request, so that the clear and the request reach
+  // the receive domain in the same cycle. The port loses its lanes.
+  task automatic clear_and_read(input int partition, input logic [31:0] bits, input logic [11:0] offset, input bit in_flight,
+                                output logic [31:0] value);
+    if (in_flight) begin
+      for (int k = 4 * (partition / 4); k < 4 * (partition / 4) + 4; k++) begin
+        rx_running[k] = 0;
+      end
+      #(10.0);
+    end
+    reg_write(lane_base(partition) + LANE_CLEAR, bits);
+    fork
+      begin
+        reg_read(lane_base(partition) + offset, value);
+      end
+      begin
+        if (in_flight) begin
+          #(60.0);
+          for (int k = 4 * (partition / 4); k < 4 * (partition / 4) + 4; k++) begin
+            rx_running[k] = 1;
+          end
+        end
+      end
+    join
+  endtask
+
   // Bus qualification, line faults on every lane, CLEAR bits and rx_rst_n on
   // every partition
   task automatic run_counters();
@@ -1451,7 +1519,7 @@ module pcs_tgc_tb;
     int bip_base [2][20];
     int first;
     int round;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
 
     // both ports off the nominal rate, without skew, so that every lane's
     // rows wait about a round before they are read
@@ -1587,22 +1655,43 @@ module pcs_tgc_tb;
       check_slots(port, 18, 10, bip_base, "line faults");
     end
 
-    // each CLEAR bit empties its own counters only
+    // writes to read-only lane registers get OKAY and change nothing
     for (int p = 0; p < 8; p++) begin
       logic [11:0] slot_offset;
       slot_offset = 12'(4 * (p % 5));
+      reg_write(lane_base(p) + LANE_STATUS, 32'hFFFF_FFFF);
+      reg_write(lane_base(p) + LANE_MAP, 32'hFFFF_FFFF);
+      reg_write(lane_base(p) + SH_ERRORS + slot_offset, 32'hFFFF_FFFF);
+      reg_write(lane_base(p) + AM_INVALID + slot_offset, 32'h0);
+      reg_write(lane_base(p) + OVERFLOWS, 32'hFFFF_FFFF);
+      reg_expect(lane_base(p) + LANE_MAP, far_map(p), "LANE_MAP after a write");
+      reg_expect(lane_base(p) + OVERFLOWS, 32'h0, "OVERFLOWS after a write");
+      reg_expect(lane_base(p) + LANE_CTRL, RX_PRBS | PRBS9, "LANE_CTRL after writes to read-only registers");
+    end
+
+    // each CLEAR bit empties its own counters only. On partitions 0 and 7 the
+    // read after each clear meets the clear on its way to the receive domain.
+    for (int p = 0; p < 8; p++) begin
+      logic [11:0] slot_offset;
+      bit in_flight;
+      slot_offset = 12'(4 * (p % 5));
+      in_flight = (p == 0) || (p == 7);
       value = 32'(far_bip(p / 4, 5 * (p % 4) + p % 5));
       check(value != 0, $sformatf("line faults: no BIP3 mismatch sent to partition %0d slot %0d", p, p % 5));
-      reg_write(lane_base(p) + LANE_CLEAR, 32'h1);
-      reg_expect(lane_base(p) + BIP_ERRORS + slot_offset, 32'h0, "BIP_ERRORS after CLEAR bit 0");
+      clear_and_read(p, 32'h1, BIP_ERRORS + slot_offset, in_flight, value);
+      check_equal(value, 0, $sformatf("BIP_ERRORS of partition %0d after CLEAR bit 0, in flight %0d", p, in_flight));
       reg_expect(lane_base(p) + SH_ERRORS + slot_offset, 32'd18, "SH_ERRORS after CLEAR bit 0");
       reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'd10, "AM_INVALID after CLEAR bit 0");
-      reg_write(lane_base(p) + LANE_CLEAR, 32'h2);
-      reg_expect(lane_base(p) + SH_ERRORS + slot_offset, 32'h0, "SH_ERRORS after CLEAR bit 1");
+      clear_and_read(p, 32'h2, SH_ERRORS + slot_offset, in_flight, value);
+      check_equal(value, 0, $sformatf("SH_ERRORS of partition %0d after CLEAR bit 1, in flight %0d", p, in_flight));
       reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'd10, "AM_INVALID after CLEAR bit 1");
-      reg_write(lane_base(p) + LANE_CLEAR, 32'h4);
-      reg_expect(lane_base(p) + AM_INVALID + slot_offset, 32'h0, "AM_INVALID after CLEAR bit 2");
+      clear_and_read(p, 32'h4, AM_INVALID + slot_offset, in_flight, value);
+      check_equal(value, 0, $sformatf("AM_INVALID of partition %0d after CLEAR bit 2, in flight %0d", p, in_flight));
     end
+    wait_aligned(0, 20000.0, "after clears in flight");
+    wait_aligned(1, 20000.0, "after clears in flight");
+    wait_checked(0);
+    wait_checked(1);
 
     // rx_rst_n of every partition at once
     for (int port = 0; port < 2; port++) begin
@@ -1625,6 +1714,32 @@ module pcs_tgc_tb;
     end
     @(negedge hclk);
     rx_rst_n = '1;
+
+    // while the lanes look for markers again, bad and good markers in turn:
+    // no two good ones are AM_SPACING + 1 blocks apart, so nothing locks
+    u_far0.corrupt_bit = 50;
+    u_far1.corrupt_bit = 41;
+    round = u_far0.round_now() + 1;
+    u_far0.corrupt_all_first = round;
+    u_far0.corrupt_all_last = round + 6;
+    u_far0.corrupt_all_every = 2;
+    round = u_far1.round_now() + 1;
+    u_far1.corrupt_all_first = round;
+    u_far1.corrupt_all_last = round + 6;
+    u_far1.corrupt_all_every = 2;
+
+    // a lane can lock on the two good markers after the last bad one, so a
+    // reading counts only if that second one has not been sent when it ends
+    while (u_far0.round_now() < u_far0.corrupt_all_last + 2 || u_far1.round_now() < u_far1.corrupt_all_last + 2) begin
+      for (int p = 0; p < 8; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        if (p < 4 ? (u_far0.round_now() < u_far0.corrupt_all_last + 2) : (u_far1.round_now() < u_far1.corrupt_all_last + 2)) begin
+          check(value[4:0] == 5'h0, $sformatf("markers bad and good in turn: partition %0d locked %b", p, value[4:0]));
+        end
+      end
+    end
+    u_far0.corrupt_all_every = 1;
+    u_far1.corrupt_all_every = 1;
     take_bip_base(bip_base);
     wait_aligned(0, 20000.0, "after rx_rst_n of every partition");
     wait_aligned(1, 20000.0, "after rx_rst_n of every partition");
@@ -1642,8 +1757,19 @@ module pcs_tgc_tb;
     end
   endtask
 
+  // core_clk stands low from just after a rising edge, and rises again the
+  // given number of cycles after it
+  task automatic stop_core(input int cycles);
+    @(posedge core_clk);
+    core_running = 0;
+    #(cycles * core_period - core_period / 4.0);
+    core_running = 1;
+    @(posedge core_clk);
+  endtask
+
   // Loopback entered with the receive clock stopped on port 1, marker lock
-  // lost to four bad markers, and the block lock window of 1,024 headers
+  // lost to four bad markers, the block lock window of 1,024 headers, and
+  // the receive FIFO filled while its reader stands still
   task automatic run_locks();
     logic [31:0] value;
     port_counts_t earlier [2];
@@ -1651,7 +1777,11 @@ module pcs_tgc_tb;
     int bip_base [2][20];
     int first [2];
     int round;
-    watchdog_ns = 70000.0;
+    logic [4:0] unlocked_seen [8];
+    int overflow_total [8];
+    int dropped [8][5];
+    realtime pattern_start;
+    watchdog_ns = 80000.0;
     rx_offset[0] = 0.23;
     clocks_go = 1;
     u_far0.start(58'h2B2B2B2B1C1C1C1);
@@ -1710,7 +1840,21 @@ module pcs_tgc_tb;
     round = u_far1.round_now() + 1;
     u_far1.corrupt_all_first = round;
     u_far1.corrupt_all_last = round + 3;
-    wait_far_rounds(6);
+
+    // every slot reads unlocked after the fourth until two good markers follow
+    round = u_far0.round_now() + 6;
+    for (int p = 0; p < 8; p++) begin
+      unlocked_seen[p] = '0;
+    end
+    while (u_far0.round_now() < round || u_far1.round_now() < round) begin
+      for (int p = 0; p < 8; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        unlocked_seen[p] = unlocked_seen[p] | ~value[4:0];
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      check(unlocked_seen[p] == 5'h1F, $sformatf("four bad markers: slots %b of partition %0d lost marker lock", unlocked_seen[p], p));
+    end
     wait_aligned(0, 20000.0, "after four bad markers");
     wait_aligned(1, 20000.0, "after four bad markers");
     wait_checked(0);
@@ -1724,6 +1868,36 @@ module pcs_tgc_tb;
           reg_expect(lane_base(p) + AM_INVALID + 12'(4 * s), 32'd4, "AM_INVALID after four bad markers");
         end
       end
+    end
+
+    // four bad markers with two good ones after each keep marker lock
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h1F);
+    end
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, earlier[port]);
+    end
+    take_bip_base(bip_base);
+    u_far0.corrupt_bit = 9;
+    u_far1.corrupt_bit = 50;
+    round = u_far0.round_now() + 1;
+    u_far0.corrupt_all_first = round;
+    u_far0.corrupt_all_last = round + 9;
+    u_far0.corrupt_all_every = 3;
+    round = u_far1.round_now() + 1;
+    u_far1.corrupt_all_first = round;
+    u_far1.corrupt_all_last = round + 9;
+    u_far1.corrupt_all_every = 3;
+    wait_far_rounds(12);
+    u_far0.corrupt_all_every = 1;
+    u_far1.corrupt_all_every = 1;
+    for (int port = 0; port < 2; port++) begin
+      read_port(port, later[port]);
+      show_port(port, later[port]);
+      check(later[port].status[0], $sformatf("bad markers apart: port %0d not aligned", port));
+      check_equal(later[port].losses, earlier[port].losses, $sformatf("bad markers apart: port %0d lost alignments", port));
+      check_equal(later[port].errored, earlier[port].errored, $sformatf("bad markers apart: port %0d errored blocks", port));
+      check_slots(port, 0, 4, bip_base, "bad markers apart");
     end
 
     // 64 invalid headers in a window keep block lock; 65 in the next lose it
@@ -1773,6 +1947,53 @@ module pcs_tgc_tb;
         end
       end
     end
+
+    // At 0 ppm the blocks reach the four FIFOs of a port in one pattern that
+    // repeats every 33 rx_clk cycles. A receive reset of partitions 1 to 3,
+    // each at its own time, moves their FIFO pointers away from partition
+    // 0's. core_clk then stops for 31 cycles five times, at the same phase
+    // of the pattern and with the pointers elsewhere each time. Each time
+    // every FIFO of a port fills its 12 entries and drops the same number of
+    // blocks. The stop is kept short because the write side counts overflows
+    // in three bits, so at most seven can pass while the reader stands still.
+    for (int p = 1; p < 4; p++) begin
+      #(30.0 * p + 17.0);
+      rx_rst_n[p] = 1'b0;
+      rx_rst_n[p + 4] = 1'b0;
+      #(20.0);
+      rx_rst_n[p] = 1'b1;
+      rx_rst_n[p + 4] = 1'b1;
+    end
+    wait_aligned(0, 20000.0, "before the reader stops");
+    wait_aligned(1, 20000.0, "before the reader stops");
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h10);
+      overflow_total[p] = 0;
+    end
+    #(100.0);
+    @(posedge core_clk);
+    pattern_start = $realtime;
+    for (int i = 0; i < 5; i++) begin
+      #(pattern_start + 66.0 * core_period * (12 * i + i / 2 + 1) - core_period / 4.0 - $realtime);
+      stop_core(31);
+      #(300.0);
+      for (int p = 0; p < 8; p++) begin
+        reg_read(lane_base(p) + OVERFLOWS, value);
+        dropped[p][i] = value - overflow_total[p];
+        overflow_total[p] = value;
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      $display("partition %0d: blocks dropped at each stop of the reader %0d %0d %0d %0d %0d", p, dropped[p][0], dropped[p][1],
+               dropped[p][2], dropped[p][3], dropped[p][4]);
+      for (int i = 0; i < 5; i++) begin
+        check(dropped[p][i] >= 1 && dropped[p][i] == dropped[4 * (p / 4)][0],
+              $sformatf("partition %0d: %0d blocks dropped at stop %0d of the reader, %0d by partition %0d at the first", p,
+                        dropped[p][i], i, dropped[4 * (p / 4)][0], 4 * (p / 4)));
+      end
+    end
+    wait_aligned(0, 20000.0, "after the reader stops");
+    wait_aligned(1, 20000.0, "after the reader stops");
     check_monitor(0, "locks");
     check_monitor(1, "locks");
   endtask
@@ -1787,6 +2008,13 @@ module pcs_tgc_tb;
     int slot;
     int q;
     watchdog_ns = 60000.0;
+
+    // port 1: slot s of every partition carries a lane of bank s, and slot 4
+    // of partition p one of bank p, so the four partitions ask for one bank
+    // at once
+    for (int position = 0; position < 20; position++) begin
+      u_far1.lane_at[position] = (position % 5 < 4) ? 4 * (position / 5) + position % 5 : 16 + position / 5;
+    end
     clocks_go = 1;
     u_far0.start(58'h2468ACE13579BDF);
     u_far1.start(58'h0AAAA5555AAAA55);
@@ -1873,11 +2101,26 @@ module pcs_tgc_tb;
     check_port_clean(1, 1, 0, "port 1 during rx_rst_n of port 0");
     check_lanes_clean(0, 1, "after rx_rst_n");
 
-    // rst_n alone
+    // rst_n alone, with partition 0 in loopback
+    reg_write(lane_base(0) + LANE_CTRL, LOOPBACK);
+    #(150.0);
+    reg_read(lane_base(0) + LANE_STATUS, value);
+    check(value[8], "partition 0: LOOPBACK_ACTIVE clear before rst_n");
     u_monitor0.enabled = 0;
     u_monitor1.enabled = 0;
-    @(negedge core_clk);
-    rst_n = 1'b0;
+
+    // rst_n falls while a receive register read waits for its snapshot
+    fork
+      begin
+        ahb_transfer(1'b0, lane_base(partition) + AM_INVALID + 12'(4 * slot), 32'h0, 3'd2, 1'b0, value);
+      end
+      begin
+        repeat (3) @(negedge hclk);
+        @(negedge core_clk);
+        rst_n = 1'b0;
+      end
+    join
+    check(last_error, $sformatf("rst_n during a receive register read: OKAY with %h", value));
     #(20.0);
     reg_read_error(ID, "rst_n held");
     ahb_transfer(1'b1, lane_base(1) + LANE_CTRL, PRBS9, 3'd2, 1'b0, value);
@@ -1895,6 +2138,10 @@ module pcs_tgc_tb;
     #(20.0);
     reg_expect(lane_base(1) + LANE_CTRL, 32'h0, "write in the first cycle after rst_n");
     reg_expect(port_base(0) + AM_SPACING, 32'h3FFF, "AM_SPACING after rst_n");
+    reg_expect(lane_base(0) + LANE_CTRL, 32'h0, "partition 0 LANE_CTRL after rst_n");
+    #(150.0);
+    reg_read(lane_base(0) + LANE_STATUS, value);
+    check(!value[8], "partition 0: LOOPBACK_ACTIVE still set after rst_n");
     reg_read(CYCLE_LO, value);
     check(value < 2000, $sformatf("CYCLE_LO reads %0d just after rst_n", value));
     set_spacing(SHORT_SPACING);
@@ -2066,6 +2313,81 @@ module pcs_tgc_tb;
       reg_expect(lane_base(p) + PRBS_ERRORS, 32'd70013, "PRBS errors after 1,400 inverted words and 13 bits");
       reg_read(lane_base(p) + LANE_STATUS, value);
       check(value[10], $sformatf("partition %0d lost PRBS lock to inverted words", p));
+    end
+
+    // one wrong bit in every 65th word: a seed is followed by 63 clean words
+    // at most, so the checker never locks and keeps its counts
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, (p < 4) ? TX_PRBS : (TX_PRBS | PRBS9));
+    end
+    for (int k = 0; k < 8; k++) begin
+      loop_flip_word[k] = loop_words[k] + 4;
+      loop_flip_count[k] = 1000000;
+      loop_flip_mask[k] = 50'd1 << (6 * k + 1);
+      loop_flip_every[k] = 65;
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, (p < 4) ? (TX_PRBS | RX_PRBS) : (TX_PRBS | RX_PRBS | PRBS9));
+    end
+    for (int i = 0; i < 6; i++) begin
+      #(300.0);
+      for (int p = 0; p < 8; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, value);
+        check(!value[10], $sformatf("partition %0d locks PRBS with a wrong bit in every 65th word", p));
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + PRBS_ERRORS, value);
+      check_equal(value, 70013, $sformatf("partition %0d PRBS errors kept while it cannot lock", p));
+      reg_read(lane_base(p) + PRBS_TIME_LO, time_low[p][0]);
+      reg_read(lane_base(p) + PRBS_TIME_HI, time_high[p][0]);
+      check(time_low[p][0] != 0 || time_high[p][0] != 0, $sformatf("partition %0d PRBS timer not kept while it cannot lock", p));
+    end
+
+    // every 66th word: 64 clean words after a seed lock it, the counts
+    // restart at the lock and each later flip counts once
+    for (int k = 0; k < 8; k++) begin
+      loop_flip_every[k] = 66;
+    end
+    for (int p = 0; p < 8; p++) begin
+      wait_prbs_lock(p, 1000.0, "a wrong bit in every 66th word");
+    end
+    #(1000.0);
+    for (int p = 0; p < 8; p++) begin
+      longint locked_cycles;
+      reg_read(lane_base(p) + PRBS_ERRORS, value);
+      reg_read(lane_base(p) + PRBS_TIME_LO, time_low[p][1]);
+      reg_read(lane_base(p) + PRBS_TIME_HI, time_high[p][1]);
+      locked_cycles = {time_high[p][1][15:0], time_low[p][1]};
+      check(locked_cycles > 400 && (value == locked_cycles / 66 || value == locked_cycles / 66 + 1),
+            $sformatf("partition %0d: %0d PRBS errors in %0d locked cycles with a wrong bit in every 66th word", p, value,
+                      locked_cycles));
+    end
+    for (int k = 0; k < 8; k++) begin
+      loop_flip_count[k] = 0;
+      loop_flip_every[k] = 1;
+    end
+
+    // a read that meets a clear on its way to the receive domain reads 0,
+    // and so do the timer words it captures
+    for (int p = 0; p < 8; p += 5) begin
+      @(negedge tx_clk_out[p]);
+      loop_clock_held[p] = 1;
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h8);
+      fork
+        begin
+          reg_read(lane_base(p) + PRBS_ERRORS, value);
+        end
+        begin
+          #(60.0);
+          @(negedge tx_clk_out[p]);
+          loop_clock_held[p] = 0;
+        end
+      join
+      check_equal(value, 0, $sformatf("partition %0d PRBS errors read as the clear arrives", p));
+      reg_expect(lane_base(p) + PRBS_TIME_LO, 32'h0, "PRBS_TIME_LO captured as the clear arrives");
+      reg_expect(lane_base(p) + PRBS_TIME_HI, 32'h0, "PRBS_TIME_HI captured as the clear arrives");
+      wait_prbs_lock(p, 3000.0, "after a clear in flight");
     end
   endtask
 
@@ -2365,6 +2687,8 @@ module pcs_tgc_tb;
       loop_flip_word[k] = -1;
       loop_flip_count[k] = 1;
       loop_flip_mask[k] = 50'd1 << 7;
+      loop_flip_every[k] = 1;
+      loop_clock_held[k] = 0;
     end
     u_far0.default_map();
     u_far1.default_map();
