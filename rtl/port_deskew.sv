@@ -420,6 +420,7 @@ module port_deskew (
 
   deskew_ram u_bank0 (
     .clk           (core_clk),
+    .rst_n         (core_rst_n),
     .write_enable  (bank_write_enable[0]),
     .write_address (bank_write_address[0]),
     .write_data    (bank_write_data[0]),
@@ -430,6 +431,7 @@ module port_deskew (
 
   deskew_ram u_bank1 (
     .clk           (core_clk),
+    .rst_n         (core_rst_n),
     .write_enable  (bank_write_enable[1]),
     .write_address (bank_write_address[1]),
     .write_data    (bank_write_data[1]),
@@ -440,6 +442,7 @@ module port_deskew (
 
   deskew_ram u_bank2 (
     .clk           (core_clk),
+    .rst_n         (core_rst_n),
     .write_enable  (bank_write_enable[2]),
     .write_address (bank_write_address[2]),
     .write_data    (bank_write_data[2]),
@@ -450,6 +453,7 @@ module port_deskew (
 
   deskew_ram u_bank3 (
     .clk           (core_clk),
+    .rst_n         (core_rst_n),
     .write_enable  (bank_write_enable[3]),
     .write_address (bank_write_address[3]),
     .write_data    (bank_write_data[3]),

@@ -250,8 +250,18 @@ module port_generator (
   logic         tx_mid_previous;
   logic         s2_valid_previous;
   logic         running_previous;
+  logic         reset_seen;
+
+  // The checks start once reset has been seen, since the registers they
+  // compare mean nothing before it.
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
     txq_data_previous <= txq_data;
     txq_valid_previous <= txq_valid;
     tx_mid_previous <= tx_mid;
@@ -260,10 +270,10 @@ module port_generator (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && running_previous && !tx_mid_previous) begin
+    if (reset_seen && core_rst_n && running_previous && !tx_mid_previous) begin
       output_stable_on_coinciding_edge: assert ((txq_data == txq_data_previous) && (txq_valid == txq_valid_previous));
     end
-    if (core_rst_n && running_previous && tx_mid && s2_valid) begin
+    if (reset_seen && core_rst_n && running_previous && tx_mid && s2_valid) begin
       first_pair_staged: assert (s2_valid_previous && !tx_mid_previous);
     end
   end
