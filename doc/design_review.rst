@@ -15,10 +15,11 @@ func, loopback and shift. The last column says where each case stands:
 - bench passes: the seven original testbench runs pass at commit f084c01,
   on the RTL of commit 17f8abb, and all nine, with counters and locks, at
   commit d645c3a.
-- not run yet: the insertion and skew script, the hold-buffer script, the
-  scan shift simulation and sign-off in shift mode and at FF come with the
-  clock-tree and routing stages. None of them has been run, so these cases
-  are still open there.
+- partition run: the partition was routed and had a whole sign-off run,
+  with the insertion and skew script, the hold-buffer script and the scan
+  flush on it (``runs/first_full_pass.rst``). The top has no final database
+  yet, so top sign-off, flat timing and the checks across the hierarchy
+  are still open.
 
 Findings
 --------
@@ -77,7 +78,9 @@ Findings
      - markers (loopback entered and left with rx_clk stopped, and in
        mid-traffic). Insertion and skew script in func and loopback,
        partition sign-off in loopback
-     - bench passes. Script and sign-off not run yet
+     - bench passes. Partition: tx_clk skew in loopback 63 ps (limit 80)
+       and rx_clk insertion 312 ps (limit 350), loopback setup met, hold
+       open on synchronizer inputs. Across the hierarchy not run yet
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -106,7 +109,7 @@ Findings
        assertion.
      - hop assertions in every bench run. Hold at FF in top sign-off and
        flat timing, hold-buffer script
-     - bench passes. Timing and script not run yet
+     - bench passes. Top timing and script not run yet (no final top)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -124,7 +127,10 @@ Findings
      - Partition chains begin and end on tx_clk or core_clk flops, with
        DLLx1 lockup latches into and out of the receive domain.
      - top sign-off in shift mode, scan shift simulation
-     - not run yet
+     - partition chains begin and end on tx_clk and core_clk flops at the
+       east edge and flush in the scan shift run; the entry into the
+       receive domain is the falling-edge capture register, with no latch.
+       Top shift sign-off not run yet
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -132,7 +138,9 @@ Findings
      - Macro clock pins hung on the register tree about 50 ps ahead of
        their flops.
      - hold at FF on macro inputs in top sign-off, hold-buffer script
-     - not run yet
+     - the bank clock pins are hung one level above the register leaf. The
+       top's hold buffers are 9.7% of its cells at global route, above the
+       8%; top sign-off not run yet
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -494,6 +494,11 @@ In scan mode the synchronizers are bypassed.
 The top synchronizes ``rst_n`` once and pipes it through two flops to the
 partitions as ``core_rst_n``. ``tx_rst_n`` is ``core_rst_n`` retimed on tx_clk
 at the top. Each partition synchronizes ``rx_rst_n`` on ``rx_lane_clk``.
+The receive datapath's reset synchronizer has four stages instead of two,
+so that the words taken while the clock mux settles after power-up have
+left the input and loopback registers before the datapath leaves reset.
+In a core reset the loopback sequencer chooses its state from tx_enabled
+alone, so that reset gives one state whatever the sequencer held before.
 
 ================ =============================================================
 Reset alone      Effect
@@ -730,6 +735,15 @@ rx_clk   partition mux and RX tree to RX sinks                  100 to 140
   the RX sinks in loopback land with the TX sinks. rx_clk insertion in func
   is then at most 220 ps, 130 ps under its limit.
 - Insertion and skew are measured in loopback as well as func.
+- Every clock gate's registers are split by location into groups of at most
+  12, each with its own copy of the gate (ICGx3) at the group's centre, and
+  the tree builder skips the gated nets. Each gate then sits at leaf depth.
+  Left to the tree builder, a gated net got two more levels than the free
+  registers and the partition's RX skew was 124 ps.
+- The partition's TX tree root is delayed by two BUFx4 cells at the tx_clk
+  pin, so that the RX sinks in loopback land with the TX sinks. This puts
+  the TX sinks at about 190 to 260 ps from the pin, above the 150 to 200 ps
+  of the table, and the top's tx_clk tree is balanced to that.
 - The macro clock pins are taken off the macro tree and hung on the register
   tree, about 50 ps ahead of the flops around them at SS (about 25 ps at FF).
   This pays most of the macros' 50 ps of hold without buffers. Their read data

@@ -13,6 +13,14 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-20 0cd3b24  pcs_lane    trial CTS +30.1   0       not run  --     --        --
 2026-12-20 0cd3b24  pcs_tgc     synthesis --      --      --       --     --        38,003 cells
 2026-12-20 0cd3b24  pcs_tgc     placement +158.6  0       not run  --     --        5,206 and 8 banks
+2026-12-20 670fa77  pcs_lane    synthesis --      --      --       --     --        17,511 cells
+2026-12-20 670fa77  pcs_lane    placement -1.0    -4.0    not run  --     --        --
+2026-12-20 670fa77  pcs_lane    repair    +40.4   0       +14.8    --     --        3,358 after hold
+2026-12-20 670fa77  pcs_lane    route     -32.0   -475.1  see run  0      0         3,362
+2026-12-20 75ccc88  pcs_lane    sign-off  +40.2   0       +12.6    0      0         3,344
+2026-12-20 670fa77  pcs_tgc     synthesis --      --      --       --     --        38,032 cells
+2026-12-20 7321115  pcs_tgc     repair    -209.9  see run -261     --     --        --
+2026-12-20 7bd4dfe  pcs_tgc     global    --      --      -261     0      --        6,856
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -25,3 +33,5 @@ Records
   run.
 - ``dft_checks.rst``: the first four-state runs, which fail on both
   netlists, and the partition's first scan flush.
+- ``first_full_pass.rst``: both levels to GDS with scan, clock trees, hold
+  repair and routing, and the first whole sign-off runs.
