@@ -149,6 +149,15 @@ partition's own sign-off times the same ports with +40.2 ps. The partition
 pins' clock slew reaches 247 ps, since the tree builder leaves a long wire
 from the last buffer to each partition pin.
 
+The clock script on the globally routed top, with placement parasitics,
+puts the top's core_clk registers at 286 to 410 ps (skew 125 ps, limit 100),
+the partitions' core_clk pins at 283 to 305 ps, their tx_clk pins at 333 to
+395 ps and the banks' clock pins at 335 to 380 ps, 30 to 70 ps ahead of the
+deskew registers. With the partition's own 107 to 140 ps of core_clk and 190
+to 260 ps of tx_clk, the core and tx sinks across the hierarchy lie about
+370 ps apart. The next pass delays the core_clk tree to the tx_clk sinks,
+as the plan's common window asks.
+
 Hold repair added 8,756 buffers and left -261 ps. At global route the
 top's hold buffers are 9.71% of its 6,856 um2 of cells (limit 8%), SLVT
 5.9%, and global route has no overflow. Detailed route had not ended when
