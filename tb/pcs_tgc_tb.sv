@@ -1156,6 +1156,8 @@ module pcs_tgc_tb;
       reg_write(lane_base(p) + LANE_CLEAR, 32'h10);
       reg_expect(lane_base(p) + OVERFLOWS, 32'h0, $sformatf("OVERFLOWS of partition %0d after CLEAR", p));
     end
+    check_monitor(0, "end of ppm");
+    check_monitor(1, "end of ppm");
   endtask
 
   // SKEW
@@ -1755,6 +1757,8 @@ module pcs_tgc_tb;
       check_port_clean(port, earlier[port].alignments + 1, earlier[port].losses + 1, "after rx_rst_n of every partition");
       check_slots(port, 0, 0, bip_base, "after rx_rst_n of every partition");
     end
+    check_monitor(0, "counters");
+    check_monitor(1, "counters");
   endtask
 
   // core_clk stands low from just after a rising edge, and rises again the
