@@ -13,8 +13,9 @@ first synthesis, and the project's scripts and ``signoff run`` in the modes
 func, loopback and shift. The last column says where each case stands:
 
 - bench passes: the seven original testbench runs pass at commit f084c01,
-  on the RTL of commit 17f8abb, and all nine, with counters and locks, at
-  commit d645c3a.
+  on the RTL of commit 17f8abb, all nine, with counters and locks, at
+  commit d645c3a, and all nine with the cases added in
+  ``runs/bench_and_mutants.rst`` at commit 22c5bb2, on the RTL of a1922eb.
 - partition run: the partition was routed and had a whole sign-off run,
   with the insertion and skew script, the hold-buffer script and the scan
   flush on it (``runs/first_full_pass.rst``). The top has no final database
@@ -156,7 +157,8 @@ Findings
      - high
      - An all-zero seed is rejected. Lock needs 64 clean words and a
        mismatch before that reseeds. PRBS_LOCK is reported.
-     - prbs (lanes stuck at 0 and at 1, an error while seeding, injection),
+     - prbs (lanes stuck at 0 and at 1, an error while seeding, injection,
+       a wrong bit in every 65th word never locks and in every 66th locks),
        model tests
      - bench passes
    * - R3. Deskew aligns markers of different rounds or beyond its depth
@@ -168,8 +170,10 @@ Findings
        any marker after 4,095 locked cycles) and aligns only if all 20
        markers arrive before any lane has written 21 blocks past its own.
        Otherwise SKEW_ERROR and a new window.
-     - skew (17 blocks align, 23 and 30 blocks set SKEW_ERROR), murphi (the
-       model counterexamples), Murphi models, model tests
+     - skew (17 blocks align, 23 and 30 blocks set SKEW_ERROR, lanes spread
+       over 42 blocks open a window only through the 4,095-cycle fallback
+       and set SKEW_ERROR), murphi (the model counterexamples), Murphi
+       models, model tests
      - bench passes
    * - R4. Loopback entry with rx_clk stopped and ``rx_rst_n`` high
      - The glitch-free mux waits for an rx_clk edge to release its rx side,
