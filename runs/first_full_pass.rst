@@ -100,11 +100,12 @@ slack       func passes at SS, TT and FF (setup +40.2 ps at SS, hold
             +12.6 ps at FF); loopback hold -58 ps at SS on 16
             synchronizer inputs of static settings; shift fails (hold
             -414 ps, setup -164 ps, output hold -292 ps)
-mutants     20 of 30 (66.7%), control 70% (open)
+mutants     20 of 30 (66.7%), control 70% (open); 24 of 30 with the
+            bench of 22c5bb2 (``runs/bench_and_mutants.rst``)
 gatesim     failed from random starts and all ones: two RTL checks at the
             top (deskew bank, generator hop) fired at time 0, before
-            reset had acted. Both now start once reset has been seen, and
-            the partition's gate-level runs pass
+            reset had acted. Both now start once reset has been seen
+            (a1922eb), and the partition's 18 gate-level runs pass
 record      no runs/signoff.csv row yet
 =========== ===============================================================
 

@@ -42,8 +42,8 @@ are listed in `signoff/pending`.
 | Hold buffers | under 8% of cell area | 5.6% partition; 9.7% top after global route (open) | `make report-cells` |
 | SLVT share | 35% or less | 6.4% partition, 5.9% top | `make report-cells` |
 | Utilization of partitions | 60% | 68.3% after routing (open) | `make report-cells` |
-| Coverage | 90% of lines and branches | partition 96.7% and 94.6% | sign-off coverage, both levels pass |
-| Mutants caught | 85% of 30, 70% of 20 | top met; partition 66.7% (open) and control met | sign-off mutants |
+| Coverage | 90% of lines and branches | top 98.7% and 98.0%, partition 97.7% and 96.8% | sign-off coverage, bench of 22c5bb2 |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% and 75% (met); partition 80% (open) and 75% | sign-off mutants, bench of 22c5bb2 |
 | Scan shift | every chain flushes | partition's 2 chains pass; top not run | `make scan-shift` |
 | Four-state reset | no control output unknown | partition final netlist and top synthesized netlist pass | `make four-state` |
 | Top layout and flat timing | sign-off at every mode | not run: detailed route of the top unfinished | |
