@@ -164,9 +164,10 @@ top's hold buffers are 9.71% of its 6,856 um2 of cells (limit 8%), SLVT
 5.9%, and global route has no overflow. Detailed route had not ended when
 this pass closed (16,943, 2,948 and 2,405 violations after the first three
 iterations, 20 to 30 minutes each on 6 threads), so the top has no final
-database, GDS, layout sign-off or flat timing. Its M2 to M4 carry most of
-the wire, as in the partition, and the next pass raises their global-route
-adjustments so that more of it goes to M5 to M7. Its function checks pass: lock, design, bench, coverage and
+database, GDS, layout sign-off or flat timing. Global route used M3 most (44%),
+then M5 (35%), M2 (32%) and M7 (25%). Where the router's violations lie was
+not analysed in this pass; the strip east of the partitions holds the
+top's cells at 71% of its rows. Its function checks pass: lock, design, bench, coverage and
 mutants.
 
 Not run in this pass: the top's layout sign-off, flat timing across the
