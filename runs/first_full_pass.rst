@@ -106,8 +106,14 @@ gatesim     failed from random starts and all ones: two RTL checks at the
             top (deskew bank, generator hop) fired at time 0, before
             reset had acted. Both now start once reset has been seen
             (a1922eb), and the partition's 18 gate-level runs pass
-record      no runs/signoff.csv row yet
+record      no runs/signoff.csv row in the first run
 =========== ===============================================================
+
+A second whole run on the same database, with ``--record``, passed 24
+checks, left slack and mutants open on their pending rows, and wrote the
+partition's figures to ``runs/signoff.csv`` (written by ``signoff run
+--record``). Its record check failed only on the pending row for the
+missing record, which is now removed.
 
 The shift misses come from two gaps. Hold is repaired with the flow's func
 constraints only, so the paths that shift times and func does not, such as

@@ -21,7 +21,8 @@ The placed top is in `runs/images/pcs_tgc_placed.png`.
 
 ## Status
 
-The partition is routed to GDS and has had a whole `signoff run`. The top is
+The partition is routed to GDS and has had whole `signoff run`s: 24
+checks pass, and slack (loopback and shift) and mutants are open. The top is
 placed, has its clock trees and hold repair and is routed globally. It is
 **not signed off** at either level. Layout figures come from a build of
 commit 670fa77 (the RTL of 1f8a9e4), with the top's detailed-placement
