@@ -36,7 +36,10 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
 # receive datapath's reset synchronizer, are timed as synchronous. A
 # synchronizer takes its input, or the release of its clear, on whichever
 # edge comes first, so these paths keep their setup check and have no hold
-# or removal check.
+# or removal check. The static settings' first stages (am_spacing_meta and
+# the receive side's sync_bit copies of the settings) are synchronizer
+# inputs like the others.
 set_false_path -hold -to [get_pins {u_fifo.u_request_sync.stage1*/D u_fifo.g_code_sync*.u_read_code_sync.stage1*/D
-  u_rx_registers.g_clear_sync*.u_clear_sync.stage1*/D}]
+  u_rx_registers.g_clear_sync*.u_clear_sync.stage1*/D u_rx_registers.am_spacing_meta*/D
+  u_rx_registers.u_*_sync.stage1*/D}]
 set_false_path -hold -from [get_cells {datapath_hold*}] -to [get_pins {u_rx_datapath_reset_sync.*/RESETN}]

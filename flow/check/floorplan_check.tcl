@@ -84,6 +84,11 @@ proc check_level { level db_path map_path } {
     }
   }
   set used [expr { $cell_area / $row_area }]
+  # A fixed outline is sized for the routed cells: setup.tcl then gives the
+  # share that the synthesized cells take of it at placement.
+  if { [info exists placed_utilization] } {
+    set utilization $placed_utilization
+  }
   set low [expr { $utilization - 0.02 }]
   set high [expr { $utilization + 0.06 }]
   result $level utilization [expr { $used >= $low && $used <= $high }] \

@@ -61,17 +61,14 @@ puts "[dict size $mux_cells] clock mux cells at the centre"
 # BRANCHES TAKEN OFF THE TREE
 # The mux's tx_clk inputs leave the tree, so that the tree builder does not
 # delay them to the registers' insertion: in loopback the receive tree must
-# start early, as it does from rx_clk. The forwarded clock's inverter leaves
-# it too and is hung on the tx_data registers' leaf after the tree, so
-# tx_clk_out keeps the insertion of the word it frames.
-set mux_pins {}
+# start early, as it does from rx_clk. That is the glitch-free mux's input
+# and the scan mux's, through which scan_mode hands the receive tree to
+# tx_clk in shift. Left on the tree, the scan mux's input got nine delay
+# buffers and put the receive registers 350 ps after the transmit
+# registers in shift. The forwarded clock's inverter leaves the tree too
+# and is hung on the tx_data registers' leaf after the tree, so tx_clk_out
+# keeps the insertion of the word it frames.
 set forward_pin ""
-foreach iterm [[$block findNet tx_clk] getITerms] {
-  set inst [$iterm getInst]
-  if { [dict exists $mux_cells [$inst getName]] && ![string match u_clock_mux.* [$inst getName]] } {
-    lappend mux_pins [$inst getName]/[[$iterm getMTerm] getName]
-  }
-}
 set net [[$block findBTerm tx_clk_out] getNet]
 while { $forward_pin eq "" } {
   set inst [net_driver $net]
@@ -80,6 +77,18 @@ while { $forward_pin eq "" } {
     set forward_pin [$inst getName]/[[$input getMTerm] getName]
   }
   set net [$input getNet]
+}
+set mux_pins {}
+foreach iterm [[$block findNet tx_clk] getITerms] {
+  set inst [$iterm getInst]
+  set pin [$inst getName]/[[$iterm getMTerm] getName]
+  if { [$iterm isInputSignal] && ![regexp {^(DFF|SDF|ICG|DLL)} [[$inst getMaster] getName]]
+       && $pin ne $forward_pin } {
+    lappend mux_pins $pin
+  }
+}
+if { [llength $mux_pins] != 2 } {
+  error "expected the glitch-free mux's and the scan mux's tx_clk inputs, found: $mux_pins"
 }
 foreach pin [list {*}$mux_pins $forward_pin] {
   disconnect_pin tx_clk [get_pins $pin]

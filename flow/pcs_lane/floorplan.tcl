@@ -1,6 +1,7 @@
 # OUTLINE
 # The core holds the synthesized cells at the set utilization, each flop at
-# the area of its scan twin, which replaces it at scan insertion. The
+# the area of its scan twin, which replaces it at scan insertion, unless
+# setup.tcl fixes core_size, as it does for the frozen outline. The
 # partition is three times as long east to west as it is high, so its short
 # edge faces the PHY.
 set block [ord::get_db_block]
@@ -15,9 +16,17 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr { $cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) }]
 }
-set core_height [expr { sqrt($cell_area / $utilization / $aspect_ratio) }]
-set core_height [expr { ceil($core_height / $row_height) * $row_height }]
-set core_width [expr { ceil($core_height * $aspect_ratio / $site_width) * $site_width }]
+if { [info exists core_size] } {
+  lassign $core_size core_width core_height
+} else {
+  set core_height [expr { sqrt($cell_area / $utilization / $aspect_ratio) }]
+  set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+  set core_width [expr { ceil($core_height * $aspect_ratio / $site_width) * $site_width }]
+}
+if { abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6
+     || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6 } {
+  error "core $core_width x $core_height um is not on the row and site grid"
+}
 set margin [expr { 4 * $row_height }]
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]

@@ -13,6 +13,15 @@ set kept_modules {clock_mux_scan clock_invert reset_sync lane_clock_mux}
 # FLOORPLAN
 set utilization 0.60
 set aspect_ratio 3.0                    ;# east-west length over north-south height
+# The frozen outline (README, RTL freeze): 60% of the routed cell area of
+# the first full pass (3,362 um2), at 1:3. Sized from the synthesized cells
+# instead, the core ended at 68.3%, since the tree, scan and hold repair
+# came after it.
+set core_size {129.708 43.2}
+# The synthesized cells, each flop at its scan twin's area (2,949 um2 at
+# a1922eb), take 52.6% of that core at placement. The floorplan check holds
+# placement to this share; the 60% is checked after routing.
+set placed_utilization 0.53
 set pin_map flow/pins/pcs_lane.csv
 set min_routing_layer M2
 set max_routing_layer M6
