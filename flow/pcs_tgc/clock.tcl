@@ -75,3 +75,82 @@ dict for {pin original} $bank_pins {
 
 # DIVIDER HUNG BACK
 [$divider findITerm CLK] connect $divider_clock
+
+# PARTITION CLOCK PINS
+# The tree builder hangs the partitions' clock pins on a macro tree, whose
+# leaves drove up to four pins over 118 um (247 ps of slew at a pin at SS).
+# Each pin gets a buffer of its own beside it.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "pcs_lane" } {
+    continue
+  }
+  foreach pin {core_clk tx_clk} {
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $partition_pin_buffer -net [[$iterm getNet] getName] \
+      -load_pins [get_pins [$inst getName]/$pin] \
+      -location [list [expr { $x / 1000.0 + 2.5 }] [expr { $y / 1000.0 }]] \
+      -buffer_name [$inst getName]_${pin}_pin_buffer -net_name [$inst getName]_${pin}_pin
+    lappend partition_pins [$inst getName]/$pin
+  }
+}
+detailed_placement
+
+# CORE ROOT DELAY
+# tx_clk starts behind the divider and the gate, and its partition tree
+# (with the loopback root delay) is longer than core_clk's east end. The
+# core_clk tree, all but the divider, is delayed at its root by buffers
+# until its sinks' mean at SS meets the tx_clk sinks' mean. A partition's
+# sinks count at its pin plus the partition's own insertion (setup.tcl).
+set_propagated_clock [all_clocks]
+proc mean_arrival { pins { offset 0.0 } } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] + $offset }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+proc clock_sinks { clock } {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+proc core_tx_gap { } {
+  global partition_pins lane_insertion
+  estimate_parasitics -placement
+  set core_pins [get_pins [lsearch -all -inline $partition_pins */core_clk]]
+  set tx_pins [get_pins [lsearch -all -inline $partition_pins */tx_clk]]
+  set core_regs [clock_sinks core_clk]
+  set core [expr { ([mean_arrival $core_pins [dict get $lane_insertion core_clk]] + [mean_arrival $core_regs]) / 2.0 }]
+  set tx [mean_arrival $tx_pins [dict get $lane_insertion tx_clk]]
+  set late 0.0
+  foreach pin $core_regs {
+    set late [expr { max($late, [get_property $pin arrival_max_rise]) }]
+  }
+  puts [format "core_clk sinks' mean %.1f ps (latest top register %.1f), tx_clk sinks' mean %.1f ps" $core $late $tx]
+  return [list [expr { $tx - $core }] $late]
+}
+set root_inst [lindex [lmap iterm [$divider_clock getITerms] \
+  {expr { [$iterm isInputSignal] && [$iterm getInst] ne $divider ? [$iterm getInst] : [continue] }}] 0]
+set root_box [$root_inst getBBox]
+lassign [core_tx_gap] gap late
+set count 0
+set step 30.0
+while { $gap > $step / 2 && $late + $step <= $core_latest_limit && $count < 12 } {
+  set loads [lmap iterm [$divider_clock getITerms] \
+    {expr { [$iterm isInputSignal] && [$iterm getInst] ne $divider ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}]
+  insert_buffer -buffer_cell $core_root_delay_master -net [$divider_clock getName] -load_pins [get_pins $loads] \
+    -location [list [expr { [$root_box xMin] / 1000.0 }] [expr { [$root_box yMin] / 1000.0 - 1.0 - $count }]] \
+    -buffer_name core_clk_delay$count -net_name core_clk_delayed$count
+  incr count
+  detailed_placement
+  set before $late
+  lassign [core_tx_gap] gap late
+  set step [expr { $late - $before }]
+}
+puts "core_clk root delayed by $count $core_root_delay_master cells"

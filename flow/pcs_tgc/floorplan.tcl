@@ -128,7 +128,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts need 45 nm of spacing, more than pdngen's default array gives
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-define_pdn_grid -name partitions -macro -cells pcs_lane
+# The top's M5 and M6 straps stop a halo short of each partition. Run up to
+# its edge, an M6 strap lay on the track of each partition pin at its height
+# and 0.1 um from it, and the router could reach those pins only through
+# the strap (thousands of shorts with VDD and VSS at the east edges).
+define_pdn_grid -name partitions -macro -cells pcs_lane -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name banks -macro -cells $bank_master -halo [list $macro_halo $macro_halo]
