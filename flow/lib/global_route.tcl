@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 read_views {SS FF} 1
-read_db $out/5_hold.odb
+read_db $out/$::env(GRT_INPUT)
 read_constraints
 set_wire_estimates
 set_dont_use $dont_use
