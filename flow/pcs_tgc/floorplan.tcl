@@ -128,11 +128,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts need 45 nm of spacing, more than pdngen's default array gives
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# The top's M5 and M6 straps stop a halo short of each partition. Run up to
-# its edge, an M6 strap lay on the track of each partition pin at its height
-# and 0.1 um from it, and the router could reach those pins only through
-# the strap (thousands of shorts with VDD and VSS at the east edges).
-define_pdn_grid -name partitions -macro -cells pcs_lane -halo [list $macro_halo $macro_halo]
+# The top's M5 and M6 straps stop a halo short of each partition's east
+# edge. Run up to it, an M6 strap lay on the track of each partition pin at
+# its height and 0.1 um from it, and the router could reach those pins only
+# through the strap (thousands of shorts with VDD and VSS at the east
+# edges). A halo on every side left the strip's rails unconnected
+# (PSM-0069), so the halo is on the east side alone (left, bottom, right,
+# top).
+define_pdn_grid -name partitions -macro -cells pcs_lane -halo [list 0 0 $macro_halo 0]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name banks -macro -cells $bank_master -halo [list $macro_halo $macro_halo]
