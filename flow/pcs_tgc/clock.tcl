@@ -55,12 +55,19 @@ clock_tree_synthesis \
   -apply_ndr half
 
 # BANK CLOCK PINS HUNG BACK
-# Each bank pin joins the net one level above the leaf of the register that
-# writes its data, so the bank is clocked about one tree buffer ahead of
-# the flops around it. That pays the bank's 50 ps of input hold without
-# hold buffers.
+# Each bank pin is driven by a buffer of its own beside it, fed from the
+# net two levels above the leaf of the register that writes its data, so
+# the bank is clocked about one tree buffer ahead of the flops around it.
+# That pays most of the bank's 50 ps of input hold without hold buffers.
+# Hung straight on the net one level above the leaf, the pin sat at the end
+# of a long wire and was clocked 75 ps after the flops at FF.
+set bank_pin_buffer BUFx12f_ASAP7_75t_L
+proc clock_input { inst } {
+  lindex [lmap iterm [$inst getITerms] \
+    {expr { [$iterm isInputSignal] && [$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue] }}] 0
+}
 dict for {pin original} $bank_pins {
-  lassign [split $pin /] name
+  lassign [split $pin /] name pin_name
   set bank [$block findInst $name]
   set inst [net_driver [[$bank findITerm {wdata_in[0]}] getNet]]
   while { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
@@ -68,9 +75,13 @@ dict for {pin original} $bank_pins {
       {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0] getNet]]
   }
   set leaf_driver [net_driver [[$inst findITerm CLK] getNet]]
-  set upper [[lindex [lmap iterm [$leaf_driver getITerms] \
-    {expr { [$iterm isInputSignal] && [$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue] }}] 0] getNet]
-  connect_pin [$upper getName] [get_pins $pin]
+  set upper [net_driver [[clock_input $leaf_driver] getNet]]
+  set net [[clock_input $upper] getNet]
+  connect_pin [$net getName] [get_pins $pin]
+  lassign [[$bank findITerm $pin_name] getAvgXY] found x y
+  insert_buffer -buffer_cell $bank_pin_buffer -net [$net getName] -load_pins [get_pins $pin] \
+    -location [list [expr { $x / 1000.0 - 3.0 }] [expr { $y / 1000.0 }]] \
+    -buffer_name [regsub -all {[.]} $name _]_${pin_name}_buffer -net_name [regsub -all {[.]} $name _]_${pin_name}
 }
 
 # DIVIDER HUNG BACK
