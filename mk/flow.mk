@@ -31,7 +31,7 @@ flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/cloc
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
 .PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
-.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route final gds,$(design)-$(stage))) pcs_lane-hold-shift
+.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route final gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
 
 flow: flow-lane flow-tgc
 flow-lane: pcs_lane-gds pcs_lane-model pcs_lane-image pcs_lane-loopback
@@ -112,22 +112,19 @@ pcs_lane-hold pcs_tgc-hold: %-hold: %-repair
 	  $(call openroad_stage,$*,flow/lib/hold.tcl)
 	@grep -E 'hold repair added|^worst slack' $(FLOW_OUT)/$*/5_hold.log
 
-# The partition's hold is repaired in shift too, in a session of its own
-pcs_lane-hold-shift: pcs_lane-hold
-	@$(STAGE) $(FLOW_OUT)/pcs_lane/5_hold_shift.odb $(FLOW_OUT)/pcs_lane/5_hold_shift.log \
-	  flow/lib/hold_modes.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
-	  $(FLOW_OUT)/pcs_lane/5_hold.odb -- \
-	  $(call openroad_stage,pcs_lane,flow/lib/hold_modes.tcl,HOLD_INPUT=5_hold.odb HOLD_OUTPUT=5_hold_shift.odb HOLD_MODE_SDC=constraints/pcs_lane/shift.sdc)
-	@grep -E 'hold repair in|^worst slack' $(FLOW_OUT)/pcs_lane/5_hold_shift.log
+# Hold is repaired in shift too, in a session of its own
+pcs_lane-hold-shift pcs_tgc-hold-shift: %-hold-shift: %-hold
+	@$(STAGE) $(FLOW_OUT)/$*/5_hold_shift.odb $(FLOW_OUT)/$*/5_hold_shift.log \
+	  flow/lib/hold_modes.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/5_hold.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
+	  $(call openroad_stage,$*,flow/lib/hold_modes.tcl,HOLD_INPUT=5_hold.odb HOLD_OUTPUT=5_hold_shift.odb HOLD_MODE_SDC=constraints/$*/shift.sdc)
+	@grep -E 'hold repair in|^worst slack' $(FLOW_OUT)/$*/5_hold_shift.log
 
-GRT_INPUT_pcs_lane := 5_hold_shift.odb
-GRT_INPUT_pcs_tgc := 5_hold.odb
-pcs_lane-grt: pcs_lane-hold-shift
-pcs_lane-grt pcs_tgc-grt: %-grt: %-hold
+pcs_lane-grt pcs_tgc-grt: %-grt: %-hold-shift
 	@$(STAGE) $(FLOW_OUT)/$*/6_grt.odb $(FLOW_OUT)/$*/6_grt.log \
 	  flow/lib/global_route.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/$(GRT_INPUT_$*) $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
-	  $(call openroad_stage,$*,flow/lib/global_route.tcl,GRT_INPUT=$(GRT_INPUT_$*))
+	  $(FLOW_OUT)/$*/5_hold_shift.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
+	  $(call openroad_stage,$*,flow/lib/global_route.tcl,GRT_INPUT=5_hold_shift.odb)
 	@grep -E 'overflow|^worst slack' $(FLOW_OUT)/$*/6_grt.log | tail -n 3
 
 pcs_lane-route pcs_tgc-route: %-route: %-grt
