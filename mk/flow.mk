@@ -105,26 +105,32 @@ pcs_lane-repair pcs_tgc-repair: %-repair: %-cts
 	  $(call openroad_stage,$*,flow/lib/repair.tcl)
 	@cat $(FLOW_OUT)/$*/5_repair_slack.rpt
 
+# From hold repair on, the top reads the routed partition's views, whose
+# inputs already carry the partition's own hold repair. Against the views
+# from the partition's tree, the top repaired hold at the partition pins
+# that the partition repairs inside (a scan_in hold time of 124 ps at FF).
+pcs_tgc-hold: pcs_lane-model
+final_views = $(if $(filter pcs_tgc,$(1)),LANE_VIEWS=$(FLOW_OUT)/pcs_lane)
 pcs_lane-hold pcs_tgc-hold: %-hold: %-repair
 	@$(STAGE) $(FLOW_OUT)/$*/5_hold.odb $(FLOW_OUT)/$*/5_hold.log \
 	  flow/lib/hold.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/5_repair.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
-	  $(call openroad_stage,$*,flow/lib/hold.tcl)
+	  $(FLOW_OUT)/$*/5_repair.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call openroad_stage,$*,flow/lib/hold.tcl,$(call final_views,$*))
 	@grep -E 'hold repair added|^worst slack' $(FLOW_OUT)/$*/5_hold.log
 
 # Hold is repaired in shift too, in a session of its own
 pcs_lane-hold-shift pcs_tgc-hold-shift: %-hold-shift: %-hold
 	@$(STAGE) $(FLOW_OUT)/$*/5_hold_shift.odb $(FLOW_OUT)/$*/5_hold_shift.log \
 	  flow/lib/hold_modes.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/5_hold.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
-	  $(call openroad_stage,$*,flow/lib/hold_modes.tcl,HOLD_INPUT=5_hold.odb HOLD_OUTPUT=5_hold_shift.odb HOLD_MODE_SDC=constraints/$*/shift.sdc)
+	  $(FLOW_OUT)/$*/5_hold.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call openroad_stage,$*,flow/lib/hold_modes.tcl,HOLD_INPUT=5_hold.odb HOLD_OUTPUT=5_hold_shift.odb HOLD_MODE_SDC=constraints/$*/shift.sdc $(call final_views,$*))
 	@grep -E 'hold repair in|^worst slack' $(FLOW_OUT)/$*/5_hold_shift.log
 
 pcs_lane-grt pcs_tgc-grt: %-grt: %-hold-shift
 	@$(STAGE) $(FLOW_OUT)/$*/6_grt.odb $(FLOW_OUT)/$*/6_grt.log \
 	  flow/lib/global_route.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/5_hold_shift.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
-	  $(call openroad_stage,$*,flow/lib/global_route.tcl,GRT_INPUT=5_hold_shift.odb)
+	  $(FLOW_OUT)/$*/5_hold_shift.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call openroad_stage,$*,flow/lib/global_route.tcl,GRT_INPUT=5_hold_shift.odb $(call final_views,$*))
 	@grep -E 'overflow|^worst slack' $(FLOW_OUT)/$*/6_grt.log | tail -n 3
 
 pcs_lane-route pcs_tgc-route: %-route: %-grt
