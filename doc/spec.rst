@@ -744,10 +744,23 @@ rx_clk   partition mux and RX tree to RX sinks                  100 to 140
   pin, so that the RX sinks in loopback land with the TX sinks. This puts
   the TX sinks at about 190 to 260 ps from the pin, above the 150 to 200 ps
   of the table, and the top's tx_clk tree is balanced to that.
+- The partition's tx_clk inputs of the glitch-free mux and of the scan mux
+  leave the TX tree and take a branch buffer of their own, so that the RX
+  tree starts early in loopback and in shift alike.
 - The macro clock pins are taken off the macro tree and hung on the register
   tree, about 50 ps ahead of the flops around them at SS (about 25 ps at FF).
-  This pays most of the macros' 50 ps of hold without buffers. Their read data
-  arrives 50 ps earlier too, which helps the read path.
+  Each pin has a buffer of its own beside it, fed from the net two levels
+  above the leaf of the register that writes the bank's data. This pays most
+  of the macros' 50 ps of hold without buffers. Their read data arrives
+  earlier too, which helps the read path.
+- Each partition clock pin at the top has a buffer of its own beside it. The
+  tree builder's macro tree drove up to four partition pins from one buffer,
+  with 247 ps of slew at a pin at SS.
+- The top's core_clk tree, all of it but the divider, is delayed at its root
+  by a chain of BUFx4 cells. The flow adds one at a time until the mean of
+  the core_clk sinks (the top's registers, and each partition pin plus the
+  partition's own mean insertion) meets the mean of the tx_clk sinks at SS,
+  or until a further cell would take the latest top register past 575 ps.
 - The forwarded clock leaves from the same leaf branch as the tx_data
   registers, through the inverter and buffers (see TX below).
 
