@@ -1,5 +1,8 @@
 include = "signoff/pcs_tgc.limits.toml"
 design = "design.json"
+# The top flattens eight partitions with its own 47,000 cells: every tool's
+# time-out is tripled.
+patience = 3
 
 # The flow's output folder, and the partition's timing views in it. CI
 # points lane_views at a folder without views for its early run.
