@@ -79,9 +79,11 @@ Findings
      - markers (loopback entered and left with rx_clk stopped, and in
        mid-traffic). Insertion and skew script in func and loopback,
        partition sign-off in loopback
-     - bench passes. Partition: tx_clk skew in loopback 63 ps (limit 80)
-       and rx_clk insertion 312 ps (limit 350), loopback setup met, hold
-       open on synchronizer inputs. Across the hierarchy not run yet
+     - bench passes. Partition (cd331bb): tx_clk skew in loopback 69 ps
+       (limit 80), rx_clk insertion 316 ps (limit 350), loopback setup
+       and hold met at SS, TT and FF. Flat across the hierarchy (d7e04f8),
+       loopback at SS: tx_clk insertion 656 ps (limit 715), skew inside
+       four partitions 81 to 82 ps (limit 80, open)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -131,7 +133,9 @@ Findings
      - partition chains begin and end on tx_clk and core_clk flops at the
        east edge and flush in the scan shift run; the entry into the
        receive domain is the falling-edge capture register, with no latch.
-       Top shift sign-off not run yet
+       Top shift sign-off run (d7e04f8): the top's 20 chains flush on the
+       final database; shift hold -334 ps on hclk into core_clk paths
+       (open)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -139,9 +143,11 @@ Findings
      - Macro clock pins hung on the register tree about 50 ps ahead of
        their flops.
      - hold at FF on macro inputs in top sign-off, hold-buffer script
-     - the bank clock pins are hung one level above the register leaf. The
-       top's hold buffers are 9.7% of its cells at global route, above the
-       8%; top sign-off not run yet
+     - each bank clock pin has a buffer beside it, fed from two levels
+       above the register leaf (bank inputs' hold at the tree -99 ps
+       before, -31 ps after). The top's hold buffers are 7.87% of its
+       cells at global route; in the top's sign-off (d7e04f8) no bank
+       input misses hold
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

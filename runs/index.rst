@@ -21,6 +21,14 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-20 670fa77  pcs_tgc     synthesis --      --      --       --     --        38,032 cells
 2026-12-20 7321115  pcs_tgc     repair    -209.9  see run -261     --     --        --
 2026-12-20 7bd4dfe  pcs_tgc     global    --      --      -261     0      --        6,856
+2026-12-20 cd331bb  pcs_lane    floorplan --      --      --       --     --        53.6% of rows placed
+2026-12-20 cd331bb  pcs_lane    repair    +155.4  0       +14.5    --     --        3,424 after hold
+2026-12-20 cd331bb  pcs_lane    route     +63.7   0       see run  0      0         3,426
+2026-12-20 cd331bb  pcs_lane    sign-off  -14.3   -22.8   +11.8    0      0         3,405
+2026-12-20 cd331bb  pcs_tgc     repair    +97.2   0       -26.2    --     --        --
+2026-12-20 d7e04f8  pcs_tgc     global    +7.8    0       -40.3    0      --        6,709
+2026-12-20 d7e04f8  pcs_tgc     route     -68.0   -277.9  see run  0      0         --
+2026-12-20 d7e04f8  pcs_tgc     sign-off  -68.0   -277.9  -25.6    0      0         6,619
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -35,3 +43,6 @@ Records
   netlists, and the partition's first scan flush.
 - ``first_full_pass.rst``: both levels to GDS with scan, clock trees, hold
   repair and routing, and the first whole sign-off runs.
+- ``second_full_pass.rst``: the partition at its frozen outline, hold in
+  shift, the top's clock tree and power grid fixes, the top's first
+  detailed route, GDS and whole sign-off run, and flat timing.

@@ -13,50 +13,66 @@ The top level, `pcs_tgc`, holds the generators, deskew memories (eight
 copies of one hardened lane partition, `pcs_lane` (`u_lane0` to `u_lane7`),
 handle the PHY lanes.
 
-<img src="runs/images/pcs_lane_routed.png" width="720" alt="pcs_lane routed">
+<img src="runs/images/pcs_tgc_routed.png" width="360" alt="pcs_tgc routed">
 
-Routed partition, its cells coloured by unit, PHY pins on the west edge and
-the core pins on the east edge, from the run in `runs/first_full_pass.rst`.
-The placed top is in `runs/images/pcs_tgc_placed.png`.
+Routed top, from the run in `runs/second_full_pass.rst`: the eight
+partitions on the west, the top's cells coloured by port in the strip east
+of them, and the two bank stacks at the east edge. The routed partition is
+in `runs/images/pcs_lane_routed.png` and the top's GDS in
+`runs/images/pcs_tgc_gds.png`.
 
 ## Status
 
-The partition is routed to GDS and has had whole `signoff run`s: 24
-checks pass, and slack (loopback and shift) and mutants are open. The top is
-placed, has its clock trees and hold repair and is routed globally. It is
-**not signed off** at either level. Layout figures come from a build of
-commit 670fa77 (the RTL of 1f8a9e4), with the top's detailed-placement
-script of 7321115, as `runs/first_full_pass.rst` records. Items that fail
-are listed in `signoff/pending`.
+Both levels are routed to GDS and have had whole `signoff run`s. Neither is
+**signed off**. The partition's run is `SIGNOFF OPEN`: 25 checks pass, and
+slack and mutants are open. The top's run passes 24 checks, among them DRC,
+LVS, routing, power, clocks, bench, coverage and mutants, and fails slack,
+electrical, IR drop, gate-level simulation and levels. Layout figures come
+from a build of commit cd331bb (the partition, and the top through its
+tree) and d7e04f8 (the top from hold repair on), with the RTL of a1922eb,
+as `runs/second_full_pass.rst` records. Items that fail are listed in
+`signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, lower port | 103.1 Gb/s or more | 103.134 Gb/s | bench `workload`, sign-off bench at both levels |
 | Transmit latency | 16 core cycles or less, equal on a port's 20 lanes | 5, equal on all 40 lanes | `make report-latency` |
-| Partition setup and hold, func, SS/TT/FF | no negative slack | setup +40.2 ps (SS), hold +12.6 ps (FF) | partition sign-off |
-| Partition loopback and shift | no negative slack | loopback hold -58 ps, shift -414 ps hold, -164 ps setup (open) | partition sign-off |
-| Partition DRC, LVS, routing, IR drop | clean, 0.8% | 0 DRC, LVS and routing pass, 0.10% | partition sign-off |
-| Partition power at the workload | reported | 5.99 mW | partition sign-off |
-| Insertion delay, partition | 350 ps rx_clk | 312 ps rx_clk, 250 ps tx_clk, 135 ps core_clk | `make report-clocks` (partition) |
-| Skew in a partition | 80 ps | 63 ps rx_clk, 27 ps tx_clk, 8 ps core_clk, 63 ps tx_clk in loopback | `make report-clocks` (partition) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | not measured: no final top | |
-| Hold buffers | under 8% of cell area | 5.6% partition; 9.7% top after global route (open) | `make report-cells` |
-| SLVT share | 35% or less | 6.4% partition, 5.9% top | `make report-cells` |
-| Utilization of partitions | 60% | 68.3% after routing (open) | `make report-cells` |
-| Coverage | 90% of lines and branches | top 98.7% and 98.0%, partition 97.7% and 96.8% | sign-off coverage, bench of 22c5bb2 |
-| Mutants caught | 85% of 30, 70% of 20 | top 90% and 75% (met); partition 80% (open) and 75% | sign-off mutants, bench of 22c5bb2 |
-| Scan shift | every chain flushes | partition's 2 chains pass; top not run | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist and top synthesized netlist pass | `make four-state` |
-| Top layout and flat timing | sign-off at every mode | not run: detailed route of the top unfinished | |
+| Partition setup and hold, func, SS/TT/FF | no negative slack | setup -14.3 ps at SS (5 endpoints, open), +45.6 ps TT, +62.4 ps FF; hold +11.8 ps (FF) | partition sign-off |
+| Partition loopback and shift | no negative slack | loopback met (setup +14.7 ps SS); shift hold met, shift setup -162.7 ps, output setup -147.4 ps, output hold -20.9 ps (open) | partition sign-off |
+| Partition DRC, LVS, routing, IR drop | clean, 0.8% | 0 DRC, LVS and routing pass, 0.093% | partition sign-off |
+| Partition power at the workload | reported | 6.15 mW | partition sign-off |
+| Top setup and hold, func and loopback | no negative slack | setup -68.0 ps at SS (9 endpoints), hold -25.6 ps (2 endpoints) (open) | top sign-off |
+| Top shift | no negative slack | hold -334 ps at SS (45 endpoints), output hold -32.9 ps (open) | top sign-off |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | 0 DRC, LVS and routing pass, 1.21% (open) | top sign-off |
+| Top power at the workload | reported | 95.8 mW (69.7 mW in the banks) | top sign-off |
+| Top electrical | no slew over the limits, a buffer at each port | 131 slew misses at SS, 848 ports wired straight to a partition (open) | top sign-off |
+| Gate-level simulation | every run passes | partition 18 of 18; top 0 of 18 on a partition RTL check at time 0 (open) | sign-off gatesim |
+| Insertion delay, partition | 350 ps rx_clk | 316 ps rx_clk, 254 ps tx_clk, 137 ps core_clk | `make report-clocks` (partition) |
+| Skew in a partition | 80 ps | 70 ps rx_clk, 25 ps tx_clk, 9 ps core_clk, 69 ps tx_clk in loopback | `make report-clocks` (partition) |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 625 ps (open), tx_clk 655 ps, rx_clk 319 ps | `make report-clocks` (flat, func, SS) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | core_clk 169 ps, tx_clk 125 ps, between them 199 ps (open) | `make report-clocks` (flat, func, SS) |
+| Flat timing | no negative slack | func setup -72.4 ps, hold -79.7 ps at SS (open) | `make report-flat` |
+| Hold buffers | under 8% of cell area | 6.6% partition; top in `runs/second_full_pass.rst` | `make report-cells` |
+| SLVT share | 35% or less | 6.5% partition, 4.9% top at global route | `make report-cells` |
+| Utilization | 60% | partition 61.1% after routing; top strip in `runs/second_full_pass.rst` | `make report-cells` |
+| Coverage | 90% of lines and branches | top 98.7% and 98.0%, partition 97.7% and 96.8% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% and 75% (met); partition 80% (open) and 75% | sign-off mutants |
+| Scan shift | every chain flushes | partition's 2 chains and the top's 20 pass on the final databases | `make scan-shift` |
+| Four-state reset | no control output unknown | partition final netlist passes; top final netlist fails, scan_out[19:16] unknown after reset (open) | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
-levels, the partition through routing, GDS and a whole sign-off run, and the
-top's function sign-off (lock, design, bench, coverage and mutants pass).
+levels, both levels through routing, GDS and whole sign-off runs, the
+partition at its frozen outline, hold in loopback and shift in the
+partition, DRC, LVS and routing at both levels, and the top's function
+sign-off (lock, design, bench, coverage and mutants pass).
 
-Open: the top's detailed route, GDS and layout sign-off, flat timing across
-the hierarchy, hold repair in loopback and shift, the partition's outline,
-and the partition's surviving mutants.
+Open: setup at both levels (the partition's loopback data path, the top's
+read acknowledge), the top's hold in shift, the core_clk tree across the
+hierarchy (the partitions' core_clk pins sit about 100 ps after the top's
+registers), the top's slew and port buffers, its IR drop, its strip
+outline, its gate-level runs, the top's scan outputs after reset, and the
+partition's surviving mutants.
 
 ## RTL freeze
 
@@ -64,8 +80,10 @@ The RTL is frozen at commit a1922eb. The last changes were the loopback
 sequencer's reset branch and the four-stage receive datapath reset
 synchronizer (1f8a9e4, from the four-state run), and the reset
 qualification of the simulation checks in the deskew bank and the
-generator, which synthesis drops (a1922eb, from the gate-level runs from
-random starts), so the netlists of 1f8a9e4 stand. From here an RTL change
+generator (a1922eb, from the gate-level runs from
+random starts). Synthesis drops those checks, but the top then mapped
+slightly differently: 38,112 cells against 38,032 from 1f8a9e4. The
+partition's netlist is unchanged (17,511 cells). From here an RTL change
 needs a reason from a report, a review or a failing test.
 
 | Level | Cell area after routing | Outline at 60% | Die |
@@ -77,7 +95,10 @@ The partition's outline grows from 123.66 x 42.66 um, since hold repair
 added 2,533 buffers after the core had been sized. The top's strip is
 sized as `flow/pcs_tgc/floorplan.tcl` sizes it, from the top's cell area at
 60% plus the bank stacks with their halos, over a core height of 392.31 um.
-Neither outline has been built yet.
+The partition has been built at its outline since 2d37ec4 (61.1% after
+routing). The top's floorplan still sizes its strip from the synthesized
+cells (32.02 um, die 168.156 x 394.47 um), so the outline above is not built
+yet.
 
 ## Tools
 
