@@ -1,14 +1,14 @@
 source flow/lib/common.tcl
 
 # HOLD IN THE TEST MODES
-# Hold is repaired first in func (hold.tcl). The partition's shift mode then
-# clocks every tree from scan_clk, so paths that are crossings in func, into
-# the synchronizers' first stages and out to the ports, become timed paths
-# between the core, transmit and receive trees. The liberty of the scan
-# flops keeps an unconditional hold check on D, so those paths are repaired
-# too. Each mode in HOLD_MODES is read in a session of its own, with the
-# fast and slow corners; setup in that mode has half of the 10 ns scan
-# period to spare. Func setup is judged again at the final stage.
+# Hold is repaired first in func (hold.tcl). Shift mode then clocks every
+# tree from scan_clk, so paths that are crossings in func, into the
+# synchronizers' first stages and out to the ports, become timed paths
+# between the trees. The liberty of the scan flops keeps an unconditional
+# hold check on D, so those paths are repaired too. The mode's constraints
+# (HOLD_MODE_SDC) are read in a session of their own, with the fast and slow
+# corners; setup in shift has half of the 10 ns scan period to spare. Func
+# setup is judged again at the final stage.
 set ::clock_tree_built 1
 read_views {SS FF} 1
 read_db $out/$::env(HOLD_INPUT)
