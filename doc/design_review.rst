@@ -83,7 +83,7 @@ Findings
        (limit 80), rx_clk insertion 316 ps (limit 350), loopback setup
        and hold met at SS, TT and FF. Flat across the hierarchy (d7e04f8),
        loopback at SS: tx_clk insertion 656 ps (limit 715), skew inside
-       four partitions 81 to 82 ps (limit 80, open)
+       three partitions 80.4 to 81.6 ps (limit 80, open)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.

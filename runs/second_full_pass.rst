@@ -250,4 +250,47 @@ Flat, func, SS           core_clk insertion 624.9 ps (limit 595), skew
                          rx_clk 318 ps; skew inside each partition 9 ps
                          core_clk, 25 ps tx_clk, 71 ps rx_clk
 Flat, loopback, SS       tx_clk skew inside partitions 76 to 82 ps (limit
-                         80, four partitions over)
+                         80, three partitions over)
+======================== =================================================
+
+The flat timing, cell, latency, scan and four-state figures:
+
+======================== =================================================
+Figure                   Result
+======================== =================================================
+Flat timing              func setup -72.4 ps at SS (the cfg_ack paths),
+                         +51.2 ps at TT, +68.7 ps at FF; func hold -79.7,
+                         -77.0 and -75.6 ps at SS, TT and FF, on
+                         u_lane3/inject_done into its core_clk
+                         synchronizer; loopback alike; shift setup
+                         -143.1 ps at SS, shift hold -211.9 / -166.6 /
+                         -141.0 ps
+Hold buffers             7.87% of the top's cell area (7,246 BUFx2,
+                         528.2 of 6,709.4 um2)
+SLVT                     4.9% of the top's cells
+Utilization              69.7% of the strip's rows (band 58 to 66%)
+Transmit latency         5 core cycles, equal on a port's 20 lanes (the
+                         bench's workload log)
+Scan flush               all 20 chains pass on the top's final database
+Four-state               fails on the top's final netlist: scan_out[19:16]
+                         unknown 32 core cycles after the release, since
+                         the top's chains end on data flops without reset
+======================== =================================================
+
+The flat hold misses inside the partitions and the core_clk skew have one
+cause. The root delay balanced the mean of all core_clk sinks to tx_clk's,
+but the partitions' core_clk pins hang on the same tree level as the top's
+registers, so the partitions' core_clk registers land about 100 ps after
+the top's (flat core_clk skew 169 ps) and after their own tx_clk registers
+(inject_done, a tx_clk register, into a core_clk synchronizer). The plan
+puts the partition pins about 100 ps ahead of the top's registers. The next
+pass hangs them earlier on the root delay chain.
+
+Not done in this pass
+---------------------
+
+- No ECO on either routed database: the top's setup and slew misses, the
+  partition's loopback data path, and the port buffers are open.
+- ``make signoff`` was not run from a clean checkout; the stages ran from
+  two worktrees as recorded above.
+- The partition RTL's gearbox check fix waits for the next full rebuild.

@@ -51,10 +51,10 @@ as `runs/second_full_pass.rst` records. Items that fail are listed in
 | Skew in a partition | 80 ps | 70 ps rx_clk, 25 ps tx_clk, 9 ps core_clk, 69 ps tx_clk in loopback | `make report-clocks` (partition) |
 | Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 625 ps (open), tx_clk 655 ps, rx_clk 319 ps | `make report-clocks` (flat, func, SS) |
 | Skew across the hierarchy | 100 ps core_clk and tx_clk | core_clk 169 ps, tx_clk 125 ps, between them 199 ps (open) | `make report-clocks` (flat, func, SS) |
-| Flat timing | no negative slack | func setup -72.4 ps, hold -79.7 ps at SS (open) | `make report-flat` |
-| Hold buffers | under 8% of cell area | 6.6% partition; top in `runs/second_full_pass.rst` | `make report-cells` |
-| SLVT share | 35% or less | 6.5% partition, 4.9% top at global route | `make report-cells` |
-| Utilization | 60% | partition 61.1% after routing; top strip in `runs/second_full_pass.rst` | `make report-cells` |
+| Flat timing | no negative slack | func setup -72.4 ps at SS (met at TT and FF), hold -79.7 ps at SS, -75.6 ps at FF; shift hold -211.9 ps (open) | `make report-flat` |
+| Hold buffers | under 8% of cell area | 6.6% partition, 7.9% top | `make report-cells` |
+| SLVT share | 35% or less | 6.5% partition, 4.9% top | `make report-cells` |
+| Utilization | 60% | partition 61.1% after routing; top strip 69.7% (open) | `make report-cells` |
 | Coverage | 90% of lines and branches | top 98.7% and 98.0%, partition 97.7% and 96.8% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 75% (met); partition 80% (open) and 75% | sign-off mutants |
 | Scan shift | every chain flushes | partition's 2 chains and the top's 20 pass on the final databases | `make scan-shift` |
