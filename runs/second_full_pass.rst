@@ -3,10 +3,13 @@ Second full pass to GDS
 
 The second pass rebuilt the partition at its frozen outline and took the top
 through detailed routing, GDS and a whole sign-off run for the first time.
-The build ran from a clean worktree, first of commit cd331bb (the partition,
-and the top through its placement and tree), then of d7e04f8 (the top from
-hold repair on). Between the two only ``mk/flow.mk`` changed, for the top's
-stages. The RTL is that of the freeze, a1922eb.
+The build ran from a clean worktree, checked out at each commit as it
+landed: the partition at cd331bb, the top's floorplan and placement at
+298945a, its tree and setup repair at 2bf0636, and the rest from hold repair
+on at d7e04f8. Each later commit changed only files that the earlier stages
+do not read, and at d7e04f8 every earlier stage's hash stamp still matched,
+so d7e04f8 builds the same databases. The RTL is that of the freeze,
+a1922eb.
 
 What changed since the first pass
 ---------------------------------

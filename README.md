@@ -28,8 +28,8 @@ Both levels are routed to GDS and have had whole `signoff run`s. Neither is
 slack and mutants are open. The top's run passes 24 checks, among them DRC,
 LVS, routing, power, clocks, bench, coverage and mutants, and fails slack,
 electrical, IR drop, gate-level simulation and levels. Layout figures come
-from a build of commit cd331bb (the partition, and the top through its
-tree) and d7e04f8 (the top from hold repair on), with the RTL of a1922eb,
+from a build of commit d7e04f8 (its stages run as the commits from cd331bb
+on landed, with matching stamps), with the RTL of a1922eb,
 as `runs/second_full_pass.rst` records. Items that fail are listed in
 `signoff/pending`.
 
