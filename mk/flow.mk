@@ -69,13 +69,13 @@ pcs_lane-place: pcs_lane-floorplan
 pcs_tgc-place: pcs_tgc-floorplan pcs_lane-early-model
 pcs_lane-place pcs_tgc-place: %-place:
 	@$(STAGE) $(FLOW_OUT)/$*/3_place.odb $(FLOW_OUT)/$*/3_place.log \
-	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
+	  flow/lib/place.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/place_repair.tcl $(call sdc_files,$*) \
 	  $(FLOW_OUT)/$*/2_floorplan.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
 	  $(call openroad_stage,$*,flow/lib/place.tcl)
 
 pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 	@$(STAGE) $(FLOW_OUT)/$*/4_detail.odb $(FLOW_OUT)/$*/4_detail.log \
-	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
+	  flow/lib/detail.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/place_repair.tcl $(call sdc_files,$*) \
 	  $(FLOW_OUT)/$*/3_place.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
 	  $(call openroad_stage,$*,flow/lib/detail.tcl)
 	@cat $(FLOW_OUT)/$*/4_detail_slack.rpt

@@ -44,8 +44,19 @@ module lane_tx_gearbox (
   assign slot_word = buffer[9:0];
 
   // The schedule never leaves more than eight bits when a block arrives.
+  // The check starts once reset has been seen: from a random start, the
+  // load and the count mean nothing before it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && load) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && load) begin
       assert (half_left <= 6'd4);
     end
   end

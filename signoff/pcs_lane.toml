@@ -79,16 +79,28 @@ modes = ["func", "loopback"]
 output_ns = [0.0, 0.582]
 
 [[timing.port]]
-name = ["scan_in*", "rx_data*", "core_rst_n", "tx_rst_n", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*",
+name = ["scan_in*", "core_rst_n", "tx_rst_n", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*",
         "cfg_am_spacing*", "rxq_pop", "txq_data*", "txq_valid"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_out*", "tx_data*", "tx_clk_out", "cfg_ack", "cfg_err", "cfg_rdata*", "rxq_valid", "rxq_payload*",
+name = ["scan_out*", "tx_data*", "cfg_ack", "cfg_err", "cfg_rdata*", "rxq_valid", "rxq_payload*",
         "rxq_header_ok", "rxq_lane*", "rxq_marker", "lane_locked*", "lane_overflow"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# rx_data is captured on the falling edge and tx_clk_out leaves on it, so
+# these take half of the half period between the edges
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["tx_clk_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
 
 # CROSSINGS
 [[crossing]]

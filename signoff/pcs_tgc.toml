@@ -64,14 +64,26 @@ modes = ["func", "loopback"]
 output_ns = [0.0, 0.242]
 
 [[timing.port]]
-name = ["scan_in*", "rx_data*", "hresetn", "hsel", "haddr*", "hwrite", "htrans*", "hsize*", "hwdata*", "hready"]
+name = ["scan_in*", "hresetn", "hsel", "haddr*", "hwrite", "htrans*", "hsize*", "hwdata*", "hready"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
-name = ["scan_out*", "tx_data*", "tx_clk_out*", "hreadyout", "hresp", "hrdata*"]
+name = ["scan_out*", "tx_data*", "hreadyout", "hresp", "hrdata*"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# rx_data is captured on the falling edge in the partitions and tx_clk_out
+# leaves on it: the tester takes a quarter of the half period
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["tx_clk_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.25]
 
 # CROSSINGS
 [[crossing]]

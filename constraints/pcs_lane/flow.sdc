@@ -18,6 +18,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_pins {*rx_enabled$*/QN}]
 set_case_analysis 1 [get_pins {*tx_enabled$*/QN}]
 
+# The loopback data mux passes the captured PHY word, as in func
+set_case_analysis 1 [get_pins {loopback_select$*/QN}]
+
 source $constraints/derates.sdc
 source $constraints/drivers.sdc
 source $constraints/ports.sdc

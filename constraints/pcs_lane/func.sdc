@@ -18,6 +18,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {*rx_enabled$*/QN}]
 set_case_analysis 1 [get_pins {*tx_enabled$*/QN}]
 
+# The loopback data mux passes the captured PHY word. Its select is the
+# synchronized copy of the loopback setting, which holds while the mode
+# lasts (QN high). The own tx_data register reaches the receive slots only
+# in loopback, where that path is timed on tx_clk.
+set_case_analysis 1 [get_pins {loopback_select$*/QN}]
+
 source $constraints/derates.sdc
 source $constraints/drivers.sdc
 source $constraints/ports.sdc

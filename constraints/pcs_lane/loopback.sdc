@@ -18,6 +18,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {*rx_enabled$*/QN}]
 set_case_analysis 0 [get_pins {*tx_enabled$*/QN}]
 
+# The loopback data mux passes the own tx_data register. Its select is the
+# synchronized copy of the loopback setting, which holds while the mode
+# lasts (QN low).
+set_case_analysis 0 [get_pins {loopback_select$*/QN}]
+
 source $constraints/derates.sdc
 source $constraints/drivers.sdc
 source $constraints/ports.sdc

@@ -45,7 +45,7 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 # In shift these reach only D pins that scan_en deselects, or come from
 # flops that are shifting. They keep the same split so that nothing is left
 # untimed.
-set data_inputs [get_ports {rx_data[*] core_rst_n tx_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+set data_inputs [get_ports {core_rst_n tx_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
   cfg_am_spacing[*] rxq_pop txq_data[*] txq_valid}]
 set data_outputs [get_ports {tx_data[*] cfg_ack cfg_err cfg_rdata[*] rxq_valid rxq_payload[*] rxq_header_ok
   rxq_lane[*] rxq_marker lane_locked[*] lane_overflow}]
@@ -54,8 +54,14 @@ set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 5000 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs
 
-# tx_clk_out carries scan_clk inverted, as data for the PHY
-set_output_delay {*}$scan -max 5000 [get_ports tx_clk_out]
+# HALF-PERIOD PORTS
+# rx_data is captured on the falling edge, and tx_clk_out carries scan_clk
+# inverted, so it leaves on the falling edge. Each has half of the scan
+# period between its edges, and the outside takes half of that (2500 ps:
+# the tester and the top's route, 1250 ps each).
+set_input_delay {*}$scan -max 2500 [get_ports {rx_data[*]}]
+set_input_delay {*}$scan -min 0 [get_ports {rx_data[*]}]
+set_output_delay {*}$scan -max 2500 [get_ports tx_clk_out]
 set_output_delay {*}$scan -min 0 [get_ports tx_clk_out]
 
 # RESETS

@@ -39,12 +39,22 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 # In shift these reach only D pins that scan_en deselects, or come from
 # flops that are shifting. They keep the same budget so that nothing is
 # left untimed. tx_clk_out carries scan_clk as data for the PHY.
-set data_inputs [get_ports {rx_data* hresetn hsel haddr[*] hwrite htrans[*] hsize[*] hwdata[*] hready}]
-set data_outputs [get_ports {tx_data* tx_clk_out* hreadyout hresp hrdata[*]}]
+set data_inputs [get_ports {hresetn hsel haddr[*] hwrite htrans[*] hsize[*] hwdata[*] hready}]
+set data_outputs [get_ports {tx_data* hreadyout hresp hrdata[*]}]
 set_input_delay {*}$scan -max 2500 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 2500 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs
+
+# HALF-PERIOD PORTS
+# The partitions capture rx_data on the falling edge, and tx_clk_out is
+# scan_clk inverted, which leaves on the falling edge. Of the half period
+# between those edges the tester takes a quarter (1250 ps), the route to
+# the partition pin a quarter, and the partition half.
+set_input_delay {*}$scan -max 1250 [get_ports rx_data*]
+set_input_delay {*}$scan -min 0 [get_ports rx_data*]
+set_output_delay {*}$scan -max 1250 [get_ports tx_clk_out*]
+set_output_delay {*}$scan -min 0 [get_ports tx_clk_out*]
 
 # RESETS
 # rst_n and rx_rst_n stay asynchronous, and scan_mode bypasses their

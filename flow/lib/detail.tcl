@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_clock_slack $out/4_detail_legal_slack.rpt
 
 # REPAIR
-source flow/$design/eco.tcl
+source flow/$design/place_repair.tcl
 
 # CHECKS AND REPORTS
 check_placement -verbose

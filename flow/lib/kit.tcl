@@ -58,3 +58,6 @@ foreach tag $vt_tags {
   }
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# Buffer for a port that buffer_ports leaves out
+set port_buffer BUFx4_ASAP7_75t_L

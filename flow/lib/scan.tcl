@@ -176,6 +176,21 @@ proc synchronizer_first_stage { name domain } {
   return 0
 }
 
+# A chain must end on a flop that reset sets, so that scan_out is known once
+# reset has been applied. Where setup.tcl names the reset register
+# (scan_tail_reset), the last flop takes D from logic that it reaches.
+proc set_by_reset { name } {
+  if { ![info exists ::scan_tail_reset] } {
+    return 1
+  }
+  foreach pin [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
+    if { [string match $::scan_tail_reset [get_full_name $pin]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SCAN CHAINS
 # Each chain takes its share of the domains that setup.tcl lists for it, in
 # that order. A domain shared by several chains is cut south to north in
@@ -300,13 +315,15 @@ proc stitch_scan_chains { report_path } {
                           < [distance [lrange [lindex $westward 0] 1 2] $here] ? $eastward : $westward }]
       }
       if { $next eq "" || ([lindex $next 0] ne $domain && $rising && [lindex $next 1]) } {
+        set last [expr { $next eq "" }]
         for { set index [expr { [llength $group] - 1 }] } { $index >= 0 } { incr index -1 } {
-          if { ![synchronizer_first_stage [[lindex $group $index 0] getName] $domain] } {
+          set name [[lindex $group $index 0] getName]
+          if { ![synchronizer_first_stage $name $domain] && (!$last || [set_by_reset $name]) } {
             break
           }
         }
         if { $index < 0 } {
-          error "scan chain $bit: every $domain flop at the end of a group is a synchronizer's first stage"
+          error "scan chain $bit: no $domain flop can end the group (synchronizer first stages, or no reset at the chain's end)"
         }
         set group [concat [lreplace $group $index $index] [list [lindex $group $index]]]
       }
