@@ -65,6 +65,8 @@ set_output_delay {*}$scan -max 2500 [get_ports tx_clk_out]
 set_output_delay {*}$scan -min 0 [get_ports tx_clk_out]
 
 # RESETS
-# rx_rst_n stays asynchronous, and scan_mode bypasses its synchronizer.
-set_max_delay 969.697 -ignore_clock_latency -from [get_ports rx_rst_n]
+# rx_rst_n stays asynchronous, and scan_mode bypasses its synchronizer. The
+# tester holds it inactive while the chains shift and changes it only
+# between shift sequences, so it is bounded by one scan period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -21,9 +21,36 @@ proc kit_libs { corner } {
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
     lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend libs [seq_lib $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   return $libs
+}
+
+# The clock gates' CLK to GCLK arcs hold only when ENA or SE is high, and
+# OpenSTA then passes no rising edge through a gate whose ENA or SE is held
+# at 1, which leaves its registers untimed in shift. Sign-off times them.
+# The flow reads a copy of each SEQ library without that condition, made
+# once in the build folder.
+proc seq_lib { path } {
+  set folder [file normalize $::env(OUT_DIR)/../kit]
+  set copy $folder/[file tail $path]
+  if { [file exists $copy] } {
+    return $copy
+  }
+  file mkdir $folder
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if { $count == 0 } {
+    error "$path: no clock gate arc with an enable condition"
+  }
+  set temporary $copy.[pid]
+  set target [open $temporary w]
+  puts -nonewline $target $text
+  close $target
+  file rename -force $temporary $copy
+  return $copy
 }
 
 set site asap7sc7p5t
