@@ -52,20 +52,21 @@ set bank_height [um [[[dict get $banks 0 0] getMaster] getHeight]]
 # partitions and their channels. The strip east of them holds the top's cells
 # at the set utilization, counted over its area less the two bank stacks and
 # their halos, so its width is
-#   (cell area / utilization + stack area with halos) / core height.
+#   (cell area / utilization + stack area with halos) / core height,
+# with the cell area that the strip held after routing (setup.tcl).
 set margin [expr { 4 * $row_height }]
 set pin_grid 0.192
 set lane_pitch [snap_up [expr { $lane_height + $lane_channel }] $pin_grid]
 set core_height [snap_up [expr { 7 * $lane_pitch + $lane_height }] $row_height]
 set stack_height [expr { 4 * $bank_height + 3 * $bank_gap }]
 set stacks_area [expr { 2 * ($bank_width + $macro_halo) * ($stack_height + 2 * $macro_halo) }]
-set strip_width [expr { ($cell_area / $utilization + $stacks_area) / $core_height }]
+set strip_width [expr { ($strip_cell_area / $utilization + $stacks_area) / $core_height }]
 set lane_x [snap_up $margin $pin_grid]
 set core_right [snap_up [expr { $lane_x + $lane_width + $macro_halo + $strip_width }] $site_width]
 set die_width [expr { $core_right + $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
-puts [format "top cells %.1f um2 with scan flops, strip %.2f um, die %.3f x %.3f um" \
-  $cell_area $strip_width $die_width $die_height]
+puts [format "top cells %.1f um2 synthesized with scan flops, %.1f um2 planned after routing, strip %.2f um, die %.3f x %.3f um" \
+  $cell_area $strip_cell_area $strip_width $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -121,7 +122,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.16
+# M7 at 4.32 um: at 8.64 um the drop on VSS reached 1.21% (limit 1.2%) at
+# the 3 mW banks, whose current runs down through M6 and M5 to their M4 pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

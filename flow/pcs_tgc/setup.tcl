@@ -12,6 +12,14 @@ set kept_modules {clock_mux_scan clock_invert reset_sync}
 
 # FLOORPLAN
 set utilization 0.60                    ;# of the area east of the partitions
+# The strip is sized from the routed cells of the second full pass (d7e04f8:
+# 6,709 um2 with the tree, scan and hold buffers), as the partition's
+# outline was. Sized from the synthesized cells (5,777 um2 with scan flops)
+# it ended at 69.7% after routing.
+set strip_cell_area 6709
+# The synthesized cells with scan flops (5,777 um2) take 52% of those rows
+# at the floorplan; the floorplan check holds them to this share.
+set placed_utilization 0.52
 set pin_map flow/pins/pcs_tgc.csv
 set lane_channel 4.0                    ;# between partitions, at most 10 um
 set macro_halo 2.0                      ;# rows cut around partitions and banks
@@ -33,6 +41,7 @@ set scan_chains {
   {hclk core_clk tx_clk}
 }
 set scan_first_bit 16
+set scan_tail_reset {core_rst_n$*}          ;# the core reset register, whose fan-out a chain must end on
 set scan_excluded {u_clocks.tx_divider$*}   ;# tx_clk divider, drives the clock
 
 # REPAIR
