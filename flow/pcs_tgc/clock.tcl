@@ -1,5 +1,14 @@
 set block [ord::get_db_block]
 
+# SETTINGS
+set partition_pin_buffer BUFx12f_ASAP7_75t_L
+set core_root_delay_master BUFx4_ASAP7_75t_L
+set hclk_root_delay_master BUFx4_ASAP7_75t_L
+set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
+# Mean insertion at SS inside the partition, pin to registers, from its
+# routed tree (cd331bb): core_clk 137 ps, tx_clk 254 ps
+set lane_insertion {core_clk 137 tx_clk 254}
+
 # Driver of a net, as an instance
 proc net_driver { net } {
   foreach iterm [$net getITerms] {

@@ -50,13 +50,3 @@ set hold_margin 15
 
 # ROUTING
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-
-# CLOCK TREE
-# A buffer beside each partition clock pin, and the core_clk root delay
-# (flow/pcs_tgc/clock.tcl)
-set partition_pin_buffer BUFx12f_ASAP7_75t_L
-set core_root_delay_master BUFx4_ASAP7_75t_L
-set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
-# Mean insertion at SS inside the partition, pin to registers, from its
-# routed tree (670fa77): core_clk 107 to 135 ps, tx_clk 191 to 250 ps
-set lane_insertion {core_clk 121 tx_clk 220}
