@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SETTINGS
-set partition_pin_buffer BUFx12f_ASAP7_75t_L
-set core_root_delay_master BUFx4_ASAP7_75t_L
-set hclk_root_delay_master BUFx4_ASAP7_75t_L
+set clock_port_buffer BUFx12f_ASAP7_75t_L
+set partition_trunk_buffer BUFx12f_ASAP7_75t_L
+set root_delay_master BUFx4_ASAP7_75t_L
 set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
 # Mean insertion at SS inside the partition, pin to registers, from its
 # routed tree (cd331bb): core_clk 137 ps, tx_clk 254 ps
@@ -17,6 +18,11 @@ proc net_driver { net } {
     }
   }
   error "net [$net getName] has no driving cell"
+}
+
+proc input_pins { net { except {} } } {
+  lmap iterm [$net getITerms] {expr { [$iterm isInputSignal] && [$iterm getInst] ni $except
+    ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}
 }
 
 # BANK CLOCK PINS OFF THE TREE
@@ -35,15 +41,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PARTITION CLOCK PINS OFF THE TREE
+# The tree builder hung the partitions' pins on a macro tree whose leaves
+# reached them 57 ps (core_clk) and 62 ps (tx_clk) apart. They get a
+# balanced tree of their own after the register trees, from a root net
+# chosen so that the partitions' registers meet the top's.
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "pcs_lane" } {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command { apply { { a b } {
+  expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $partitions]
+foreach inst $partitions {
+  foreach pin {core_clk tx_clk} {
+    set iterm [$inst findITerm $pin]
+    disconnect_pin [[$iterm getNet] getName] [get_pins [$inst getName]/$pin]
+  }
+}
+
+# CLOCK PORT BUFFERS
+# Placement leaves clock inputs to this step. core_clk, hclk and scan_clk
+# get a buffer beside their pins, ahead of the scan muxes at the roots.
+# rx_clk, like the other PHY ports, stays wired to its partition's pin
+# (place_repair.tcl).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if { [$bterm getName] ni $clock_ports || [string match rx_clk* [$bterm getName]]
+       || [$bterm getIoType] ne "INPUT" || [llength $masters] == 0
+       || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]]) } {
+    continue
+  }
+  set box [$bterm getBBox]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $clock_port_buffer -net [$net getName] \
+    -load_pins [get_pins [input_pins $net]] \
+    -location [list [expr { ([$box xMin] + [$box xMax]) / 2000.0 }] [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]] \
+    -buffer_name [$bterm getName]_port_buffer -net_name [$bterm getName]_buffered
+  puts "clock port [$bterm getName] buffered"
+}
+detailed_placement
+
 # DIVIDER AT THE ROOT
 # The tx_clk divider leaves the core_clk tree and is clocked from the root
 # net after the tree, so that tx_clk starts without the core tree's
-# insertion and its own tree can be balanced to core_clk at the hop.
+# insertion.
 set divider [$block findInst {u_clocks.tx_divider$_SDFF_PP1_}]
 if { $divider eq "NULL" } {
   error "no tx_clk divider register"
 }
-set divider_clock [[$divider findITerm CLK] getNet]
+set core_root [[$divider findITerm CLK] getNet]
 [$divider findITerm CLK] disconnect
 
 # CLOCK GATES BY LOCATION
@@ -52,11 +107,7 @@ split_clock_gates 12 ICGx3_ASAP7_75t_L
 detailed_placement
 set_cts_config -skip_nets $gated_nets
 
-# TREES
-# core_clk enters at mid-height on the east edge, the tx_clk divider hangs
-# at its root, and both trees reach the eight partitions' east pins, whose
-# models give their own insertion. rx_clk runs straight from each west port
-# to its partition.
+# REGISTER TREES
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -94,35 +145,62 @@ dict for {pin original} $bank_pins {
 }
 
 # DIVIDER HUNG BACK
-[$divider findITerm CLK] connect $divider_clock
+[$divider findITerm CLK] connect $core_root
 
-# PARTITION CLOCK PINS
-# The tree builder hangs the partitions' clock pins on a macro tree, whose
-# leaves drove up to four pins over 118 um (247 ps of slew at a pin at SS).
-# Each pin gets a buffer of its own beside it.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "pcs_lane" } {
-    continue
-  }
-  foreach pin {core_clk tx_clk} {
+# PARTITION TREES
+# A binary tree of buffers on a trunk just east of the partitions: each
+# level halves its group of partitions and stands at the middle of the
+# half, so every pin sees the same levels and the same length of wire, and
+# the last level drives two pins 25 um away. The tree hangs from the root
+# net given here; the core_clk tree moves to its tap further down.
+proc partition_tree { pin root_net } {
+  global partitions partition_trunk_buffer dbu
+  set block [ord::get_db_block]
+  set loads {}
+  foreach inst $partitions {
     set iterm [$inst findITerm $pin]
+    connect_pin $root_net [get_pins [$inst getName]/$pin]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $partition_pin_buffer -net [[$iterm getNet] getName] \
-      -load_pins [get_pins [$inst getName]/$pin] \
-      -location [list [expr { $x / 1000.0 + 2.5 }] [expr { $y / 1000.0 }]] \
-      -buffer_name [$inst getName]_${pin}_pin_buffer -net_name [$inst getName]_${pin}_pin
-    lappend partition_pins [$inst getName]/$pin
+    set east [expr { [[$inst getBBox] xMax] / double($dbu) }]
+    lappend loads [list [$inst getName]/$pin [expr { $y / 1000.0 }]]
   }
+  set trunk_x [expr { $east + 4.0 }]
+  set level 0
+  set groups [list $loads]
+  while { [llength [lindex $groups 0]] > 1 } {
+    set next {}
+    set index 0
+    foreach group $groups {
+      set middle [expr { ([lindex $group 0 1] + [lindex $group end 1]) / 2.0 }]
+      set pins [get_pins [lmap load $group {lindex $load 0}]]
+      insert_buffer -buffer_cell $partition_trunk_buffer -net [get_name [get_nets -of_objects [lindex $pins 0]]] \
+        -load_pins $pins \
+        -location [list $trunk_x $middle] \
+        -buffer_name partition_${pin}_trunk_${level}_$index -net_name partition_${pin}_trunk_${level}_$index
+      # insert_buffer appends a number to the name that it is given
+      set first [lindex $group 0 0]
+      set buffer [net_driver [[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet]]
+      if { $level == 0 } {
+        set trunk [$buffer getName]
+      }
+      set half [expr { [llength $group] / 2 }]
+      lappend next [lrange $group 0 [expr { $half - 1 }]] [lrange $group $half end]
+      incr index
+    }
+    set groups $next
+    incr level
+  }
+  return $trunk
 }
+set tx_root [$block findNet tx_clk]
+if { $tx_root eq "NULL" } {
+  error "no tx_clk root net"
+}
+set tx_trunk [partition_tree tx_clk [$tx_root getName]]
+set core_trunk [partition_tree core_clk [$core_root getName]]
 detailed_placement
 
-# CORE ROOT DELAY
-# tx_clk starts behind the divider and the gate, and its partition tree
-# (with the loopback root delay) is longer than core_clk's east end. The
-# core_clk tree, all but the divider, is delayed at its root by buffers
-# until its sinks' mean at SS meets the tx_clk sinks' mean. A partition's
-# sinks count at its pin plus the partition's own insertion (setup.tcl).
+# ARRIVALS
 set_propagated_clock [all_clocks]
 proc mean_arrival { pins { offset 0.0 } } {
   set total 0.0
@@ -130,6 +208,13 @@ proc mean_arrival { pins { offset 0.0 } } {
     set total [expr { $total + [get_property $pin arrival_max_rise] + $offset }]
   }
   return [expr { $total / [llength $pins] }]
+}
+proc latest_arrival { pins } {
+  set late 0.0
+  foreach pin $pins {
+    set late [expr { max($late, [get_property $pin arrival_max_rise]) }]
+  }
+  return $late
 }
 proc clock_sinks { clock } {
   set sinks {}
@@ -140,37 +225,123 @@ proc clock_sinks { clock } {
   }
   return $sinks
 }
-proc core_tx_gap { } {
-  global partition_pins lane_insertion
-  estimate_parasitics -placement
-  set core_pins [get_pins [lsearch -all -inline $partition_pins */core_clk]]
-  set tx_pins [get_pins [lsearch -all -inline $partition_pins */tx_clk]]
-  set core_regs [clock_sinks core_clk]
-  set core [expr { ([mean_arrival $core_pins [dict get $lane_insertion core_clk]] + [mean_arrival $core_regs]) / 2.0 }]
-  set tx [mean_arrival $tx_pins [dict get $lane_insertion tx_clk]]
-  set late 0.0
-  foreach pin $core_regs {
-    set late [expr { max($late, [get_property $pin arrival_max_rise]) }]
-  }
-  puts [format "core_clk sinks' mean %.1f ps (latest top register %.1f), tx_clk sinks' mean %.1f ps" $core $late $tx]
-  return [list [expr { $tx - $core }] $late]
+proc partition_pins { pin } {
+  global partitions
+  get_pins [lmap inst $partitions {expr { "[$inst getName]/$pin" }}]
 }
-set root_inst [lindex [lmap iterm [$divider_clock getITerms] \
-  {expr { [$iterm isInputSignal] && [$iterm getInst] ne $divider ? [$iterm getInst] : [continue] }}] 0]
-set root_box [$root_inst getBBox]
-lassign [core_tx_gap] gap late
+proc report_arrivals { title } {
+  global lane_insertion
+  estimate_parasitics -placement
+  set core [mean_arrival [clock_sinks core_clk]]
+  set core_late [latest_arrival [clock_sinks core_clk]]
+  set lane_core [mean_arrival [partition_pins core_clk] [dict get $lane_insertion core_clk]]
+  set lane_tx [mean_arrival [partition_pins tx_clk] [dict get $lane_insertion tx_clk]]
+  set hclk [mean_arrival [clock_sinks hclk]]
+  puts [format "%s: top core_clk registers %.1f ps (latest %.1f), partitions' core_clk %.1f, tx_clk %.1f, top hclk %.1f" \
+    $title $core $core_late $lane_core $lane_tx $hclk]
+  return [list $core $core_late $lane_core $lane_tx $hclk]
+}
+
+# Delay buffers at a root, all loads but those given, each placed beside
+# the last. Returns the nets between them, from the root down.
+proc delay_root { net_name except master count prefix } {
+  set block [ord::get_db_block]
+  set nets [list $net_name]
+  for { set index 0 } { $index < $count } { incr index } {
+    set net [$block findNet [lindex $nets end]]
+    set box [[net_driver $net] getBBox]
+    set loads [input_pins $net $except]
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins [get_pins $loads] \
+      -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 - 1.0 }]] \
+      -buffer_name ${prefix}_delay$index -net_name ${prefix}_delayed$index
+    # insert_buffer appends a number to the name that it is given
+    set first [lindex $loads 0]
+    lappend nets [[[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet] getName]
+  }
+  return $nets
+}
+
+# CORE ROOT DELAY
+# tx_clk starts behind the divider and the gate, and its partitions' trees
+# are long. The core_clk tree, all but the divider, is delayed at its root
+# by buffers until the top's core_clk registers meet the partitions' tx_clk
+# registers on average, with the latest top register at most at
+# core_latest_limit. A partition's registers count at its pin plus its own
+# insertion.
+lassign [report_arrivals "before the root delay"] core core_late lane_core lane_tx
 set count 0
 set step 30.0
-while { $gap > $step / 2 && $late + $step <= $core_latest_limit && $count < 12 } {
-  set loads [lmap iterm [$divider_clock getITerms] \
-    {expr { [$iterm isInputSignal] && [$iterm getInst] ne $divider ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}]
-  insert_buffer -buffer_cell $core_root_delay_master -net [$divider_clock getName] -load_pins [get_pins $loads] \
-    -location [list [expr { [$root_box xMin] / 1000.0 }] [expr { [$root_box yMin] / 1000.0 - 1.0 - $count }]] \
-    -buffer_name core_clk_delay$count -net_name core_clk_delayed$count
+set core_chain [list [$core_root getName]]
+while { $lane_tx - $core > $step / 2 && $core_late + $step <= $core_latest_limit && $count < 12 } {
+  set core_chain [concat [lrange $core_chain 0 end-1] \
+    [delay_root [lindex $core_chain end] [list $divider] $root_delay_master 1 core_clk_$count]]
   incr count
   detailed_placement
-  set before $late
-  lassign [core_tx_gap] gap late
-  set step [expr { $late - $before }]
+  set before $core_late
+  lassign [report_arrivals "core_clk root delayed by $count"] core core_late lane_core lane_tx
+  set step [expr { $core_late - $before }]
 }
-puts "core_clk root delayed by $count $core_root_delay_master cells"
+puts "core_clk root delayed by $count $root_delay_master cells"
+
+# PARTITION CORE_CLK TAP
+# The partitions' core_clk tree moves up the root delay to the net where
+# their registers come nearest the top's core_clk registers.
+set trunk_input [[$block findInst $core_trunk] findITerm A]
+set best ""
+foreach net [lreverse $core_chain] {
+  disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
+  connect_pin $net [get_pins $core_trunk/A]
+  lassign [report_arrivals "partitions' core_clk tree at $net"] core core_late lane_core lane_tx
+  set gap [expr { abs($lane_core - $core) }]
+  if { $best eq "" || $gap < [lindex $best 1] } {
+    set best [list $net $gap]
+  }
+}
+disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
+connect_pin [lindex $best 0] [get_pins $core_trunk/A]
+puts "partitions' core_clk tree hangs at [lindex $best 0]"
+
+# TOP TX_CLK REGISTERS
+# The top's own tx_clk registers (the transmit reset) are delayed at their
+# leaf to the top's core_clk registers.
+lassign [report_arrivals "partitions' core_clk tree placed"] core core_late lane_core lane_tx
+foreach pin [clock_sinks tx_clk] {
+  set name [get_full_name $pin]
+  set index 0
+  while { [get_property $pin arrival_max_rise] < $core - 15.0 && $index < 12 } {
+    set net [get_name [get_nets -of_objects $pin]]
+    lassign [[$block findInst [get_name [get_cells -of_objects $pin]]] getLocation] x y
+    insert_buffer -buffer_cell $root_delay_master -net $net -load_pins $pin \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 1.0 + $index }]] \
+      -buffer_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delay$index \
+      -net_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delayed$index
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "%s at %.1f ps after %d delay cells" $name [get_property $pin arrival_max_rise] $index]
+}
+
+# HCLK ROOT DELAY
+# In shift the hclk and core_clk trees both run from scan_clk, and the
+# bridge's paths between them are timed. hclk is delayed at its root until
+# its registers meet the top's core_clk registers on average, so that the
+# two trees arrive together there. In func hclk is asynchronous to
+# core_clk, and its ports count from its own mean arrival.
+if { [$block findNet hclk_root] eq "NULL" } {
+  error "no hclk root net"
+}
+lassign [report_arrivals "before the hclk root delay"] core core_late lane_core lane_tx hclk
+set count 0
+set step 30.0
+set hclk_chain [list hclk_root]
+while { $core - $hclk > $step / 2 && $count < 16 } {
+  set before $hclk
+  set hclk_chain [concat [lrange $hclk_chain 0 end-1] \
+    [delay_root [lindex $hclk_chain end] {} $root_delay_master 1 hclk_$count]]
+  incr count
+  detailed_placement
+  lassign [report_arrivals "hclk root delayed by $count"] core core_late lane_core lane_tx hclk
+  set step [expr { $hclk - $before }]
+}
+puts "hclk root delayed by $count $root_delay_master cells"
+detailed_placement
