@@ -101,6 +101,53 @@ if { $divider eq "NULL" } {
 set core_root [[$divider findITerm CLK] getNet]
 [$divider findITerm CLK] disconnect
 
+# CLOCK ROOT CELLS
+# Synthesis gave the scan muxes at the three roots and the tx_clk divider
+# their smallest drive. The divider's clock to output, its inverter and the
+# mux driving the tx_clk root took 136 ps at SS. Each cell from the root
+# back to the ports and the divider is upsized.
+proc stronger { master } {
+  if { ![regexp {^(.*?)x(\d+)(f?)_ASAP7_75t_(.*)$} $master -> base size fast flavor] } {
+    return ""
+  }
+  set found ""
+  foreach next [list [expr { $size + 1 }] [expr { $size + 2 }] [expr { $size + 3 }]] {
+    set name ${base}x${next}_ASAP7_75t_$flavor
+    if { [[ord::get_db] findMaster $name] ne "NULL" } {
+      set found $name
+    }
+  }
+  return $found
+}
+foreach root {core_clk_root hclk_root tx_clk} {
+  set net [$block findNet $root]
+  if { $net eq "NULL" } {
+    error "no clock root net $root"
+  }
+  set cells [list [net_driver $net]]
+  while { [llength $cells] } {
+    set inst [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] } {
+      continue
+    }
+    set upsized [stronger $master]
+    if { $upsized ne "" } {
+      replace_cell [$inst getName] $upsized
+      puts "clock root cell [$inst getName]: $master to $upsized"
+    }
+    if { [regexp {^(DFF|SDF)} $master] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0 } {
+        lappend cells [net_driver [$iterm getNet]]
+      }
+    }
+  }
+}
+
 # CLOCK GATES BY LOCATION
 source flow/lib/clock_gates.tcl
 split_clock_gates 12 ICGx3_ASAP7_75t_L
