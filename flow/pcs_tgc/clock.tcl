@@ -3,7 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SETTINGS
 set clock_port_buffer BUFx12f_ASAP7_75t_L
-set partition_trunk_buffer BUFx12f_ASAP7_75t_L
+set partition_trunk_buffer BUFx16f_ASAP7_75t_L
 set root_delay_master BUFx4_ASAP7_75t_L
 set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
 # Mean insertion at SS inside the partition, pin to registers, from its
@@ -246,6 +246,17 @@ if { $tx_root eq "NULL" } {
 set tx_trunk [partition_tree tx_clk [$tx_root getName]]
 set core_trunk [partition_tree core_clk [$core_root getName]]
 detailed_placement
+
+# The trunks take the tree builder's double-width rule, as its own trunks do
+set ndr [lindex [$block getNonDefaultRules] 0]
+if { $ndr eq "" } {
+  error "the tree builder left no non-default rule"
+}
+foreach net [$block getNets] {
+  if { [string match partition_*_trunk_* [$net getName]] } {
+    $net setNonDefaultRule $ndr
+  }
+}
 
 # ARRIVALS
 set_propagated_clock [all_clocks]
