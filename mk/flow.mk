@@ -31,11 +31,11 @@ flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/cloc
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
 .PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
-.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route final gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
+.PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route eco final timing gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
 
 flow: flow-lane flow-tgc
-flow-lane: pcs_lane-gds pcs_lane-model pcs_lane-image pcs_lane-loopback
-flow-tgc: pcs_tgc-gds pcs_tgc-image
+flow-lane: pcs_lane-gds pcs_lane-model pcs_lane-image pcs_lane-loopback pcs_lane-timing
+flow-tgc: pcs_tgc-gds pcs_tgc-image pcs_tgc-timing
 
 pin-maps:
 	python3 flow/pins/make_pin_maps.py
@@ -139,13 +139,35 @@ pcs_lane-route pcs_tgc-route: %-route: %-grt
 	  $(FLOW_OUT)/$*/6_grt.odb $(if $(filter pcs_tgc,$*),$(LANE_LEF)) -- \
 	  $(call openroad_stage,$*,flow/lib/detail_route.tcl)
 
-# FINAL VIEWS: SPEF, NETLIST, DEF AND GDS
-pcs_lane-final pcs_tgc-final: %-final: %-route
-	@$(STAGE) $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.log \
-	  flow/lib/final.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+# ECO ON THE ROUTED DATABASE
+# Rounds of repair in each mode on extracted parasitics, each routed
+# incrementally (flow/NAME/eco.tcl lists them)
+eco_files := flow/lib/eco.sh flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/via_resistance.tcl
+pcs_lane-eco pcs_tgc-eco: %-eco: %-route
+	@$(STAGE) $(FLOW_OUT)/$*/6_eco.odb $(FLOW_OUT)/$*/6_eco.log \
+	  $(eco_files) $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
 	  $(FLOW_OUT)/$*/6_route.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call flow_env,$*) LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco.sh
+	@grep -E '^ECO|^worst' $(FLOW_OUT)/$*/6_eco.log
+
+# FINAL VIEWS: SPEF, NETLIST, DEF AND GDS
+pcs_lane-final pcs_tgc-final: %-final: %-eco
+	@$(STAGE) $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.log \
+	  flow/lib/final.tcl flow/lib/via_resistance.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/6_eco.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
 	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane)
 	@cat $(FLOW_OUT)/$*/6_final_slack.rpt
+
+# TIMING OF THE FINAL DATABASE
+# Every mode at SS, TT and FF, each in a session of its own on the final
+# SPEF, as sign-off times them
+pcs_tgc-timing: pcs_lane-model
+pcs_lane-timing pcs_tgc-timing: %-timing: %-final
+	@$(STAGE) $(FLOW_OUT)/$*/6_timing.rpt $(FLOW_OUT)/$*/6_timing.log \
+	  flow/lib/timing.sh flow/lib/timing.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
+	  $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.spef $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call flow_env,$*) LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/timing.sh
+	@cat $(FLOW_OUT)/$*/6_timing.rpt
 
 KIT_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 KIT_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 read_views SS 1
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 
 # FILL
 filler_placement $fill_cells
@@ -35,8 +35,9 @@ write_db $out/6_final.odb
 # Extraction drops the router's patches from the wires, so the database and
 # the DEF are written before it. The kit has one set of extraction rules,
 # so one SPEF serves every corner.
-set platform_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_rules
+source flow/lib/via_resistance.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 
 # REPORTS ON EXTRACTED PARASITICS

@@ -1,0 +1,10 @@
+# ECO ROUNDS
+# mode, corners and repairs of each round on the routed database
+set eco_rounds {
+  {func SS {design setup}}
+  {flow {SS FF} hold}
+  {shift {SS FF} hold}
+  {loopback {SS FF} hold}
+}
+set eco_setup_margin 5
+set eco_hold_margin 5
