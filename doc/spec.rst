@@ -551,9 +551,9 @@ Sizes
 
 Cell counts and areas in the first tables below are estimates from the
 kit's cell sizes (``asap7sc7p5t_28_R_1x_220121a.lef``, row height 0.27 um).
-They remain the planning basis for the outlines, the hold-buffer
-allowances and the scan chains in this document. The figures measured at
-the first synthesis follow them.
+They are the basis of the outline derivations, the hold-buffer allowances
+and the scan chains in this document. The sizes measured by synthesis
+follow them, and those are the planned sizes of both levels.
 
 =================================== ========= ================================
 Cell                                Area um2  Use
@@ -628,14 +628,99 @@ pcs_tgc   --         38,003 18,000
 - FIFO_DEPTH was meant to bring the partition nearest 22,000 cells. Even
   the deepest accepted value leaves it about 21% below, so it is set to 12.
   Nothing was added to reach a size.
-- pcs_tgc has 28,718 logic cells, 7,968 flops, 1,288 buffers and 13 clock
-  gates, more than twice its estimate. The top strip grows accordingly.
+- pcs_tgc came out at more than twice its estimate, and the top strip
+  grows accordingly. Its units are counted below.
 - The flow derives its outlines from these areas. It gave a ``pcs_lane``
   core of 119.124 x 39.690 um in a die of 121.284 x 41.850 um (at
   FIFO_DEPTH 8), and a ``pcs_tgc`` die of 160.110 x 365.310 um with 4.1 um
   channels between partitions and a 34.55 um strip east of them.
 - The final outline is fixed at RTL freeze, from the measured areas at
   60% utilization.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+We plan each level at the cell count of its flow synthesis with
+FIFO_DEPTH at 12 (``make pcs_lane-synth`` and ``make pcs_tgc-synth``, from
+``synth_stat.txt``). The RTL is that of 5b84863, which is the RTL frozen at
+a1922eb with the transmit gearbox's simulation check qualified by reset.
+Synthesis drops simulation checks, but that change maps the partition
+slightly differently, to 17,448 cells against 17,511 at a1922eb, with the
+same flops. The top reads the partition as a black box and gives the same
+netlist from both.
+
+========= ====== ===== =========== ======== ========
+Level     Cells  Flops Clock gates Area um2 Estimate
+========= ====== ===== =========== ======== ========
+pcs_lane  17,448 4,226 38          2,948    22,000
+pcs_tgc   38,096 7,968 13          5,777    18,000
+========= ====== ===== =========== ======== ========
+
+- The top's count leaves out the eight partitions and the eight banks,
+  which ``synth_stat.txt`` adds to give 38,112. The banks take another
+  2,247 um2.
+- Areas count every flop at the area of its scan twin (SDFHx1 or SDFLx1,
+  0.3645 um2, against 0.2916 um2 for the mapped flop), since the flow swaps
+  them after the floorplan. Synthesis itself reports 2,641 and 5,196 um2.
+- The block then holds 8 x 17,448 + 38,096 = 177,680 cells before the clock
+  trees, scan and hold repair.
+- The ``cells`` entries of ``signoff/pcs_lane.limits.toml`` (35,000) and
+  ``signoff/pcs_tgc.limits.toml`` (76,000) are about twice these counts.
+
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The top is about twice its estimate of 17,900 cells. The table shows where
+its cells go, by the RTL's modules, each row summed over its instances (both
+ports where each port has its own). It comes from ``make report-units``
+(``flow/report/synth_units.tcl``) on the RTL of 5b84863. That runs the
+flow's synthesis steps and settings but keeps every module, and counts each
+module's own cells.
+
+================== ============================== ====== ===== ========
+Unit               RTL module (instances)          Cells Flops Estimate
+================== ============================== ====== ===== ========
+Generator          ``port_generator`` (2)          5,611 1,498    4,200
+Transmit schedule  ``port_tx_schedule`` (2)          874   168
+Scrambler          ``port_scrambler`` (2)          1,466   372
+Write crossbar     ``port_crossbar`` (2)           2,930   616    3,000
+Deskew and reorder ``port_deskew`` (2)            11,464 2,330    2,000
+Header-ok arrays   ``port_header_array`` (8)       6,736 1,032    2,000
+Banks              ``deskew_ram`` (8)                  0     0       --
+Descrambler        ``port_descrambler`` (2)        1,446   380    3,200
+Checker            ``port_checker`` (2)            1,918   112
+Counters           ``port_counter`` (12)           2,532   384
+Port registers     ``port_registers`` (2)          2,184   400
+Register decoder   ``tgc_regs``                    2,412   500    1,600
+Bridge             ``tgc_bridge_hclk``,              357   146
+                   ``tgc_bridge_core``,
+                   ``sync_bit`` (5)
+AHB slave          ``ahb_slave``                     233    53
+Clocking           ``tgc_clocks``,                    28     7
+                   ``clock_mux_scan`` (3),
+                   ``reset_sync``
+Wiring             ``pcs_tgc``, ``pcs_port`` (2)       5     0
+Buffers            in the rows above                  --    --    1,900
+Total                                             40,196 7,998   17,900
+================== ============================== ====== ===== ========
+
+- An estimate covers its row and the rows below it that have none, as the
+  estimate table above groups them. The rows include 1,354 buffers.
+- Deskew and reorder with its header-ok arrays holds 18,200 cells, 45% of
+  the top, against 4,000 estimated. Each header-ok array is 128 flops and
+  a read register, with their write decode and a 128-to-1 read mux, about
+  840 cells.
+- The generator, its schedule and its scrambler hold 7,951 cells against
+  4,200. The counters of checker and port registers, six per port from 16
+  to 48 bits, hold 2,532.
+- The total is 2,100 cells (5.5%) above the flow's 38,096, because here
+  every module is synthesized alone. Flattening this netlist and removing
+  the cells whose outputs nothing reads takes out 120, among them 30 flops,
+  which leaves the flow's 7,968 flops. The rest is 80 more buffers and 12
+  more tie cells, since each module buffers its own fanout and ports and
+  gets its own ties, and about 1,890 logic cells that each module maps
+  without the constants and sharing of its neighbours. The rows therefore
+  read about 5% high on average.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ flat_env = $(report_env) REPORT_LEVEL=flat REPORT_MODE=$(1) REPORT_CORNER=$(2) \
 openroad_report = openroad -exit -no_init -threads $(THREADS)
 sta_report = sta -no_init -exit -threads $(THREADS)
 
-.PHONY: report report-clocks report-flat report-cells report-latency report-selftest report-dev-inputs
+.PHONY: report report-clocks report-flat report-cells report-latency report-selftest report-dev-inputs report-units
 
 report: report-clocks report-flat report-cells report-latency
 
@@ -101,3 +101,13 @@ report-dev-inputs:
 	    || { tail -n 5 $(REPORT_DIR)/dev/$$level.log; exit 1; }; \
 	  echo "written: $(REPORT_DIR)/dev/$$level.v and .spef"; \
 	done
+
+# CELLS BY RTL MODULE
+# Synthesis of one level with every module kept, one row for each module
+UNITS_LEVEL ?= pcs_tgc
+report-units:
+	@mkdir -p $(REPORT_DIR)/units_$(UNITS_LEVEL)
+	@env DESIGN=$(UNITS_LEVEL) OUT_DIR=$(REPORT_DIR)/units_$(UNITS_LEVEL) RTL_DIR=$(RTL_DIR) \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' YOSYS_MAX_THREADS=$(THREADS) \
+	  yosys -q -l $(REPORT_DIR)/units_$(UNITS_LEVEL)/synth_units.log -c flow/report/synth_units.tcl
+	@cat $(REPORT_DIR)/units_$(UNITS_LEVEL)/synth_units.txt
