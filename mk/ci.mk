@@ -5,13 +5,19 @@
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS ?= 7
 
-CI_STEPS := ci-function model-test formal-fifo ci-flow ci-early-lane \
-            ci-early-tgc check-floorplan check-floorplan-selftest
+# The function checks run beside the flow steps, which share stages among
+# themselves and so run in order
+CI_FLOW_STEPS := model-test formal-fifo ci-flow ci-early-lane ci-early-tgc \
+                 check-floorplan check-floorplan-selftest
 
 .PHONY: ci ci-function ci-function-lane ci-function-tgc
 
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	@status=0; \
+	scripts/ci_steps.sh ci-function & function=$$!; \
+	scripts/ci_steps.sh $(CI_FLOW_STEPS) || status=1; \
+	wait $$function || status=1; \
+	exit $$status
 
 ci-function:
 	$(MAKE) --no-print-directory -j 2 ci-function-lane ci-function-tgc

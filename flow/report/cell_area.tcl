@@ -69,6 +69,54 @@ if { !$hold_count } {
   note $scope "hold buffer area" "no cell is named holdN: hold was not repaired, or the repair named its buffers otherwise"
 }
 
+# Hold buffers by the endpoint that each chain of them serves: a bank's
+# input, a partition pin, an output port, or a register, named by its unit
+proc hold_endpoint { inst } {
+  set seen {}
+  while { 1 } {
+    set net [[$inst findITerm Y] getNet]
+    if { [llength [$net getBTerms]] } {
+      return ports
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [regexp {^hold\d+$} [$load getName]] && [$load getName] ni $seen } {
+        set next $load
+        continue
+      }
+      set master [$load getMaster]
+      if { [$master isBlock] } {
+        return [expr { [$master getName] eq "pcs_lane" ? "partition pins" : "bank inputs" }]
+      }
+      set units [lrange [split [$load getName] .] 0 end-1]
+      if { [lsearch -glob $units u_crossbar*] >= 0 } {
+        return crossbar
+      }
+      return "registers in [expr { [llength $units] ? [join [lrange $units 0 1] .] : "the top level" }]"
+    }
+    if { $next eq "" } {
+      return unloaded
+    }
+    lappend seen [$inst getName]
+    set inst $next
+  }
+}
+if { $hold_count && $design eq "pcs_tgc" } {
+  set groups {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^hold\d+$} [$inst getName]] } {
+      dict incr groups [hold_endpoint $inst]
+    }
+  }
+  foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
+    note $scope "hold buffers by endpoint" [format "%6d %s" $count $group]
+  }
+}
+
 # THRESHOLD VOLTAGE
 set slvt_limit [limit slvt_share 35.0]
 set slvt_share [expr { 100.0 * $slvt_count / $logic_count }]
