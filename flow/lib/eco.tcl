@@ -23,6 +23,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
+# Setup is repaired by sizing and buffer removal alone: rebuffering needs a
+# global route of every net it touches, which a routed database read afresh
+# does not have (RSZ-0074).
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -49,7 +52,7 @@ global_route -start_incremental
 foreach repair $needed {
   switch $repair {
     design { repair_design }
-    setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning }
+    setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
   }
 }
