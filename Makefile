@@ -12,4 +12,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: model lint bench flow signoff ci (see README)"
+	@echo "targets: model lint bench flow signoff handoff ci (see README)"

@@ -6,7 +6,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS ?= report scan-shift four-state
 
-.PHONY: signoff signoff-lane signoff-tgc signoff-own handoff
+.PHONY: signoff signoff-lane signoff-tgc signoff-own
 
 signoff: flow-lane flow-tgc
 	@status=0; \
@@ -26,19 +26,3 @@ signoff-own:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
-
-# HAND-OFF VIEWS
-# What chip integration takes of each level, from the final stage
-HANDOFF := $(BUILD)/handoff
-
-handoff: flow-lane flow-tgc
-	@for level in pcs_lane pcs_tgc; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_OUT)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(FLOW_OUT)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(FLOW_OUT)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(LANE_LEF) $(LANE_VIEWS) $(HANDOFF)/pcs_lane/
-	cp flow/pins/pcs_lane.csv flow/pins/pcs_tgc.csv $(HANDOFF)/
-	@echo "hand-off views in $(HANDOFF)"
