@@ -130,6 +130,11 @@ foreach root {core_clk_root hclk_root tx_clk} {
     set cells [lrange $cells 1 end]
     set master [[$inst getMaster] getName]
     if { [string match BUF* $master] } {
+      # The port buffers of scan_mode and scan_clk drive all three muxes
+      if { $master ne $clock_port_buffer } {
+        replace_cell [$inst getName] $clock_port_buffer
+        puts "clock root buffer [$inst getName]: $master to $clock_port_buffer"
+      }
       continue
     }
     set upsized [stronger $master]
