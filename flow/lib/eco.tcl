@@ -13,6 +13,14 @@ read_constraints
 set_wire_estimates
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
+
+# A global route gives the repair its estimates for the nets that it
+# changes; every routed net then takes its extracted parasitics.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_SPEF)
 }
@@ -23,9 +31,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Setup is repaired by sizing and buffer removal alone: rebuffering needs a
-# global route of every net it touches, which a routed database read afresh
-# does not have (RSZ-0074).
+# Setup is repaired by sizing and buffer removal, without new buffers.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -51,7 +57,22 @@ if { [llength $needed] == 0 } {
 global_route -start_incremental
 foreach repair $needed {
   switch $repair {
-    design { repair_design }
+    design {
+      # repair_design leaves alone a net held by case analysis, which left
+      # the loopback select at 1 ns of slew. Those that eco.tcl names are
+      # released for it and held again after.
+      set held {}
+      foreach name $eco_released {
+        foreach pin [concat [get_pins -quiet $name] [get_ports -quiet $name]] {
+          lappend held $pin [sta::pin_sim_logic_value $pin]
+          unset_case_analysis $pin
+        }
+      }
+      repair_design
+      foreach {pin value} $held {
+        set_case_analysis $value $pin
+      }
+    }
     setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
   }

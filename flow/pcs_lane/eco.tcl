@@ -10,4 +10,7 @@ set eco_rounds {
   {loopback {SS FF} hold}
 }
 set eco_setup_margin 5
+# Nets held by case analysis in the rounds' constraints, released for
+# the electrical repair
+set eco_released {{loopback_select$*/QN} scan_mode}
 set eco_hold_margin 5
