@@ -63,9 +63,15 @@ foreach repair $needed {
       # released for it and held again after.
       set held {}
       foreach name $eco_released {
-        foreach pin [concat [get_pins -quiet $name] [get_ports -quiet $name]] {
+        foreach pin [get_pins -quiet $name] {
           lappend held $pin [sta::pin_sim_logic_value $pin]
           unset_case_analysis $pin
+        }
+        foreach port [get_ports -quiet $name] {
+          set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+          set load [lindex [get_pins -of_objects [get_nets [$net getName]]] 0]
+          lappend held $port [sta::pin_sim_logic_value $load]
+          unset_case_analysis $port
         }
       }
       repair_design
