@@ -124,7 +124,8 @@ module pcs_tgc_tb;
   longint           loop_flip_every [8];  // in every this many words of the range
   bit               loop_clock_held [8];  // the looped clock stands low
 
-  // SCAN, held in functional mode
+  // SCAN: functional unless a run sets scan_mode, which starts scan_clk
+  logic        scan_mode = 0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
@@ -186,7 +187,7 @@ module pcs_tgc_tb;
     .hrdata(hrdata),
     .scan_clk(scan_clk),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -233,6 +234,13 @@ module pcs_tgc_tb;
       loop_words[k] = loop_words[k] + 1;
       loop_word[k] <= word;
     end
+  end
+
+  // scan_clk at 100 MHz while scan_mode is set, standing low otherwise
+  always begin
+    wait (scan_mode);
+    #(5.0);
+    scan_clk = scan_mode && !scan_clk;
   end
 
   // CLOCKS
@@ -1955,11 +1963,14 @@ module pcs_tgc_tb;
     // At 0 ppm the blocks reach the four FIFOs of a port in one pattern that
     // repeats every 33 rx_clk cycles. A receive reset of partitions 1 to 3,
     // each at its own time, moves their FIFO pointers away from partition
-    // 0's. core_clk then stops for 31 cycles five times, at the same phase
+    // 0's. core_clk then stops for 26 cycles five times, at the same phase
     // of the pattern and with the pointers elsewhere each time. Each time
     // every FIFO of a port fills its 12 entries and drops the same number of
     // blocks. The stop is kept short because the write side counts overflows
     // in three bits, so at most seven can pass while the reader stands still.
+    // It is also short enough that only two or three blocks are dropped. With
+    // more, a FIFO that took a thirteenth entry at the fill drops one block
+    // later instead and shows the same count.
     for (int p = 1; p < 4; p++) begin
       #(30.0 * p + 17.0);
       rx_rst_n[p] = 1'b0;
@@ -1979,7 +1990,7 @@ module pcs_tgc_tb;
     pattern_start = $realtime;
     for (int i = 0; i < 5; i++) begin
       #(pattern_start + 66.0 * core_period * (12 * i + i / 2 + 1) - core_period / 4.0 - $realtime);
-      stop_core(31);
+      stop_core(26);
       #(300.0);
       for (int p = 0; p < 8; p++) begin
         reg_read(lane_base(p) + OVERFLOWS, value);
@@ -2006,6 +2017,7 @@ module pcs_tgc_tb;
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] map;
+    logic [31:0] header_kept [5];
     lane_counts_t lane_counts;
     port_counts_t counts;
     int partition;
@@ -2162,6 +2174,57 @@ module pcs_tgc_tb;
     check_tx_latency(1);
     check_monitor(0, "after rst_n");
     check_monitor(1, "after rst_n");
+
+    // rx_rst_n in scan mode. Partitions 0 and 1 receive zeros, so each slot
+    // counts at least 65 invalid sync headers and loses block lock. rst_n,
+    // which leaves the receive counters alone, is held while scan_mode hands
+    // every tree to scan_clk and bypasses the reset synchronizers. A reset
+    // then acts at the clock edges that see it: an rx_rst_n pulse between
+    // two rising edges of scan_clk reaches no register of partition 0, and
+    // one held over three edges clears partition 1's counters.
+    u_monitor0.enabled = 0;
+    u_monitor1.enabled = 0;
+    u_far0.stuck[0] = 2'd1;
+    u_far0.stuck[1] = 2'd1;
+    #(1500.0);
+    for (int s = 0; s < 5; s++) begin
+      reg_read(lane_base(0) + SH_ERRORS + 12'(4 * s), value);
+      header_kept[s] = value;
+      check(value >= 65, $sformatf("partition 0 slot %0d: %0d invalid headers counted before block lock is lost", s, value));
+      reg_read(lane_base(1) + SH_ERRORS + 12'(4 * s), value);
+      check(value >= 65, $sformatf("partition 1 slot %0d: %0d invalid headers counted before block lock is lost", s, value));
+    end
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #(30.0);
+    scan_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+
+    // partition 0: from 6 to 8 ns after a rising edge
+    #(6.0);
+    rx_rst_n[0] = 1'b0;
+    #(2.0);
+    rx_rst_n[0] = 1'b1;
+
+    // partition 1: over three rising edges
+    @(negedge scan_clk);
+    rx_rst_n[1] = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    @(negedge scan_clk);
+    rx_rst_n[1] = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    scan_mode = 1'b0;
+
+    // back in functional mode, the counts read after the rst_n release
+    #(20.0);
+    @(negedge hclk);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    #(30.0);
+    for (int s = 0; s < 5; s++) begin
+      reg_expect(lane_base(0) + SH_ERRORS + 12'(4 * s), header_kept[s], "SH_ERRORS after an rx_rst_n pulse between edges of scan_clk");
+      reg_expect(lane_base(1) + SH_ERRORS + 12'(4 * s), 32'h0, "SH_ERRORS after rx_rst_n over three edges of scan_clk");
+    end
   endtask
 
   // PRBS
