@@ -14,13 +14,10 @@ set_wire_estimates
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
-# A global route gives the repair its estimates for the nets that it
-# changes; every routed net then takes its extracted parasitics.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# The repair estimates the nets that it changes from placement (from
+# global routes it stopped on RSZ-0074, since a routed database read afresh
+# has none); every routed net takes its extracted parasitics.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_SPEF)
 }
@@ -53,6 +50,9 @@ if { [llength $needed] == 0 } {
   puts "ECO round in $mode: nothing to repair"
   write_db $out/$::env(ECO_OUTPUT)
   exit
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 foreach repair $needed {
