@@ -28,9 +28,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Setup is repaired by sizing alone: inside the incremental route, new and
-# removed buffers stopped the repair on routes that the global router did
-# not have (RSZ-0074, GRT-0703).
+# Setup is repaired by sizing alone: inside the incremental route, a new or
+# removed buffer on a routed net stopped the repair on routes that the
+# global router did not have (RSZ-0074, GRT-0703).
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -81,29 +81,7 @@ foreach repair $needed {
         set_case_analysis $value $pin
       }
     }
-    setup {
-      # Hold buffers on a path that misses setup come out first. The hold
-      # rounds that follow put back what hold needs.
-      set removable {}
-      foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-        foreach point [get_property $path points] {
-          set pin [get_property $point pin]
-          if { [get_property $pin is_port] } {
-            continue
-          }
-          set name [get_name [get_cells -of_objects $pin]]
-          if { [regexp {^hold\d+$} $name] && $name ni $removable } {
-            lappend removable $name
-          }
-        }
-      }
-      if { [llength $removable] } {
-        remove_buffers {*}$removable
-        puts "ECO round in $mode: [llength $removable] hold buffers on failing setup paths removed"
-      }
-      repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering \
-        -skip_buffer_removal
-    }
+    setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
   }
 }
