@@ -52,13 +52,7 @@ set data_outputs [get_ports {tx_data[*] cfg_ack cfg_err cfg_rdata[*] rxq_valid r
 set_input_delay {*}$scan -max 5000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 set_output_delay {*}$scan -max 5000 $data_outputs
-
-# The core_clk outputs leave from the core_clk tree, about 110 ps ahead of
-# the mean of the three trees that the budget counts from, and in shift
-# they reach only D pins that scan_en deselects. Held to 0 ps, their hold
-# buffers broke func output setup by 130 ps, so their hold budget keeps
-# that lead. The top times their real hold on this block's views.
-set_output_delay {*}$scan -min -150 $data_outputs
+set_output_delay {*}$scan -min 0 $data_outputs
 
 # HALF-PERIOD PORTS
 # rx_data is captured on the falling edge, and tx_clk_out carries scan_clk
