@@ -233,7 +233,7 @@ pcs_tgc-early: pcs_tgc-synth pcs_lane-abstract pcs_lane-model
 	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
 	  --early $(FLOW_OUT)/pcs_tgc/1_synth.v --out $(FLOW_OUT)/pcs_tgc/early
 
-check_env = env RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+check_env = env RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)' OUT_DIR=$(FLOW_OUT)/check
 
 check-floorplan: pcs_lane-place pcs_tgc-floorplan
 	@set -o pipefail; status=0; \
