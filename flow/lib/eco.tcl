@@ -53,9 +53,9 @@ if { [llength $needed] == 0 } {
   write_db $out/$::env(ECO_OUTPUT)
   exit
 }
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# No layer adjustments here: with them the incremental route of a routed
+# database spent over 20 minutes on one thread, disabling clock rules for
+# congestion.
 global_route -start_incremental
 foreach repair $needed {
   switch $repair {
