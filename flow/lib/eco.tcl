@@ -53,9 +53,9 @@ if { [llength $needed] == 0 } {
   write_db $out/$::env(ECO_OUTPUT)
   exit
 }
-# No layer adjustments here: with them the incremental route of a routed
-# database spent over 20 minutes on one thread, disabling clock rules for
-# congestion.
+# No layer adjustments here, and the incremental route may leave congestion
+# to the detailed router: otherwise it spent over 20 minutes on one thread
+# on the partition, disabling clock rules for congestion.
 global_route -start_incremental
 foreach repair $needed {
   switch $repair {
@@ -109,7 +109,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO round in $mode: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out/$::env(ECO_OUTPUT).congestion.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/$::env(ECO_OUTPUT).congestion.rpt
 detailed_route -output_drc $out/$::env(ECO_OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
 
 # CHECKS
