@@ -83,7 +83,10 @@ Findings
        (limit 80), rx_clk insertion 316 ps (limit 350), loopback setup
        and hold met at SS, TT and FF. Flat across the hierarchy (d7e04f8),
        loopback at SS: tx_clk insertion 656 ps (limit 715), skew inside
-       three partitions 80.4 to 81.6 ps (limit 80, open)
+       three partitions 80.4 to 81.6 ps (limit 80, open). Third pass, at
+       the tree (flat, placement parasitics): the partitions' clock pins
+       are reached within 0.6 ps of each other, loopback tx_clk skew inside
+       each partition 64.8 ps
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -112,7 +115,10 @@ Findings
        assertion.
      - hop assertions in every bench run. Hold at FF in top sign-off and
        flat timing, hold-buffer script
-     - bench passes. Top timing and script not run yet (no final top)
+     - bench passes. Third pass: the top's own tx_clk register is delayed
+       to the core_clk registers and the partitions' tx_clk pins hang on a
+       balanced trunk; the hop's hold at FF is judged once the top is
+       routed (not routed in this pass)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -135,7 +141,11 @@ Findings
        receive domain is the falling-edge capture register, with no latch.
        Top shift sign-off run (d7e04f8): the top's 20 chains flush on the
        final database; shift hold -334 ps on hclk into core_clk paths
-       (open)
+       (open). Third pass: hclk is delayed at its root by 14 BUFx4 to the
+       core_clk registers (502 against 493 ps at SS); the flow's shift hold
+       stage, which now times the registers behind clock gates as sign-off
+       does, left +15.0 ps with 270 buffers, against -50.8 ps with 556
+       before
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.

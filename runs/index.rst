@@ -29,6 +29,13 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-20 d7e04f8  pcs_tgc     global    +7.8    0       -40.3    0      --        6,709
 2026-12-20 d7e04f8  pcs_tgc     route     -68.0   -277.9  see run  0      0         --
 2026-12-20 d7e04f8  pcs_tgc     sign-off  -68.0   -277.9  -25.6    0      0         6,619
+2026-12-21 04d7335  pcs_lane    synthesis --      --      --       --     --        17,448 cells
+2026-12-21 04d7335  pcs_lane    repair    +173.3  0       +14.8    --     --        3,160
+2026-12-21 04d7335  pcs_lane    route     see run see run +15.0    0      0         --
+2026-12-21 04d7335  pcs_lane    ECO       -168.9  -2164.9 +11.0    0      0         3,432
+2026-12-21 04d7335  pcs_lane    sign-off  -168.9  -2164.9 met      0      see run   3,432
+2026-12-21 04d7335  pcs_tgc     detail    +3.0    0       not run  --     --        --
+2026-12-21 04d7335  pcs_tgc     repair    +31.1   0       +15.0    --     --        --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -46,3 +53,7 @@ Records
 - ``second_full_pass.rst``: the partition at its frozen outline, hold in
   shift, the top's clock tree and power grid fixes, the top's first
   detailed route, GDS and whole sign-off run, and flat timing.
+- ``third_full_pass.rst``: the flow's timing made equal to sign-off's, the
+  ECO stage, the partition rebuilt and signed off with one class open, and
+  the top's new clock plan, port buffers and hold in shift up to hold
+  repair.

@@ -113,10 +113,10 @@ needs rumur (Debian package `rumur`); it runs outside CI.
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, model tests, FIFO proof, flow through placement of `pcs_lane`, early sign-off of both levels, floorplan check and its self-test |
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
-| `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the partition's timing views and the layout pictures |
+| `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database, the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts; it takes hours and runs outside CI |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, netlist, SPEF and SDC of each level, the partition's LEF and Liberty for SS, TT and FF, and the pin maps |
-| `make report-clocks`, `report-flat`, `report-cells`, `report-latency` | own scripts: insertion and skew, flat timing across the hierarchy, hold buffers, SLVT share and utilization, transmit latency (`report-selftest` shows each failing on a bad input) |
+| `make handoff` | the hand-off set in `build/handoff/` from one build: GDS, netlists with scan and for LVS, SPEF and stand-alone SDC of each mode for each level, the partition's LEF and Liberty for SS, TT and FF, pin maps, scan chains and a manifest with checksums (see `doc/integration.rst`) |
+| `make report-clocks`, `report-flat`, `report-cells`, `report-latency` | own scripts: insertion and skew, flat timing across the hierarchy, hold buffers (with the top's by endpoint), SLVT share and utilization, transmit latency (`report-selftest` shows each failing on a bad input); `report-units` counts the top's cells by RTL module |
 | `make scan-shift LEVEL=... DB=...`, `make four-state` | scan shift flush through every chain, four-state reset simulation in Icarus (`dft-selftest` shows each failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model`, `make model-test`, `make vectors` | Murphi models, reference model tests, test vectors |
@@ -129,7 +129,7 @@ inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the bank model |
 | `tb/` | the top-level testbench |
 | `model/` | Python reference model and the Murphi models |
