@@ -13,8 +13,11 @@ and layout views are built on it.
 Figures taken from the specification (``doc/spec.rst``) and the
 constraints are design values. Measured figures stand in tables that name
 their run, here the second full pass (d7e04f8) with the partition of
-cd331bb, as ``runs/second_full_pass.rst`` records it. The block is not
-signed off, and what is open is listed at the end.
+cd331bb, as ``runs/second_full_pass.rst`` records it. The partition was
+rebuilt in the third pass (04d7335), whose figures are in
+``runs/third_full_pass.rst`` and are not carried into these notes yet,
+since the top was not routed again. The block is not signed off, and
+what is open is listed at the end.
 
 Hand-off set
 ------------

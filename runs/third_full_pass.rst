@@ -113,6 +113,52 @@ the hold requirement (shift hold started at -214.7 ps and ran out of
 buffers), and sign-off's port budget holds ``-min`` at 0 or below. The next
 attempt counts the core_clk outputs from their own tree in shift.
 
+Partition sign-off
+------------------
+
+``signoff run signoff/pcs_lane.toml --record`` on the partition of
+04d7335 (routed, ECO'd and final): 25 checks pass, slack and crossings
+fail, ``SIGNOFF FAIL``. Slack failed only on func and loopback output setup
+at SS, which the open items did not list yet; they list it now. Crossings
+failed on the entry for the loopback data path, which is no crossing in
+any mode now (held off in func, synchronous in loopback); the entry is
+gone. A run of ``--only crossings,slack`` on the same database follows
+below.
+
+=========== ===============================================================
+Check       Result
+=========== ===============================================================
+placement   61.3% of the rows (3,432 um2 of cells in 5,603 um2)
+routing     pass, 0 router violations, 112,470 um of wire
+drc, lvs    pass
+ir, power   pass, 0.102% drop, 6.15 mW at the workload
+gatesim     pass, 18 of 18
+coverage    pass, 97.7% of lines, 97.5% of branches
+mutants     pass, 86.7% (bar 85%), control 75%
+clocks,     pass
+electrical,
+sdc
+slack       func and loopback output setup -168.9 ps at SS (61 of 164
+            outputs); every other item met, shift included (hold
+            +4.7 ps at FF)
+=========== ===============================================================
+
+The flow's timing stage on the same database against sign-off's:
+
+========================= ================ ================
+Item                      ``pcs_lane-      sign-off
+                          timing``
+========================= ================ ================
+func setup, SS            -168.9 (61)      -168.9 (61)
+func setup, TT / FF       +4.0 / +65.4     met
+shift hold, SS / FF       +13.1 / +4.7     met, +4.65 worst
+========================= ================ ================
+
+Own scripts on the final database: insertion 134.3 ps core_clk, 255.0 ps
+tx_clk, 321.7 ps rx_clk; skew 7.1, 26.1 and 71.3 ps, 70.6 ps tx_clk in
+loopback; hold buffers 7.86% (3,699 BUFx2 and BUFx3); SLVT 6.6%; both
+chains flush; the four-state run passes.
+
 Top clock plan
 --------------
 
@@ -244,3 +290,37 @@ Global route stopped: ``repair_design`` put a long-wire buffer
 (``wire11166``) where the legalizer found no site within its window
 (DPL-0036). The top was not routed in this pass, so its sign-off figures
 remain those of the second pass.
+
+Open and noticed
+----------------
+
+- Partition func output setup at SS (-168.9 ps, 61 outputs): the hold
+  repair in func and in shift strings BUFx2 on the core_clk output paths,
+  whose window at SS (388 ps of budget) is narrower than the 110 ps that
+  shift hold asks at FF. Two attempts did not close it: the ECO's sizing
+  (which read +5.7 ps on placement estimates and -168.9 ps once routed)
+  and a shift budget change (withdrawn, above). The next pass keeps the
+  functional outputs out of the flow's shift hold repair or counts them
+  from their own tree.
+- The ECO's incremental route works for hold buffers and sizing. Buffer
+  insertion for setup and buffer removal stop it (RSZ-0074, GRT-0703), so
+  a setup miss that needs either is left to the placement-time stages.
+- The flow's final report (``6_final_slack.rpt``) times ``flow.sdc``,
+  which leaves scan_en free, so it lists the shift hold buffers' SI paths
+  at the core period; the timing stage, which times the sign-off modes,
+  is the one to compare.
+- The top's global route stopped on one buffer that the legalizer could
+  not place (DPL-0036). Neither the top's route, ECO and sign-off nor the
+  flat timing, four-state and IR runs on the new grid were reached.
+- The partitions' tx_clk registers are 129 ps later than the core_clk
+  registers at the top's tree; the window needs the partition's transmit
+  insertion shortened.
+- Left alone: a core reset clears the lane's CLEAR toggles
+  (``lane_config.sv``) while the receive side keeps its copy, so after an
+  odd number of CLEAR writes since the last ``rx_rst_n``, ``rst_n`` alone
+  clears that counter, which the specification says it leaves alone. A
+  temporary bench variant showed it (0 instead of 65); the bench has no
+  test of it yet, and the RTL is frozen.
+- Left alone: the partition's timing views are written in func only, so
+  ``u_lane*/rx_data`` is untimed at the top in shift (400 pins); flat
+  timing covers it.

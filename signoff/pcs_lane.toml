@@ -123,12 +123,6 @@ from = ["snap_address", "snap_data"]
 reason = "the snapshot address and word are held while the request and acknowledge toggles cross"
 
 [[crossing]]
-scheme = "qualified"
-from = ["tx_data"]
-to = ["g_slot[*].slot_word"]
-reason = "the loopback data mux selects the own tx_data register only after the select has crossed, while the datapath is held in reset"
-
-[[crossing]]
 scheme = "other"
 from = ["rx_rst_n", "rx_force_off"]
 to = ["u_clock_mux.*"]

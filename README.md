@@ -23,56 +23,57 @@ in `runs/images/pcs_lane_routed.png` and the top's GDS in
 
 ## Status
 
-Both levels are routed to GDS and have had whole `signoff run`s. Neither is
-**signed off**. The partition's run is `SIGNOFF OPEN`: 25 checks pass, and
-slack and mutants are open. The top's run passes 24 checks, among them DRC,
-LVS, routing, power, clocks, bench, coverage and mutants, and fails slack,
-electrical, IR drop, gate-level simulation and levels. Layout figures come
-from a build of commit d7e04f8 (its stages run as the commits from cd331bb
-on landed, with matching stamps), with the RTL of a1922eb,
-as `runs/second_full_pass.rst` records. Items that fail are listed in
-`signoff/pending`.
+Neither level is **signed off**. The partition was rebuilt in a third pass
+(build of commit 04d7335, RTL of a1922eb with the gearbox check qualified
+by reset) and its whole `signoff run` passes every check but slack: its
+func output setup at SS misses on 61 outputs. The top was rebuilt only up
+to hold repair in this pass, so its sign-off figures are still those of
+the second pass's top (build of d7e04f8). `runs/third_full_pass.rst` and
+`runs/second_full_pass.rst` record the runs, and every failing item is
+listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, lower port | 103.1 Gb/s or more | 103.134 Gb/s | bench `workload`, sign-off bench at both levels |
 | Transmit latency | 16 core cycles or less, equal on a port's 20 lanes | 5, equal on all 40 lanes | `make report-latency` |
-| Partition setup and hold, func, SS/TT/FF | no negative slack | setup -14.3 ps at SS (5 endpoints, open), +45.6 ps TT, +62.4 ps FF; hold +11.8 ps (FF) | partition sign-off |
-| Partition loopback and shift | no negative slack | loopback met (setup +14.7 ps SS); shift hold met, shift setup -162.7 ps, output setup -147.4 ps, output hold -20.9 ps (open) | partition sign-off |
-| Partition DRC, LVS, routing, IR drop | clean, 0.8% | 0 DRC, LVS and routing pass, 0.093% | partition sign-off |
-| Partition power at the workload | reported | 6.15 mW | partition sign-off |
-| Top setup and hold, func and loopback | no negative slack | setup -68.0 ps at SS (9 endpoints), hold -25.6 ps (2 endpoints) (open) | top sign-off |
-| Top shift | no negative slack | hold -334 ps at SS (45 endpoints), output hold -32.9 ps (open) | top sign-off |
-| Top DRC, LVS, routing, IR drop | clean, 1.2% | 0 DRC, LVS and routing pass, 1.21% (open) | top sign-off |
-| Top power at the workload | reported | 95.8 mW (69.7 mW in the banks) | top sign-off |
-| Top electrical | no slew over the limits, a buffer at each port | 131 slew misses at SS, 848 ports wired straight to a partition (open) | top sign-off |
-| Gate-level simulation | every run passes | partition 18 of 18; top 0 of 18 on a partition RTL check at time 0 (open) | sign-off gatesim |
-| Insertion delay, partition | 350 ps rx_clk | 316 ps rx_clk, 254 ps tx_clk, 137 ps core_clk | `make report-clocks` (partition) |
-| Skew in a partition | 80 ps | 70 ps rx_clk, 25 ps tx_clk, 9 ps core_clk, 69 ps tx_clk in loopback | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 625 ps (open), tx_clk 655 ps, rx_clk 319 ps | `make report-clocks` (flat, func, SS) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | core_clk 169 ps, tx_clk 125 ps, between them 199 ps (open) | `make report-clocks` (flat, func, SS) |
-| Flat timing | no negative slack | func setup -72.4 ps at SS (met at TT and FF), hold -79.7 ps at SS, -75.6 ps at FF; shift hold -211.9 ps (open) | `make report-flat` |
-| Hold buffers | under 8% of cell area | 6.6% partition, 7.9% top | `make report-cells` |
-| SLVT share | 35% or less | 6.5% partition, 4.9% top | `make report-cells` |
-| Utilization | 60% | partition 61.1% after routing; top strip 69.7% (open) | `make report-cells` |
-| Coverage | 90% of lines and branches | top 98.7% and 98.0%, partition 97.7% and 96.8% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | top 90% and 75% (met); partition 80% (open) and 75% | sign-off mutants |
-| Scan shift | every chain flushes | partition's 2 chains and the top's 20 pass on the final databases | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist passes; top final netlist fails, scan_out[19:16] unknown after reset (open) | `make four-state` |
+| Partition setup and hold, func, SS/TT/FF | no negative slack | output setup -168.9 ps at SS on 61 core_clk outputs (open), met at TT (+4.0 ps) and FF; register paths and hold met at every corner | partition sign-off (04d7335), `make pcs_lane-timing` |
+| Partition loopback and shift | no negative slack | loopback as func (output setup -168.9 ps at SS, open); shift setup and hold met at SS, TT and FF (hold +4.7 ps at FF) | partition sign-off (04d7335) |
+| Partition DRC, LVS, routing, IR drop | clean, 0.8% | 0 DRC, LVS and routing pass, 0.102% | partition sign-off (04d7335) |
+| Partition power at the workload | reported | 6.15 mW | partition sign-off (04d7335) |
+| Top setup and hold, func and loopback | no negative slack | setup -68.0 ps at SS (9 endpoints), hold -25.6 ps (2 endpoints) (open) | top sign-off (d7e04f8) |
+| Top shift | no negative slack | hold -334 ps at SS (45 endpoints), output hold -32.9 ps (open) | top sign-off (d7e04f8) |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | 0 DRC, LVS and routing pass, 1.21% (open) | top sign-off (d7e04f8) |
+| Top power at the workload | reported | 95.8 mW (69.7 mW in the banks) | top sign-off (d7e04f8) |
+| Top electrical | no slew over the limits, a buffer at each port | 131 slew misses at SS, 848 ports wired straight to a partition (open) | top sign-off (d7e04f8) |
+| Gate-level simulation | every run passes | partition 18 of 18 (04d7335); top 0 of 18 on the partition RTL check at time 0 (d7e04f8, open; the check is qualified by reset since 5b84863) | sign-off gatesim |
+| Insertion delay, partition | 350 ps rx_clk | 321.7 ps rx_clk, 255.0 ps tx_clk, 134.3 ps core_clk (04d7335) | `make report-clocks` (partition) |
+| Skew in a partition | 80 ps | 71.3 ps rx_clk, 26.1 ps tx_clk, 7.1 ps core_clk, 70.6 ps tx_clk in loopback (04d7335) | `make report-clocks` (partition) |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed (d7e04f8): core_clk 625 ps (open), tx_clk 655 ps, rx_clk 319 ps; at the tree (04d7335): core_clk 577.2 ps, rx_clk 325.9 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed (d7e04f8): core_clk 169 ps, tx_clk 125 ps, between them 199 ps; at the tree (04d7335): 116.4, 152.3 and 170.3 ps (open) | `make report-clocks` (flat, func, SS) |
+| Flat timing | no negative slack | func setup -72.4 ps at SS (met at TT and FF), hold -79.7 ps at SS, -75.6 ps at FF; shift hold -211.9 ps (open) | `make report-flat` (d7e04f8) |
+| Hold buffers | under 8% of cell area | partition 7.86% (04d7335); top 7.87% routed (d7e04f8), 7.05% after hold repair (04d7335) | `make report-cells` |
+| SLVT share | 35% or less | partition 6.6% (04d7335), top 4.9% (d7e04f8) | `make report-cells` |
+| Utilization | 60% | partition 61.3% after routing (04d7335); top strip 69.7% after routing (d7e04f8, open), now sized from the routed cells (die 67,888 um2) | `make report-cells` |
+| Coverage | 90% of lines and branches | partition 97.7% and 97.5% (04d7335), top 98.7% and 98.0% (d7e04f8) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | partition 86.7% and 75% (04d7335, met); top 90% and 75% (d7e04f8, met) | sign-off mutants |
+| Scan shift | every chain flushes | partition's 2 chains (04d7335) and the top's 20 (d7e04f8) pass on the final databases | `make scan-shift` |
+| Four-state reset | no control output unknown | partition final netlist passes (04d7335); top final netlist fails, scan_out[19:16] unknown after reset (d7e04f8, open; its chains now end on flops that reset sets) | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
-levels, both levels through routing, GDS and whole sign-off runs, the
-partition at its frozen outline, hold in loopback and shift in the
-partition, DRC, LVS and routing at both levels, and the top's function
-sign-off (lock, design, bench, coverage and mutants pass).
+levels, both levels through routing and GDS with whole sign-off runs, the
+flow's timing made equal to sign-off's (clock gates timed in shift, one
+session per mode and corner), an ECO stage on the routed database, the
+partition's loopback, shift and gate-level runs, and the top's shift hold
+at placement (hclk delayed with core_clk at the root).
 
-Open: setup at both levels (the partition's loopback data path, the top's
-read acknowledge), the top's hold in shift, the core_clk tree across the
-hierarchy (the partitions' core_clk pins sit about 100 ps after the top's
-registers), the top's slew and port buffers, its IR drop, its strip
-outline, its gate-level runs, the top's scan outputs after reset, and the
-partition's surviving mutants.
+Open: the partition's func output setup at SS (hold buffers that shift
+hold asks for on its core_clk outputs), the top's route and everything
+judged on it (setup and hold, slew and IR drop on the new grid, four-state,
+gate-level runs), the window of core_clk and tx_clk registers across the
+hierarchy (the partition's transmit insertion is too long for it), and the
+top's PHY ports, which have no room for a buffer between the partitions
+and the die edge.
 
 ## RTL freeze
 
@@ -82,9 +83,11 @@ synchronizer (1f8a9e4, from the four-state run), and the reset
 qualification of the simulation checks in the deskew bank and the
 generator (a1922eb, from the gate-level runs from
 random starts). Synthesis drops those checks, but the top then mapped
-slightly differently: 38,112 cells against 38,032 from 1f8a9e4. The
-partition's netlist is unchanged (17,511 cells). From here an RTL change
-needs a reason from a report, a review or a failing test.
+slightly differently: 38,112 cells against 38,032 from 1f8a9e4. After the
+freeze, 5b84863 qualified the transmit gearbox's check the same way, since
+it failed every gate-level run of the top; the partition then maps to
+17,448 cells (17,511 before). From here an RTL change needs a reason from a
+report, a review or a failing test.
 
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
@@ -95,10 +98,10 @@ The partition's outline grows from 123.66 x 42.66 um, since hold repair
 added 2,533 buffers after the core had been sized. The top's strip is
 sized as `flow/pcs_tgc/floorplan.tcl` sizes it, from the top's cell area at
 60% plus the bank stacks with their halos, over a core height of 392.31 um.
-The partition has been built at its outline since 2d37ec4 (61.1% after
-routing). The top's floorplan still sizes its strip from the synthesized
-cells (32.02 um, die 168.156 x 394.47 um), so the outline above is not built
-yet.
+The partition has been built at its outline since 2d37ec4 (61.3% after
+routing in 04d7335). Since 04d7335 the top's floorplan sizes its strip from
+the second pass's routed cells (35.98 um, die 172.098 x 394.47 um,
+67,888 um2); the top has not been routed at that outline yet.
 
 ## Tools
 
