@@ -122,8 +122,16 @@ fail, ``SIGNOFF FAIL``. Slack failed only on func and loopback output setup
 at SS, which the open items did not list yet; they list it now. Crossings
 failed on the entry for the loopback data path, which is no crossing in
 any mode now (held off in func, synchronous in loopback); the entry is
-gone. A run of ``--only crossings,slack`` on the same database follows
-below.
+gone. ``signoff run signoff/pcs_lane.toml --only crossings,slack`` on
+the same database then gave crossings PASS (11 of 11) and slack OPEN (61 of
+63, the two listed items), so every check that failed the whole run now
+passes or stands in the open items:
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 126 s
+   OPEN  slack        61 of 63 items passed, 184 s
+           fail output_setup/func/SS: -0.1689 ns (at least 0), rxq_payload[20]$_DFF_P_/QN to rxq_payload[20]; 61 of 164 endpoints miss
 
 =========== ===============================================================
 Check       Result
