@@ -205,7 +205,7 @@ Step                           Top        Partitions'   Partitions'  Top
 ============================== ========== ============= ============ =====
 Trees built                    336.2      380.3         664.4        137.8
 Core root delayed by 6 BUFx4   483.2      525.0         621.5        137.8
-Partitions' core tree at tap  493.1      485.5         621.5        137.8
+Partitions' core tree at tap   493.1      485.5         621.5        137.8
 hclk root delayed by 14 BUFx4  493.1      485.5         622.4        501.9
 ============================== ========== ============= ============ =====
 
