@@ -17,12 +17,18 @@ global_route -congestion_iterations 50 -congestion_report_file $out/6_grt_conges
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
+# A net from a west port of the top to the strip runs over a partition on
+# M7, and repair_design can put a wire buffer on it there, out of reach of
+# the legalizer's usual window (DPL-0036 on a BUFx16f at the die's north
+# edge, 88 um from the strip). The window is widened to a partition's
+# width, which leaves every cell that has a site nearby where it was.
+set repair_displacement {140 60}               ;# um
 # Every repair is followed by an incremental route of the nets it moved.
 # Setup is left to the slow corner alone, at the final stage, since the
 # forwarded clock's latency mixes the corners here.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $out/6_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 

@@ -110,19 +110,46 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr half
 
+# ROOT DELAYS
+# A chain of buffers at a clock port delays that clock's whole tree. The
+# chain stands west of the port, one cell a micron.
+proc delay_root { port count master } {
+  set block [ord::get_db_block]
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  for { set index 0 } { $index < $count } { incr index } {
+    set loads [lmap iterm [[$block findNet $port] getITerms] \
+      {expr { [$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}]
+    insert_buffer -buffer_cell $master -net $port -load_pins [get_pins $loads] \
+      -location [list [expr { [$port_box xMin] / 1000.0 - 1.0 - $index }] [expr { [$port_box yMin] / 1000.0 }]] \
+      -buffer_name ${port}_delay$index -net_name ${port}_delayed$index
+  }
+}
+
 # TRANSMIT TREE DELAY
 # In loopback the receive registers take tx_clk through the branch buffer,
 # the mux and the receive tree, which arrives later than the transmit tree.
 # The transmit tree's root is delayed by a chain of buffers at the port,
 # so that both sides of the loopback paths are clocked alike.
-set port_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
-for { set index 0 } { $index < $tx_root_delay_cells } { incr index } {
-  set loads [lmap iterm [[$block findNet tx_clk] getITerms] \
-    {expr { [$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue] }}]
-  insert_buffer -buffer_cell $tx_root_delay_master -net tx_clk -load_pins [get_pins $loads] \
-    -location [list [expr { [$port_box xMin] / 1000.0 - 1.0 - $index }] [expr { [$port_box yMin] / 1000.0 }]] \
-    -buffer_name tx_clk_delay$index -net_name tx_clk_delayed$index
-}
+delay_root tx_clk $tx_root_delay_cells $tx_root_delay_master
+
+# CORE TREE DELAY
+# In shift every tree runs from scan_clk, and the port budgets count from
+# the mean arrival of all the partition's registers, of which the receive
+# registers are four in five. The core_clk tree (293 registers) reached
+# its registers about 120 ps at SS and 70 ps at FF before that mean, so
+# shift hold strung buffers on every core_clk output, which then missed
+# func output setup at SS. Its root is delayed towards the other trees,
+# so that the core_clk registers sit just ahead of the shift mean: the
+# outputs then keep hold by their clock-to-output, and the inputs by their
+# port buffers. In func and loopback the core_clk ports count from the
+# core_clk tree's own mean, and the core_clk registers meet the tx_clk
+# registers, with which they are timed. A BUFx4 takes about 25 ps at SS
+# and 14 ps at FF. On the routed partition of 04d7335 the core_clk mean
+# was 121.1 ps at SS and 70.1 ps at FF, against 243.8 ps and 140.5 ps for
+# every register in shift, so four cells leave it about 20 ps ahead.
+set core_root_delay_cells 4
+set core_root_delay_master BUFx4_ASAP7_75t_L
+delay_root core_clk $core_root_delay_cells $core_root_delay_master
 
 # BRANCHES HUNG BACK
 # The mux inputs take a buffer of their own at the root net, placed midway
