@@ -21,6 +21,7 @@ LANE_CORNERS := SS TT FF
 LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(FLOW_OUT)/pcs_lane/pcs_lane_$(corner).lib)
 LANE_EARLY_VIEWS := $(FLOW_OUT)/pcs_lane/early
 LANE_EARLY_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_EARLY_VIEWS)/pcs_lane_$(corner).lib)
+LANE_INSERTION := $(FLOW_OUT)/pcs_lane/insertion.tcl
 
 synth_env = env DESIGN=$(1) OUT_DIR=$(FLOW_OUT)/$(1) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_VIEWS=$(LANE_EARLY_VIEWS)
@@ -29,7 +30,7 @@ flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/cloc
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
-.PHONY: pcs_lane-abstract pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
+.PHONY: pcs_lane-abstract pcs_lane-insertion pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route eco final timing gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
 
@@ -83,11 +84,13 @@ pcs_lane-detail pcs_tgc-detail: %-detail: %-place
 # CLOCK TREE
 # Insertion and skew are measured in func at the tree stage, and in
 # loopback for the partition, whose receive registers then run on tx_clk.
+# The top's tree is built to the routed partition's own insertion.
+pcs_tgc-cts: pcs_lane-insertion
 pcs_lane-cts pcs_tgc-cts: %-cts: %-detail
 	@$(STAGE) $(FLOW_OUT)/$*/5_cts.odb $(FLOW_OUT)/$*/5_cts.log \
 	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS)) -- \
-	  $(call openroad_stage,$*,flow/lib/cts.tcl)
+	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS) $(LANE_INSERTION)) -- \
+	  $(call openroad_stage,$*,flow/lib/cts.tcl,$(if $(filter pcs_tgc,$*),LANE_INSERTION=$(LANE_INSERTION)))
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/$*/5_cts_latency.rpt
 
 pcs_lane-loopback: pcs_lane-cts
@@ -180,6 +183,14 @@ pcs_lane-gds pcs_tgc-gds: %-gds: %-final
 	  flow/lib/gds.sh $(FLOW_OUT)/$* $* $(KIT_LEFS) $(if $(filter pcs_tgc,$*),$(BANK_LEF) $(LANE_LEF)) -- \
 	  $(KIT_GDS) $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds)
 
+# PARTITION INSERTION
+pcs_lane-insertion: pcs_lane-final
+	@$(STAGE) $(LANE_INSERTION) $(FLOW_OUT)/pcs_lane/insertion.log \
+	  flow/lib/insertion.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
+	  $(FLOW_OUT)/pcs_lane/6_final.odb $(FLOW_OUT)/pcs_lane/6_final.spef -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/insertion.tcl)
+	@cat $(LANE_INSERTION)
+
 # TIMING VIEWS
 # Each corner in a session of its own. The top's placement, tree and repair
 # read early views from the partition's built tree, so that they need not
@@ -221,16 +232,18 @@ ci-flow: pcs_lane-place
 # synthesized netlist without the partition's views, because building them
 # needs the partition's tree and takes longer than CI allows. Paths into the
 # partitions are then judged by pcs_tgc-early and the whole run.
+EARLY_JOBS ?= $(THREADS)
+
 ci-early-lane: ci-flow
-	signoff run signoff/pcs_lane.toml -j $(THREADS) -D flow=$(FLOW_OUT) \
+	signoff run signoff/pcs_lane.toml -j $(EARLY_JOBS) -D flow=$(FLOW_OUT) \
 	  --early $(FLOW_OUT)/pcs_lane/3_place.odb --out $(BUILD)/ci/early_lane
 
 ci-early-tgc: pcs_tgc-synth pcs_lane-abstract
-	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(BUILD)/ci/no_views \
+	signoff run signoff/pcs_tgc.toml -j $(EARLY_JOBS) -D flow=$(FLOW_OUT) -D lane_views=$(BUILD)/ci/no_views \
 	  --early $(FLOW_OUT)/pcs_tgc/1_synth.v --out $(BUILD)/ci/early_tgc
 
 pcs_tgc-early: pcs_tgc-synth pcs_lane-abstract pcs_lane-model
-	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
+	signoff run signoff/pcs_tgc.toml -j $(EARLY_JOBS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
 	  --early $(FLOW_OUT)/pcs_tgc/1_synth.v --out $(FLOW_OUT)/pcs_tgc/early
 
 check_env = env RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)' OUT_DIR=$(FLOW_OUT)/check
@@ -243,5 +256,7 @@ check-floorplan: pcs_lane-place pcs_tgc-floorplan
 	  openroad -exit -no_init flow/check/floorplan_check.tcl | grep -E '^(PASS|FAIL|floorplan)' || status=1; \
 	exit $$status
 
+SELFTEST_JOBS ?= 1
+
 check-floorplan-selftest: pcs_lane-place pcs_tgc-floorplan
-	@$(check_env) flow/check/selftest.sh $(FLOW_OUT) $(FLOW_OUT)/selftest
+	@$(check_env) SELFTEST_JOBS=$(SELFTEST_JOBS) flow/check/selftest.sh $(FLOW_OUT) $(FLOW_OUT)/selftest

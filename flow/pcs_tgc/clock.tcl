@@ -6,9 +6,9 @@ set clock_port_buffer BUFx12f_ASAP7_75t_L
 set partition_trunk_buffer BUFx16f_ASAP7_75t_L
 set root_delay_master BUFx4_ASAP7_75t_L
 set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
-# Mean insertion at SS inside the partition, pin to registers, from its
-# routed tree (cd331bb): core_clk 137 ps, tx_clk 254 ps
-set lane_insertion {core_clk 137 tx_clk 254}
+# Mean insertion at SS inside the partition, pin to registers, measured
+# on its routed tree (lane_insertion)
+source $::env(LANE_INSERTION)
 
 # Driver of a net, as an instance
 proc net_driver { net } {
@@ -156,6 +156,32 @@ foreach root {core_clk_root hclk_root tx_clk} {
 # CLOCK GATES BY LOCATION
 source flow/lib/clock_gates.tcl
 split_clock_gates 12 ICGx3_ASAP7_75t_L
+
+# The split leaves each original gate where placement put it, which can be
+# far from the group that it keeps: at 04d7335 one drove 12 txq_data
+# registers through 73 ps of wire, 114 ps after the nearest. Every gate
+# moves to the centre of its registers.
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] \
+    {expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] }}]
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]
+  incr moved
+}
+puts "clock gates: $moved moved to their registers"
 detailed_placement
 set_cts_config -skip_nets $gated_nets
 
