@@ -257,3 +257,28 @@ proc report_worst_paths { path count } {
   }
   close $report
 }
+
+# repair_design leaves alone a net held by case analysis, which left the
+# partition's loopback select at 1 ns of slew. The pins and ports that
+# setup.tcl names in case_released are released for it and held again
+# after.
+proc repair_design_released { } {
+  global case_released
+  set held {}
+  foreach name $case_released {
+    foreach pin [get_pins -quiet $name] {
+      lappend held $pin [sta::pin_sim_logic_value $pin]
+      unset_case_analysis $pin
+    }
+    foreach port [get_ports -quiet $name] {
+      set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+      set load [lindex [get_pins -of_objects [get_nets [$net getName]]] 0]
+      lappend held $port [sta::pin_sim_logic_value $load]
+      unset_case_analysis $port
+    }
+  }
+  repair_design
+  foreach {pin value} $held {
+    set_case_analysis $value $pin
+  }
+}

@@ -22,7 +22,7 @@ while IFS='|' read -r mode corners repairs; do
   echo "ECO round $number: $mode at $corners, $repairs"
   EXTRACT_INPUT=$input EXTRACT_OUTPUT=${output%.odb}_input.spef \
     openroad -exit -no_init -threads "$THREADS" flow/lib/extract.tcl > "$out/${output%.odb}_extract.log" 2>&1
-  ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=${output%.odb}_input.spef \
+  ECO_INPUT=$input ECO_OUTPUT=$output ECO_SPEF=${output%.odb}_input.spef ECO_LOG="$out/${output%.odb}.log" \
     ECO_SDC=constraints/$DESIGN/$mode.sdc ECO_CORNERS="$corners" ECO_REPAIRS="$repairs" \
     openroad -exit -no_init -threads "$THREADS" flow/lib/eco.tcl > "$out/${output%.odb}.log" 2>&1
   grep -E '^ECO round|^worst slack' "$out/${output%.odb}.log"

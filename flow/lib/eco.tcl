@@ -59,33 +59,27 @@ if { [llength $needed] == 0 } {
 global_route -start_incremental
 foreach repair $needed {
   switch $repair {
-    design {
-      # repair_design leaves alone a net held by case analysis, which left
-      # the loopback select at 1 ns of slew. Those that eco.tcl names are
-      # released for it and held again after.
-      set held {}
-      foreach name $eco_released {
-        foreach pin [get_pins -quiet $name] {
-          lappend held $pin [sta::pin_sim_logic_value $pin]
-          unset_case_analysis $pin
-        }
-        foreach port [get_ports -quiet $name] {
-          set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-          set load [lindex [get_pins -of_objects [get_nets [$net getName]]] 0]
-          lappend held $port [sta::pin_sim_logic_value $load]
-          unset_case_analysis $port
-        }
-      }
-      repair_design
-      foreach {pin value} $held {
-        set_case_analysis $value $pin
-      }
-    }
+    design { repair_design_released }
     setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
   }
 }
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only their nets are routed again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Every net on a cell that is new, resized or moved loses its wires and is
 # routed again
@@ -110,7 +104,37 @@ foreach net [dict values $touched] {
 }
 puts "ECO round in $mode: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/$::env(ECO_OUTPUT).congestion.rpt
-detailed_route -output_drc $out/$::env(ECO_OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1
+
+# DRT-1231 (a pin without an access point) can stop the route on a net that
+# the repair did not touch, beside a cell that moved. The nets of that pin's
+# cell then lose their wires too, and the route runs again.
+set blocked {}
+while { [catch { detailed_route -output_drc $out/$::env(ECO_OUTPUT).drc.rpt -droute_end_iter 64 -verbose 1 } result] } {
+  set file [open $::env(ECO_LOG)]
+  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set pin [lindex $found end]
+  if { ![string match *DRT-1231* $result] || $pin eq "" || $pin in $blocked || [llength $blocked] >= 10 } {
+    error "ECO route stopped: $result"
+  }
+  lappend blocked $pin
+  # The message escapes the brackets that the database may or may not keep
+  set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ ""} $name]]
+  }
+  if { $inst eq "NULL" } {
+    error "ECO route stopped at $pin, which names no instance"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO route stopped at $pin without an access point: its cell's nets are routed again"
+}
 
 # CHECKS
 check_placement -verbose

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 report_clock_slack $out/5_repair_before.rpt
 
 # ELECTRICAL AND SETUP REPAIR
-repair_design
+repair_design_released
 detailed_placement
 estimate_parasitics -placement
 repair_setup_legal -setup_margin $setup_margin -repair_tns 100

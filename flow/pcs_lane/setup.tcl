@@ -40,6 +40,9 @@ set scan_first_bit 0
 set scan_excluded {u_clock_mux.*}           ;# glitch-free mux, on the raw clocks
 
 # REPAIR
+# Nets that the constraints hold by case analysis, released for the
+# electrical repair
+set case_released {{loopback_select$*/QN} scan_mode}
 set setup_margin 20
 set hold_margin 15
 

@@ -7,7 +7,4 @@ set eco_rounds {
   {shift {SS FF} hold}
 }
 set eco_setup_margin 5
-# Nets held by case analysis in the rounds' constraints, released for
-# the electrical repair
-set eco_released {scan_mode}
 set eco_hold_margin 5

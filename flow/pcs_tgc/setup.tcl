@@ -45,6 +45,9 @@ set scan_tail_reset {core_rst_n$*}          ;# the core reset register, whose fa
 set scan_excluded {u_clocks.tx_divider$*}   ;# tx_clk divider, drives the clock
 
 # REPAIR
+# Nets that the constraints hold by case analysis, released for the
+# electrical repair
+set case_released {scan_mode}
 set setup_margin 20
 set hold_margin 15
 
