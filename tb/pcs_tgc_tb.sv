@@ -73,6 +73,7 @@ module pcs_tgc_tb;
   real     period_argument;
   realtime core_period = 0.969697;
   realtime watchdog_ns = 50000.0;
+  bit      keep_going = 0;           // +keep_going: run on past the first failure
   bit      clocks_go = 0;
   int      failures = 0;
   realtime release_time = 0.0;       // last release of rst_n
@@ -344,9 +345,14 @@ module pcs_tgc_tb;
   end
 
   // CHECKS
+  // A run ends at its first failure, since that is all a mutant run has to
+  // show. With +keep_going it lists every failure instead.
   function automatic void fail(input string what);
     failures++;
     $display("BENCH FAIL %0t %s", $realtime, what);
+    if (!keep_going) begin
+      $finish;
+    end
   endfunction
 
   function automatic void check(input bit condition, input string what);
@@ -2736,6 +2742,7 @@ module pcs_tgc_tb;
   end
 
   initial begin
+    keep_going = $test$plusargs("keep_going");
     if ($value$plusargs("period_ns=%f", period_argument)) begin
       core_period = period_argument;
     end
