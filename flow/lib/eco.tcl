@@ -27,21 +27,73 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# FORWARDED CLOCK OUTPUTS
+# A hold miss at an output that a clock drives leaves repair_timing no data
+# path to buffer. The port's own buffers and inverters, back to the first
+# cell that drives anything else, take a slower threshold voltage one at a
+# time until the port meets the margin.
+proc slower_flavor { master } {
+  foreach { from to } { _SL _L _L _R } {
+    if { [string match *_ASAP7_75t$from $master] } {
+      return [string range $master 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc repair_forwarded { margin } {
+  set block [ord::get_db_block]
+  foreach port [get_ports -filter "direction == output"] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set inst [driver_of $net]
+    while { [get_property $port slack_min] < $margin && $inst ne ""
+            && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+      set slower [slower_flavor [[$inst getMaster] getName]]
+      if { $slower ne "" } {
+        puts [format "forwarded output %s: %s from %s to %s at %.1f ps" [get_full_name $port] [$inst getName] \
+          [[$inst getMaster] getName] $slower [get_property $port slack_min]]
+        replace_cell [$inst getName] $slower
+        continue
+      }
+      set input [lindex [lmap iterm [$inst getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0]
+      set upstream [$input getNet]
+      set loads [lmap iterm [$upstream getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]
+      set inst [expr { [llength $loads] == 1 && [llength [$upstream getBTerms]] == 0 ? [driver_of $upstream] : "" }]
+    }
+    if { [get_property $port slack_min] < 0 } {
+      puts [format "forwarded output %s: %.1f ps left" [get_full_name $port] [get_property $port slack_min]]
+    }
+  }
+}
+
 # REPAIR
 # Setup is repaired by sizing alone: inside the incremental route, a new or
 # removed buffer on a routed net stopped the repair on routes that the
 # global router did not have (RSZ-0074, GRT-0703).
+# A cell keeps its routes while its footprint stays: its place, and its
+# master up to the threshold voltage, whose flavors share every outline
+# and pin
+proc footprint { inst } {
+  list [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""] [$inst getLocation]
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [footprint $inst]
 }
 set needed {}
 foreach repair $::env(ECO_REPAIRS) {
   switch $repair {
     design { set open [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 }] }
     setup { set open [expr { [sta::worst_slack_cmd max] < 0 }] }
-    hold { set open [expr { [sta::worst_slack_cmd min] < 0 }] }
+    hold - forwarded { set open [expr { [sta::worst_slack_cmd min] < 0 }] }
     default { error "unknown ECO repair $repair" }
   }
   if { $open } {
@@ -62,6 +114,7 @@ foreach repair $needed {
     design { repair_design_released }
     setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
+    forwarded { repair_forwarded $eco_hold_margin }
   }
 }
 
@@ -71,7 +124,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+       && [dict get $before $name] eq [footprint $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -86,8 +139,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { [dict exists $before $name] && [dict get $before $name] eq [footprint $inst] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -103,6 +155,15 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO round in $mode: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets to route again"
+
+# A repair that changed no footprint leaves the routes as they are. Routed again
+# in a new session, the partition's untouched clock nets on their
+# non-default rule met the rails with 66 spacing violations.
+if { [dict size $touched] == 0 } {
+  puts "ECO round in $mode: nothing changed, no route"
+  write_db $out/$::env(ECO_OUTPUT)
+  exit
+}
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/$::env(ECO_OUTPUT).congestion.rpt
 
 # DRT-1231 (a pin without an access point) can stop the route on a net that
