@@ -323,7 +323,9 @@ proc check_level { level db_path map_path } {
   }
   foreach inst $macros {
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    set keep_out [list [expr { $x1 - $macro_halo + 0.01 }] [expr { $y1 - $macro_halo + 0.01 }] \
+    # The PHY port column abuts the partitions' west edges
+    set west [expr { [[$inst getMaster] getName] eq "pcs_lane" ? 0.0 : $macro_halo }]
+    set keep_out [list [expr { $x1 - $west + 0.01 }] [expr { $y1 - $macro_halo + 0.01 }] \
       [expr { $x2 + $macro_halo - 0.01 }] [expr { $y2 + $macro_halo - 0.01 }]]
     foreach row [$block getRows] {
       if { [overlaps [box_um [$row getBBox]] $keep_out] } {

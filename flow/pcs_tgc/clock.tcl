@@ -63,9 +63,8 @@ foreach inst $partitions {
 
 # CLOCK PORT BUFFERS
 # Placement leaves clock inputs to this step. core_clk, hclk and scan_clk
-# get a buffer beside their pins, ahead of the scan muxes at the roots.
-# rx_clk, like the other PHY ports, stays wired to its partition's pin
-# (place_repair.tcl).
+# get a buffer beside their pins, ahead of the scan muxes at the roots, and
+# each rx_clk one in the PHY port column beside its pin.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -75,7 +74,7 @@ foreach clock [all_clocks] {
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if { [$bterm getName] ni $clock_ports || [string match rx_clk* [$bterm getName]]
+  if { [$bterm getName] ni $clock_ports
        || [$bterm getIoType] ne "INPUT" || [llength $masters] == 0
        || ([llength $masters] == 1 && [string match BUF* [lindex $masters 0]]) } {
     continue
@@ -409,6 +408,70 @@ foreach pin [clock_sinks tx_clk] {
   }
   puts [format "%s at %.1f ps after %d delay cells" $name [get_property $pin arrival_max_rise] $index]
 }
+
+# EARLY CORE_CLK LEAVES
+# Every core_clk and tx_clk register across the hierarchy must fall in one
+# window of window_limit ps, and the partitions' tx_clk registers end it.
+# The tx_clk divider, at the root, is the source of tx_clk and stays out.
+# A top core_clk leaf whose registers start the window too early gets
+# delay cells ahead of all its loads, one a pass.
+set window_limit 100.0
+set window_margin 20.0
+proc window_sinks { clock } {
+  global divider
+  set sinks {}
+  foreach pin [clock_sinks $clock] {
+    if { [get_name [get_cells -of_objects $pin]] ne [$divider getName] } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+proc arrival_window { } {
+  global lane_earliest lane_latest
+  estimate_parasitics -placement
+  set early {}
+  set late {}
+  foreach clock {core_clk tx_clk} {
+    foreach pin [window_sinks $clock] {
+      lappend early [get_property $pin arrival_max_rise]
+    }
+    foreach pin [partition_pins $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend early [expr { $arrival + [dict get $lane_earliest $clock] }]
+      lappend late [expr { $arrival + [dict get $lane_latest $clock] }]
+    }
+  }
+  set late [concat $late $early]
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+lassign [arrival_window] early late
+puts [format "core_clk and tx_clk window before the leaf delays: %.1f to %.1f ps" $early $late]
+set added 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set threshold [expr { $late - $window_limit + $window_margin }]
+  set leaves {}
+  foreach pin [window_sinks core_clk] {
+    if { [get_property $pin arrival_max_rise] < $threshold } {
+      dict set leaves [get_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  if { [dict size $leaves] == 0 } {
+    break
+  }
+  foreach net_name [dict keys $leaves] {
+    set net [$block findNet $net_name]
+    set box [[net_driver $net] getBBox]
+    insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins [get_pins [input_pins $net]] \
+      -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 + 1.0 }]] \
+      -buffer_name core_leaf_delay_${pass}_$added -net_name core_leaf_delayed_${pass}_$added
+    incr added
+  }
+  detailed_placement
+  lassign [arrival_window] early late
+  puts [format "leaf delay pass %d: %d leaves delayed, window %.1f to %.1f ps" $pass [dict size $leaves] $early $late]
+}
+puts "core_clk leaves: $added delay cells"
 
 # HCLK ROOT DELAY
 # In shift the hclk and core_clk trees both run from scan_clk, and the

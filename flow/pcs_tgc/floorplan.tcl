@@ -54,6 +54,7 @@ set bank_height [um [[[dict get $banks 0 0] getMaster] getHeight]]
 # their halos, so its width is
 #   (cell area / utilization + stack area with halos) / core height,
 # with the cell area that the strip held after routing (setup.tcl).
+# A column of rows along the west edge holds the PHY ports' buffers.
 set margin [expr { 4 * $row_height }]
 set pin_grid 0.192
 set lane_pitch [snap_up [expr { $lane_height + $lane_channel }] $pin_grid]
@@ -61,7 +62,8 @@ set core_height [snap_up [expr { 7 * $lane_pitch + $lane_height }] $row_height]
 set stack_height [expr { 4 * $bank_height + 3 * $bank_gap }]
 set stacks_area [expr { 2 * ($bank_width + $macro_halo) * ($stack_height + 2 * $macro_halo) }]
 set strip_width [expr { ($strip_cell_area / $utilization + $stacks_area) / $core_height }]
-set lane_x [snap_up $margin $pin_grid]
+set column_x $phy_column_margin
+set lane_x [snap_up [expr { $column_x + $phy_column_width }] $pin_grid]
 set core_right [snap_up [expr { $lane_x + $lane_width + $macro_halo + $strip_width }] $site_width]
 set die_width [expr { $core_right + $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
@@ -70,7 +72,7 @@ puts [format "top cells %.1f um2 synthesized with scan flops, %.1f um2 planned a
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin $core_right [expr { $margin + $core_height }]]
+  -core_area [list $column_x $margin $core_right [expr { $margin + $core_height }]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PARTITIONS
@@ -106,8 +108,37 @@ place_pins_from_map $pin_map [list W facing E [list $gap_low $gap_high]]
 # TAPS AND KEEP-OUTS
 # Rows are cut around every partition and bank. The channels between
 # partitions keep no rows.
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PHY PORT COLUMN
+# The partitions' keep-outs cut every row of the column, so its rows are
+# laid again from the core's west edge to the partitions' edge, each with a
+# tap at both ends. The port buffers there abut the partitions, whose own
+# cells stand a margin inside their outline.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [$tap_master getWidth]
+set column_sites [expr { int(round(($lane_x - $column_x) / $site_width)) }]
+set column_left [expr { round($column_x * $dbu) }]
+set column_right [expr { $column_left + round($column_sites * $site_width * $dbu) }]
+set index 0
+foreach y [lsort -integer [dict keys $row_orient]] {
+  set orient [dict get $row_orient $y]
+  odb::dbRow_create $block phy_column_$index [[lindex [$block getRows] 0] getSite] $column_left $y $orient HORIZONTAL \
+    $column_sites [expr { round($site_width * $dbu) }]
+  foreach x [list $column_left [expr { $column_right - $tap_width }]] {
+    set tap [odb::dbInst_create $block $tap_master phy_column_tap_${index}_[expr { $x == $column_left ? "west" : "east" }]]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+  }
+  incr index
+}
+puts "PHY port column: $index rows of $column_sites sites"
 
 # POWER GRID
 # M1 and M2 rails, M5 and M6 straps as in the partition, and M7 straps over
@@ -124,7 +155,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 # M7 at 4.32 um: at 8.64 um the drop on VSS reached 1.21% (limit 1.2%) at
 # the 3 mW banks, whose current runs down through M6 and M5 to their M4 pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 2.16
+# The offset puts one M7 strap over the PHY port column, whose M5 and M6
+# straps reach no other
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 0.27
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

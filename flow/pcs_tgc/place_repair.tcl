@@ -1,36 +1,44 @@
 # PHY PORT BUFFERS
-# The partitions' PHY pins face the die's west edge 1.15 um away, with no
-# row between, so a buffer of the top's lands in the strip east of the
-# partitions. That put 260 um of wire on each rx_data, rx_clk, rx_rst_n,
-# tx_data and tx_clk_out path (tx_data -160 ps at placement). Those ports
-# stay wired to the partition pins, whose own buffers serve them, and their
-# nets are kept from later repair, which put shift hold buffers on
-# tx_clk_out in the strip too.
+# Each PHY port's buffer stands in the column between the die edge and the
+# partitions, at its port's height, so that its wires stay under 2 um. A
+# buffer placed in the strip east of the partitions put 260 um of wire on
+# each path (tx_data -160 ps at placement). The buffers and their nets are
+# kept from later repair, which put shift hold buffers on tx_clk_out in the
+# strip.
+set block [ord::get_db_block]
+set column_x [expr { round(($phy_column_margin + $phy_column_width / 2) * [$block getDbUnitsPerMicron]) }]
 set phy_buffers {}
-set phy_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   if { ![regexp {^(rx_data|rx_rst_n|tx_data|tx_clk_out)} [$bterm getName]] } {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
-      lappend phy_buffers [$inst getName]
+  set buffers [lmap iterm [[$bterm getNet] getITerms] \
+    {expr { [string match BUF* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue] }}]
+  if { [llength $buffers] != 1 } {
+    error "PHY port [$bterm getName] has [llength $buffers] buffers"
+  }
+  set buffer [lindex $buffers 0]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr { $column_x - [[$buffer getMaster] getWidth] / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lappend phy_buffers $buffer
+}
+detailed_placement
+set lane_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] \
+  {expr { [[$inst getMaster] getName] eq "pcs_lane" ? [[$inst getBBox] xMin] : [continue] }}]]
+set phy_nets 0
+foreach buffer $phy_buffers {
+  if { [[$buffer getBBox] xMax] > $lane_x } {
+    error "PHY port buffer [$buffer getName] left the column"
+  }
+  $buffer setDoNotTouch 1
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+      [$iterm getNet] setDoNotTouch 1
+      incr phy_nets
     }
   }
 }
-if { [llength $phy_buffers] == 0 } {
-  error "no PHY port buffers found"
-}
-remove_buffers {*}$phy_buffers
-puts "[llength $phy_buffers] PHY port buffers removed"
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if { [regexp {^(rx_data|rx_rst_n|tx_data|tx_clk_out)} [$bterm getName]] } {
-    [$bterm getNet] setDoNotTouch 1
-    lappend phy_nets [[$bterm getNet] getName]
-  }
-}
-puts "[llength $phy_nets] PHY port nets kept from repair"
+puts "[llength $phy_buffers] PHY port buffers in the column, $phy_nets nets kept from repair"
 detailed_placement
 estimate_parasitics -placement
 

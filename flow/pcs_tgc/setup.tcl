@@ -23,6 +23,8 @@ set placed_utilization 0.52
 set pin_map flow/pins/pcs_tgc.csv
 set lane_channel 4.0                    ;# between partitions, at most 10 um
 set macro_halo 2.0                      ;# rows cut around partitions and banks
+set phy_column_margin 0.216             ;# die edge to the PHY port column
+set phy_column_width 1.296              ;# one port buffer a row, between two taps
 set bank_gap 1.08                       ;# between banks of one stack
 set min_routing_layer M2
 set max_routing_layer M7
