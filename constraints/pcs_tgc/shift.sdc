@@ -58,8 +58,11 @@ set_output_delay {*}$scan -min 0 [get_ports tx_clk_out*]
 
 # RESETS
 # rst_n and rx_rst_n stay asynchronous, and scan_mode bypasses their
-# synchronizers. rx_rst_n is bounded at the partition's pin, as in func.
+# synchronizers. The tester holds rx_rst_n inactive while the chains shift
+# and changes it only between shift sequences, so it is bounded by one
+# scan period at the partition's pin, as inside the partition, whose view
+# adds the path to its registers.
 set_max_delay 969.697 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 969.697 -ignore_clock_latency -to [get_pins u_lane*/rx_rst_n]
+set_max_delay 10000 -ignore_clock_latency -to [get_pins u_lane*/rx_rst_n]
 set_false_path -hold -to [get_pins u_lane*/rx_rst_n]

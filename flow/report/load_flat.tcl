@@ -67,8 +67,10 @@ strictly "partition constraints" {
   }
 
   # rx_rst_n is asynchronous and released through each partition's
-  # synchronizer, so it is bounded like a crossing, with no hold check.
-  set_max_delay 969.697 -ignore_clock_latency -from [get_ports rx_rst_n*]
+  # synchronizer, so it is bounded like a crossing, with no hold check. In
+  # shift the tester changes it only between shift sequences, and it is
+  # bounded by one scan period.
+  set_max_delay [expr { $mode eq "shift" ? 10000 : 969.697 }] -ignore_clock_latency -from [get_ports rx_rst_n*]
   set_false_path -hold -from [get_ports rx_rst_n*]
 
   if { $mode in {func loopback} } {
@@ -102,6 +104,15 @@ strictly "partition constraints" {
       set_max_delay 969.697 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks tx_clk]
       set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks tx_clk]
     }
+
+    # The receive side's synchronizers then run on tx_clk, and take their
+    # input, or the release of their clear, on whichever edge comes first.
+    # They keep the setup check and have no hold or removal check, as in
+    # the partition's own loopback constraints.
+    set_false_path -hold -to [get_pins {u_lane*/u_fifo.u_request_sync.stage1*/D
+      u_lane*/u_fifo.g_code_sync*.u_read_code_sync.stage1*/D u_lane*/u_rx_registers.g_clear_sync*.u_clear_sync.stage1*/D
+      u_lane*/u_rx_registers.am_spacing_meta*/D u_lane*/u_rx_registers.u_*_sync.stage1*/D}]
+    set_false_path -hold -from [get_cells {u_lane*/datapath_hold*}] -to [get_pins {u_lane*/u_rx_datapath_reset_sync.*/RESETN}]
   }
 }
 set_propagated_clock [all_clocks]
