@@ -24,7 +24,11 @@ set pin_map flow/pins/pcs_tgc.csv
 set lane_channel 4.0                    ;# between partitions, at most 10 um
 set macro_halo 2.0                      ;# rows cut around partitions and banks
 set phy_column_margin 0.216             ;# die edge to the PHY port column
-set phy_column_width 1.296              ;# one port buffer a row, between two taps
+# The column's width also sets the partitions' east edge against the global
+# router's 0.57 um cells. With the edge 0.02 um into a cell, the cell
+# that holds the 250 east pins lay almost wholly over the partition, and
+# global route overflowed there; 0.22 um, as before the column, routes.
+set phy_column_width 1.512              ;# port buffers between two taps a row
 set bank_gap 1.08                       ;# between banks of one stack
 set min_routing_layer M2
 set max_routing_layer M7
