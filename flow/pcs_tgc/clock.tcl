@@ -371,18 +371,62 @@ while { $lane_tx - $core > $step / 2 && $core_late + $step <= $core_latest_limit
 }
 puts "core_clk root delayed by $count $root_delay_master cells"
 
+# ARRIVAL WINDOW
+# Every core_clk and tx_clk register across the hierarchy must fall in one
+# window of window_limit ps. A partition's registers count at its pin plus
+# its own earliest and latest arrival. The tx_clk divider, at the root, is
+# the source of tx_clk and stays out.
+set window_limit 100.0
+set window_margin 20.0
+proc window_sinks { clock } {
+  global divider
+  set sinks {}
+  foreach pin [clock_sinks $clock] {
+    if { [get_name [get_cells -of_objects $pin]] ne [$divider getName] } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+proc arrival_window { { partitions_only 0 } } {
+  global lane_earliest lane_latest
+  estimate_parasitics -placement
+  set early {}
+  set late {}
+  foreach clock {core_clk tx_clk} {
+    if { !$partitions_only } {
+      foreach pin [window_sinks $clock] {
+        lappend early [get_property $pin arrival_max_rise]
+        lappend late [get_property $pin arrival_max_rise]
+      }
+    }
+    foreach pin [partition_pins $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend early [expr { $arrival + [dict get $lane_earliest $clock] }]
+      lappend late [expr { $arrival + [dict get $lane_latest $clock] }]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
 # PARTITION CORE_CLK TAP
-# The partitions' core_clk tree moves up the root delay to the net where
-# their registers come nearest the top's core_clk registers.
+# The partitions' core_clk tree moves up the root delay to the net that
+# gives the narrowest window, with their latest core_clk register at most
+# at core_latest_limit.
 set trunk_input [[$block findInst $core_trunk] findITerm A]
 set best ""
 foreach net [lreverse $core_chain] {
   disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
   connect_pin $net [get_pins $core_trunk/A]
-  lassign [report_arrivals "partitions' core_clk tree at $net"] core core_late lane_core lane_tx
-  set gap [expr { abs($lane_core - $core) }]
-  if { $best eq "" || $gap < [lindex $best 1] } {
-    set best [list $net $gap]
+  report_arrivals "partitions' core_clk tree at $net"
+  lassign [arrival_window] early late
+  set lane_core_late [expr { [latest_arrival [partition_pins core_clk]] + [dict get $lane_latest core_clk] }]
+  puts [format "  window %.1f to %.1f ps, partitions' latest core_clk register %.1f ps" $early $late $lane_core_late]
+  if { $lane_core_late > $core_latest_limit && $best ne "" } {
+    continue
+  }
+  if { $best eq "" || $late - $early < [lindex $best 1] } {
+    set best [list $net [expr { $late - $early }]]
   }
 }
 disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
@@ -410,66 +454,46 @@ foreach pin [clock_sinks tx_clk] {
 }
 
 # EARLY CORE_CLK LEAVES
-# Every core_clk and tx_clk register across the hierarchy must fall in one
-# window of window_limit ps, and the partitions' tx_clk registers end it.
-# The tx_clk divider, at the root, is the source of tx_clk and stays out.
-# A top core_clk leaf whose registers start the window too early gets
-# delay cells ahead of all its loads, one a pass.
-set window_limit 100.0
-set window_margin 20.0
-proc window_sinks { clock } {
-  global divider
-  set sinks {}
-  foreach pin [clock_sinks $clock] {
-    if { [get_name [get_cells -of_objects $pin]] ne [$divider getName] } {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-proc arrival_window { } {
-  global lane_earliest lane_latest
-  estimate_parasitics -placement
-  set early {}
-  set late {}
-  foreach clock {core_clk tx_clk} {
-    foreach pin [window_sinks $clock] {
-      lappend early [get_property $pin arrival_max_rise]
-    }
-    foreach pin [partition_pins $clock] {
-      set arrival [get_property $pin arrival_max_rise]
-      lappend early [expr { $arrival + [dict get $lane_earliest $clock] }]
-      lappend late [expr { $arrival + [dict get $lane_latest $clock] }]
-    }
-  }
-  set late [concat $late $early]
-  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-}
-lassign [arrival_window] early late
-puts [format "core_clk and tx_clk window before the leaf delays: %.1f to %.1f ps" $early $late]
+# A top core_clk leaf whose registers arrive before the window that the
+# partitions' registers leave gets delay cells ahead of all its loads, one
+# a pass, as long as its latest register stays inside that window.
+lassign [arrival_window 1] early late
+set threshold [expr { $late - $window_limit + $window_margin }]
+set leaf_step 26.0                         ;# ps that a BUFx4 adds at SS
+lassign [arrival_window] early
+puts [format "window before the leaf delays: %.1f to %.1f ps, leaves wanted from %.1f ps" $early $late $threshold]
 set added 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set threshold [expr { $late - $window_limit + $window_margin }]
+for { set pass 0 } { $pass < 3 } { incr pass } {
   set leaves {}
   foreach pin [window_sinks core_clk] {
-    if { [get_property $pin arrival_max_rise] < $threshold } {
-      dict set leaves [get_name [get_nets -of_objects $pin]] 1
+    set net_name [get_name [get_nets -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![dict exists $leaves $net_name] } {
+      dict set leaves $net_name [list $arrival $arrival]
     }
+    lassign [dict get $leaves $net_name] first last
+    dict set leaves $net_name [list [expr { min($first, $arrival) }] [expr { max($last, $arrival) }]]
   }
-  if { [dict size $leaves] == 0 } {
-    break
-  }
-  foreach net_name [dict keys $leaves] {
+  set delayed 0
+  dict for {net_name span} $leaves {
+    lassign $span first last
+    if { $first >= $threshold || $last + $leaf_step > $late } {
+      continue
+    }
     set net [$block findNet $net_name]
     set box [[net_driver $net] getBBox]
     insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins [get_pins [input_pins $net]] \
       -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 + 1.0 }]] \
       -buffer_name core_leaf_delay_${pass}_$added -net_name core_leaf_delayed_${pass}_$added
     incr added
+    incr delayed
+  }
+  if { $delayed == 0 } {
+    break
   }
   detailed_placement
-  lassign [arrival_window] early late
-  puts [format "leaf delay pass %d: %d leaves delayed, window %.1f to %.1f ps" $pass [dict size $leaves] $early $late]
+  lassign [arrival_window] early
+  puts [format "leaf delay pass %d: %d leaves delayed, window from %.1f ps" $pass $delayed $early]
 }
 puts "core_clk leaves: $added delay cells"
 
