@@ -91,11 +91,12 @@ module pcs_tgc_tb;
   bit         hclk_running = 1;
   bit         core_running = 1;
   longint     core_cycles = 0;
+  longint     rx_edges = 0;          // rising edges of rx_clk0
 
   // RESETS
   logic       rst_n = 0;
   logic       hresetn = 0;
-  logic [7:0] rx_rst_n = '0;
+  logic [7:0] rx_rst_n = '1;
 
   // AHB
   logic        hsel = 0;
@@ -215,9 +216,40 @@ module pcs_tgc_tb;
   );
 
   // PHY LANES: far end or loopback of the lane's own transmit pins
+  // Zero-delay simulation clocks the capture flops at the pin, where the
+  // receive tree puts them 180 to 220 ps behind it and the data route 40 to
+  // 60 ps. Each word is therefore driven as those flops see it: valid from
+  // 580 ps after its rising edge until 100 ps before the next, and its
+  // changing bits take either value in between. A receive domain clocked on
+  // the wrong edge then takes those bits.
+  localparam real RX_VALID_NS = 0.58;
+  localparam real RX_CHANGE_NS = 0.1;
+
+  logic [63:0] pin_noise = 64'h9E3779B97F4A7C15;
+
+  function automatic logic [49:0] next_pin_noise();
+    pin_noise = pin_noise ^ (pin_noise << 13);
+    pin_noise = pin_noise ^ (pin_noise >> 7);
+    pin_noise = pin_noise ^ (pin_noise << 17);
+    return pin_noise[49:0];
+  endfunction
+
   for (genvar k = 0; k < 8; k++) begin : g_phy
+    logic [49:0] launched;
+    logic [49:0] pins = '0;
+
     assign rx_clk[k] = loop_source[k] ? (tx_clk_out[k] && !loop_clock_held[k]) : rx_clk_free[k];
-    assign rx_data[k] = loop_source[k] ? loop_word[k] : ((k < 4) ? far_word0[k % 4] : far_word1[k % 4]);
+    assign launched = loop_source[k] ? loop_word[k] : ((k < 4) ? far_word0[k % 4] : far_word1[k % 4]);
+    assign rx_data[k] = pins;
+
+    // The word launched at a rising edge is taken at the falling edge and
+    // driven one cycle later, so it never races the edge that makes it.
+    always @(negedge rx_clk[k]) begin
+      logic [49:0] next;
+      next = launched;
+      pins <= #(core_period - RX_CHANGE_NS) pins ^ ((pins ^ next) & next_pin_noise());
+      pins <= #(core_period + RX_VALID_NS) next;
+    end
 
     always @(posedge tx_clk_out[k]) begin
       logic [49:0] word;
@@ -300,6 +332,10 @@ module pcs_tgc_tb;
 
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+  end
+
+  always @(posedge rx_clk[0]) begin
+    rx_edges <= rx_edges + 1;
   end
 
   assign hready = data_phase ? hreadyout : 1'b1;
@@ -661,11 +697,20 @@ module pcs_tgc_tb;
   task automatic power_on();
     rst_n = 1'b0;
     hresetn = 1'b0;
-    rx_rst_n = '0;
     u_monitor0.restart();
     u_monitor1.restart();
     u_monitor0.enabled = 1;
     u_monitor1.enabled = 1;
+
+    // The PHY asserts rx_rst_n once it is powered, here 32 core cycles into
+    // the core reset. By then the core and tx resets have set each
+    // partition's loopback sequencer, whose outputs also gate the clears of
+    // the clock mux and of the receive datapath reset. From a random start
+    // those clears can already be low at time 0 and see no falling edge,
+    // and the datapath reset synchronizer then keeps the state it started
+    // in, because the mux stops its clock while rx_rst_n is low.
+    repeat (32) @(posedge core_clk);
+    rx_rst_n = '0;
     repeat (10) @(posedge core_clk);
     rx_rst_n = '1;
     @(negedge hclk);
@@ -1775,16 +1820,6 @@ module pcs_tgc_tb;
     check_monitor(1, "counters");
   endtask
 
-  // core_clk stands low from just after a rising edge, and rises again the
-  // given number of cycles after it
-  task automatic stop_core(input int cycles);
-    @(posedge core_clk);
-    core_running = 0;
-    #(cycles * core_period - core_period / 4.0);
-    core_running = 1;
-    @(posedge core_clk);
-  endtask
-
   // Loopback entered with the receive clock stopped on port 1, marker lock
   // lost to four bad markers, the block lock window of 1,024 headers, and
   // the receive FIFO filled while its reader stands still
@@ -1797,8 +1832,8 @@ module pcs_tgc_tb;
     int round;
     logic [4:0] unlocked_seen [8];
     int overflow_total [8];
-    int dropped [8][5];
-    realtime pattern_start;
+    int dropped [8][3];
+    longint stop_edge;
     watchdog_ns = 80000.0;
     rx_offset[0] = 0.23;
     clocks_go = 1;
@@ -1966,17 +2001,23 @@ module pcs_tgc_tb;
       end
     end
 
-    // At 0 ppm the blocks reach the four FIFOs of a port in one pattern that
-    // repeats every 33 rx_clk cycles. A receive reset of partitions 1 to 3,
-    // each at its own time, moves their FIFO pointers away from partition
-    // 0's. core_clk then stops for 26 cycles five times, at the same phase
-    // of the pattern and with the pointers elsewhere each time. Each time
-    // every FIFO of a port fills its 12 entries and drops the same number of
-    // blocks. The stop is kept short because the write side counts overflows
-    // in three bits, so at most seven can pass while the reader stands still.
-    // It is also short enough that only two or three blocks are dropped. With
-    // more, a FIFO that took a thirteenth entry at the fill drops one block
-    // later instead and shows the same count.
+    // RECEIVE FIFO DEPTH
+    // At 0 ppm each partition writes 25 blocks in every 33 rx_clk cycles, in a
+    // pattern that repeats. A receive reset of partitions 1 to 3, each at its
+    // own time, moves their FIFO pointers away from partition 0's. Each stop
+    // starts at the same phase of the pattern: core_clk stops, so the reader
+    // stands still while 18 rx_clk cycles of blocks arrive and the FIFO fills
+    // its 12 entries and drops the rest. The receive clocks then stop before
+    // core_clk runs again. The reader empties the FIFO while the write side
+    // is frozen, and no block meets a FIFO whose reader has moved but whose
+    // write side has not yet seen it. Every FIFO of a port must drop the same
+    // number of blocks at every stop, wherever its pointers stand.
+    //
+    // Between stops the read pointer moves by the blocks written, 25 for each
+    // whole pattern less those dropped. The number of patterns is chosen from
+    // the count just read, so that the pointers of port 0 and then of port 1
+    // stop at an odd and at an even entry at least once each. A FIFO whose
+    // full flag depends on the pointer position gives two counts.
     for (int p = 1; p < 4; p++) begin
       #(30.0 * p + 17.0);
       rx_rst_n[p] = 1'b0;
@@ -1992,22 +2033,35 @@ module pcs_tgc_tb;
       overflow_total[p] = 0;
     end
     #(100.0);
-    @(posedge core_clk);
-    pattern_start = $realtime;
-    for (int i = 0; i < 5; i++) begin
-      #(pattern_start + 66.0 * core_period * (12 * i + i / 2 + 1) - core_period / 4.0 - $realtime);
-      stop_core(26);
+    stop_edge = rx_edges + 33;
+    for (int i = 0; i < 3; i++) begin
+      check(rx_edges < stop_edge, $sformatf("reader stop %0d is late", i));
+      wait (rx_edges >= stop_edge);
+      @(posedge core_clk);
+      core_running = 0;
+      repeat (18) @(posedge rx_clk[0]);
+      for (int k = 0; k < 8; k++) begin
+        rx_running[k] = 0;
+      end
+      @(negedge rx_clk[0]);
+      #(2.0 * core_period);
+      core_running = 1;
+      #(60.0 * core_period);
+      for (int k = 0; k < 8; k++) begin
+        rx_running[k] = 1;
+      end
       #(300.0);
       for (int p = 0; p < 8; p++) begin
         reg_read(lane_base(p) + OVERFLOWS, value);
         dropped[p][i] = value - overflow_total[p];
         overflow_total[p] = value;
       end
+      stop_edge = stop_edge + 33 * (16 + ((i == 0) ? (dropped[0][0] + 1) % 2 : (dropped[4][1] + 1) % 2));
     end
     for (int p = 0; p < 8; p++) begin
-      $display("partition %0d: blocks dropped at each stop of the reader %0d %0d %0d %0d %0d", p, dropped[p][0], dropped[p][1],
-               dropped[p][2], dropped[p][3], dropped[p][4]);
-      for (int i = 0; i < 5; i++) begin
+      $display("partition %0d: blocks dropped at each stop of the reader %0d %0d %0d", p, dropped[p][0], dropped[p][1],
+               dropped[p][2]);
+      for (int i = 0; i < 3; i++) begin
         check(dropped[p][i] >= 1 && dropped[p][i] == dropped[4 * (p / 4)][0],
               $sformatf("partition %0d: %0d blocks dropped at stop %0d of the reader, %0d by partition %0d at the first", p,
                         dropped[p][i], i, dropped[4 * (p / 4)][0], 4 * (p / 4)));
@@ -2389,14 +2443,18 @@ module pcs_tgc_tb;
     end
 
     // one wrong bit in every 65th word: a seed is followed by 63 clean words
-    // at most, so the checker never locks and keeps its counts
+    // at most, so the checker never locks and keeps its counts. The bit is
+    // one of the nine newest, which every seed takes, so a seed taken from
+    // the wrong word fails at the next one. A bit outside the seed would let
+    // the first seed land on the wrong word and lock, depending on the loop
+    // latency.
     for (int p = 0; p < 8; p++) begin
       reg_write(lane_base(p) + LANE_CTRL, (p < 4) ? TX_PRBS : (TX_PRBS | PRBS9));
     end
     for (int k = 0; k < 8; k++) begin
       loop_flip_word[k] = loop_words[k] + 4;
       loop_flip_count[k] = 1000000;
-      loop_flip_mask[k] = 50'd1 << (6 * k + 1);
+      loop_flip_mask[k] = 50'd1 << (41 + k);
       loop_flip_every[k] = 65;
     end
     for (int p = 0; p < 8; p++) begin
