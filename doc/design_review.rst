@@ -86,7 +86,11 @@ Findings
        three partitions 80.4 to 81.6 ps (limit 80, open). Third pass, at
        the tree (flat, placement parasitics): the partitions' clock pins
        are reached within 0.6 ps of each other, loopback tx_clk skew inside
-       each partition 64.8 ps
+       each partition 64.8 ps. Fourth pass, routed top with the 04d7335
+       partition (flat, loopback, SS): skew inside each partition 72.5 to
+       72.9 ps (met). Fifth pass, the signed-off partition of ec1f6ca
+       alone, routed: tx_clk skew in loopback 65.1 ps, core_clk with
+       tx_clk 65.1 ps
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -117,8 +121,9 @@ Findings
        flat timing, hold-buffer script
      - bench passes. Third pass: the top's own tx_clk register is delayed
        to the core_clk registers and the partitions' tx_clk pins hang on a
-       balanced trunk; the hop's hold at FF is judged once the top is
-       routed (not routed in this pass)
+       balanced trunk. Fourth pass, routed top (no ECO): hold at FF is
+       met on every core-to-tx path in sign-off; the only hold misses are
+       one scan input path (-12.5 ps at FF)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -145,7 +150,8 @@ Findings
        core_clk registers (502 against 493 ps at SS); the flow's shift hold
        stage, which now times the registers behind clock gates as sign-off
        does, left +15.0 ps with 270 buffers, against -50.8 ps with 556
-       before
+       before. Fourth pass, routed top (no ECO): shift hold -29.7 ps at SS
+       on one scan input path only, and no hclk into core_clk path misses
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -157,7 +163,8 @@ Findings
        above the register leaf (bank inputs' hold at the tree -99 ps
        before, -31 ps after). The top's hold buffers are 7.87% of its
        cells at global route; in the top's sign-off (d7e04f8) no bank
-       input misses hold
+       input misses hold. Fourth pass, routed top: 7.25% hold buffers, 263
+       of them at bank inputs, and no bank input misses hold at any corner
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

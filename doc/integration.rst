@@ -14,10 +14,12 @@ Figures taken from the specification (``doc/spec.rst``) and the
 constraints are design values. Measured figures stand in tables that name
 their run, here the second full pass (d7e04f8) with the partition of
 cd331bb, as ``runs/second_full_pass.rst`` records it. The partition was
-rebuilt in the third pass (04d7335), whose figures are in
-``runs/third_full_pass.rst`` and are not carried into these notes yet,
-since the top was not routed again. The block is not signed off, and
-what is open is listed at the end.
+rebuilt in the third and fourth passes, and the fourth pass routed the
+top with the 04d7335 partition (``runs/fourth_pass.rst``). The fifth pass
+rebuilt the partition at ec1f6ca, which passes sign-off
+(``runs/fifth_pass.rst``). Only the IR-drop table and the open items carry
+the later passes' figures so far. The top is not signed off, and what is
+open is listed at the end.
 
 Hand-off set
 ------------
@@ -206,6 +208,15 @@ Second full pass (d7e04f8)            Worst drop  Limit  Note
 ``pcs_tgc`` VSS (M7 at 8.64 um)       1.21%       1.2%   at ``u_port0`` bank 2
                                       (8.47 mV)          (open)
 ``pcs_tgc`` power at the workload     95.8 mW     none   69.7 mW in the banks
+===================================== =========== ====== ======================
+
+===================================== =========== ====== ======================
+Fourth and fifth passes               Worst drop  Limit  Note
+===================================== =========== ====== ======================
+``pcs_lane`` (ec1f6ca, signed off)    0.112%      0.8%   VDD; VSS 0.087%
+``pcs_tgc`` (M7 at 4.32 um)           0.53%       1.2%   VSS; VDD 0.46%, fourth
+                                                         pass, 04d7335
+                                                         partition
 ===================================== =========== ====== ======================
 
 Clocks
@@ -492,28 +503,23 @@ hand-off SDC chooses over all three corners. ``check_setup`` then reports:
 What is open
 ------------
 
-From the second full pass (d7e04f8), with ``signoff/pending`` as the full
-list:
+From the fourth pass's routed top (``runs/fourth_pass.rst``: the 04d7335
+partition, without ECO), with ``signoff/pending`` as the full list. The
+partition of ec1f6ca has nothing open.
 
 ============================= ============================================= =================
 Item                          Figure                                        Effect on the chip
 ============================= ============================================= =================
-Top setup, func and loopback  -68.0 ps at SS, 9 endpoints                   none at the pins
-                              (``u_lane6/cfg_ack`` into ``resp_rdata``)
-Top hold, func and loopback   -25.6 ps at SS on ``scan_in[16]``             scan port budget
-Top hold, shift               -334 ps at SS (hclk tree into core_clk tree)  shift
-Top output hold, shift        -32.9 ps on ``tx_clk_out4``                   shift
-core_clk tree                 insertion 624.9 ps (limit 595), skew          none at the pins
-                              169.3 ps (limit 100), flat at SS
-Top IR drop                   1.21% on VSS (limit 1.2%)                     supply
-Top slew and port buffers     131 slew misses at SS, the worst 972 ps on    scan_mode and the
-                              ``scan_mode``; 848 ports wired straight to a  PHY pins
-                              partition pin
-Top four-state                ``scan_out[19:16]`` unknown after reset       scan_out in func
-Top outline                   strip at 69.7%; the frozen outline is not     die width
-                              built
-Partition setup, func         -14.3 ps at SS on the loopback data path      none at the pins
-Partition shift               setup -162.7 ps, output hold -20.9 ps at SS   shift
+Top hold, all modes           -29.7 ps at SS on ``scan_in[16]`` into chain  scan port budget
+                              16's first flop
+core_clk and tx_clk window    skew 126.8 ps core_clk, 146.5 ps with tx_clk  none at the pins
+                              (limit 100), flat at SS
+Top slew and port buffers     20 slew misses at SS, the worst 371 ps; 800   PHY pins
+                              PHY ports wired straight to a partition pin
+                              (a column for their buffers since 2bce60c,
+                              not routed yet)
+Top gate-level runs           7 of 9 tests fail on sync-header counts from  none (bench reset
+                              random starts                                 sequence)
 ============================= ============================================= =================
 
 The hand-off set itself leaves open:

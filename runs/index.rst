@@ -36,6 +36,24 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-21 04d7335  pcs_lane    sign-off  -168.9  -2164.9 met      0      see run   3,432
 2026-12-21 04d7335  pcs_tgc     detail    +3.0    0       not run  --     --        --
 2026-12-21 04d7335  pcs_tgc     repair    +31.1   0       +15.0    --     --        --
+2026-12-21 4565091  pcs_lane    synthesis --      --      --       --     --        17,448 cells
+2026-12-21 4565091  pcs_lane    repair    +162.5  0       +14.8    --     --        3,161
+2026-12-21 d807cb2  pcs_lane    route     see run see run +15.1    0      0         3,373
+2026-12-21 a2a23b5  pcs_lane    ECO       stopped see run see run  --     65        --
+2026-12-21 a2a23b5  pcs_lane    final     +20.0   0       +11.5    0      0         3,376
+2026-12-21 5d52bc5  pcs_lane    sign-off  +20.0   0       -5.6     0      see run   3,376
+2026-12-21 d807cb2  pcs_tgc     global    see run see run -6.6     0      --        --
+2026-12-21 d807cb2  pcs_tgc     route     see run see run see run  0      0         --
+2026-12-21 a2a23b5  pcs_tgc     final     +25.7   0       -27.1    0      0         6,673
+2026-12-21 a2a23b5  pcs_tgc     sign-off  +25.7   0       -29.7    0      not run   6,673
+2026-12-21 5d52bc5  pcs_tgc     CTS       +116.3  0       not run  --     --        --
+2026-12-21 ec1f6ca  pcs_lane    synthesis --      --      --       --     --        17,448 cells
+2026-12-21 ec1f6ca  pcs_lane    repair    +50.4   0       +14.8    --     --        --
+2026-12-21 ec1f6ca  pcs_lane    route     see run see run +15.1    0      0         --
+2026-12-21 ec1f6ca  pcs_lane    ECO       +33.1   0       +3.7     0      0         3,356
+2026-12-21 ec1f6ca  pcs_lane    sign-off  +33.1   0       +3.7     0      0         3,356
+2026-12-21 ec1f6ca  pcs_tgc     repair    +25.5   0       +14.3    --     --        --
+2026-12-21 ec1f6ca  pcs_tgc     global    stopped --      --       56     --        --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -57,3 +75,11 @@ Records
   ECO stage, the partition rebuilt and signed off with one class open, and
   the top's new clock plan, port buffers and hold in shift up to hold
   repair.
+- ``fourth_pass.rst``: the partition's core_clk tree delayed to the shift
+  mean, the ECO route's stops, the top through global and detailed route,
+  and the top's clock plan on the new partition at the tree. Its commits
+  were lost with their machine before they landed; their changes landed
+  again as 9dd48e0 to 0408b2d.
+- ``fifth_pass.rst``: both levels rebuilt from the landed commits, the
+  partition at SIGNOFF PASS, the ECO's forwarded clock repair, and the
+  top's PHY port column with its first global route overflow.

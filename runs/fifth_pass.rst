@@ -1,0 +1,205 @@
+Fifth pass: the partition signed off, the top's PHY port column
+================================================================
+
+The machine that held the fourth pass's builds and commits was replaced
+before they landed, so both levels were rebuilt from the landed commits
+into an empty build folder. The partition went from synthesis to GDS at
+ec1f6ca and reached SIGNOFF PASS. The top was rebuilt with a column of
+rows for its PHY port buffers and a new clock step; its first build stopped
+in global route, and its second was still in the flow when this record was
+written (below).
+
+Partition: build of ec1f6ca
+---------------------------
+
+Every stage ran in ``build/flow/pcs_lane`` on 8 threads, with the mutant
+and gate-level runs of another job beside it.
+
+======================== ==================================================
+Stage                    Result
+======================== ==================================================
+Synthesis                17,448 cells, 4,226 flops, 38 clock gates
+Tree (SS, func)          core_clk 199.8 to 235.7 ps, tx_clk 211.7 to
+                         277.8 ps, placement estimates
+Repair, hold             setup +50.4 ps at tx_clk_out, hold +14.8 ps,
+                         2,540 hold buffers, 365 more in shift
+Global route             no overflow, 141,776 um
+Detailed route           0 violations after 7 iterations, 52 minutes
+ECO                      four rounds; three found nothing to repair, the
+                         shift round swapped two cells (below)
+======================== ==================================================
+
+The ECO's rounds read the extracted database at the corners that each
+lists. The func round read +20.2 ps of setup and no slew or capacitance
+miss: the loopback select net, which the fourth pass left at 1.02 ns of
+slew, was buffered by the repair stage, which now releases the nets held by
+case analysis. The rounds in the flow's SDC and in loopback read -114.9 ps
+of setup with SS and FF loaded together, where every single-corner session
+reads at least +20.2 ps. We took it for the forwarded clock's latency,
+which mixes the corners in such a session, and did not trace the path.
+Those rounds repair hold only.
+
+ECO route of an unchanged database
+----------------------------------
+
+The shift round's ``repair_timing -hold`` reported no violation
+(RSZ-0033) while the worst hold slack read -3.07 ps, and added nothing. The
+round still ran the incremental route, which found 66 violations on the
+untouched database after its first iteration and had not cleared them
+after 23 minutes. They are the same class that stopped the fourth pass's
+ECO (65 spacing violations between the non-default-rule clock nets and the
+rails): the router, reading the routed database in a new session, finds
+them on clock wires that the main route left clean. A round that changes no
+cell's footprint now writes its database without routing
+(``flow/lib/eco.tcl``). The cause of the violations is not found, and a
+round that does add cells will meet it again.
+
+Forwarded clock output hold in shift
+------------------------------------
+
+The miss is the partition's ``tx_clk_out`` at FF, which the port budget
+holds 10 ps behind the shift mean of the registers:
+
+.. code-block:: text
+
+   ^ clkbuf_leaf_51_tx_clk_regs/Y (BUFx8_ASAP7_75t_L)     122.1
+   v _29130_/Y (INVx2_ASAP7_75t_SL)                      128.9
+   v output263/Y (BUFx2_ASAP7_75t_L)                     143.3
+   v tx_clk_out (out)                                    143.8   arrival
+     g_slot[4].u_slot.block[3]$_DFF_P_/CLK + uncertainty  144.8   required
+                                                           -1.1   slack
+
+The path is the clock itself, so ``repair_timing`` has no data path to
+buffer. The round's new ``forwarded`` repair takes the port's own
+inverters and buffers, back to the first cell that drives anything else, to
+a slower threshold voltage one at a time, which keeps footprints and
+routes: ``output263`` BUFx2 LVT to RVT and ``_29130_`` INVx2 SLVT to LVT to
+RVT. Func output setup on ``tx_data``, which counts against the forwarded
+clock, gained from it.
+
+======== ============== ============== =============
+Corner   Shift hold     Shift hold     Func setup
+         before ECO     after ECO      after ECO
+======== ============== ============== =============
+SS       +5.0 ps        +20.1 ps       +33.1 ps
+TT       +0.3 ps        +8.9 ps        +58.2 ps
+FF       -1.1 ps        +3.7 ps        +71.8 ps
+======== ============== ============== =============
+
+Figures from ``make pcs_lane-timing`` (each mode and corner in a session of
+its own). Loopback equals func at every corner.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/pcs_lane.toml -j 6 --record`` on this build:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 768 s
+   PASS  electrical   19 of 19 items passed, 766 s
+   PASS  drc          3 of 3 items passed, 1965 s
+   PASS  gatesim      18 of 18 items passed, 2233 s
+   PASS  mutants      2 of 2 items passed, 2906 s
+   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+=============================== ===================== ===================
+Figure                          Fourth pass (lost)    ec1f6ca
+=============================== ===================== ===================
+Verdict                         FAIL                  PASS
+Setup, worst mode and corner    +20.0 ps              +33.1 ps
+Hold, worst mode and corner     -5.6 ps (shift, FF)   +3.7 ps (shift, FF)
+Slew misses                     102 pins              0
+IR drop VDD / VSS               0.112%                0.112% / 0.087%
+Power at the workload (TT)      6.04 mW               6.04 mW
+Mutants, all / control          not run               26 of 30 / 15 of 20
+Line and branch coverage        not run               97.8% / 97.5%
+Gate-level runs                 18 of 18              18 of 18
+Cell area                       3,376 um2             3,356 um2
+=============================== ===================== ===================
+
+The own scripts on the same database (``make report-clocks`` and
+``report-cells``, partition rows):
+
+=============================== ============= =====
+Figure                          ec1f6ca       Limit
+=============================== ============= =====
+rx_clk insertion                314.6 ps      350
+tx_clk / core_clk insertion     252.5 / 230.2 715 / 595
+rx_clk / tx_clk / core_clk skew 65.9 / 24.8 / 7.4 ps  80
+core_clk with tx_clk            29.7 ps       100
+tx_clk skew in loopback         65.1 ps       80
+Hold buffers                    6.33%         8%
+SLVT share of cells             6.1%          35%
+Utilization                     60.3%         58-66%
+=============================== ============= =====
+
+The top's tree reads the partition's insertion from this database
+(``make pcs_lane-insertion``): mean late arrival at SS 220.4 ps on
+core_clk and 211.7 ps on tx_clk, 216.4 to 223.8 ps and 202.4 to 227.3 ps
+from the earliest register to the latest.
+
+Top: a column for the PHY port buffers
+--------------------------------------
+
+Sign-off requires a buffer at every port that switches, and the top's 800
+PHY ports met the partitions' pins with none: the partitions stood 1.15 um
+from the die's west edge with no row between. The outline now has a column
+of rows between the die edge and the partitions, 0.216 um from the edge,
+with one row for each of the core's rows and a tap at both ends
+(``flow/pcs_tgc/floorplan.tcl``). The detail stage puts each PHY port's
+buffer there at its port's height, and ``rx_clk`` gets its clock port
+buffer there too. An M7 strap over the column joins its straps to the
+grid. The floorplan check now allows the column against the partitions'
+west edges, and keeps a 2 um keep-out on their other sides and round the
+banks. The die grows from 172.098 to 172.692 um wide, 68,122 um2 of the
+68,200 um2 goal.
+
+The first build of the column (1.296 um wide) placed and built its trees:
+816 port buffers went into the column, and the tree stage read one window
+for every core_clk and tx_clk register across the hierarchy of 515.4 to
+583.4 ps at SS (68 ps, limit 100). Repair met setup (tx_clk_out +25.5 ps).
+Global route then ran 50 rounds against overflow without clearing it. A
+global route of the same database with three rounds reported the cause:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:cfg_wdata\[29\] net:cfg_wdata\[30\] net:cfg_wdata\[31\]
+       bbox = (132.8100, 20.5200) - (133.3800, 21.0900)
+   Total          2431246        626090     25.75%      5 /  4 / 56
+
+Every overflowing cell lay at x = 132.24 to 133.38 um, the partitions'
+east edge, where each has 250 pins. The column moved the partitions
+0.384 um east, which put that edge 0.024 um into one of the global router's
+0.57 um cells, so the cell that holds the pins lay almost wholly over the
+partition. Before the column the edge sat 0.21 um into its cell. The
+column is now 1.512 um wide, which sets the edge 0.216 um into its cell
+again (``flow/pcs_tgc/setup.tcl``).
+
+Flat constraints
+----------------
+
+The fourth pass's flat timing left two misses that come from the flat
+script's constraints, not from the layout:
+
+- shift setup -422.6 ps from ``rx_rst_n6``, which the top bounded at one
+  core period at the partition pin, where the partition allows one scan
+  period. The top's shift SDC and the flat script now bound ``rx_rst_n``
+  by one scan period, since the tester changes it only between shift
+  sequences;
+- loopback hold -138.1 ps from ``u_lane2/datapath_hold`` into its receive
+  reset synchronizer. The flat script now sets the partition's own loopback
+  exceptions on every partition's synchronizers (no hold or removal
+  check, as the partition's loopback SDC gives with its reason).
+
+Neither has been run on a routed top yet.
+
+Not run in this pass
+--------------------
+
+- The top's sign-off, flat timing and the top's own scripts: the second
+  top build had not reached detailed route.
+- The top's gate-level runs with a bench that gives rx_rst_n an asserting
+  edge at power-on.

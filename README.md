@@ -15,65 +15,74 @@ handle the PHY lanes.
 
 <img src="runs/images/pcs_tgc_routed.png" width="360" alt="pcs_tgc routed">
 
-Routed top, from the run in `runs/second_full_pass.rst`: the eight
+Routed top of the fourth pass (`runs/fourth_pass.rst`): the eight
 partitions on the west, the top's cells coloured by port in the strip east
-of them, and the two bank stacks at the east edge. The routed partition is
-in `runs/images/pcs_lane_routed.png` and the top's GDS in
+of them, and the two bank stacks at the east edge. The partition signed off
+at ec1f6ca is in `runs/images/pcs_lane_routed.png` and the top's GDS in
 `runs/images/pcs_tgc_gds.png`.
 
 ## Status
 
-Neither level is **signed off**. The partition was rebuilt in a third pass
-(build of commit 04d7335, RTL of a1922eb with the gearbox check qualified
-by reset) and its whole `signoff run` passes every check but slack: its
-func output setup at SS misses on 61 outputs. The top was rebuilt only up
-to hold repair in this pass, so its sign-off figures are still those of
-the second pass's top (build of d7e04f8). `runs/third_full_pass.rst` and
-`runs/second_full_pass.rst` record the runs, and every failing item is
-listed in `signoff/pending`.
+The partition, `pcs_lane`, is **signed off**: the build of ec1f6ca gave
+SIGNOFF PASS in a whole run (`runs/fifth_pass.rst`), and the project's own
+partition scripts (insertion and skew, hold buffers, SLVT share,
+utilization, scan shift, four-state) pass on the same database. Its ECO
+closed the last miss, 1.1 ps of shift hold on `tx_clk_out` at FF, by giving
+the forwarded clock's own buffer and inverter a slower threshold voltage.
+
+The top, `pcs_tgc`, is **not signed off**. Its last routed build (the
+fourth pass, on the 04d7335 partition) was lost with its machine before it
+landed; its figures below are those of that build. The top is being rebuilt
+on the signed-off partition with a column of rows for the PHY port
+buffers, whose first build overflowed in global route at the partitions'
+east edges and was corrected in 199485a. Every open item is listed in
+`signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput, lower port | 103.1 Gb/s or more | 103.134 Gb/s | bench `workload`, sign-off bench at both levels |
 | Transmit latency | 16 core cycles or less, equal on a port's 20 lanes | 5, equal on all 40 lanes | `make report-latency` |
-| Partition setup and hold, func, SS/TT/FF | no negative slack | output setup -168.9 ps at SS on 61 core_clk outputs (open), met at TT (+4.0 ps) and FF; register paths and hold met at every corner | partition sign-off (04d7335), `make pcs_lane-timing` |
-| Partition loopback and shift | no negative slack | loopback as func (output setup -168.9 ps at SS, open); shift setup and hold met at SS, TT and FF (hold +4.7 ps at FF) | partition sign-off (04d7335) |
-| Partition DRC, LVS, routing, IR drop | clean, 0.8% | 0 DRC, LVS and routing pass, 0.102% | partition sign-off (04d7335) |
-| Partition power at the workload | reported | 6.15 mW | partition sign-off (04d7335) |
-| Top setup and hold, func and loopback | no negative slack | setup -68.0 ps at SS (9 endpoints), hold -25.6 ps (2 endpoints) (open) | top sign-off (d7e04f8) |
-| Top shift | no negative slack | hold -334 ps at SS (45 endpoints), output hold -32.9 ps (open) | top sign-off (d7e04f8) |
-| Top DRC, LVS, routing, IR drop | clean, 1.2% | 0 DRC, LVS and routing pass, 1.21% (open) | top sign-off (d7e04f8) |
-| Top power at the workload | reported | 95.8 mW (69.7 mW in the banks) | top sign-off (d7e04f8) |
-| Top electrical | no slew over the limits, a buffer at each port | 131 slew misses at SS, 848 ports wired straight to a partition (open) | top sign-off (d7e04f8) |
-| Gate-level simulation | every run passes | partition 18 of 18 (04d7335); top 0 of 18 on the partition RTL check at time 0 (d7e04f8, open; the check is qualified by reset since 5b84863) | sign-off gatesim |
-| Insertion delay, partition | 350 ps rx_clk | 321.7 ps rx_clk, 255.0 ps tx_clk, 134.3 ps core_clk (04d7335) | `make report-clocks` (partition) |
-| Skew in a partition | 80 ps | 71.3 ps rx_clk, 26.1 ps tx_clk, 7.1 ps core_clk, 70.6 ps tx_clk in loopback (04d7335) | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed (d7e04f8): core_clk 625 ps (open), tx_clk 655 ps, rx_clk 319 ps; at the tree (04d7335): core_clk 577.2 ps, rx_clk 325.9 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed (d7e04f8): core_clk 169 ps, tx_clk 125 ps, between them 199 ps; at the tree (04d7335): 116.4, 152.3 and 170.3 ps (open) | `make report-clocks` (flat, func, SS) |
-| Flat timing | no negative slack | func setup -72.4 ps at SS (met at TT and FF), hold -79.7 ps at SS, -75.6 ps at FF; shift hold -211.9 ps (open) | `make report-flat` (d7e04f8) |
-| Hold buffers | under 8% of cell area | partition 7.86% (04d7335); top 7.87% routed (d7e04f8), 7.05% after hold repair (04d7335) | `make report-cells` |
-| SLVT share | 35% or less | partition 6.6% (04d7335), top 4.9% (d7e04f8) | `make report-cells` |
-| Utilization | 60% | partition 61.3% after routing (04d7335); top strip 69.7% after routing (d7e04f8, open), now sized from the routed cells (die 67,888 um2) | `make report-cells` |
-| Coverage | 90% of lines and branches | partition 97.7% and 97.5% (04d7335), top 98.7% and 98.0% (d7e04f8) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | partition 86.7% and 75% (04d7335, met); top 90% and 75% (d7e04f8, met) | sign-off mutants |
-| Scan shift | every chain flushes | partition's 2 chains (04d7335) and the top's 20 (d7e04f8) pass on the final databases | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist passes (04d7335); top final netlist fails, scan_out[19:16] unknown after reset (d7e04f8, open; its chains now end on flops that reset sets) | `make four-state` |
+| Partition setup and hold, func, SS/TT/FF | no negative slack | setup +33.1 ps at SS, hold +11.4 ps at FF, met at every corner | partition sign-off and `make pcs_lane-timing` (ec1f6ca) |
+| Partition loopback and shift | no negative slack | loopback as func; shift hold +20.1, +8.9 and +3.7 ps at SS, TT and FF after the ECO | partition sign-off (ec1f6ca) |
+| Partition electrical | no slew or capacitance over the limits | met, 19 of 19 items | partition sign-off (ec1f6ca) |
+| Partition DRC, LVS, routing, IR drop | clean, 0.8% | DRC, LVS and routing pass; IR drop 0.112% (VDD), 0.087% (VSS) | partition sign-off (ec1f6ca) |
+| Partition power at the workload | reported | 6.04 mW at TT | partition sign-off (ec1f6ca) |
+| Top setup and hold, func and loopback | no negative slack | setup +25.7 ps at SS, met at every corner; hold -27.1 ps at SS and -12.5 ps at FF on one scan input path (open) | top sign-off without DRC (fourth pass, build lost: 04d7335 partition, no ECO) |
+| Top shift | no negative slack | setup met; hold -29.7 ps at SS on the same scan input path (open) | the same top sign-off |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS and routing pass, IR drop 0.53% (VSS) and 0.46% (VDD), now met; DRC not run on this build (d7e04f8: clean) | the same top sign-off |
+| Top power at the workload | reported | 95.3 mW (69.7 mW in the banks) | the same top sign-off |
+| Top electrical and clock slew | no slew over the limits, a buffer at each port | 20 slew misses at SS (worst 371 ps), 800 PHY ports wired straight to a partition, 18 clock pins over 60 ps at TT (258 ps, behind one far clock gate) (open) | the same top sign-off |
+| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca); top (fourth pass): the gearbox check no longer fires, but 7 of 9 tests fail on sync-header counts from random starts, because the bench gives rx_rst_n no falling edge and the partitions' RTL reset synchronizer then never clears (open, bench fix not applied) | sign-off gatesim |
+| Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
+| Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of the fourth pass (04d7335 partition): core_clk 576.7 ps, tx_clk 596.4 ps, rx_clk 322.0 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of the fourth pass: core_clk 126.8 ps, tx_clk 118.0 ps, between them 146.5 ps (open); at the tree of ec1f6ca the clock step estimates one window of 68 ps for all of them (flat script not run) | `make report-clocks` (flat, func, SS) |
+| Flat timing | no negative slack | routed top of the fourth pass: func setup +25.7 ps at SS, hold -31.9 ps (scan input); loopback hold -138.1 ps and shift setup -422.6 ps at SS on two paths whose flat constraints ec1f6ca corrects, not rerun (see `signoff/pending`) | `make report-flat` |
+| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.25% routed (fourth pass) | `make report-cells` |
+| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 5.0% (fourth pass) | `make report-cells` |
+| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 59.8% after routing (fourth pass) | `make report-cells` |
+| Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.0% (d7e04f8); both pass in CI | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | partition 86.7% and 75% (ec1f6ca, met); top 90% and 75% (d7e04f8, met); both pass in CI | sign-off mutants |
+| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 passed on d7e04f8's and have not been rerun | `make scan-shift` |
+| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist passes (fourth pass), scan_out known after reset | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
-levels, both levels through routing and GDS with whole sign-off runs, the
-flow's timing made equal to sign-off's (clock gates timed in shift, one
-session per mode and corner), an ECO stage on the routed database, the
-partition's loopback, shift and gate-level runs, and the top's shift hold
-at placement (hclk delayed with core_clk at the root).
+levels, both levels through routing and GDS, the flow's timing made equal to
+sign-off's, the partition's sign-off (ec1f6ca) with its ECO stage, and on
+the fourth pass's top its global and detailed route at the 60% outline,
+setup in every mode, IR drop on the M7 grid at a 4.32 um pitch and the
+four-state run.
 
-Open: the partition's func output setup at SS (hold buffers that shift
-hold asks for on its core_clk outputs), the top's route and everything
-judged on it (setup and hold, slew and IR drop on the new grid, four-state,
-gate-level runs), the window of core_clk and tx_clk registers across the
-hierarchy (the partition's transmit insertion is too long for it), and the
-top's PHY ports, which have no room for a buffer between the partitions
-and the die edge.
+Open at the top: its route on the signed-off partition with the PHY port
+column, one scan input's hold, slew on a few nets, the clock slew behind one
+far clock gate, the window of core_clk and tx_clk registers across the
+hierarchy (146.5 ps on the fourth pass's routed top), the flat timing with
+the corrected flat constraints, and the gate-level runs, which need a bench
+power-on that gives rx_rst_n an asserting edge. The ECO's incremental route
+still meets spacing violations on untouched non-default-rule clock nets
+when it routes a changed database; only rounds that keep every footprint
+have run.
 
 ## RTL freeze
 
@@ -91,17 +100,17 @@ report, a review or a failing test.
 
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
-| pcs_lane | 3,362 um2 (routed) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
-| pcs_tgc | 6,856 um2 (global route, top cells only) | 8 partitions at a 49.536 um pitch (4 um channels), a 36.6 um strip east of them for the top's cells, and the two bank stacks | 172.746 x 394.47 um, 68,143 um2 |
+| pcs_lane | 3,355.5 um2 (routed, ec1f6ca) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
+| pcs_tgc | 6,672.7 um2 (routed, top cells only) | 8 partitions at a 49.536 um pitch (4 um channels), a 35.98 um strip east of them for the top's cells, and the two bank stacks | 172.098 x 394.47 um, 67,888 um2 (172.692 x 394.47 um, 68,122 um2, with the PHY port column since 2bce60c, not routed yet) |
 
 The partition's outline grows from 123.66 x 42.66 um, since hold repair
 added 2,533 buffers after the core had been sized. The top's strip is
 sized as `flow/pcs_tgc/floorplan.tcl` sizes it, from the top's cell area at
 60% plus the bank stacks with their halos, over a core height of 392.31 um.
-The partition has been built at its outline since 2d37ec4 (61.3% after
-routing in 04d7335). Since 04d7335 the top's floorplan sizes its strip from
+The partition has been built at its outline since 2d37ec4 (60.3% after
+routing at ec1f6ca). Since 04d7335 the top's floorplan sizes its strip from
 the second pass's routed cells (35.98 um, die 172.098 x 394.47 um,
-67,888 um2); the top has not been routed at that outline yet.
+67,888 um2); routed at that outline, the strip's rows are 59.8% full.
 
 ## Tools
 
