@@ -196,10 +196,61 @@ script's constraints, not from the layout:
 
 Neither has been run on a routed top yet.
 
+Bench power-on
+--------------
+
+The top's gate-level runs failed because the bench held ``rx_rst_n`` low
+from time 0, so the partitions' receive reset synchronizers, which clear
+on its falling edge, kept a random start's state. The bench now drives
+``rx_rst_n`` high at first and asserts it 32 core cycles into the core
+reset. An assertion at 0.1 ns still failed 2 of 10 gate-level items from
+random starts: each partition's loopback sequencer gates the clears of the
+clock mux and of the receive datapath reset, which can already be low at
+time 0, so the edge must come after the core reset has set the sequencer.
+
+The fourth pass's trial of such a sequence lost a mutant. On the unchanged
+bench the partition's mutants are 26 of 30, with survivors 4, 5, 25 and 28,
+so the receive clock inverted at the scan mux (25) was never caught, and
+the trial lost mutant 7 instead (``lane_fifo_pointer.sv``, which lets the
+write side see the reader one entry ahead at even positions). Its catch had
+depended on where the receive FIFO check's stops fell in the 33-cycle block
+pattern, which followed the wall-clock time of the power-on. Two checks now
+test those faults on purpose:
+
+- the receive FIFO depth check stops the reader at a fixed phase, counted
+  in rx_clk edges, freezes the write side while the reader empties the
+  FIFO, and spaces the stops so that each port's read pointer stops at an
+  odd and at an even entry. Mutant 7 fails it at each of the 33 phases, and
+  the unchanged design passes at each;
+- the PHY model drives each receive word as the capture flops see it,
+  valid from 580 ps after its rising edge to 100 ps before the next, with
+  the changing bits random between, so a receive domain clocked on the
+  wrong edge takes bad data. Mutant 25 fails every run.
+
+The PHY model's window rests on the plan's figures for the receive tree
+(180 to 220 ps) and the data route (40 to 60 ps), not on the routed
+partition, and it adds one word of receive latency. The PRBS run's word
+with one wrong bit in every 65 now flips one of the nine newest bits,
+which every seed takes, since the added latency let a seed taken from the
+wrong word lock.
+
+========================================== ============ ============
+Check (function)                           Before       00c7f82
+========================================== ============ ============
+Top bench on the RTL                       22 of 22     22 of 22
+Top gate-level runs, synthesized netlist   failed       36 of 36
+Partition mutants, all / control           26 / 15      27 / 15
+Top mutants, all / control                 27 / 15      27 / 15
+========================================== ============ ============
+
+The final-netlist runs need a routed top and were not run. Each bench run
+takes about 13% longer (43 s against 38 s on a loaded machine). The
+partition's sign-off above ran on the bench before this change.
+
 Not run in this pass
 --------------------
 
 - The top's sign-off, flat timing and the top's own scripts: the second
   top build had not reached detailed route.
-- The top's gate-level runs with a bench that gives rx_rst_n an asserting
-  edge at power-on.
+- The top's gate-level runs on a final netlist, and the partition's
+  sign-off function checks with the bench of 00c7f82 outside CI.

@@ -357,10 +357,12 @@ Open and noticed
   ``rx_rst_n`` 16 core cycles into the core reset was tried (4095eef):
   sign-off's bench (22 of 22) and the gate-level runs of the same top
   (synth and final netlists, 18 of 18) passed with it, but the
-  partition's mutants fell to 25 of 30 (bar 26). The receive clock
-  inverted at the scan mux output survived, while the reset
-  synchronizer's scan bypass was caught. The change was withdrawn
-  (0d4df9e), and the sequence needs a form that keeps the first catch.
+  partition's mutants fell to 25 of 30 (bar 26). The change was withdrawn
+  (0d4df9e). This record first named the receive clock inverted at the
+  scan mux output as the mutant that escaped; the fifth pass found that
+  mutant surviving on the unchanged bench too, and the one lost was the
+  FIFO read-pointer mutant, whose catch had depended on where the
+  reader's stops fell (``runs/fifth_pass.rst``).
 - Flat constraints: the flat loopback run reports -138.1 ps of removal into
   ``u_lane2/u_rx_datapath_reset_sync`` and the flat shift run -422.6 ps of
   setup from ``rx_rst_n6``, paths that the partition's own runs pass. The
