@@ -156,14 +156,26 @@ foreach net [dict values $touched] {
 }
 puts "ECO round in $mode: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added, [dict size $touched] nets to route again"
 
-# A repair that changed no footprint leaves the routes as they are. Routed again
-# in a new session, the partition's untouched clock nets on their
-# non-default rule met the rails with 66 spacing violations.
+# A repair that changed no footprint leaves the routes as they are
 if { [dict size $touched] == 0 } {
-  puts "ECO round in $mode: nothing changed, no route"
+  puts "ECO round in $mode: no footprint changed, no route"
   write_db $out/$::env(ECO_OUTPUT)
   exit
 }
+
+# Read in a new session, the routed partition's clock nets on the tree's
+# non-default rule met the M1 and M2 rails with 66 spacing violations that
+# the main route had not reported, and the ECO route could not clear them.
+# With the rule taken off, the same untouched database routed with none.
+# Nets routed again here then take the default rule.
+set ruled 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "ECO round in $mode: non-default rule taken off $ruled nets"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $out/$::env(ECO_OUTPUT).congestion.rpt
 
 # DRT-1231 (a pin without an access point) can stop the route on a net that
