@@ -51,8 +51,26 @@ ECO (65 spacing violations between the non-default-rule clock nets and the
 rails): the router, reading the routed database in a new session, finds
 them on clock wires that the main route left clean. A round that changes no
 cell's footprint now writes its database without routing
-(``flow/lib/eco.tcl``). The cause of the violations is not found, and a
-round that does add cells will meet it again.
+(``flow/lib/eco.tcl``).
+
+Two detailed routes of the untouched ``6_route.odb`` in a session of their
+own, stopped after the second iteration, found the class:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VDD net:delaynet_10_rx_clk
+       bbox = (56.7940, 23.4990) - (56.8310, 23.5260) on Layer M2
+   violation type: Metal Spacing
+       srcs: net:VDD net:clknet_0_rx_clk_regs
+       bbox = (65.8660, 23.4540) - (65.9030, 23.4810) on Layer M2
+
+All 66 lie between the rails and the 40 nets on the tree's non-default
+rule (the root delay and trunk nets), on M1 and M2. With the rule taken off
+those nets first, the same route found none. The ECO now takes the rule off
+every net before its incremental route (700e0d6), so that a net routed
+again takes the default rule. No round that adds cells has been routed
+with it yet.
 
 Forwarded clock output hold in shift
 ------------------------------------
