@@ -79,10 +79,10 @@ column, one scan input's hold, slew on a few nets, the clock slew behind one
 far clock gate, the window of core_clk and tx_clk registers across the
 hierarchy (146.5 ps on the fourth pass's routed top), the flat timing with
 the corrected flat constraints, and the gate-level runs of a final top
-netlist. The ECO's incremental route
-still meets spacing violations on untouched non-default-rule clock nets
-when it routes a changed database; only rounds that keep every footprint
-have run.
+netlist. The ECO's incremental route met spacing
+violations between the rails and the untouched clock nets on the tree's
+non-default rule, which go when the rule comes off (700e0d6); no round that
+adds cells has been routed with that change yet.
 
 ## RTL freeze
 
