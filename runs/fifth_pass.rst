@@ -265,6 +265,24 @@ The final-netlist runs need a routed top and were not run. Each bench run
 takes about 13% longer (43 s against 38 s on a loaded machine). The
 partition's sign-off above ran on the bench before this change.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 8ba4a3b with an empty HOME, with the
+top's flow held stopped for the run, took 1,110 s and passed every step:
+
+.. code-block:: text
+
+   PASS ci-early-lane (251 s)
+   PASS ci-early-tgc (312 s)
+   PASS check-floorplan (37 s)
+   PASS check-floorplan-selftest (141 s)
+   PASS ci-function (1110 s)
+
+The function runs gave 27 of 30 mutants and 15 of 20 control mutants at
+both levels, and 22 of 22 and 14 of 14 bench runs at the top and the
+partition.
+
 Not run in this pass
 --------------------
 

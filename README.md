@@ -62,7 +62,7 @@ east edges and was corrected in 199485a. Every open item is listed in
 | SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 5.0% (fourth pass) | `make report-cells` |
 | Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 59.8% after routing (fourth pass) | `make report-cells` |
 | Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.0% (d7e04f8); both pass in CI | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | partition 86.7% and 75% (ec1f6ca, met); top 90% and 75% (d7e04f8, met); both pass in CI | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20 at both levels, met), in a CI run of 8ba4a3b on a clean clone; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
 | Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 passed on d7e04f8's and have not been rerun | `make scan-shift` |
 | Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist passes (fourth pass), scan_out known after reset | `make four-state` |
 
