@@ -469,20 +469,23 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     set net_name [get_name [get_nets -of_objects $pin]]
     set arrival [get_property $pin arrival_max_rise]
     if { ![dict exists $leaves $net_name] } {
-      dict set leaves $net_name [list $arrival $arrival]
+      dict set leaves $net_name [list $arrival $arrival $pin]
     }
     lassign [dict get $leaves $net_name] first last
-    dict set leaves $net_name [list [expr { min($first, $arrival) }] [expr { max($last, $arrival) }]]
+    dict set leaves $net_name [list [expr { min($first, $arrival) }] [expr { max($last, $arrival) }] $pin]
   }
   set delayed 0
   dict for {net_name span} $leaves {
-    lassign $span first last
+    lassign $span first last pin
     if { $first >= $threshold || $last + $leaf_step > $late } {
       continue
     }
+    # The loads are taken as pins of the net, not by name, since register
+    # names hold brackets that get_pins reads as a pattern
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     set net [$block findNet $net_name]
     set box [[net_driver $net] getBBox]
-    insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins [get_pins [input_pins $net]] \
+    insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins $loads \
       -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 + 1.0 }]] \
       -buffer_name core_leaf_delay_${pass}_$added -net_name core_leaf_delayed_${pass}_$added
     incr added
