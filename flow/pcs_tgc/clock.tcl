@@ -433,26 +433,6 @@ disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
 connect_pin [lindex $best 0] [get_pins $core_trunk/A]
 puts "partitions' core_clk tree hangs at [lindex $best 0]"
 
-# TOP TX_CLK REGISTERS
-# The top's own tx_clk registers (the transmit reset) are delayed at their
-# leaf to the top's core_clk registers.
-lassign [report_arrivals "partitions' core_clk tree placed"] core core_late lane_core lane_tx
-foreach pin [clock_sinks tx_clk] {
-  set name [get_full_name $pin]
-  set index 0
-  while { [get_property $pin arrival_max_rise] < $core - 15.0 && $index < 12 } {
-    set net [get_name [get_nets -of_objects $pin]]
-    lassign [[$block findInst [get_name [get_cells -of_objects $pin]]] getLocation] x y
-    insert_buffer -buffer_cell $root_delay_master -net $net -load_pins $pin \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 1.0 + $index }]] \
-      -buffer_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delay$index \
-      -net_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delayed$index
-    incr index
-    estimate_parasitics -placement
-  }
-  puts [format "%s at %.1f ps after %d delay cells" $name [get_property $pin arrival_max_rise] $index]
-}
-
 # EARLY CORE_CLK LEAVES
 # A top core_clk leaf whose registers arrive before the window that the
 # partitions' registers leave gets delay cells ahead of all its loads, one
@@ -499,6 +479,27 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   puts [format "leaf delay pass %d: %d leaves delayed, window from %.1f ps" $pass $delayed $early]
 }
 puts "core_clk leaves: $added delay cells"
+
+# TOP TX_CLK REGISTERS
+# The top's own tx_clk registers (the transmit reset) are delayed at their
+# leaf to the top's core_clk registers, and at least to the window.
+lassign [report_arrivals "core_clk leaves delayed"] core core_late lane_core lane_tx
+set tx_target [expr { max($core - 15.0, $threshold) }]
+foreach pin [clock_sinks tx_clk] {
+  set name [get_full_name $pin]
+  set index 0
+  while { [get_property $pin arrival_max_rise] < $tx_target && $index < 16 } {
+    set net [get_name [get_nets -of_objects $pin]]
+    lassign [[$block findInst [get_name [get_cells -of_objects $pin]]] getLocation] x y
+    insert_buffer -buffer_cell $root_delay_master -net $net -load_pins $pin \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 1.0 + $index }]] \
+      -buffer_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delay$index \
+      -net_name [regsub -all {[^A-Za-z0-9]} [get_name [get_cells -of_objects $pin]] _]_delayed$index
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "%s at %.1f ps after %d delay cells" $name [get_property $pin arrival_max_rise] $index]
+}
 
 # HCLK ROOT DELAY
 # In shift the hclk and core_clk trees both run from scan_clk, and the
