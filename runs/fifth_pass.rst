@@ -6,8 +6,8 @@ before they landed, so both levels were rebuilt from the landed commits
 into an empty build folder. The partition went from synthesis to GDS at
 ec1f6ca and reached SIGNOFF PASS. The top was rebuilt with a column of
 rows for its PHY port buffers and a new clock step; its first build stopped
-in global route, and its second was still in the flow when this record was
-written (below).
+in global route, and its second reached global route with no overflow but
+was not routed in this pass (below).
 
 Partition: build of ec1f6ca
 ---------------------------
@@ -195,6 +195,66 @@ east edge, where each has 250 pins. The column moved the partitions
 partition. Before the column the edge sat 0.21 um into its cell. The
 column is now 1.512 um wide, which sets the edge 0.216 um into its cell
 again (``flow/pcs_tgc/setup.tcl``).
+
+Top: second build and the clock window
+--------------------------------------
+
+The second build (199485a for the outline, 2f01c09 for the tree) went
+through global route with no overflow on any layer:
+
+================== ==========================================================
+Stage              Result
+================== ==========================================================
+Repair             setup +43.1 ps core_clk, +55.3 ps tx_clk, +25.0 ps at the
+                   forwarded clocks, placement parasitics
+Hold               6,883 hold buffers, -2.95 ps left with SS and FF loaded
+Hold in shift      208 buffers, +15.0 ps
+Global route       0 overflow; M3 39.9%, M5 33.0%, M2 28.3%, M7 23.8%;
+                   447,764 um; hold +7.17 ps after its repair (341 buffers)
+================== ==========================================================
+
+Its tree, though, was built by a clock step with two faults. The tap for
+the partitions' core_clk tree was chosen with the top's transmit reset
+register still undelayed (197 ps), so only the window's late end decided
+it. The early top leaves were to get delay cells, but the loads of 756 of
+them were named with their registers' brackets, which ``get_pins`` reads as
+a pattern (RSZ-3015, no loads), so those leaves got none and each pass
+picked them again. The window at the tree read 464.6 to 591.2 ps by the
+step's estimate, and the build carries about 1,200 delay cells that moved
+nothing. The step now takes the loads as the pins of each net (7833c2d)
+and delays the transmit reset register after the leaves, to the window
+(below). The second build was not rerun with it.
+
+Trees of the same detailed placement built by the corrected step, in a
+scratch folder, measured by the flat script at the tree (placement
+estimates for the top, the routed partition's netlist and SPEF):
+
+=================================== ============= ============= =====
+Figure (flat, SS)                   7833c2d       d88751a       Limit
+=================================== ============= ============= =====
+core_clk insertion, func            568.8 ps      568.8 ps      595
+core_clk skew, func                 57.6 ps       57.2 ps       100
+tx_clk skew, func                   102.1 ps      76.0 ps       100
+core_clk with tx_clk, func          102.1 ps      90.2 ps       100
+rx_clk insertion, func              319.5 ps      319.5 ps      350
+tx_clk insertion, func              601.9 ps      601.9 ps      715
+tx_clk insertion, loopback          --            638.7 ps      715
+tx_clk skew, loopback               --            112.9 ps      100
+core_clk with tx_clk, loopback      --            127.1 ps      100
+Loopback tx_clk skew inside each    --            68.0 ps       80
+partition
+=================================== ============= ============= =====
+
+At 7833c2d the window ran from the top's transmit reset register at
+499.8 ps, held by its own delay loop at the top's core_clk mean less 15 ps,
+to the partitions' latest tx_clk register at 601.9 ps. The step now delays
+that register after the leaves, to the window (d88751a, 774 leaf delay
+cells). Func passes every item for the first time, at the tree. In
+loopback the partitions' receive registers join tx_clk and reach
+638.7 ps, 37 ps after their transmit registers, so the window from the
+top's earliest core_clk register (``preg_rdata[19]``, 511.6 ps) is
+127.1 ps. Meeting it there needs the top's registers about 30 ps later or
+the partition's loopback tree nearer its transmit tree; neither was tried.
 
 Flat constraints
 ----------------

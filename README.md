@@ -52,11 +52,11 @@ east edges and was corrected in 199485a. Every open item is listed in
 | Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS and routing pass, IR drop 0.53% (VSS) and 0.46% (VDD), now met; DRC not run on this build (d7e04f8: clean) | the same top sign-off |
 | Top power at the workload | reported | 95.3 mW (69.7 mW in the banks) | the same top sign-off |
 | Top electrical and clock slew | no slew over the limits, a buffer at each port | 20 slew misses at SS (worst 371 ps), 800 PHY ports wired straight to a partition, 18 clock pins over 60 ps at TT (258 ps, behind one far clock gate) (open) | the same top sign-off |
-| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
+| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82 and again with that of 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
 | Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of the fourth pass (04d7335 partition): core_clk 576.7 ps, tx_clk 596.4 ps, rx_clk 322.0 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of the fourth pass: core_clk 126.8 ps, tx_clk 118.0 ps, between them 146.5 ps (open); at the tree of ec1f6ca the clock step estimates one window of 68 ps for all of them (flat script not run) | `make report-clocks` (flat, func, SS) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of the fourth pass: core_clk 126.8 ps, tx_clk 118.0 ps, between them 146.5 ps (open); at the tree of d88751a (placement estimates, routed partition of ec1f6ca) func passes with 57.2, 76.0 and 90.2 ps, loopback reads 112.9 ps tx_clk and 127.1 ps between them (open) | `make report-clocks` (flat, func, SS) |
 | Flat timing | no negative slack | routed top of the fourth pass: func setup +25.7 ps at SS, hold -31.9 ps (scan input); loopback hold -138.1 ps and shift setup -422.6 ps at SS on two paths whose flat constraints ec1f6ca corrects, not rerun (see `signoff/pending`) | `make report-flat` |
 | Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.25% routed (fourth pass) | `make report-cells` |
 | SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 5.0% (fourth pass) | `make report-cells` |
@@ -77,7 +77,8 @@ four-state run.
 Open at the top: its route on the signed-off partition with the PHY port
 column, one scan input's hold, slew on a few nets, the clock slew behind one
 far clock gate, the window of core_clk and tx_clk registers across the
-hierarchy (146.5 ps on the fourth pass's routed top), the flat timing with
+hierarchy (146.5 ps on the fourth pass's routed top; met in func at the
+tree of d88751a, 127.1 ps in loopback), the flat timing with
 the corrected flat constraints, and the gate-level runs of a final top
 netlist. The ECO's incremental route met spacing
 violations between the rails and the untouched clock nets on the tree's
