@@ -54,6 +54,9 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-21 ec1f6ca  pcs_lane    sign-off  +33.1   0       +3.7     0      0         3,356
 2026-12-21 ec1f6ca  pcs_tgc     repair    +25.5   0       +14.3    --     --        --
 2026-12-21 ec1f6ca  pcs_tgc     global    stopped --      --       56     --        --
+2026-12-21 2f01c09  pcs_tgc     repair    +25.0   0       -2.95    --     --        --
+2026-12-21 2f01c09  pcs_tgc     global    see run see run +7.2     0      --        --
+2026-12-21 d88751a  pcs_tgc     trial CTS see run --      not run  --     --        --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -81,5 +84,6 @@ Records
   were lost with their machine before they landed; their changes landed
   again as 9dd48e0 to 0408b2d.
 - ``fifth_pass.rst``: both levels rebuilt from the landed commits, the
-  partition at SIGNOFF PASS, the ECO's forwarded clock repair, and the
-  top's PHY port column with its first global route overflow.
+  partition at SIGNOFF PASS, the ECO's forwarded clock repair and the cause
+  of its route's spacing violations, the bench's power-on, the top's PHY
+  port column through global route, and the clock window at the tree.
