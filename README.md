@@ -35,8 +35,10 @@ fourth pass, on the 04d7335 partition) was lost with its machine before it
 landed; its figures below are those of that build. The top is being rebuilt
 on the signed-off partition with a column of rows for the PHY port
 buffers, whose first build overflowed in global route at the partitions'
-east edges and was corrected in 199485a. Every open item is listed in
-`signoff/pending`.
+east edges and was corrected in 199485a. The second build went through
+global route with no overflow, on a clock step that was corrected after it
+(d88751a) and has been tried only up to the tree. Every open item is listed
+in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -55,7 +57,7 @@ east edges and was corrected in 199485a. Every open item is listed in
 | Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82 and again with that of 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of the fourth pass (04d7335 partition): core_clk 576.7 ps, tx_clk 596.4 ps, rx_clk 322.0 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of the fourth pass (04d7335 partition): core_clk 576.7 ps, tx_clk 596.4 ps, rx_clk 322.0 ps; at the tree of d88751a: core_clk 568.8 ps, tx_clk 601.9 ps (638.7 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
 | Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of the fourth pass: core_clk 126.8 ps, tx_clk 118.0 ps, between them 146.5 ps (open); at the tree of d88751a (placement estimates, routed partition of ec1f6ca) func passes with 57.2, 76.0 and 90.2 ps, loopback reads 112.9 ps tx_clk and 127.1 ps between them (open) | `make report-clocks` (flat, func, SS) |
 | Flat timing | no negative slack | routed top of the fourth pass: func setup +25.7 ps at SS, hold -31.9 ps (scan input); loopback hold -138.1 ps and shift setup -422.6 ps at SS on two paths whose flat constraints ec1f6ca corrects, not rerun (see `signoff/pending`) | `make report-flat` |
 | Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.25% routed (fourth pass) | `make report-cells` |
