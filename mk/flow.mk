@@ -22,6 +22,7 @@ LANE_VIEWS := $(foreach corner,$(LANE_CORNERS),$(FLOW_OUT)/pcs_lane/pcs_lane_$(c
 LANE_EARLY_VIEWS := $(FLOW_OUT)/pcs_lane/early
 LANE_EARLY_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_EARLY_VIEWS)/pcs_lane_$(corner).lib)
 LANE_INSERTION := $(FLOW_OUT)/pcs_lane/insertion.tcl
+LANE_LOOPBACK_INSERTION := $(FLOW_OUT)/pcs_lane/insertion_loopback.tcl
 
 synth_env = env DESIGN=$(1) OUT_DIR=$(FLOW_OUT)/$(1) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 flow_env = $(synth_env) THREADS=$(THREADS) SDC=$(SDC_$(1)) LANE_LEF=$(LANE_LEF) LANE_VIEWS=$(LANE_EARLY_VIEWS)
@@ -89,8 +90,8 @@ pcs_tgc-cts: pcs_lane-insertion
 pcs_lane-cts pcs_tgc-cts: %-cts: %-detail
 	@$(STAGE) $(FLOW_OUT)/$*/5_cts.odb $(FLOW_OUT)/$*/5_cts.log \
 	  flow/lib/cts.tcl $(flow_lib) flow/$*/setup.tcl flow/$*/clock.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS) $(LANE_INSERTION)) -- \
-	  $(call openroad_stage,$*,flow/lib/cts.tcl,$(if $(filter pcs_tgc,$*),LANE_INSERTION=$(LANE_INSERTION)))
+	  $(FLOW_OUT)/$*/4_detail.odb $(if $(filter pcs_tgc,$*),$(LANE_EARLY_LIBS) $(LANE_INSERTION) $(LANE_LOOPBACK_INSERTION)) -- \
+	  $(call openroad_stage,$*,flow/lib/cts.tcl,$(if $(filter pcs_tgc,$*),LANE_INSERTION=$(LANE_INSERTION) LANE_LOOPBACK_INSERTION=$(LANE_LOOPBACK_INSERTION)))
 	@grep -E '^Clock|latency$$|skew$$' $(FLOW_OUT)/$*/5_cts_latency.rpt
 
 pcs_lane-loopback: pcs_lane-cts
@@ -136,11 +137,16 @@ pcs_lane-grt pcs_tgc-grt: %-grt: %-hold-shift
 	  $(call openroad_stage,$*,flow/lib/global_route.tcl,GRT_INPUT=5_hold_shift.odb $(call final_views,$*))
 	@grep -E 'overflow|^worst slack' $(FLOW_OUT)/$*/6_grt.log | tail -n 3
 
+# The top's detailed route, over two hours on 8 threads and run with nothing
+# beside it, takes TOP_ROUTE_THREADS of the machine's 15 cores.
+TOP_ROUTE_THREADS ?= 12
+top_route_stage = $(call synth_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) SDC=$(SDC_pcs_tgc) LANE_LEF=$(LANE_LEF) \
+  LANE_VIEWS=$(LANE_EARLY_VIEWS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/lib/detail_route.tcl
 pcs_lane-route pcs_tgc-route: %-route: %-grt
 	@$(STAGE) $(FLOW_OUT)/$*/6_route.odb $(FLOW_OUT)/$*/6_route.log \
 	  flow/lib/detail_route.tcl $(flow_lib) flow/$*/setup.tcl \
 	  $(FLOW_OUT)/$*/6_grt.odb $(if $(filter pcs_tgc,$*),$(LANE_LEF)) -- \
-	  $(call openroad_stage,$*,flow/lib/detail_route.tcl)
+	  $(if $(filter pcs_tgc,$*),$(call top_route_stage),$(call openroad_stage,$*,flow/lib/detail_route.tcl))
 
 # ECO ON THE ROUTED DATABASE
 # Rounds of repair in each mode on extracted parasitics, each routed
@@ -188,8 +194,12 @@ pcs_lane-insertion: pcs_lane-final
 	@$(STAGE) $(LANE_INSERTION) $(FLOW_OUT)/pcs_lane/insertion.log \
 	  flow/lib/insertion.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
 	  $(FLOW_OUT)/pcs_lane/6_final.odb $(FLOW_OUT)/pcs_lane/6_final.spef -- \
-	  $(call openroad_stage,pcs_lane,flow/lib/insertion.tcl)
-	@cat $(LANE_INSERTION)
+	  $(call openroad_stage,pcs_lane,flow/lib/insertion.tcl,INSERTION_MODE=func)
+	@$(STAGE) $(LANE_LOOPBACK_INSERTION) $(FLOW_OUT)/pcs_lane/insertion_loopback.log \
+	  flow/lib/insertion.tcl $(flow_lib) flow/pcs_lane/setup.tcl $(call sdc_files,pcs_lane) \
+	  $(FLOW_OUT)/pcs_lane/6_final.odb $(FLOW_OUT)/pcs_lane/6_final.spef -- \
+	  $(call openroad_stage,pcs_lane,flow/lib/insertion.tcl,INSERTION_MODE=loopback)
+	@cat $(LANE_INSERTION) $(LANE_LOOPBACK_INSERTION)
 
 # TIMING VIEWS
 # Each corner in a session of its own. The top's placement, tree and repair

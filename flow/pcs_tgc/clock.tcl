@@ -7,8 +7,16 @@ set partition_trunk_buffer BUFx16f_ASAP7_75t_L
 set root_delay_master BUFx4_ASAP7_75t_L
 set core_latest_limit 575                 ;# ps at SS for a top register, 20 under the insertion limit
 # Mean insertion at SS inside the partition, pin to registers, measured
-# on its routed tree (lane_insertion)
+# on its routed tree (lane_insertion), in func and in loopback. In loopback
+# the receive registers run on tx_clk behind the clock mux, 37 ps after the
+# transmit ones at d88751a, and the window must hold them too: a
+# partition's tx_clk registers count from the earlier and up to the later
+# of the two modes.
 source $::env(LANE_INSERTION)
+source $::env(LANE_LOOPBACK_INSERTION)
+dict set lane_earliest tx_clk [expr { min([dict get $lane_earliest tx_clk], [dict get $lane_loopback_earliest tx_clk]) }]
+dict set lane_latest tx_clk [expr { max([dict get $lane_latest tx_clk], [dict get $lane_loopback_latest tx_clk]) }]
+puts "partition tx_clk registers from pin: [dict get $lane_earliest tx_clk] to [dict get $lane_latest tx_clk] ps (func and loopback)"
 
 # Driver of a net, as an instance
 proc net_driver { net } {
@@ -377,7 +385,7 @@ puts "core_clk root delayed by $count $root_delay_master cells"
 # its own earliest and latest arrival. The tx_clk divider, at the root, is
 # the source of tx_clk and stays out.
 set window_limit 100.0
-set window_margin 20.0
+set window_margin 16.0
 proc window_sinks { clock } {
   global divider
   set sinks {}
@@ -394,7 +402,9 @@ proc arrival_window { { partitions_only 0 } } {
   set early {}
   set late {}
   foreach clock {core_clk tx_clk} {
-    if { !$partitions_only } {
+    # The top's own tx_clk register (the transmit reset) hangs at the tx_clk
+    # root, about 200 ps early, until it is delayed to the window below
+    if { !$partitions_only && $clock eq "core_clk" } {
       foreach pin [window_sinks $clock] {
         lappend early [get_property $pin arrival_max_rise]
         lappend late [get_property $pin arrival_max_rise]
@@ -422,11 +432,13 @@ foreach net [lreverse $core_chain] {
   lassign [arrival_window] early late
   set lane_core_late [expr { [latest_arrival [partition_pins core_clk]] + [dict get $lane_latest core_clk] }]
   puts [format "  window %.1f to %.1f ps, partitions' latest core_clk register %.1f ps" $early $late $lane_core_late]
-  if { $lane_core_late > $core_latest_limit && $best ne "" } {
-    continue
-  }
-  if { $best eq "" || $late - $early < [lindex $best 1] } {
-    set best [list $net [expr { $late - $early }]]
+  # A tap whose partition registers pass core_latest_limit is taken only
+  # when no tap keeps them under it, and then the earliest
+  set fits [expr { $lane_core_late <= $core_latest_limit }]
+  if { $best eq "" || ($fits && ![lindex $best 2])
+       || ($fits && $late - $early < [lindex $best 1])
+       || (!$fits && ![lindex $best 2] && $lane_core_late < [lindex $best 3]) } {
+    set best [list $net [expr { $late - $early }] $fits $lane_core_late]
   }
 }
 disconnect_pin [[$trunk_input getNet] getName] [get_pins $core_trunk/A]
@@ -436,15 +448,21 @@ puts "partitions' core_clk tree hangs at [lindex $best 0]"
 # EARLY CORE_CLK LEAVES
 # A top core_clk leaf whose registers arrive before the window that the
 # partitions' registers leave gets delay cells ahead of all its loads, one
-# a pass, as long as its latest register stays inside that window.
+# a pass, as long as its latest register stays inside that window and at
+# most at core_latest_limit. With the loopback figures the window ends
+# about 37 ps later than in func, so the top's registers are held in a
+# band of about 30 ps under core_latest_limit, and the passes go on until
+# no leaf moves.
 lassign [arrival_window 1] early late
 set threshold [expr { $late - $window_limit + $window_margin }]
+set leaf_limit [expr { min($late, $core_latest_limit) }]
 set leaf_step 26.0                         ;# ps that a BUFx4 adds at SS
 lassign [arrival_window] early
 puts [format "window before the leaf delays: %.1f to %.1f ps, leaves wanted from %.1f ps" $early $late $threshold]
 set added 0
-for { set pass 0 } { $pass < 3 } { incr pass } {
+for { set pass 0 } { $pass < 4 } { incr pass } {
   set leaves {}
+  set early_pins {}
   foreach pin [window_sinks core_clk] {
     set net_name [get_name [get_nets -of_objects $pin]]
     set arrival [get_property $pin arrival_max_rise]
@@ -453,16 +471,27 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     }
     lassign [dict get $leaves $net_name] first last
     dict set leaves $net_name [list [expr { min($first, $arrival) }] [expr { max($last, $arrival) }] $pin]
+    if { $arrival < $threshold && $arrival + $leaf_step <= $leaf_limit } {
+      dict lappend early_pins $net_name $pin
+    }
   }
   set delayed 0
   dict for {net_name span} $leaves {
     lassign $span first last pin
-    if { $first >= $threshold || $last + $leaf_step > $late } {
+    if { $first >= $threshold || ![dict exists $early_pins $net_name] } {
       continue
     }
     # The loads are taken as pins of the net, not by name, since register
-    # names hold brackets that get_pins reads as a pattern
-    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    # names hold brackets that get_pins reads as a pattern. A leaf whose
+    # latest register would leave the window keeps it, and only its early
+    # registers move behind the delay cell: at the tree of the sixth pass
+    # one leaf drove eight header registers at 513 ps and a synchronizer
+    # at 567 ps.
+    if { $last + $leaf_step <= $leaf_limit } {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    } else {
+      set loads [dict get $early_pins $net_name]
+    }
     set net [$block findNet $net_name]
     set box [[net_driver $net] getBBox]
     insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins $loads \
@@ -479,6 +508,47 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   puts [format "leaf delay pass %d: %d leaves delayed, window from %.1f ps" $pass $delayed $early]
 }
 puts "core_clk leaves: $added delay cells"
+
+# BANK CLOCK PINS AFTER THE LEAVES
+# The leaf delays move the registers that write a bank, while its clock
+# pins stay on the net above their leaf. A bank pin that is more than
+# bank_lead and half a step ahead of its writing register gets delay cells
+# ahead of its own buffer, one at a time, as long as it stays at least
+# bank_lead less half a step ahead. A delay cell there adds bank_step at SS
+# (460 to 510 ps at a bank's wclk on the tree of d88751a).
+set bank_lead 50.0
+set bank_step 48.0
+set bank_delays 0
+dict for {pin original} $bank_pins {
+  lassign [split $pin /] name pin_name
+  set bank [$block findInst $name]
+  set inst [net_driver [[$bank findITerm {wdata_in[0]}] getNet]]
+  while { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+    set inst [net_driver [[lindex [lmap iterm [$inst getITerms] \
+      {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0] getNet]]
+  }
+  # By name through find_pin, since register names hold brackets that
+  # get_pins would read as a pattern
+  set writer_arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+  set bank_pin [sta::find_pin $pin]
+  set index 0
+  set start [get_property $bank_pin arrival_max_rise]
+  while { [get_property $bank_pin arrival_max_rise] + $bank_step <= $writer_arrival - $bank_lead + $bank_step / 2 && $index < 4 } {
+    set net [get_name [get_nets -of_objects $bank_pin]]
+    lassign [[$bank findITerm $pin_name] getAvgXY] found x y
+    insert_buffer -buffer_cell $root_delay_master -net $net -load_pins $bank_pin \
+      -location [list [expr { $x / 1000.0 - 5.0 - $index }] [expr { $y / 1000.0 }]] \
+      -buffer_name [regsub -all {[.]} $name _]_${pin_name}_delay$index \
+      -net_name [regsub -all {[.]} $name _]_${pin_name}_delayed$index
+    incr index
+    incr bank_delays
+    estimate_parasitics -placement
+  }
+  puts [format "bank pin %s from %.1f to %.1f ps, its writing registers at %.1f ps, after %d delay cells" \
+    $pin $start [get_property $bank_pin arrival_max_rise] $writer_arrival $index]
+}
+puts "bank clock pins: $bank_delays delay cells"
+detailed_placement
 
 # TOP TX_CLK REGISTERS
 # The top's own tx_clk registers (the transmit reset) are delayed at their
