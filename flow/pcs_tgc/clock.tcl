@@ -487,12 +487,22 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     # registers move behind the delay cell: at the tree of the sixth pass
     # one leaf drove eight header registers at 513 ps and a synchronizer
     # at 567 ps.
-    if { $last + $leaf_step <= $leaf_limit } {
+    # A leaf that clocks a scan lockup latch keeps it too: the latch counts
+    # at its own edge, which came 25 ps after the flops, and moved with
+    # them it passed the insertion limit (622.3 ps at the sixth pass's
+    # first tree).
+    set net [$block findNet $net_name]
+    set latch 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]] } {
+        set latch 1
+      }
+    }
+    if { $last + $leaf_step <= $leaf_limit && !$latch } {
       set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     } else {
       set loads [dict get $early_pins $net_name]
     }
-    set net [$block findNet $net_name]
     set box [[net_driver $net] getBBox]
     insert_buffer -buffer_cell $root_delay_master -net $net_name -load_pins $loads \
       -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 + 1.0 }]] \
