@@ -90,7 +90,12 @@ Findings
        partition (flat, loopback, SS): skew inside each partition 72.5 to
        72.9 ps (met). Fifth pass, the signed-off partition of ec1f6ca
        alone, routed: tx_clk skew in loopback 65.1 ps, core_clk with
-       tx_clk 65.1 ps
+       tx_clk 65.1 ps. Sixth pass, routed top of ce4479b on that
+       partition (flat, SS): tx_clk insertion in loopback 642.8 ps, tx_clk
+       skew 92.9 ps (met), core_clk with tx_clk 129.8 ps (limit 100,
+       open): the partitions' receive registers on tx_clk end 37 ps after
+       their transmit ones, and the top's core_clk registers start at
+       513.1 ps
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -123,7 +128,9 @@ Findings
        to the core_clk registers and the partitions' tx_clk pins hang on a
        balanced trunk. Fourth pass, routed top (no ECO): hold at FF is
        met on every core-to-tx path in sign-off; the only hold misses are
-       one scan input path (-12.5 ps at FF)
+       one scan input path (-12.5 ps at FF). Sixth pass, routed top of
+       ce4479b after its ECO: hold met on every core-to-tx path at SS, TT
+       and FF; the misses are scan input paths of 0.8 to 3.0 ps
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -151,7 +158,10 @@ Findings
        stage, which now times the registers behind clock gates as sign-off
        does, left +15.0 ps with 270 buffers, against -50.8 ps with 556
        before. Fourth pass, routed top (no ECO): shift hold -29.7 ps at SS
-       on one scan input path only, and no hclk into core_clk path misses
+       on one scan input path only, and no hclk into core_clk path misses.
+       Sixth pass, routed top of ce4479b after its ECO: shift hold -5.7 ps
+       at SS on scan input paths, and output hold -19.6 ps at the
+       tx_clk_out ports (open); no hclk into core_clk path misses
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -164,7 +174,11 @@ Findings
        before, -31 ps after). The top's hold buffers are 7.87% of its
        cells at global route; in the top's sign-off (d7e04f8) no bank
        input misses hold. Fourth pass, routed top: 7.25% hold buffers, 263
-       of them at bank inputs, and no bank input misses hold at any corner
+       of them at bank inputs, and no bank input misses hold at any corner.
+       Sixth pass, routed top of ce4479b: a bank pin more than 74 ps
+       ahead of its writing register after the leaf delays gets a delay
+       cell (12 of 16); 7.92% hold buffers (limit 8%), 91 of them at bank
+       inputs, and no bank input misses hold
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

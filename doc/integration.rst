@@ -211,12 +211,17 @@ Second full pass (d7e04f8)            Worst drop  Limit  Note
 ===================================== =========== ====== ======================
 
 ===================================== =========== ====== ======================
-Fourth and fifth passes               Worst drop  Limit  Note
+Fourth to sixth passes                Worst drop  Limit  Note
 ===================================== =========== ====== ======================
 ``pcs_lane`` (ec1f6ca, signed off)    0.112%      0.8%   VDD; VSS 0.087%
 ``pcs_tgc`` (M7 at 4.32 um)           0.53%       1.2%   VSS; VDD 0.46%, fourth
                                                          pass, 04d7335
                                                          partition
+``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD (3.43 mV at
+                                                         ``u_port1`` bank 1);
+                                                         VSS 0.463%; sixth
+                                                         pass, ce4479b, on the
+                                                         ec1f6ca partition
 ===================================== =========== ====== ======================
 
 Clocks
@@ -503,23 +508,27 @@ hand-off SDC chooses over all three corners. ``check_setup`` then reports:
 What is open
 ------------
 
-From the fourth pass's routed top (``runs/fourth_pass.rst``: the 04d7335
-partition, without ECO), with ``signoff/pending`` as the full list. The
-partition of ec1f6ca has nothing open.
+From the sixth pass's routed top (``runs/sixth_pass.rst``: the build of
+ce4479b on the signed-off partition of ec1f6ca, after its ECO, partial
+sign-off runs), with ``signoff/pending`` as the full list. The partition
+of ec1f6ca has nothing open.
 
 ============================= ============================================= =================
 Item                          Figure                                        Effect on the chip
 ============================= ============================================= =================
-Top hold, all modes           -29.7 ps at SS on ``scan_in[16]`` into chain  scan port budget
-                              16's first flop
-core_clk and tx_clk window    skew 126.8 ps core_clk, 146.5 ps with tx_clk  none at the pins
-                              (limit 100), flat at SS
-Top slew and port buffers     20 slew misses at SS, the worst 371 ps; 800   PHY pins
-                              PHY ports wired straight to a partition pin
-                              (a column for their buffers since 2bce60c,
-                              not routed yet)
-Top gate-level runs           7 of 9 tests fail on sync-header counts from  none (bench reset
-                              random starts                                 sequence)
+Top hold, all modes           -5.7 ps at SS in shift, -3.0 ps at FF in      scan port budget
+                              func, on scan inputs into their chains' first
+                              flops
+Shift output hold             -19.6 ps at SS at the eight ``tx_clk_out``    tester strobe in
+                              ports                                         shift
+core_clk and tx_clk window    loopback 129.8 ps with tx_clk (limit 100),    none at the pins
+                              flat at SS; func met (90.6 ps)
+Top slew                      11 pins at SS on one scan-enable net, the     none
+                              worst 342.5 ps (limit 320)
+Top gate-level runs           not run on a final netlist since the bench's  none
+                              power-on reset changed (the synthesized
+                              netlist passes 36 of 36)
+Top DRC                       not run on this build (clean at d7e04f8)      GDS
 ============================= ============================================= =================
 
 The hand-off set itself leaves open:

@@ -57,6 +57,12 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-21 2f01c09  pcs_tgc     repair    +25.0   0       -2.95    --     --        --
 2026-12-21 2f01c09  pcs_tgc     global    see run see run +7.2     0      --        --
 2026-12-21 d88751a  pcs_tgc     trial CTS see run --      not run  --     --        --
+2026-12-21 ce4479b  pcs_tgc     CTS       see run --      not run  --     --        --
+2026-12-21 ce4479b  pcs_tgc     repair    +25.0   0       +6.4     --     --        --
+2026-12-21 ce4479b  pcs_tgc     global    +16.0   0       +11.9    0      --        --
+2026-12-21 ce4479b  pcs_tgc     route     see run see run see run  0      0         --
+2026-12-21 ce4479b  pcs_tgc     ECO       +13.2   0       -3.0     0      0         7,056
+2026-12-21 ce4479b  pcs_tgc     partial   +13.2   0       -19.6    0      not run   7,056
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -87,3 +93,7 @@ Records
   partition at SIGNOFF PASS, the ECO's forwarded clock repair and the cause
   of its route's spacing violations, the bench's power-on, the top's PHY
   port column through global route, and the clock window at the tree.
+- ``sixth_pass.rst``: the clock step's window in loopback, the top routed
+  for the first time on the signed-off partition with the PHY port
+  column, its ECO rounds routed clean, and partial sign-off runs and own
+  scripts on that build.

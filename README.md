@@ -30,15 +30,17 @@ utilization, scan shift, four-state) pass on the same database. Its ECO
 closed the last miss, 1.1 ps of shift hold on `tx_clk_out` at FF, by giving
 the forwarded clock's own buffer and inverter a slower threshold voltage.
 
-The top, `pcs_tgc`, is **not signed off**. Its last routed build (the
-fourth pass, on the 04d7335 partition) was lost with its machine before it
-landed; its figures below are those of that build. The top is being rebuilt
-on the signed-off partition with a column of rows for the PHY port
-buffers, whose first build overflowed in global route at the partitions'
-east edges and was corrected in 199485a. The second build went through
-global route with no overflow, on a clock step that was corrected after it
-(d88751a) and has been tried only up to the tree. Every open item is listed
-in `signoff/pending`.
+The top, `pcs_tgc`, is **not signed off**. It was rebuilt from its tree on
+the signed-off partition at ce4479b and routed for the first time with the
+PHY port column: detailed route left no violation, and the ECO stage's
+rounds (the first that add cells since the non-default rule comes off
+before the ECO route) routed clean (`runs/sixth_pass.rst`). Its clock
+step now holds the partitions' receive registers in loopback too; at the
+tree, the window of core_clk and tx_clk registers across the hierarchy
+meets 100 ps in func and misses it in loopback by one scan lockup latch,
+whose fix came after the build and is not built. A whole sign-off run of
+this build has not been made; the figures below name their runs. Every
+open item is listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -49,23 +51,23 @@ in `signoff/pending`.
 | Partition electrical | no slew or capacitance over the limits | met, 19 of 19 items | partition sign-off (ec1f6ca) |
 | Partition DRC, LVS, routing, IR drop | clean, 0.8% | DRC, LVS and routing pass; IR drop 0.112% (VDD), 0.087% (VSS) | partition sign-off (ec1f6ca) |
 | Partition power at the workload | reported | 6.04 mW at TT | partition sign-off (ec1f6ca) |
-| Top setup and hold, func and loopback | no negative slack | setup +25.7 ps at SS, met at every corner; hold -27.1 ps at SS and -12.5 ps at FF on one scan input path (open) | top sign-off without DRC (fourth pass, build lost: 04d7335 partition, no ECO) |
-| Top shift | no negative slack | setup met; hold -29.7 ps at SS on the same scan input path (open) | the same top sign-off |
-| Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS and routing pass, IR drop 0.53% (VSS) and 0.46% (VDD), now met; DRC not run on this build (d7e04f8: clean) | the same top sign-off |
-| Top power at the workload | reported | 95.3 mW (69.7 mW in the banks) | the same top sign-off |
-| Top electrical and clock slew | no slew over the limits, a buffer at each port | 20 slew misses at SS (worst 371 ps), 800 PHY ports wired straight to a partition, 18 clock pins over 60 ps at TT (258 ps, behind one far clock gate) (open) | the same top sign-off |
+| Top setup and hold, func and loopback | no negative slack | setup +13.2 ps at SS, met at every corner; hold -2.4, -0.8 and -3.0 ps at SS, TT and FF on two scan input paths (open) | top sign-off, partial run (`--only`) on the build of ce4479b after its ECO (`runs/sixth_pass.rst`) |
+| Top shift | no negative slack | setup met; hold -5.7 ps at SS on the same scan input paths, and output hold -19.6 ps at SS at the eight tx_clk_out ports (open) | the same partial run (ce4479b) |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check; DRC not run on this build (d7e04f8: clean) | partial run (`--only`, ce4479b) |
+| Top power at the workload | reported | 95.3 mW (69.7 mW in the banks); not read on the build of ce4479b | top sign-off without DRC (fourth pass, build lost) |
+| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port (the PHY port column); 11 slew misses at SS on one scan-enable net (worst 342.5 ps, open); clock slew not yet read on this build | partial run (ce4479b) |
 | Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82 and again with that of 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of the fourth pass (04d7335 partition): core_clk 576.7 ps, tx_clk 596.4 ps, rx_clk 322.0 ps; at the tree of d88751a: core_clk 568.8 ps, tx_clk 601.9 ps (638.7 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, func, SS; `REPORT_STAGE=cts` at the tree) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of the fourth pass: core_clk 126.8 ps, tx_clk 118.0 ps, between them 146.5 ps (open); at the tree of d88751a (placement estimates, routed partition of ec1f6ca) func passes with 57.2, 76.0 and 90.2 ps, loopback reads 112.9 ps tx_clk and 127.1 ps between them (open) | `make report-clocks` (flat, func, SS) |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of ce4479b: core_clk 578.0 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of ce4479b) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of ce4479b: func core_clk 65.0 ps, tx_clk 53.8 ps, between them 90.6 ps (met); loopback tx_clk 92.9 ps (met), between them 129.8 ps (open) | `make report-clocks` (flat, SS, build of ce4479b) |
 | Flat timing | no negative slack | routed top of the fourth pass: func setup +25.7 ps at SS, hold -31.9 ps (scan input); loopback hold -138.1 ps and shift setup -422.6 ps at SS on two paths whose flat constraints ec1f6ca corrects, not rerun (see `signoff/pending`) | `make report-flat` |
-| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.25% routed (fourth pass) | `make report-cells` |
-| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 5.0% (fourth pass) | `make report-cells` |
-| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 59.8% after routing (fourth pass) | `make report-cells` |
+| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (ce4479b) | `make report-cells` |
+| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (ce4479b) | `make report-cells` |
+| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (ce4479b) | `make report-cells` |
 | Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.0% (d7e04f8); both pass in CI | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20 at both levels, met), in a CI run of 8ba4a3b on a clean clone; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
-| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 passed on d7e04f8's and have not been rerun | `make scan-shift` |
+| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of ce4479b | `make scan-shift` |
 | Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist passes (fourth pass), scan_out known after reset | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
@@ -76,16 +78,15 @@ the fourth pass's top its global and detailed route at the 60% outline,
 setup in every mode, IR drop on the M7 grid at a 4.32 um pitch and the
 four-state run.
 
-Open at the top: its route on the signed-off partition with the PHY port
-column, one scan input's hold, slew on a few nets, the clock slew behind one
-far clock gate, the window of core_clk and tx_clk registers across the
-hierarchy (146.5 ps on the fourth pass's routed top; met in func at the
-tree of d88751a, 127.1 ps in loopback), the flat timing with
-the corrected flat constraints, and the gate-level runs of a final top
-netlist. The ECO's incremental route met spacing
-violations between the rails and the untouched clock nets on the tree's
-non-default rule, which go when the rule comes off (700e0d6); no round that
-adds cells has been routed with that change yet.
+Open at the top (build of ce4479b, `runs/sixth_pass.rst`): hold of a few
+ps on three scan inputs, shift output hold at the tx_clk_out ports
+(-19.6 ps, after the clock step moved the shift mean), slew on one
+scan-enable net, the window of core_clk and tx_clk registers across the
+hierarchy in loopback (129.8 ps; func meets it), the top's own register
+window around one scan lockup latch (fixed after the build, not built),
+a whole sign-off run with DRC, flat timing in every mode and corner, and
+the gate-level runs of a final top netlist. The ECO's rounds that add
+cells now route clean with the non-default rule taken off first.
 
 ## RTL freeze
 
