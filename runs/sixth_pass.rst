@@ -78,7 +78,7 @@ beside it.
 ======================== ==================================================
 Stage                    Result
 ======================== ==================================================
-Tree                     27 minutes; the window above
+Tree                     18 minutes; the window above
 Repair                   6 minutes; setup +69.1 ps core_clk, +160.1 ps
                          tx_clk, +25.0 ps tx_clk_out; the flow's scan_en
                          bound into the partitions' receive clock gates
@@ -118,17 +118,18 @@ func, SS                  setup -12.2 ps, hold -23.4 ps  2 cells to a slower Vt 
                                                          setup endpoint, 1 buffer on 2
                                                          slew misses; rule off 47 nets;
                                                          one DRT-1231 stop, retried;
-                                                         0 violations, 28 minutes
+                                                         0 violations, 50 minutes
+                                                         for the round
 flow SDC, SS and FF       hold -9.3 ps                   1 hold buffer; 0 violations,
-                                                         about 30 minutes
+                                                         33 minutes for the round
 shift, SS and FF          hold -30.4 ps                  nothing to repair (the
                                                          tx_clk_out ports, read with
                                                          both corners loaded); no route
 ========================= ============================== ===============================
 
 Each round's incremental route is a full pass of the router over the top
-(about 13 GB), however small the change: 1 cell took 28 minutes on 8
-threads. The final stage's report, func at SS on the final SPEF: core_clk
+(15 to 16 GB), however small the change: the route of one hold buffer took
+24 minutes on 8 threads. The final stage's report, func at SS on the final SPEF: core_clk
 +51.0 ps, tx_clk +143.5 ps, tx_clk_out +16.4 ps. It lists 11 slew misses,
 the worst 342.5 ps (limit 320) at the chain 19 scan-enable buffers
 behind ``_34779_``: scan_en is held low by case analysis in the ECO's func
@@ -318,10 +319,10 @@ Open, in the order that the next build should take them:
 Noticed and left alone:
 
 - Each ECO round's incremental route is a full pass of the router over
-  the top: 28 minutes for one cell on 8 threads.
+  the top: 24 minutes for one hold buffer on 8 threads.
 - The flow's bound on scan_en into the partitions' receive clock gates
   reads -386 ps after repair (above); sign-off does not time it.
 - The clock step adds 1,583 leaf delay cells, and the top's hold buffers
   are at 7.92% of its cells, near the 8% limit.
-- The hclk root delay adds its 15 cells one at a time with a legalization
-  each, about 6 of the tree stage's 27 minutes.
+- The hclk root delay adds its 15 cells one at a time, with a
+  legalization and a new arrival estimate each.

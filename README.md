@@ -15,9 +15,10 @@ handle the PHY lanes.
 
 <img src="runs/images/pcs_tgc_routed.png" width="360" alt="pcs_tgc routed">
 
-Routed top of the fourth pass (`runs/fourth_pass.rst`): the eight
-partitions on the west, the top's cells coloured by port in the strip east
-of them, and the two bank stacks at the east edge. The partition signed off
+Routed top, build of ce4479b (`runs/sixth_pass.rst`): the eight
+partitions on the west behind the PHY port column, the top's cells
+coloured by port in the strip east of them, and the two bank stacks at the
+east edge. The partition signed off
 at ec1f6ca is in `runs/images/pcs_lane_routed.png` and the top's GDS in
 `runs/images/pcs_tgc_gds.png`.
 
