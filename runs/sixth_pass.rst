@@ -151,6 +151,12 @@ database, GDS and SPEF, with the partition's views of ec1f6ca:
          (pending/port_buffers: nothing fails under the pending row)
    FAIL  slack        51 of 63 items passed
    PASS  corners      14 of 14 items passed
+   PASS  sdc          39 of 39 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   OPEN  clocks       24 of 27 items passed
+         (slew at TT: 74.3 ps at u_bridge_core.u_alive_sync.stage1 CLK,
+          limit 60, 1 of 7,970 clock pins)
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
    PASS  lvs          7 of 7 items passed
@@ -195,6 +201,11 @@ each with its cause:
   not move. The partition's ECO has the forwarded repair that slowed such a
   path by a few ps (``runs/fifth_pass.rst``); the top's ECO has none, and
   20 ps is more than a threshold-voltage swap gives.
+- Clock slew at TT on one register, ``u_bridge_core.u_alive_sync.stage1``
+  (74.3 ps, limit 60): the tree builder put it on a leaf with eight header
+  registers far from it, and the clock step moved those eight behind a
+  delay cell, which left it alone at the end of the leaf's long wire. It
+  is also the earliest core_clk register flat (513.1 ps).
 - Slew at the chain 19 scan-enable buffers, 342.5 ps (limit 320): their
   driver is on scan_en, which the ECO's func round holds low by case
   analysis, so its ``repair_design`` skips the net, and the top releases
@@ -256,8 +267,8 @@ narrower band than one delay cell's step allows.
 Flat timing and scan on the routed top
 --------------------------------------
 
-``make report-flat`` at SS only (``FLAT_CORNERS=SS``; TT and FF were not
-run on this build), both netlists flat with their SPEF:
+``make report-flat``, both netlists flat with their SPEF, SS first and
+then TT and FF (shift at FF had not ended when this was written):
 
 ======== ============================== ==============================================
 Mode     Setup                          Hold
@@ -268,6 +279,10 @@ func     +9.5 ps (scan_in[19] into      -5.8 ps, inject_done into its core_clk
 loopback +9.5 ps, the same path         -5.8 ps, the same paths
 shift    +858.6 ps                      -116.9 ps, the same synchronizers' D pins
 ======== ============================== ==============================================
+
+At TT and FF, func and loopback: setup +61.4 and +77.4 ps, hold -17.1 and
+-22.3 ps on the same synchronizers; shift at TT: hold -93.5 ps on the same
+D pins.
 
 The func miss is a path inside each partition, from a tx_clk register to
 a core_clk synchronizer, which the partition meets alone; flat, the
@@ -281,7 +296,10 @@ the partition's views and sees neither.
 
 ``make scan-shift LEVEL=pcs_tgc`` on the final databases of both levels:
 all 20 chains (41,621 scan flops, 1,991 to 2,104 a chain) shift 2,167
-bits out as they were shifted in: SCAN PASS.
+bits out as they were shifted in: SCAN PASS. ``make four-state
+LEVEL=pcs_tgc VIEW=netlist`` on the final netlists of both levels: no
+control output is unknown after reset, scan_out[19:16] known from 2.9 ns:
+PASS.
 
 After the build
 ---------------

@@ -56,20 +56,20 @@ open item is listed in `signoff/pending`.
 | Top shift | no negative slack | setup met; hold -5.7 ps at SS on the same scan input paths, and output hold -19.6 ps at SS at the eight tx_clk_out ports (open) | the same partial run (ce4479b) |
 | Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check; DRC not run on this build (d7e04f8: clean) | partial run (`--only`, ce4479b) |
 | Top power at the workload | reported | 95.3 mW (69.7 mW in the banks); not read on the build of ce4479b | top sign-off without DRC (fourth pass, build lost) |
-| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port (the PHY port column); 11 slew misses at SS on one scan-enable net (worst 342.5 ps, open); clock slew not yet read on this build | partial run (ce4479b) |
+| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port (the PHY port column); 11 slew misses at SS on one scan-enable net (worst 342.5 ps); one clock pin at 74.3 ps at TT (limit 60) (open) | partial run (`--only`, ce4479b) |
 | Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82 and again with that of 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
 | Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of ce4479b: core_clk 578.0 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of ce4479b) |
 | Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of ce4479b: func core_clk 65.0 ps, tx_clk 53.8 ps, between them 90.6 ps (met); loopback tx_clk 92.9 ps (met), between them 129.8 ps (open) | `make report-clocks` (flat, SS, build of ce4479b) |
-| Flat timing | no negative slack | routed top of the fourth pass: func setup +25.7 ps at SS, hold -31.9 ps (scan input); loopback hold -138.1 ps and shift setup -422.6 ps at SS on two paths whose flat constraints ec1f6ca corrects, not rerun (see `signoff/pending`) | `make report-flat` |
+| Flat timing | no negative slack | routed top of ce4479b: setup met in every mode at SS, TT and FF (+9.5 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (shift at FF not run) |
 | Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (ce4479b) | `make report-cells` |
 | SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (ce4479b) | `make report-cells` |
 | Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (ce4479b) | `make report-cells` |
 | Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.0% (d7e04f8); both pass in CI | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20 at both levels, met), in a CI run of 8ba4a3b on a clean clone; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
 | Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of ce4479b | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist passes (fourth pass), scan_out known after reset | `make four-state` |
+| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist of ce4479b passes, scan_out known after reset | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
