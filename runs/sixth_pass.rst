@@ -267,8 +267,8 @@ narrower band than one delay cell's step allows.
 Flat timing and scan on the routed top
 --------------------------------------
 
-``make report-flat``, both netlists flat with their SPEF, SS first and
-then TT and FF (shift at FF had not ended when this was written):
+``make report-flat``, both netlists flat with their SPEF, at SS, TT and
+FF:
 
 ======== ============================== ==============================================
 Mode     Setup                          Hold
@@ -281,8 +281,8 @@ shift    +858.6 ps                      -116.9 ps, the same synchronizers' D pin
 ======== ============================== ==============================================
 
 At TT and FF, func and loopback: setup +61.4 and +77.4 ps, hold -17.1 and
--22.3 ps on the same synchronizers; shift at TT: hold -93.5 ps on the same
-D pins.
+-22.3 ps on the same synchronizers; shift: hold -93.5 ps at TT and
+-79.9 ps at FF on the same D pins, setup +893.0 and +910.1 ps.
 
 The func miss is a path inside each partition, from a tx_clk register to
 a core_clk synchronizer, which the partition meets alone; flat, the

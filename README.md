@@ -62,7 +62,7 @@ open item is listed in `signoff/pending`.
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
 | Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of ce4479b: core_clk 578.0 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of ce4479b) |
 | Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of ce4479b: func core_clk 65.0 ps, tx_clk 53.8 ps, between them 90.6 ps (met); loopback tx_clk 92.9 ps (met), between them 129.8 ps (open) | `make report-clocks` (flat, SS, build of ce4479b) |
-| Flat timing | no negative slack | routed top of ce4479b: setup met in every mode at SS, TT and FF (+9.5 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (shift at FF not run) |
+| Flat timing | no negative slack | routed top of ce4479b: setup met in every mode at SS, TT and FF (+9.5 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (build of ce4479b) |
 | Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (ce4479b) | `make report-cells` |
 | SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (ce4479b) | `make report-cells` |
 | Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (ce4479b) | `make report-cells` |
