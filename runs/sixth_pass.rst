@@ -139,9 +139,9 @@ round, whose ``repair_design`` therefore leaves its net alone, and the top's
 Top sign-off checks on the build of ce4479b
 -------------------------------------------
 
-No whole run was made on this build: the route and ECO ended 4 h 45 min
-into the session, and a whole run of the top takes about 80 minutes
-without DRC. Two partial runs (``--only``, so no verdict) read the final
+No whole run was made on this build; a whole run of the top takes about
+80 minutes without DRC, and a DRC run of its GDS had not ended when this
+record was written. Two partial runs (``--only``, so no verdict) read the final
 database, GDS and SPEF, with the partition's views of ec1f6ca:
 
 .. code-block:: text
