@@ -451,7 +451,8 @@ puts "partitions' core_clk tree hangs at [lindex $best 0]"
 # a pass, as long as its latest register stays inside that window and at
 # most at core_latest_limit. With the loopback figures the window ends
 # about 37 ps later than in func, so the top's registers are held in a
-# band of about 30 ps under core_latest_limit, in up to four passes.
+# band of about 30 ps under core_latest_limit, and the passes go on until
+# no leaf moves.
 lassign [arrival_window 1] early late
 set threshold [expr { $late - $window_limit + $window_margin }]
 set leaf_limit [expr { min($late, $core_latest_limit) }]
@@ -517,38 +518,6 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   puts [format "leaf delay pass %d: %d leaves delayed, window from %.1f ps" $pass $delayed $early]
 }
 puts "core_clk leaves: $added delay cells"
-
-# LOCKUP LATCHES
-# A scan lockup latch counts at its active edge, the falling one, which
-# arrives about 40 ps after the rising edge at its flops. A latch left on a
-# leaf whose flops moved (above) is delayed on its own, one cell at a time,
-# until it reaches the window: at the tree of ce4479b scan_chain19_lockup2
-# stayed at 520.1 ps and set the flat loopback window at 118.9 ps.
-set core_fall [expr { [[sta::find_clock core_clk] time fall] * 1e12 }]
-set latch_delays 0
-foreach inst [$block getInsts] {
-  if { ![string match DLL* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set pin [sta::find_pin "[$inst getName]/CLK"]
-  if { [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0 } {
-    continue
-  }
-  set start [expr { [get_property $pin arrival_max_fall] - $core_fall }]
-  set index 0
-  while { [get_property $pin arrival_max_fall] - $core_fall < $threshold && $index < 3 } {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $root_delay_master -net [get_name [get_nets -of_objects $pin]] -load_pins $pin \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 1.0 + $index }]] \
-      -buffer_name [$inst getName]_delay$index -net_name [$inst getName]_delayed$index
-    incr index
-    incr latch_delays
-    estimate_parasitics -placement
-  }
-  puts [format "lockup latch %s from %.1f to %.1f ps after %d delay cells" [$inst getName] $start \
-    [expr { [get_property $pin arrival_max_fall] - $core_fall }] $index]
-}
-puts "lockup latches: $latch_delays delay cells"
 
 # BANK CLOCK PINS AFTER THE LEAVES
 # The leaf delays move the registers that write a bank, while its clock
