@@ -138,7 +138,8 @@ pcs_lane-grt pcs_tgc-grt: %-grt: %-hold-shift
 	@grep -E 'overflow|^worst slack' $(FLOW_OUT)/$*/6_grt.log | tail -n 3
 
 # The top's detailed route, over two hours on 8 threads and run with nothing
-# beside it, takes TOP_ROUTE_THREADS of the machine's 15 cores.
+# beside it, takes TOP_ROUTE_THREADS of the machine's 15 cores, and so do
+# the top's ECO rounds, each a full pass of the router.
 TOP_ROUTE_THREADS ?= 12
 top_route_stage = $(call synth_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) SDC=$(SDC_pcs_tgc) LANE_LEF=$(LANE_LEF) \
   LANE_VIEWS=$(LANE_EARLY_VIEWS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/lib/detail_route.tcl
@@ -156,7 +157,7 @@ pcs_lane-eco pcs_tgc-eco: %-eco: %-route
 	@$(STAGE) $(FLOW_OUT)/$*/6_eco.odb $(FLOW_OUT)/$*/6_eco.log \
 	  $(eco_files) $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \
 	  $(FLOW_OUT)/$*/6_route.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
-	  $(call flow_env,$*) LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco.sh
+	  $(call flow_env,$*) $(if $(filter pcs_tgc,$*),THREADS=$(TOP_ROUTE_THREADS) )LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco.sh
 	@grep -E '^ECO|^worst' $(FLOW_OUT)/$*/6_eco.log
 
 # FINAL VIEWS: SPEF, NETLIST, DEF AND GDS

@@ -8,11 +8,8 @@ set ::clock_tree_built 1
 set corners $::env(ECO_CORNERS)
 read_views $corners 1
 read_db $out/$::env(ECO_INPUT)
-set ::env(SDC) $::env(ECO_SDC)
-read_constraints
 set_wire_estimates
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 
 # The repair estimates the nets that it changes from placement (from
 # global routes it stopped on RSZ-0074, since a routed database read afresh
@@ -21,6 +18,14 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$::env(ECO_SPEF)
 }
+
+# The constraints come after the parasitics: their port budgets count the
+# clocks' mean arrival when they are read. Read before, on the placement
+# estimate, the top's scan input budgets came out 2.7 ps looser than
+# sign-off's at SS, and hold misses there went unrepaired.
+set ::env(SDC) $::env(ECO_SDC)
+read_constraints
+set_propagated_clock [all_clocks]
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 puts "ECO round in $mode at $corners, before:"
 report_worst_slack -max
@@ -55,7 +60,8 @@ proc repair_forwarded { margin } {
     set inst [driver_of $net]
     while { [get_property $port slack_min] < $margin && $inst ne ""
             && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-      set slower [slower_flavor [[$inst getMaster] getName]]
+      # A cell kept from repair (a port's own buffer) keeps its master
+      set slower [expr { [$inst isDoNotTouch] ? "" : [slower_flavor [[$inst getMaster] getName]] }]
       if { $slower ne "" } {
         puts [format "forwarded output %s: %s from %s to %s at %.1f ps" [get_full_name $port] [$inst getName] \
           [[$inst getMaster] getName] $slower [get_property $port slack_min]]
@@ -67,9 +73,78 @@ proc repair_forwarded { margin } {
       set loads [lmap iterm [$upstream getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]
       set inst [expr { [llength $loads] == 1 && [llength [$upstream getBTerms]] == 0 ? [driver_of $upstream] : "" }]
     }
+    # Where the threshold voltages are spent, a design that names a delay
+    # buffer (eco_forwarded_buffer in flow/DESIGN/eco.tcl) gets it beside
+    # the port's own buffer, at its input, up to eco_forwarded_buffers of
+    # them
+    set added 0
+    set kept 0
+    set inserted {}
+    while { [get_property $port slack_min] < $margin && [info exists ::eco_forwarded_buffer]
+            && $added < $::eco_forwarded_buffers } {
+      set inst [driver_of $net]
+      set input [lindex [lmap iterm [$inst getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0]
+      set upstream [$input getNet]
+      set location [lmap dbu [$inst getLocation] {expr { double($dbu) / [$block getDbUnitsPerMicron] }}]
+      set name [get_full_name $port]_forward_$added
+      puts [format "forwarded output %s: %s inserted ahead of %s at %.1f ps" [get_full_name $port] \
+        $::eco_forwarded_buffer [$inst getName] [get_property $port slack_min]]
+      # A net kept from repair is opened for the insertion; the new buffers
+      # and their nets are kept once the port is done
+      if { [$upstream isDoNotTouch] } {
+        $upstream setDoNotTouch 0
+        set kept 1
+      }
+      insert_buffer -buffer_cell $::eco_forwarded_buffer -net [$upstream getName] -location $location \
+        -buffer_name $name -net_name ${name}_net
+      # The tool may number the name that it is given: the new buffer is
+      # the one that now drives the port's buffer
+      lappend inserted [driver_of [$input getNet]]
+      incr added
+    }
+    if { $kept } {
+      foreach buffer $inserted {
+        $buffer setDoNotTouch 1
+        foreach iterm [$buffer getITerms] {
+          if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+            [$iterm getNet] setDoNotTouch 1
+          }
+        }
+      }
+    }
     if { [get_property $port slack_min] < 0 } {
       puts [format "forwarded output %s: %.1f ps left" [get_full_name $port] [get_property $port slack_min]]
     }
+  }
+}
+
+# CLOCK PIN SLEW
+# A register whose clock pin's slew is over eco_clock_slew (ps, from
+# flow/DESIGN/eco.tcl) at the round's corners gets a clock buffer of its
+# own (eco_clock_buffer) beside it, so that the wire from its leaf buffer
+# ends on that buffer's input.
+proc clock_pins_over { limit } {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $limit } {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+proc repair_clock_slew { limit } {
+  set block [ord::get_db_block]
+  set number 0
+  foreach pin [clock_pins_over $limit] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [get_nets -of_objects $pin]
+    set location [lmap dbu [$inst getLocation] {expr { double($dbu) / [$block getDbUnitsPerMicron] }}]
+    puts [format "clock pin %s: %.1f ps, %s inserted on %s" [get_full_name $pin] [get_property $pin slew_max] \
+      $::eco_clock_buffer [get_full_name $net]]
+    insert_buffer -buffer_cell $::eco_clock_buffer -net [get_full_name $net] -load_pins [list $pin] \
+      -location $location -buffer_name eco_clock_slew_$number -net_name eco_clock_slew_net_$number
+    incr number
   }
 }
 
@@ -94,6 +169,7 @@ foreach repair $::env(ECO_REPAIRS) {
     design { set open [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 }] }
     setup { set open [expr { [sta::worst_slack_cmd max] < 0 }] }
     hold - forwarded { set open [expr { [sta::worst_slack_cmd min] < 0 }] }
+    clock { set open [expr { [llength [clock_pins_over $eco_clock_slew]] > 0 }] }
     default { error "unknown ECO repair $repair" }
   }
   if { $open } {
@@ -115,6 +191,7 @@ foreach repair $needed {
     setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
     forwarded { repair_forwarded $eco_hold_margin }
+    clock { repair_clock_slew $eco_clock_slew }
   }
 }
 
