@@ -28,6 +28,7 @@ handoff: $(if $(HANDOFF_COMMIT),,pcs_lane-gds pcs_lane-model pcs_tgc-gds)
 	[ $$missing -eq 0 ]
 	@rm -rf $(HANDOFF_DIR)/manifest.tsv $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
+	@sha256sum $(handoff_sources) > $(HANDOFF_LOGS)/sources.sha256
 
 # Layout, netlist with scan, parasitics and the partition's abstract, as built
 	@for level in $(HANDOFF_LEVELS); do \
@@ -52,5 +53,44 @@ handoff: $(if $(HANDOFF_COMMIT),,pcs_lane-gds pcs_lane-model pcs_tgc-gds)
 	  echo "handoff: $(level) $(mode) constraints"; \
 	  $(call handoff_session,$(level),flow/handoff/sdc.tcl,SDC=constraints/$(level)/$(mode).sdc HANDOFF_MODE=$(mode),sdc_$(level)_$(mode));))
 
+# The sessions read the build in place for several minutes, so a flow
+# running in it meanwhile would mix two builds in one set
+	@sha256sum --check --quiet $(HANDOFF_LOGS)/sources.sha256 || \
+	  { echo "handoff: $(FLOW_OUT) changed during the hand-off, so the set is not of one build"; exit 1; }
+
 	@python3 flow/handoff/manifest.py $(HANDOFF_DIR) --commit $(handoff_commit) --checkout $(handoff_checkout) \
 	  --build $(FLOW_OUT)
+
+# HAND-OFF TRIAL
+# The top as chip integration would time it: a plain sta session per mode
+# and corner that reads only the hand-off set and the kit's own Liberty.
+# Four sessions run at once, one thread each.
+HANDOFF_TRIAL_DIR ?= $(HANDOFF_DIR).trial
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_TRIAL_SESSIONS := 4
+
+.PHONY: handoff-trial
+
+handoff-trial:
+	@rm -rf $(HANDOFF_TRIAL_DIR)
+	@mkdir -p $(HANDOFF_TRIAL_DIR)
+	@awk -F '\t' '$$1 !~ /^#/ && $$1 != "file" { print $$6 "  " $$1 }' $(HANDOFF_DIR)/manifest.tsv | \
+	  (cd $(HANDOFF_DIR) && sha256sum --check --quiet --strict) || { echo "handoff-trial: the set differs from its manifest"; exit 1; }
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(HANDOFF_TRIAL_SESSIONS) -n 2 sh -c 'HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODE=$$0 TRIAL_CORNER=$$1 \
+	    sta -no_init -no_splash -exit -threads 1 flow/handoff/trial.tcl > $(HANDOFF_TRIAL_DIR)/$$0_$$1.log 2>&1; \
+	    echo $$? > $(HANDOFF_TRIAL_DIR)/$$0_$$1.status' || true
+
+# A session passes only with exit status 0 and its closing line, so that a
+# crash after the last report still fails
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_TRIAL_DIR)/$${mode}_$$corner.log; \
+	  status=$$(cat $(HANDOFF_TRIAL_DIR)/$${mode}_$$corner.status 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ] && grep -q "^TRIAL $$mode " $$log; then \
+	    grep "^TRIAL $$mode " $$log; \
+	  else \
+	    echo "handoff-trial: $$mode $$corner failed, exit status $$status"; grep -v '^$$' $$log | tail -n 3; failed=1; \
+	  fi; \
+	done; done; \
+	[ $$failed -eq 0 ]

@@ -10,6 +10,11 @@ read_views $corners 1
 read_db $out/$::env(ECO_INPUT)
 set_wire_estimates
 set_dont_use $dont_use
+if { [info exists eco_constraints_first] && $eco_constraints_first } {
+  set ::env(SDC) $::env(ECO_SDC)
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 
 # The repair estimates the nets that it changes from placement (from
 # global routes it stopped on RSZ-0074, since a routed database read afresh
@@ -23,9 +28,11 @@ foreach corner $corners {
 # clocks' mean arrival when they are read. Read before, on the placement
 # estimate, the top's scan input budgets came out 2.7 ps looser than
 # sign-off's at SS, and hold misses there went unrepaired.
-set ::env(SDC) $::env(ECO_SDC)
-read_constraints
-set_propagated_clock [all_clocks]
+if { !([info exists eco_constraints_first] && $eco_constraints_first) } {
+  set ::env(SDC) $::env(ECO_SDC)
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 puts "ECO round in $mode at $corners, before:"
 report_worst_slack -max
