@@ -63,8 +63,9 @@ handoff: $(if $(HANDOFF_COMMIT),,pcs_lane-gds pcs_lane-model pcs_tgc-gds)
 
 # HAND-OFF TRIAL
 # The top as chip integration would time it: a plain sta session per mode
-# and corner that reads only the hand-off set and the kit's own Liberty.
-# Four sessions run at once, one thread each.
+# and corner that reads only the hand-off set and the kit's own Liberty,
+# its SEQ files edited as the integration notes say. Four sessions run at
+# once, one thread each.
 HANDOFF_TRIAL_DIR ?= $(HANDOFF_DIR).trial
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_TRIAL_SESSIONS := 4
@@ -77,7 +78,7 @@ handoff-trial:
 	@awk -F '\t' '$$1 !~ /^#/ && $$1 != "file" { print $$6 "  " $$1 }' $(HANDOFF_DIR)/manifest.tsv | \
 	  (cd $(HANDOFF_DIR) && sha256sum --check --quiet --strict) || { echo "handoff-trial: the set differs from its manifest"; exit 1; }
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done | \
-	  xargs -P $(HANDOFF_TRIAL_SESSIONS) -n 2 sh -c 'HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODE=$$0 TRIAL_CORNER=$$1 \
+	  xargs -P $(HANDOFF_TRIAL_SESSIONS) -n 2 sh -c 'HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_WORK=$(HANDOFF_TRIAL_DIR) TRIAL_MODE=$$0 TRIAL_CORNER=$$1 \
 	    sta -no_init -no_splash -exit -threads 1 flow/handoff/trial.tcl > $(HANDOFF_TRIAL_DIR)/$$0_$$1.log 2>&1; \
 	    echo $$? > $(HANDOFF_TRIAL_DIR)/$$0_$$1.status' || true
 
