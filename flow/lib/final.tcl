@@ -7,11 +7,21 @@ read_db $out/6_eco.odb
 # FILL
 filler_placement $fill_cells
 check_placement -verbose
+
+# global_connect passes over kept cells, so the ECO's buffers at the PHY
+# ports would keep their supply pins open: they are released while it runs
+set block [ord::get_db_block]
+set kept [lmap inst [$block getInsts] {expr { [$inst isDoNotTouch] ? $inst : [continue] }}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 
 # VIEWS
 # A net named like an instance makes the written netlist illegal Verilog
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   if { [$block findInst [$net getName]] ne "NULL" } {
     $net rename "[$net getName]_net"
