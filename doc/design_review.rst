@@ -95,7 +95,8 @@ Findings
        skew 92.9 ps (met), core_clk with tx_clk 129.8 ps (limit 100,
        open): the partitions' receive registers on tx_clk end 37 ps after
        their transmit ones, and the top's core_clk registers start at
-       513.1 ps
+       513.1 ps. Seventh pass, build of 5519a70: core_clk with tx_clk in
+       loopback 126.6 ps (open), from a lockup latch at 516.2 ps
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -130,7 +131,9 @@ Findings
        met on every core-to-tx path in sign-off; the only hold misses are
        one scan input path (-12.5 ps at FF). Sixth pass, routed top of
        ce4479b after its ECO: hold met on every core-to-tx path at SS, TT
-       and FF; the misses are scan input paths of 0.8 to 3.0 ps
+       and FF; the misses are scan input paths of 0.8 to 3.0 ps. Seventh
+       pass, whole top sign-off run of 5519a70: hold met in every mode at
+       SS, TT and FF (+6.8 ps at FF in func)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -161,7 +164,10 @@ Findings
        on one scan input path only, and no hclk into core_clk path misses.
        Sixth pass, routed top of ce4479b after its ECO: shift hold -5.7 ps
        at SS on scan input paths, and output hold -19.6 ps at the
-       tx_clk_out ports (open); no hclk into core_clk path misses
+       tx_clk_out ports (open); no hclk into core_clk path misses.
+       Seventh pass, whole top sign-off run of 5519a70: shift hold and
+       output hold met at SS, TT and FF (+6.1 ps at FF), and the 20
+       chains flush on the final database
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -178,7 +184,8 @@ Findings
        Sixth pass, routed top of ce4479b: a bank pin more than 74 ps
        ahead of its writing register after the leaf delays gets a delay
        cell (12 of 16); 7.92% hold buffers (limit 8%), 91 of them at bank
-       inputs, and no bank input misses hold
+       inputs, and no bank input misses hold. Seventh pass, build of
+       5519a70: 7.92%, and no hold miss at any corner in sign-off
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -63,6 +63,8 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-21 ce4479b  pcs_tgc     route     see run see run see run  0      0         --
 2026-12-21 ce4479b  pcs_tgc     ECO       +13.2   0       -3.0     0      0         7,056
 2026-12-21 ce4479b  pcs_tgc     partial   +13.2   0       -19.6    0      not run   7,056
+2026-12-22 5519a70  pcs_tgc     ECO       +13.6   0       +6.8     0      0         7,058
+2026-12-22 5519a70  pcs_tgc     sign-off  +13.6   0       +6.1     0      0         7,058
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -97,3 +99,7 @@ Records
   for the first time on the signed-off partition with the PHY port
   column, its ECO rounds routed clean, and partial sign-off runs and own
   scripts on that build.
+- ``seventh_pass.rst``: the ECO's timing made to read like sign-off's,
+  its repairs of the scan inputs' hold, the forwarded clocks in shift and
+  a clock pin's slew, supply pins of kept cells, and the top's whole
+  sign-off run (SIGNOFF OPEN, one scan-enable net's slew open).

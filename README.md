@@ -15,7 +15,7 @@ handle the PHY lanes.
 
 <img src="runs/images/pcs_tgc_routed.png" width="360" alt="pcs_tgc routed">
 
-Routed top, build of ce4479b (`runs/sixth_pass.rst`): the eight
+Routed top, build of 5519a70 (`runs/seventh_pass.rst`): the eight
 partitions on the west behind the PHY port column, the top's cells
 coloured by port in the strip east of them, and the two bank stacks at the
 east edge. The partition signed off
@@ -31,16 +31,17 @@ utilization, scan shift, four-state) pass on the same database. Its ECO
 closed the last miss, 1.1 ps of shift hold on `tx_clk_out` at FF, by giving
 the forwarded clock's own buffer and inverter a slower threshold voltage.
 
-The top, `pcs_tgc`, is **not signed off**. It was rebuilt from its tree on
-the signed-off partition at ce4479b and routed for the first time with the
-PHY port column: detailed route left no violation, and the ECO stage's
-rounds (the first that add cells since the non-default rule comes off
-before the ECO route) routed clean (`runs/sixth_pass.rst`). Its clock
-step now holds the partitions' receive registers in loopback too; at the
-tree, the window of core_clk and tx_clk registers across the hierarchy
-meets 100 ps in func and misses it in loopback by one scan lockup latch,
-whose fix came after the build and is not built. A whole sign-off run of
-this build has not been made; the figures below name their runs. Every
+The top, `pcs_tgc`, is **not signed off**. Its whole sign-off run on the
+build of 5519a70 reads SIGNOFF OPEN: every check passes except
+`electrical`, where 12 pins of one scan-enable net reach 367.0 ps of slew
+at SS (limit 320). That build is the tree and route of ce4479b on the
+signed-off partition, with an ECO stage that now reads its constraints
+after the extracted parasitics and repairs the scan inputs' hold, the
+forwarded clocks' shift hold and a clock pin's slew (`runs/seventh_pass.rst`).
+Setup and hold are met in every mode at SS, TT and FF, and DRC, LVS, IR
+drop and the gate-level runs pass. Two of the project's own flat checks
+still fail: the window of core_clk and tx_clk registers in loopback
+(126.6 ps, limit 100) and hold inside the upper four partitions. Every
 open item is listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
@@ -52,24 +53,24 @@ open item is listed in `signoff/pending`.
 | Partition electrical | no slew or capacitance over the limits | met, 19 of 19 items | partition sign-off (ec1f6ca) |
 | Partition DRC, LVS, routing, IR drop | clean, 0.8% | DRC, LVS and routing pass; IR drop 0.112% (VDD), 0.087% (VSS) | partition sign-off (ec1f6ca) |
 | Partition power at the workload | reported | 6.04 mW at TT | partition sign-off (ec1f6ca) |
-| Top setup and hold, func and loopback | no negative slack | setup +13.2 ps at SS, met at every corner; hold -2.4, -0.8 and -3.0 ps at SS, TT and FF on two scan input paths (open) | top sign-off, partial run (`--only`) on the build of ce4479b after its ECO (`runs/sixth_pass.rst`) |
-| Top shift | no negative slack | setup met; hold -5.7 ps at SS on the same scan input paths, and output hold -19.6 ps at SS at the eight tx_clk_out ports (open) | the same partial run (ce4479b) |
-| Top DRC, LVS, routing, IR drop | clean, 1.2% | LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check; DRC not run on this build (d7e04f8: clean) | partial run (`--only`, ce4479b) |
-| Top power at the workload | reported | 95.3 mW (69.7 mW in the banks); not read on the build of ce4479b | top sign-off without DRC (fourth pass, build lost) |
-| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port (the PHY port column); 11 slew misses at SS on one scan-enable net (worst 342.5 ps); one clock pin at 74.3 ps at TT (limit 60) (open) | partial run (`--only`, ce4479b) |
-| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca, with the bench before 00c7f82 and again with that of 00c7f82); top: the synthesized netlist passes 36 of 36 runs with the bench of 00c7f82, which gives rx_rst_n an asserting edge at power-on; the fourth pass's final netlist failed 7 of 9 tests without it, and no routed top has been run since | sign-off gatesim |
+| Top setup and hold, func and loopback | no negative slack | setup +13.6 ps at SS, hold +23.8, +16.7 and +6.8 ps at SS, TT and FF | top sign-off, whole run, build of 5519a70 (`runs/seventh_pass.rst`) |
+| Top shift | no negative slack | setup +858.6 ps, hold +15.9, +7.1 and +6.1 ps at SS, TT and FF; output hold met at the tx_clk_out ports | the same run (5519a70) |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | DRC, LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check | the same run (5519a70) |
+| Top power at the workload | reported | 147.7 mW at TT, the eight partitions counted at 6.04 mW each | the same run (5519a70) |
+| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port; clock pins 45.1 ps at TT (limit 60); 12 slew misses at SS on one scan-enable net, worst 367.0 ps (open) | the same run (5519a70) |
+| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca); top 18 of 18 on the final netlist (5519a70) | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | routed top of ce4479b: core_clk 578.0 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of ce4479b) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | routed top of ce4479b: func core_clk 65.0 ps, tx_clk 53.8 ps, between them 90.6 ps (met); loopback tx_clk 92.9 ps (met), between them 129.8 ps (open) | `make report-clocks` (flat, SS, build of ce4479b) |
-| Flat timing | no negative slack | routed top of ce4479b: setup met in every mode at SS, TT and FF (+9.5 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (build of ce4479b) |
-| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (ce4479b) | `make report-cells` |
-| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (ce4479b) | `make report-cells` |
-| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (ce4479b) | `make report-cells` |
-| Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.0% (d7e04f8); both pass in CI | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20 at both levels, met), in a CI run of 8ba4a3b on a clean clone; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
-| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of ce4479b | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist of ce4479b passes, scan_out known after reset | `make four-state` |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 577.9 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of 5519a70) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | func core_clk 61.7 ps, tx_clk 53.8 ps, between them 87.5 ps (met); loopback tx_clk 92.9 ps (met), between them 126.6 ps (open) | `make report-clocks` (flat, SS, build of 5519a70) |
+| Flat timing | no negative slack | setup met in every mode at SS, TT and FF (+9.3 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (build of 5519a70) |
+| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (5519a70) | `make report-cells` |
+| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (5519a70) | `make report-cells` |
+| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (5519a70) | `make report-cells` |
+| Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.3% (5519a70); both pass in CI | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20, met) in the top's whole run of 5519a70 and a CI run of 8ba4a3b; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
+| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of 5519a70 | `make scan-shift` |
+| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist of 5519a70 passes, scan_out known after reset | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
@@ -79,15 +80,12 @@ the fourth pass's top its global and detailed route at the 60% outline,
 setup in every mode, IR drop on the M7 grid at a 4.32 um pitch and the
 four-state run.
 
-Open at the top (build of ce4479b, `runs/sixth_pass.rst`): hold of a few
-ps on three scan inputs, shift output hold at the tx_clk_out ports
-(-19.6 ps, after the clock step moved the shift mean), slew on one
-scan-enable net, the window of core_clk and tx_clk registers across the
-hierarchy in loopback (129.8 ps; func meets it), the top's own register
-window around one scan lockup latch (fixed after the build, not built),
-a whole sign-off run with DRC, flat timing in every mode and corner, and
-the gate-level runs of a final top netlist. The ECO's rounds that add
-cells now route clean with the non-default rule taken off first.
+Open at the top (build of 5519a70, `runs/seventh_pass.rst`): slew on one
+scan-enable net (367.0 ps, limit 320), the window of core_clk and tx_clk
+registers across the hierarchy in loopback (126.6 ps; func meets it), flat
+hold inside the upper four partitions, and the release run. Both flat
+misses come from the clock arrival at the partitions' pins and need a new
+tree at the top or a shorter receive tree in the partition.
 
 ## RTL freeze
 
@@ -106,7 +104,7 @@ report, a review or a failing test.
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
 | pcs_lane | 3,355.5 um2 (routed, ec1f6ca) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
-| pcs_tgc | 6,672.7 um2 (routed, top cells only) | 8 partitions at a 49.536 um pitch (4 um channels), a 35.98 um strip east of them for the top's cells, and the two bank stacks | 172.098 x 394.47 um, 67,888 um2 (172.692 x 394.47 um, 68,122 um2, with the PHY port column since 2bce60c, not routed yet) |
+| pcs_tgc | 6,867.5 um2 (sign-off, top cells only, 5519a70) | 8 partitions at a 49.536 um pitch (4 um channels), a 35.98 um strip east of them for the top's cells, the PHY port column on the west edge, and the two bank stacks | 172.692 x 394.47 um, 68,122 um2 (goal 68,200 um2, met) |
 
 The partition's outline grows from 123.66 x 42.66 um, since hold repair
 added 2,533 buffers after the core had been sized. The top's strip is
