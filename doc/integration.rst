@@ -211,7 +211,7 @@ Second full pass (d7e04f8)            Worst drop  Limit  Note
 ===================================== =========== ====== ======================
 
 ===================================== =========== ====== ======================
-Fourth to sixth passes                Worst drop  Limit  Note
+Fourth to seventh passes              Worst drop  Limit  Note
 ===================================== =========== ====== ======================
 ``pcs_lane`` (ec1f6ca, signed off)    0.112%      0.8%   VDD; VSS 0.087%
 ``pcs_tgc`` (M7 at 4.32 um)           0.53%       1.2%   VSS; VDD 0.46%, fourth
@@ -222,6 +222,11 @@ Fourth to sixth passes                Worst drop  Limit  Note
                                                          VSS 0.463%; sixth
                                                          pass, ce4479b, on the
                                                          ec1f6ca partition
+``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD; VSS 0.463%;
+                                                         seventh pass, whole
+                                                         run of 5519a70
+``pcs_tgc`` power at the workload     147.7 mW    none   TT, the partitions at
+                                                         6.04 mW each; 5519a70
 ===================================== =========== ====== ======================
 
 Clocks
@@ -477,17 +482,21 @@ Timing with the hand-off views
 We tried the set as an integrator would, in a plain ``sta`` session and in
 ``openroad`` with the LEF: the PDK Liberty (SEQ edited as above), the banks'
 view and ``pcs_lane_CORNER.lib``, the top netlist linked as ``pcs_tgc``,
-each mode's SDC and the SPEF. Every hand-off file reads without a warning.
-The top's func slack matches a session that reads the project's own
-constraints to within 0.1 ps, and the partition's to within 0.7 ps. The
-difference comes from the register that ``-reference_pin`` names, which the
-hand-off SDC chooses over all three corners. ``check_setup`` then reports:
+each mode's SDC and the SPEF. ``make handoff-trial`` repeats the ``sta``
+half for every mode at SS, TT and FF from the hand-off folder alone. Every
+hand-off file reads without a warning. On the set of 5519a70 the top's
+slack matches sign-off's to within 0.5 ps in every mode and corner (func
+at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold +6.0 ps), and the
+partition's to within 0.7 ps. The difference comes from the register that
+``-reference_pin`` names, which the hand-off SDC chooses over all three
+corners. ``check_setup`` then reports:
 
-- 445 drivers without parasitics: the tree builder's dummy loads
+- 450 drivers without parasitics: the tree builder's dummy loads
   (``clkload*``) and ``htrans[0]``, none of which drives a load.
-- ``rst_n``, ``rx_rst_n{k}`` and ``tx_clk_out{k}`` without input or output
-  delays. The resets are asynchronous and bounded by ``set_max_delay``,
-  and ``tx_clk_out{k}`` is a clock.
+- ``rst_n``, ``rx_rst_n{k}``, ``scan_clk`` and ``tx_clk_out{k}`` without
+  input or output delays in func and loopback. The resets are asynchronous
+  and bounded by ``set_max_delay``, scan_clk is a clock only in shift, and
+  ``tx_clk_out{k}`` is a clock.
 - 16 unconstrained endpoints at the top in func and loopback: the eight
   ``tx_clk_out{k}`` and the eight ``u_lane{k}/rx_rst_n`` pins, whose
   ``set_max_delay`` bound reaches the registers through the partition's
@@ -502,33 +511,27 @@ hand-off SDC chooses over all three corners. ``check_setup`` then reports:
   and loopback. The report lists them, but each has only its mode's clock
   in the timing reports. The project's own constraints give the same.
 - Without the SEQ edit, 2,418 unconstrained endpoints at the top in shift
-  and 2,456 in the partition, and the top's shift hold reads -38.5 ps
-  instead of -334.1 ps at SS.
+  and 2,456 in the partition, and shift hold misses behind the clock gates
+  go unseen. On the set of ce4479b, which still missed there, the top's
+  shift hold read -4.1 ps at SS without the edit and -5.5 ps with it.
 
 What is open
 ------------
 
-From the sixth pass's routed top (``runs/sixth_pass.rst``: the build of
-ce4479b on the signed-off partition of ec1f6ca, after its ECO, partial
-sign-off runs), with ``signoff/pending`` as the full list. The partition
-of ec1f6ca has nothing open.
+From the seventh pass (``runs/seventh_pass.rst``: the build of 5519a70 on
+the signed-off partition of ec1f6ca, whole sign-off run SIGNOFF OPEN),
+with ``signoff/pending`` as the full list. The partition of ec1f6ca has
+nothing open.
 
 ============================= ============================================= =================
 Item                          Figure                                        Effect on the chip
 ============================= ============================================= =================
-Top hold, all modes           -5.7 ps at SS in shift, -3.0 ps at FF in      scan port budget
-                              func, on scan inputs into their chains' first
-                              flops
-Shift output hold             -19.6 ps at SS at the eight ``tx_clk_out``    tester strobe in
-                              ports                                         shift
-core_clk and tx_clk window    loopback 129.8 ps with tx_clk (limit 100),    none at the pins
-                              flat at SS; func met (90.6 ps)
-Top slew                      11 pins at SS on one scan-enable net, the     none
-                              worst 342.5 ps (limit 320)
-Top gate-level runs           not run on a final netlist since the bench's  none
-                              power-on reset changed (the synthesized
-                              netlist passes 36 of 36)
-Top DRC                       not run on this build (clean at d7e04f8)      GDS
+Top slew                      12 pins at SS on one scan-enable net, the     none in func;
+                              worst 367.0 ps (limit 320)                    shift edges slower
+core_clk and tx_clk window    loopback 126.6 ps with tx_clk (limit 100),    none at the pins
+                              flat at SS; func met (87.5 ps)
+Flat hold inside partitions   -5.8 ps at SS, -22.3 ps at FF, inject_done    none at the pins
+                              synchronizers in u_lane4 to u_lane7
 ============================= ============================================= =================
 
 The hand-off set itself leaves open:

@@ -1,5 +1,5 @@
 Seventh pass: the top's last timing misses repaired on its routed database
-=========================================================================
+==========================================================================
 
 The routed top of ce4479b (``runs/sixth_pass.rst``) missed sign-off by a
 few classes that the ECO stage could reach. This pass took the clock step
@@ -67,7 +67,7 @@ Repairs in the ECO rounds
 ========================= ============================== ================================
 Round                     Before (extracted)             Repair and route
 ========================= ============================== ================================
-func, TT, clock           worst clock pin 74.3 ps         1 BUFx4 at the stage1 register;
+func, TT, clock           worst clock pin 74.3 ps        1 BUFx4 at the stage1 register;
                                                          one DRT-1231 stop, retried;
                                                          0 violations, 25 minutes
 func, SS                  setup -10.8 ps                 2 cells to a slower Vt, 1 slew
