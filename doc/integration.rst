@@ -279,8 +279,12 @@ leaf branch as the ``tx_data{k}`` registers at the pins. The PHY samples
 ``tx_data{k}`` on the rising edge of ``tx_clk_out{k}``, in the middle of the
 word, and needs 800 ps of setup and 60 ps of hold at the block's pins. The
 forwarded clock and its 50 data bits must reach the PHY matched. Any skew
-the chip adds between them comes out of the setup margin below, which is a
-few ps at SS.
+the chip adds between them comes out of the setup margin below. At the
+top, each ``tx_clk_out{k}`` passes one regular-Vt buffer ahead of its port
+buffer (two for lanes 4 to 7), which the ECO adds so that the port follows
+the scan_clk registers in shift. In func that delays the forwarded clock
+against its data and raised the worst ``tx_data`` setup margin from
++16.4 ps to +39.0 ps at SS (build of 5519a70).
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~

@@ -124,8 +124,8 @@ Item                                ce4479b, after its ECO       5519a70
 =================================== ============================ ============================
 Setup, every mode and corner        met, +13.2 ps at SS          met, +13.6 ps at SS
 Hold, func and loopback (SS/TT/FF)  -2.4 / -0.8 / -3.0 ps        +23.8 / +16.7 / +6.8 ps
-Hold, shift (SS/TT/FF)              -5.7 / -2.9 / -3.9 ps        met, worst +6.1 ps at FF
-Output hold, shift, tx_clk_out      -19.6 / -17.4 / -14.2 ps     met
+Hold, shift (SS/TT/FF)              -5.7 / -2.9 / -3.9 ps        +20.5 / +16.3 / +6.8 ps
+Output hold, shift, tx_clk_out      -19.6 / -17.4 / -14.2 ps     +15.9 / +7.1 / +6.1 ps
 Output setup, func, tx_data         +16.4 ps at SS               +39.0 ps at SS
 Clock pin slew at TT                74.3 ps, 1 pin               45.1 ps, none over 60
 Slew misses (SS)                    11 pins, worst 342.5 ps      12 pins, worst 367.0 ps

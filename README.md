@@ -54,7 +54,7 @@ open item is listed in `signoff/pending`.
 | Partition DRC, LVS, routing, IR drop | clean, 0.8% | DRC, LVS and routing pass; IR drop 0.112% (VDD), 0.087% (VSS) | partition sign-off (ec1f6ca) |
 | Partition power at the workload | reported | 6.04 mW at TT | partition sign-off (ec1f6ca) |
 | Top setup and hold, func and loopback | no negative slack | setup +13.6 ps at SS, hold +23.8, +16.7 and +6.8 ps at SS, TT and FF | top sign-off, whole run, build of 5519a70 (`runs/seventh_pass.rst`) |
-| Top shift | no negative slack | setup +858.6 ps, hold +15.9, +7.1 and +6.1 ps at SS, TT and FF; output hold met at the tx_clk_out ports | the same run (5519a70) |
+| Top shift | no negative slack | setup +858.6 ps, hold +20.5, +16.3 and +6.8 ps at SS, TT and FF; output hold at the tx_clk_out ports +15.9, +7.1 and +6.1 ps | the same run (5519a70) |
 | Top DRC, LVS, routing, IR drop | clean, 1.2% | DRC, LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check | the same run (5519a70) |
 | Top power at the workload | reported | 147.7 mW at TT, the eight partitions counted at 6.04 mW each | the same run (5519a70) |
 | Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port; clock pins 45.1 ps at TT (limit 60); 12 slew misses at SS on one scan-enable net, worst 367.0 ps (open) | the same run (5519a70) |
