@@ -137,6 +137,25 @@ Power at the workload (TT)          not read                     147.7 mW, the e
                                                                  partitions at 6.044 mW each
 =================================== ============================ ============================
 
+The worst paths of the run. Setup at SS is the chain 19 scan input into
+its first flop, bounded as a core_clk-to-hclk crossing, as in the sixth
+pass. The tightest hold is a forwarded clock in shift at FF, through the
+ECO's buffer:
+
+.. code-block:: text
+
+   Startpoint: scan_in[19] (input port clocked by core_clk)
+   Endpoint: req_wdata[11]$_DFF_P_                        func, SS
+                                        0.0136   slack (MET)
+
+   Startpoint: u_lane2 (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: tx_clk_out2 (output port clocked by scan_clk)  shift, FF
+        0.1408    0.2861 v u_lane2/tx_clk_out (pcs_lane)
+        0.0115    0.2976 v tx_clk_out2_forward_014037/Y (BUFx2_ASAP7_75t_R)
+        0.0137    0.3113 v output532/Y (BUFx2_ASAP7_75t_L)
+                  0.3055   data required time (reference register + 10 ps)
+                  0.0061   slack (MET)
+
 The flow's own final report (``6_timing.rpt``) gives the same slacks in
 every mode and corner. The hand-off trial on this build's set
 (``make handoff HANDOFF_COMMIT=5519a70``, then ``make handoff-trial``)
