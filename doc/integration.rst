@@ -265,9 +265,10 @@ within the +-100 ppm of 100GBASE-R. The constraints time core_clk at the
 nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 30 ps setup uncertainty. The source's jitter and the chip tree's skew must
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
-must place every core_clk and tx_clk sink at both levels in one window,
-480 to 560 ps after the core_clk pin edge at SS, against an insertion limit
-of 595 ps. In func the scan ports are timed on core_clk with 242 ps of the
+must place every core_clk and tx_clk sink at both levels in one window of
+100 ps at SS, with core_clk's insertion within 595 ps. In the build of
+5519a70 the window spans 516.2 to 603.7 ps in func (87.5 ps) and 516.2 to
+642.8 ps in loopback (126.6 ps, open). In func the scan ports are timed on core_clk with 242 ps of the
 core period outside, counted from the registers' mean arrival, though they
 carry data only in shift.
 
@@ -313,32 +314,35 @@ core_clk, hclk and every rx_clk must be held low while the chains shift.
 Measured insertion, from the pin to the latest register, in func:
 
 =================================== ========= ========= ========= ==========
-Second full pass (d7e04f8), flat    SS        TT        FF        Limit (SS)
+Build of 5519a70, flat              SS        TT        FF        Limit (SS)
 =================================== ========= ========= ========= ==========
-core_clk                            624.9 ps  471.5 ps  382.9 ps  595 ps
-tx_clk (from the core_clk pin)      654.6 ps  476.9 ps  376.5 ps  715 ps
-rx_clk{k}                           318.6 ps  234.0 ps  187.5 ps  350 ps
-hclk                                137.1 ps  98.8 ps   77.7 ps   none
+core_clk                            577.9 ps  437.6 ps  356.7 ps  595 ps
+tx_clk (from the core_clk pin)      603.7 ps  454.8 ps  372.8 ps  715 ps
+rx_clk{k}                           319.5 ps  236.8 ps  191.2 ps  350 ps
+hclk                                624.3 ps  429.7 ps  326.1 ps  none
 =================================== ========= ========= ========= ==========
 
 SS is from ``make report-clocks``. TT and FF come from the same script
-(``flow/report/clock_tree.tcl``) run at those corners on the same databases
-during the hand-off trial.
+(``flow/report/clock_tree.tcl``) run at those corners on the same
+databases, with the SDC's derates at every corner. The latest hclk sink is
+the chain 19 lockup latch; the latest hclk flop is at 553.9 ps at SS.
 
-Measured margins at the pins, ``pcs_tgc`` in func with the hand-off views:
+Measured margins at the pins, ``pcs_tgc`` in func with the hand-off views,
+worst over each group of pins:
 
-============================== =========== =========== ===========
-Second full pass (d7e04f8)     SS          TT          FF
-============================== =========== =========== ===========
-``tx_data`` setup (worst lane) +8.8 ps     +44.1 ps    +63.2 ps
-``tx_data`` hold               +905.1 ps   +897.0 ps   +890.8 ps
-``rx_data`` setup              +437.7 ps   +380.4 ps   +349.4 ps
-``rx_data`` hold               +746.9 ps   +825.6 ps   +868.3 ps
-AHB inputs, setup              +872.5 ps   +971.0 ps   +1025.0 ps
-AHB inputs, hold               +53.2 ps    +27.3 ps    +14.6 ps
-AHB outputs, setup             +468.8 ps   +706.3 ps   +839.5 ps
-AHB outputs, hold              +465.7 ps   +311.1 ps   +223.7 ps
-============================== =========== =========== ===========
+============================== ================ ================ ================
+Build of 5519a70, setup / hold SS               TT               FF
+============================== ================ ================ ================
+``tx_data``                    +39.0 / +847.7   +69.3 / +857.9   +82.8 / +865.8
+``rx_data``                    +421.0 / +750.5  +369.3 / +827.3  +341.3 / +868.5
+AHB inputs                     +815.7 / +56.9   +930.3 / +31.7   +993.3 / +15.7
+AHB outputs                    +1003.2 / +94.7  +1057.5 / +64.3  +1088.6 / +45.8
+============================== ================ ================ ================
+
+The margins come from the hand-off trial's session (``flow/handoff/trial.tcl``)
+with the worst path to or from each group of ports added. ``rx_data``
+paths end at the partition's pins, since the top times the partition by
+its view.
 
 Resets
 ------
