@@ -130,7 +130,8 @@ needs rumur (Debian package `rumur`); it runs outside CI.
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
 | `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database, the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts; it takes hours and runs outside CI |
-| `make handoff` | the hand-off set in `build/handoff/` from one build: GDS, netlists with scan and for LVS, SPEF and stand-alone SDC of each mode for each level, the partition's LEF and Liberty for SS, TT and FF, pin maps, scan chains and a manifest with checksums (see `doc/integration.rst`) |
+| `make handoff` | the hand-off set in `build/handoff/` from one build: GDS, netlists with scan and for LVS, SPEF and stand-alone SDC of each mode for each level, the partition's LEF and Liberty for SS, TT and FF, pin maps, scan chains and a manifest with checksums (see `doc/integration.rst`); it fails if the build changes while it runs |
+| `make handoff-trial` | the top timed as an integrator would, in a plain `sta` session per mode and corner that reads only the hand-off set and the kit's Liberty; fails on a link warning, an unmatched SDC object, a missing file or a crash |
 | `make report-clocks`, `report-flat`, `report-cells`, `report-latency` | own scripts: insertion and skew, flat timing across the hierarchy, hold buffers (with the top's by endpoint), SLVT share and utilization, transmit latency (`report-selftest` shows each failing on a bad input); `report-units` counts the top's cells by RTL module |
 | `make scan-shift LEVEL=... DB=...`, `make four-state` | scan shift flush through every chain, four-state reset simulation in Icarus (`dft-selftest` shows each failing on a bad input) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
