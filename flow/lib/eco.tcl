@@ -7,25 +7,26 @@ source flow/$design/eco.tcl
 set ::clock_tree_built 1
 set corners $::env(ECO_CORNERS)
 
-# HOLD MARGIN BETWEEN CLOCKS
-# A design that lists {from to ps} in eco_hold_uncertainty (in
-# flow/DESIGN/eco.tcl) has the hold uncertainty between those clocks
-# raised to ps for its repair, beyond what its constraints give: a
-# partition whose pins the top drives from divergent trees leaves there
-# the top's variation on them, which its own constraints cannot see.
+# HOLD MARGIN AT CHOSEN REGISTERS
+# A design that lists {clock-pin-pattern ps} in eco_hold_uncertainty (in
+# flow/DESIGN/eco.tcl) has the hold uncertainty at those registers' clock
+# pins raised to ps for its repair, beyond what its constraints give. A
+# partition's paths between two clocks that the top drives from divergent
+# trees carry the top's variation on those trees, which the partition's
+# own constraints cannot see and the top, reading the partition's views,
+# cannot repair.
 proc eco_clock_margins { } {
   if { ![info exists ::eco_hold_uncertainty] } {
     return
   }
   foreach item $::eco_hold_uncertainty {
-    lassign $item from to ps
-    # A mode without one of the clocks (shift runs on scan_clk alone) is
-    # left as its constraints give it
-    if { [llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0 } {
-      continue
+    lassign $item pattern ps
+    set pins [get_pins -quiet $pattern]
+    if { [llength $pins] == 0 } {
+      error "ECO hold uncertainty: no pin matches $pattern"
     }
-    set_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to] $ps
-    puts "ECO hold uncertainty from $from to $to: $ps ps"
+    set_clock_uncertainty -hold $ps $pins
+    puts "ECO hold uncertainty $ps ps at [llength $pins] clock pins of $pattern"
   }
 }
 read_views $corners 1
