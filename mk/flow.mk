@@ -31,7 +31,7 @@ flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/cloc
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
-.PHONY: pcs_lane-abstract pcs_lane-insertion pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
+.PHONY: pcs_tgc-eco-late pcs_lane-abstract pcs_lane-insertion pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route eco final timing gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
 
@@ -160,12 +160,27 @@ pcs_lane-eco pcs_tgc-eco: %-eco: %-route
 	  $(call flow_env,$*) $(if $(filter pcs_tgc,$*),THREADS=$(TOP_ROUTE_THREADS) )LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco.sh
 	@grep -E '^ECO|^worst' $(FLOW_OUT)/$*/6_eco.log
 
+# LAST ECO ROUND
+# The top has one more round after the ECO stage, in a stage of its own
+# (flow/pcs_tgc/eco_late.tcl), so that a change to it leaves the stage's
+# rounds as they are
+pcs_tgc-eco-late: pcs_tgc-eco
+	@$(STAGE) $(FLOW_OUT)/pcs_tgc/6_eco_late.odb $(FLOW_OUT)/pcs_tgc/6_eco_late_stage.log \
+	  flow/lib/eco_late.sh flow/lib/eco_late.tcl $(eco_files) $(flow_lib) flow/pcs_tgc/setup.tcl \
+	  flow/pcs_tgc/eco.tcl flow/pcs_tgc/eco_late.tcl $(call sdc_files,pcs_tgc) \
+	  $(FLOW_OUT)/pcs_tgc/6_eco.odb $(LANE_VIEWS) -- \
+	  $(call flow_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco_late.sh
+	@grep -E '^ECO|^worst' $(FLOW_OUT)/pcs_tgc/6_eco_late.log
+
 # FINAL VIEWS: SPEF, NETLIST, DEF AND GDS
-pcs_lane-final pcs_tgc-final: %-final: %-eco
+eco_output = $(if $(filter pcs_tgc,$(1)),6_eco_late.odb,6_eco.odb)
+pcs_lane-final: pcs_lane-eco
+pcs_tgc-final: pcs_tgc-eco-late
+pcs_lane-final pcs_tgc-final: %-final:
 	@$(STAGE) $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.log \
 	  flow/lib/final.tcl flow/lib/via_resistance.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
-	  $(FLOW_OUT)/$*/6_eco.odb $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
-	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane)
+	  $(FLOW_OUT)/$*/$(call eco_output,$*) $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
+	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane$(if $(filter pcs_tgc,$*), FINAL_INPUT=6_eco_late.odb))
 	@cat $(FLOW_OUT)/$*/6_final_slack.rpt
 
 # TIMING OF THE FINAL DATABASE

@@ -6,29 +6,6 @@ source flow/lib/common.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
 set corners $::env(ECO_CORNERS)
-
-# HOLD MARGIN AT CHOSEN REGISTERS
-# A design that lists {clock-pin-pattern ps} in eco_hold_uncertainty (in
-# flow/DESIGN/eco.tcl) has the hold uncertainty at those registers' clock
-# pins raised to ps for its repair, beyond what its constraints give. A
-# partition's paths between two clocks that the top drives from divergent
-# trees carry the top's variation on those trees, which the partition's
-# own constraints cannot see and the top, reading the partition's views,
-# cannot repair.
-proc eco_clock_margins { } {
-  if { ![info exists ::eco_hold_uncertainty] } {
-    return
-  }
-  foreach item $::eco_hold_uncertainty {
-    lassign $item pattern ps
-    set pins [get_pins -quiet $pattern]
-    if { [llength $pins] == 0 } {
-      error "ECO hold uncertainty: no pin matches $pattern"
-    }
-    set_clock_uncertainty -hold $ps $pins
-    puts "ECO hold uncertainty $ps ps at [llength $pins] clock pins of $pattern"
-  }
-}
 read_views $corners 1
 read_db $out/$::env(ECO_INPUT)
 set_wire_estimates
@@ -37,7 +14,6 @@ if { [info exists eco_constraints_first] && $eco_constraints_first } {
   set ::env(SDC) $::env(ECO_SDC)
   read_constraints
   set_propagated_clock [all_clocks]
-  eco_clock_margins
 }
 
 # The repair estimates the nets that it changes from placement (from
@@ -56,7 +32,6 @@ if { !([info exists eco_constraints_first] && $eco_constraints_first) } {
   set ::env(SDC) $::env(ECO_SDC)
   read_constraints
   set_propagated_clock [all_clocks]
-  eco_clock_margins
 }
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 puts "ECO round in $mode at $corners, before:"
@@ -180,30 +155,6 @@ proc repair_clock_slew { limit } {
   }
 }
 
-# SLEW MARGIN
-# A buffer that the design repair adds has its new nets estimated from
-# placement, and the router can lay them on layers that the estimate does
-# not assume: at the top, a scan-enable net that the repair buffered to
-# under 320 ps on that estimate reached 367 ps once routed and extracted.
-# A design that names eco_slew_margin (percent of the limit, in
-# flow/DESIGN/eco.tcl) has its design repairs aim that far below the
-# limit. repair_design_released (common.tcl) calls repair_design plainly,
-# so the margin is passed through a wrapper for the time of the call.
-proc eco_repair_design { } {
-  if { ![info exists ::eco_slew_margin] || $::eco_slew_margin == 0 } {
-    repair_design_released
-    return
-  }
-  rename ::repair_design ::eco_kit_repair_design
-  proc ::repair_design { args } "::eco_kit_repair_design -slew_margin $::eco_slew_margin {*}\$args"
-  try {
-    repair_design_released
-  } finally {
-    rename ::repair_design ""
-    rename ::eco_kit_repair_design ::repair_design
-  }
-}
-
 # REPAIR
 # Setup is repaired by sizing alone: inside the incremental route, a new or
 # removed buffer on a routed net stopped the repair on routes that the
@@ -243,7 +194,7 @@ if { [llength $needed] == 0 } {
 global_route -start_incremental
 foreach repair $needed {
   switch $repair {
-    design { eco_repair_design }
+    design { repair_design_released }
     setup { repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 }
     forwarded { repair_forwarded $eco_hold_margin }

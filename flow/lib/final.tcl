@@ -2,7 +2,9 @@ source flow/lib/common.tcl
 
 set ::clock_tree_built 1
 read_views SS 1
-read_db $out/6_eco.odb
+# The ECO stage's database, or that of a last round after it where the
+# design has one (FINAL_INPUT)
+read_db $out/[expr { [info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_eco.odb" }]
 
 # FILL
 filler_placement $fill_cells

@@ -8,23 +8,14 @@
 # - Shift has no generated clock, so SS and FF share its session. The
 #   forwarded clock outputs come first: repair_timing stops at an output
 #   that a clock drives and leaves the other hold misses.
-# - The last round reads the flow SDC again at SS and repairs slew on the
-#   parasitics extracted after the hold rounds, so that a net that those
-#   rounds changed is judged on its routed wire.
 set eco_rounds {
   {func TT clock}
   {func SS {design setup}}
   {flow {SS FF} {design hold}}
   {shift {SS FF} {forwarded hold}}
-  {flow SS design}
 }
 set eco_setup_margin 5
 set eco_hold_margin 5
-
-# The design repairs aim 20% below the slew limit: a scan-enable net
-# buffered to the limit on its placement estimate reached 367 ps against
-# 320 once routed (the repeater's new net ran 86 um on the lower layers)
-set eco_slew_margin 20
 
 # Sign-off's clock slew limit at TT is 60 ps; the repair starts 2 ps short
 # of it
