@@ -2,20 +2,68 @@
 # One round after the ECO stage's rounds (flow/lib/eco.tcl, with the
 # environment that flow/lib/eco_late.sh sets), on the parasitics extracted
 # from 6_eco.odb, with the settings of flow/DESIGN/eco_late.tcl:
-# - eco_slew_margin: its design repair aims that many percent below the
-#   slew limit. A buffer that the repair adds has its new nets estimated
-#   from placement, and the router can lay them on layers that the
-#   estimate does not assume.
+# - eco_late_slew_target (ps): its design repair puts a repeater at the
+#   centre of a net's standard-cell loads whose extracted slew is over the
+#   target, driving those loads, in place of the tool's repair. The tool's
+#   repair estimates a buffered net from placement, and on the routed top
+#   it left a scan-enable net at 367 ps (limit 320), one BUFx16f at the
+#   driver end of 86 um of wire. With a margin of 20% below the limit it
+#   put 47 buffers on 37 nets instead, and the route of their new nets
+#   stopped at 30 violations against the supply rails' via stacks in the
+#   strip, the same after two reroutes of those nets.
+# - eco_late_repeater: the repeater's master.
 # - eco_late_retries: where the route leaves violations, the signal nets
 #   that the report names lose their wires and are routed again, up to
 #   that many times.
 source flow/$::env(DESIGN)/eco_late.tcl
 
-# repair_design_released (common.tcl) calls repair_design plainly, so the
-# margin is passed through a wrapper
+proc far_load_repeaters { target master } {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $target } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # Only standard cells' pins carry a slew limit; a partition's or a
+    # bank's pins have none in their views
+    if { $inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if { $net eq "NULL" || [$net isDoNotTouch] } {
+      puts [format "repeater: %s at %.1f ps left alone (kept net)" [get_full_name $pin] $slew]
+      continue
+    }
+    dict lappend groups [$net getName] $pin
+  }
+  set number 0
+  dict for {name pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+    puts [format "repeater %d on %s: %d loads over %.0f ps, at %.1f %.1f" $number $name [llength $pins] $target {*}$location]
+    insert_buffer -buffer_cell $master -net $name -load_pins $pins -location $location \
+      -buffer_name eco_far_repeater_$number -net_name eco_far_repeater_net_$number
+    incr number
+  }
+  puts "repeaters: $number"
+}
+
+# flow/lib/eco.tcl calls repair_design for its design repair (through
+# repair_design_released in common.tcl); here that call places the
+# repeaters instead
 rename repair_design eco_kit_repair_design
 proc repair_design { args } {
-  eco_kit_repair_design -slew_margin $::eco_slew_margin {*}$args
+  far_load_repeaters $::eco_late_slew_target $::eco_late_repeater
 }
 
 proc violation_nets { report } {

@@ -7,9 +7,10 @@
 # 367 ps at its far loads.
 set eco_late_round {flow SS design}
 
-# The repair aims 20% below the limit: that net's routed slew was 15% over
-# its estimate
-set eco_slew_margin 20
+# A repeater at the centre of the loads over 288 ps, 10% under the limit,
+# halves the wire that each part of the net drives
+set eco_late_slew_target 288
+set eco_late_repeater BUFx8_ASAP7_75t_L
 
 # Routes left with violations are torn up and routed again
-set eco_late_retries 3
+set eco_late_retries 2
