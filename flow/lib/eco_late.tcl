@@ -2,9 +2,10 @@
 # One round after the ECO stage's rounds (flow/lib/eco.tcl, with the
 # environment that flow/lib/eco_late.sh sets), on the parasitics extracted
 # from 6_eco.odb, with the settings of flow/DESIGN/eco_late.tcl:
-# - eco_late_slew_target (ps): its design repair puts a repeater at the
-#   centre of a net's standard-cell loads whose extracted slew is over the
-#   target, driving those loads, in place of the tool's repair. The tool's
+# - eco_late_slew_target (ps): its design repair puts a repeater midway
+#   between a net's driver and the centre of its standard-cell loads whose
+#   extracted slew is over the target, driving those loads, in place of
+#   the tool's repair. The tool's
 #   repair estimates a buffered net from placement, and on the routed top
 #   it left a scan-enable net at 367 ps (limit 320), one BUFx16f at the
 #   driver end of 86 um of wire. With a margin of 20% below the limit it
@@ -48,8 +49,23 @@ proc far_load_repeaters { target master } {
       set x [expr { $x + $px }]
       set y [expr { $y + $py }]
     }
+    # Midway between the driver and the loads' centre, so that a single far
+    # load gets its wire halved too
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
     set units [$block getDbUnitsPerMicron]
-    set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+    set x [expr { $x / [llength $pins] }]
+    set y [expr { $y / [llength $pins] }]
+    if { $driver ne "" } {
+      lassign [$driver getLocation] dx dy
+      set x [expr { ($x + $dx) / 2.0 }]
+      set y [expr { ($y + $dy) / 2.0 }]
+    }
+    set location [list [expr { $x / $units }] [expr { $y / $units }]]
     puts [format "repeater %d on %s: %d loads over %.0f ps, at %.1f %.1f" $number $name [llength $pins] $target {*}$location]
     insert_buffer -buffer_cell $master -net $name -load_pins $pins -location $location \
       -buffer_name eco_far_repeater_$number -net_name eco_far_repeater_net_$number

@@ -7,9 +7,10 @@
 # 367 ps at its far loads.
 set eco_late_round {flow SS design}
 
-# A repeater at the centre of the loads over 288 ps, 10% under the limit,
-# halves the wire that each part of the net drives
-set eco_late_slew_target 288
+# A repeater for the loads over the 320 ps limit, midway to them, halves
+# the wire that each part of the net drives. A target under the limit put
+# repeaters on functional nets whose slew met it, after the timing rounds.
+set eco_late_slew_target 320
 set eco_late_repeater BUFx8_ASAP7_75t_L
 
 # Routes left with violations are torn up and routed again
