@@ -4,8 +4,8 @@
 # from 6_eco.odb, with the settings of flow/DESIGN/eco_late.tcl:
 # - eco_late_slew_target (ps): its design repair puts a repeater midway
 #   between a net's driver and the centre of its standard-cell loads whose
-#   extracted slew is over the target, driving those loads, in place of
-#   the tool's repair. The tool's
+#   extracted slew is over the target, driving those loads, ahead of the
+#   tool's repair. The tool's
 #   repair estimates a buffered net from placement, and on the routed top
 #   it left a scan-enable net at 367 ps (limit 320), one BUFx16f at the
 #   driver end of 86 um of wire. With a margin of 20% below the limit it
@@ -76,10 +76,12 @@ proc far_load_repeaters { target master } {
 
 # flow/lib/eco.tcl calls repair_design for its design repair (through
 # repair_design_released in common.tcl); here that call places the
-# repeaters instead
+# repeaters first, and the tool's repair then takes what they leave, such
+# as a driver's own output over the limit, which it resizes
 rename repair_design eco_kit_repair_design
 proc repair_design { args } {
   far_load_repeaters $::eco_late_slew_target $::eco_late_repeater
+  eco_kit_repair_design {*}$args
 }
 
 proc violation_nets { report } {
