@@ -72,6 +72,42 @@ proc far_load_repeaters { target master } {
     incr number
   }
   puts "repeaters: $number"
+
+  # A driver whose own output is over the target (an INVx1 at 338.8 ps on
+  # a partition pin's net) takes the next size up of its kind that exists,
+  # at least three times its drive
+  set resized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $target } {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind size fast flavor] } {
+      puts [format "driver %s (%s) at %.1f ps: no larger size known" [get_full_name $pin] $master $slew]
+      continue
+    }
+    set larger ""
+    foreach candidate {3 4 5 6 8 11 12 13 16} {
+      set name ${kind}x${candidate}${fast}_ASAP7_75t_$flavor
+      if { $candidate > $size && [[ord::get_db] findMaster $name] ne "NULL" } {
+        set larger $name
+        break
+      }
+    }
+    if { $larger eq "" } {
+      puts [format "driver %s (%s) at %.1f ps: no larger size known" [get_full_name $pin] $master $slew]
+      continue
+    }
+    puts [format "driver %s from %s to %s at %.1f ps" [get_full_name $pin] $master $larger $slew]
+    replace_cell [$inst getName] $larger
+    incr resized
+  }
+  puts "drivers resized: $resized"
 }
 
 # flow/lib/eco.tcl calls repair_design for its design repair (through
