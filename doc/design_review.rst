@@ -96,7 +96,11 @@ Findings
        open): the partitions' receive registers on tx_clk end 37 ps after
        their transmit ones, and the top's core_clk registers start at
        513.1 ps. Seventh pass, build of 5519a70: core_clk with tx_clk in
-       loopback 126.6 ps (open), from a lockup latch at 516.2 ps
+       loopback 126.6 ps (open), from a lockup latch at 516.2 ps. Eighth
+       pass, build of 8e98e7b: 126.8 ps (open); the top's tx_clk
+       and core_clk trunks share one column, and the tx_clk trunk's route
+       to u_lane0 to u_lane3 detours 13 um, 14 ps late
+       (``runs/eighth_pass.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -133,7 +137,10 @@ Findings
        ce4479b after its ECO: hold met on every core-to-tx path at SS, TT
        and FF; the misses are scan input paths of 0.8 to 3.0 ps. Seventh
        pass, whole top sign-off run of 5519a70: hold met in every mode at
-       SS, TT and FF (+6.8 ps at FF in func)
+       SS, TT and FF (+6.8 ps at FF in func). Eighth pass, whole top
+       sign-off run of 8e98e7b: the same; flat, the partitions'
+       synchronizers between core_clk and tx_clk miss hold by up to
+       21.5 ps at FF, the derates on the top's two trees (open)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -167,7 +174,11 @@ Findings
        tx_clk_out ports (open); no hclk into core_clk path misses.
        Seventh pass, whole top sign-off run of 5519a70: shift hold and
        output hold met at SS, TT and FF (+6.1 ps at FF), and the 20
-       chains flush on the final database
+       chains flush on the final database. Eighth pass, build of 8e98e7b:
+       the same in sign-off, and the 20 chains flush; flat shift hold
+       misses by 115.9 ps at SS on the partitions' paths from tx_clk into
+       core_clk registers, since the tx_clk mux takes scan_clk without the
+       divider's 140 ps (open)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -185,7 +196,8 @@ Findings
        ahead of its writing register after the leaf delays gets a delay
        cell (12 of 16); 7.92% hold buffers (limit 8%), 91 of them at bank
        inputs, and no bank input misses hold. Seventh pass, build of
-       5519a70: 7.92%, and no hold miss at any corner in sign-off
+       5519a70: 7.92%, and no hold miss at any corner in sign-off. Eighth
+       pass, build of 8e98e7b: 7.92%, and no hold miss in sign-off
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -225,8 +225,11 @@ Fourth to seventh passes              Worst drop  Limit  Note
 ``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD; VSS 0.463%;
                                                          seventh pass, whole
                                                          run of 5519a70
+``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD; VSS 0.463%;
+                                                         eighth pass, whole
+                                                         run of 8e98e7b
 ``pcs_tgc`` power at the workload     147.7 mW    none   TT, the partitions at
-                                                         6.04 mW each; 5519a70
+                                                         6.04 mW each; 8e98e7b
 ===================================== =========== ====== ======================
 
 Clocks
@@ -267,8 +270,8 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
 100 ps at SS, with core_clk's insertion within 595 ps. In the build of
-5519a70 the window spans 516.2 to 603.7 ps in func (87.5 ps) and 516.2 to
-642.8 ps in loopback (126.6 ps, open). In func the scan ports are timed on core_clk with 242 ps of the
+8e98e7b the window spans 516.2 to 603.9 ps in func (87.7 ps) and 516.2 to
+643.0 ps in loopback (126.8 ps, open). In func the scan ports are timed on core_clk with 242 ps of the
 core period outside, counted from the registers' mean arrival, though they
 carry data only in shift.
 
@@ -322,7 +325,9 @@ rx_clk{k}                           319.5 ps  236.8 ps  191.2 ps  350 ps
 hclk                                624.3 ps  429.7 ps  326.1 ps  none
 =================================== ========= ========= ========= ==========
 
-SS is from ``make report-clocks``. TT and FF come from the same script
+SS is from ``make report-clocks``; on the build of 8e98e7b, whose last ECO
+round changed no clock net, it reads the same except tx_clk at 603.9 ps.
+TT and FF come from the same script
 (``flow/report/clock_tree.tcl``) run at those corners on the same
 databases, with the SDC's derates at every corner. The latest hclk sink is
 the chain 19 lockup latch; the latest hclk flop is at 553.9 ps at SS.
@@ -339,6 +344,10 @@ AHB inputs                     +815.7 / +56.9   +930.3 / +31.7   +993.3 / +15.7
 AHB outputs                    +1003.2 / +94.7  +1057.5 / +64.3  +1088.6 / +45.8
 ============================== ================ ================ ================
 
+On the build of 8e98e7b the trial reads setup and hold within 0.5 ps of
+that build's sign-off in every mode and corner; the margins by group of
+pins below were not read again on it (its last ECO round touched no port
+path).
 The margins come from the hand-off trial's session (``flow/handoff/trial.tcl``)
 with the worst path to or from each group of ports added. ``rx_data``
 paths end at the partition's pins, since the top times the partition by
@@ -492,9 +501,9 @@ We tried the set as an integrator would, in a plain ``sta`` session and in
 view and ``pcs_lane_CORNER.lib``, the top netlist linked as ``pcs_tgc``,
 each mode's SDC and the SPEF. ``make handoff-trial`` repeats the ``sta``
 half for every mode at SS, TT and FF from the hand-off folder alone. Every
-hand-off file reads without a warning. On the set of 5519a70 the top's
+hand-off file reads without a warning. On the set of 8e98e7b the top's
 slack matches sign-off's to within 0.5 ps in every mode and corner (func
-at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold +6.0 ps), and the
+at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold +6.1 ps), and the
 partition's to within 0.7 ps. The difference comes from the register that
 ``-reference_pin`` names, which the hand-off SDC chooses over all three
 corners. ``check_setup`` then reports:
@@ -526,20 +535,19 @@ corners. ``check_setup`` then reports:
 What is open
 ------------
 
-From the seventh pass (``runs/seventh_pass.rst``: the build of 5519a70 on
-the signed-off partition of ec1f6ca, whole sign-off run SIGNOFF OPEN),
-with ``signoff/pending`` as the full list. The partition of ec1f6ca has
-nothing open.
+From the eighth pass (``runs/eighth_pass.rst``: the build of 8e98e7b on
+the signed-off partition of ec1f6ca, whole sign-off run SIGNOFF PASS),
+with ``signoff/pending`` as the full list. Nothing that sign-off judges is
+open at either level; the items below are the project's own flat checks.
 
 ============================= ============================================= =================
 Item                          Figure                                        Effect on the chip
 ============================= ============================================= =================
-Top slew                      12 pins at SS on one scan-enable net, the     none in func;
-                              worst 367.0 ps (limit 320)                    shift edges slower
-core_clk and tx_clk window    loopback 126.6 ps with tx_clk (limit 100),    none at the pins
-                              flat at SS; func met (87.5 ps)
-Flat hold inside partitions   -5.8 ps at SS, -22.3 ps at FF, inject_done    none at the pins
-                              synchronizers in u_lane4 to u_lane7
+core_clk and tx_clk window    loopback 126.8 ps with tx_clk (limit 100),    none at the pins
+                              flat at SS; func met (87.7 ps)
+Flat hold inside partitions   -4.9 ps at SS, -21.5 ps at FF in func and     none at the pins
+                              loopback; -115.9 ps at SS in shift; the
+                              synchronizers between core_clk and tx_clk
 ============================= ============================================= =================
 
 The hand-off set itself leaves open:

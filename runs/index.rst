@@ -65,6 +65,8 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-21 ce4479b  pcs_tgc     partial   +13.2   0       -19.6    0      not run   7,056
 2026-12-22 5519a70  pcs_tgc     ECO       +13.6   0       +6.8     0      0         7,058
 2026-12-22 5519a70  pcs_tgc     sign-off  +13.6   0       +6.1     0      0         7,058
+2026-12-22 8e98e7b  pcs_tgc     last ECO  +13.4   0       +6.2     0      0         7,058
+2026-12-22 8e98e7b  pcs_tgc     sign-off  +13.4   0       +6.2     0      0         7,058
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -103,3 +105,7 @@ Records
   its repairs of the scan inputs' hold, the forwarded clocks in shift and
   a clock pin's slew, supply pins of kept cells, and the top's whole
   sign-off run (SIGNOFF OPEN, one scan-enable net's slew open).
+- ``eighth_pass.rst``: the top's last slew miss repaired in a last ECO
+  round of its own stage, the top's whole sign-off run (SIGNOFF PASS on
+  the signed-off partition), and the flat misses traced to the top's two
+  trees, with a partition-side hold margin and a new top tree tried.

@@ -15,7 +15,7 @@ handle the PHY lanes.
 
 <img src="runs/images/pcs_tgc_routed.png" width="360" alt="pcs_tgc routed">
 
-Routed top, build of 5519a70 (`runs/seventh_pass.rst`): the eight
+Routed top, build of 8e98e7b (`runs/eighth_pass.rst`): the eight
 partitions on the west behind the PHY port column, the top's cells
 coloured by port in the strip east of them, and the two bank stacks at the
 east edge. The partition signed off
@@ -24,24 +24,24 @@ at ec1f6ca is in `runs/images/pcs_lane_routed.png` and the top's GDS in
 
 ## Status
 
-The partition, `pcs_lane`, is **signed off**: the build of ec1f6ca gave
-SIGNOFF PASS in a whole run (`runs/fifth_pass.rst`), and the project's own
-partition scripts (insertion and skew, hold buffers, SLVT share,
-utilization, scan shift, four-state) pass on the same database. Its ECO
-closed the last miss, 1.1 ps of shift hold on `tx_clk_out` at FF, by giving
-the forwarded clock's own buffer and inverter a slower threshold voltage.
+Both levels are **signed off** on one build. The partition, `pcs_lane`,
+gave SIGNOFF PASS in a whole run on the build of ec1f6ca
+(`runs/fifth_pass.rst`). The top, `pcs_tgc`, gave SIGNOFF PASS in a whole
+run on the build of 8e98e7b, on that partition and its GDS
+(`runs/eighth_pass.rst`): setup and hold met in func, loopback and shift
+at SS, TT and FF, no slew or capacitance over the limits, and DRC, LVS, IR
+drop, the gate-level runs, mutants, coverage and the levels check pass.
+That build is the tree, route and ECO rounds of 5519a70 with a last ECO
+round in a stage of its own, which put a repeater on the scan-enable net
+that the seventh pass left at 367.0 ps and resized one INVx1.
 
-The top, `pcs_tgc`, is **not signed off**. Its whole sign-off run on the
-build of 5519a70 reads SIGNOFF OPEN: every check passes except
-`electrical`, where 12 pins of one scan-enable net reach 367.0 ps of slew
-at SS (limit 320). That build is the tree and route of ce4479b on the
-signed-off partition, with an ECO stage that now reads its constraints
-after the extracted parasitics and repairs the scan inputs' hold, the
-forwarded clocks' shift hold and a clock pin's slew (`runs/seventh_pass.rst`).
-Setup and hold are met in every mode at SS, TT and FF, and DRC, LVS, IR
-drop and the gate-level runs pass. Two of the project's own flat checks
-still fail: the window of core_clk and tx_clk registers in loopback
-(126.6 ps, limit 100) and hold inside the upper four partitions. Every
+Not met: three of the project's own flat checks on the same databases.
+The window of core_clk and tx_clk registers in loopback is 126.8 ps
+(limit 100), and flat hold misses on the partitions' synchronizers between
+core_clk and tx_clk: by 4.9, 15.7 and 21.5 ps at SS, TT and FF in func
+and loopback, and by up to 115.9 ps in shift. Each has a measured cause
+and a repair tried outside this build (`runs/eighth_pass.rst`). The
+release run (`make signoff` from an empty build) has not been run. Every
 open item is listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
@@ -53,39 +53,43 @@ open item is listed in `signoff/pending`.
 | Partition electrical | no slew or capacitance over the limits | met, 19 of 19 items | partition sign-off (ec1f6ca) |
 | Partition DRC, LVS, routing, IR drop | clean, 0.8% | DRC, LVS and routing pass; IR drop 0.112% (VDD), 0.087% (VSS) | partition sign-off (ec1f6ca) |
 | Partition power at the workload | reported | 6.04 mW at TT | partition sign-off (ec1f6ca) |
-| Top setup and hold, func and loopback | no negative slack | setup +13.6 ps at SS, hold +23.8, +16.7 and +6.8 ps at SS, TT and FF | top sign-off, whole run, build of 5519a70 (`runs/seventh_pass.rst`) |
-| Top shift | no negative slack | setup +858.6 ps, hold +20.5, +16.3 and +6.8 ps at SS, TT and FF; output hold at the tx_clk_out ports +15.9, +7.1 and +6.1 ps | the same run (5519a70) |
-| Top DRC, LVS, routing, IR drop | clean, 1.2% | DRC, LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check | the same run (5519a70) |
-| Top power at the workload | reported | 147.7 mW at TT, the eight partitions counted at 6.04 mW each | the same run (5519a70) |
-| Top electrical and clock slew | no slew over the limits, a buffer at each port | a buffer at every port; clock pins 45.1 ps at TT (limit 60); 12 slew misses at SS on one scan-enable net, worst 367.0 ps (open) | the same run (5519a70) |
-| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca); top 18 of 18 on the final netlist (5519a70) | sign-off gatesim |
+| Top setup and hold, func and loopback | no negative slack | setup +13.4 ps at SS, hold +23.5, +17.1 and +6.8 ps at SS, TT and FF | top sign-off, whole run, build of 8e98e7b (`runs/eighth_pass.rst`) |
+| Top shift | no negative slack | setup +858.6 ps, hold +16.0, +9.2 and +6.2 ps at SS, TT and FF, the tx_clk_out ports' output hold included | the same run (8e98e7b) |
+| Top DRC, LVS, routing, IR drop | clean, 1.2% | DRC, LVS, routing, placement and grid pass; IR drop 0.489% (VDD) and 0.463% (VSS); the partition's run passes the levels check | the same run (8e98e7b) |
+| Top power at the workload | reported | 147.7 mW at TT, the eight partitions counted at 6.04 mW each | the same run (8e98e7b) |
+| Top electrical and clock slew | no slew over the limits, a buffer at each port | met, 19 of 19 items; a buffer at every port; clock pins 45.1 ps at TT (limit 60) | the same run (8e98e7b) |
+| Gate-level simulation | every run passes | partition 18 of 18 (ec1f6ca); top 18 of 18 on the final netlist (8e98e7b) | sign-off gatesim |
 | Insertion delay, partition | 350 ps rx_clk | 314.6 ps rx_clk, 252.5 ps tx_clk, 230.2 ps core_clk (ec1f6ca) | `make report-clocks` (partition) |
 | Skew in a partition | 80 ps | 65.9 ps rx_clk, 24.8 ps tx_clk, 7.4 ps core_clk, 65.1 ps tx_clk in loopback; core_clk with tx_clk 29.7 ps (65.1 ps in loopback) (ec1f6ca) | `make report-clocks` (partition) |
-| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 577.9 ps, tx_clk 603.7 ps (642.8 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of 5519a70) |
-| Skew across the hierarchy | 100 ps core_clk and tx_clk | func core_clk 61.7 ps, tx_clk 53.8 ps, between them 87.5 ps (met); loopback tx_clk 92.9 ps (met), between them 126.6 ps (open) | `make report-clocks` (flat, SS, build of 5519a70) |
-| Flat timing | no negative slack | setup met in every mode at SS, TT and FF (+9.3 ps at SS); hold -5.8, -17.1 and -22.3 ps at SS, TT and FF on the inject_done synchronizers inside u_lane4 to u_lane7, and -116.9 ps at SS in shift on their D pins, which scan_en deselects (open) | `make report-flat` (build of 5519a70) |
-| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (5519a70) | `make report-cells` |
-| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (5519a70) | `make report-cells` |
-| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (5519a70) | `make report-cells` |
-| Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.3% (5519a70); both pass in CI | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20, met) in the top's whole run of 5519a70 and a CI run of 8ba4a3b; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
-| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of 5519a70 | `make scan-shift` |
-| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist of 5519a70 passes, scan_out known after reset | `make four-state` |
+| Insertion across the hierarchy | 595 ps core_clk, 715 ps tx_clk, 350 ps rx_clk | core_clk 577.9 ps, tx_clk 603.9 ps (643.0 ps in loopback), rx_clk 319.5 ps | `make report-clocks` (flat, SS, build of 8e98e7b) |
+| Skew across the hierarchy | 100 ps core_clk and tx_clk | func core_clk 61.7 ps, tx_clk 54.0 ps, between them 87.7 ps (met); loopback tx_clk 93.1 ps (met), between them 126.8 ps (open) | `make report-clocks` (flat, SS, build of 8e98e7b) |
+| Flat timing | no negative slack | setup met in every mode at SS, TT and FF (+8.8 ps at SS); hold -4.9, -15.7 and -21.5 ps at SS, TT and FF in func and loopback on the partitions' synchronizers between core_clk and tx_clk, and -115.9, -92.1 and -79.1 ps in shift on the same paths (open) | `make report-flat` (build of 8e98e7b) |
+| Hold buffers | under 8% of cell area | partition 6.33% (ec1f6ca); top 7.92% routed (8e98e7b) | `make report-cells` |
+| SLVT share | 35% or less | partition 6.1% (ec1f6ca), top 4.7% (8e98e7b) | `make report-cells` |
+| Utilization | 60% | partition 60.3% after routing (ec1f6ca); top strip 60.0% after routing (8e98e7b) | `make report-cells` |
+| Coverage | 90% of lines and branches | partition 97.8% and 97.5% (ec1f6ca), top 98.7% and 98.3% (8e98e7b); both pass in CI | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | partition 90% and 75%, top 90% and 75% (27 of 30 and 15 of 20, met) in the top's whole run of 8e98e7b and a CI run of 8ba4a3b; the partition's sign-off at ec1f6ca read 86.7% and 75% on the bench before 00c7f82 | sign-off mutants |
+| Scan shift | every chain flushes | partition's 2 chains pass on the final database of ec1f6ca; the top's 20 chains (41,621 scan flops) pass on the final database of 8e98e7b | `make scan-shift` |
+| Four-state reset | no control output unknown | partition final netlist passes (ec1f6ca); top final netlist of 8e98e7b passes, scan_out known after reset | `make four-state` |
 
 Closed: the RTL at full size and frozen (below), the testbench, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
 levels, both levels through routing and GDS, the flow's timing made equal to
-sign-off's, the partition's sign-off (ec1f6ca) with its ECO stage, and on
+sign-off's, the partition's sign-off (ec1f6ca) with its ECO stage, the
+top's sign-off (8e98e7b) with its ECO stage and last ECO round, and on
 the fourth pass's top its global and detailed route at the 60% outline,
 setup in every mode, IR drop on the M7 grid at a 4.32 um pitch and the
 four-state run.
 
-Open at the top (build of 5519a70, `runs/seventh_pass.rst`): slew on one
-scan-enable net (367.0 ps, limit 320), the window of core_clk and tx_clk
-registers across the hierarchy in loopback (126.6 ps; func meets it), flat
-hold inside the upper four partitions, and the release run. Both flat
-misses come from the clock arrival at the partitions' pins and need a new
-tree at the top or a shorter receive tree in the partition.
+Open (build of 8e98e7b, `runs/eighth_pass.rst`): the window of core_clk
+and tx_clk registers across the hierarchy in loopback (126.8 ps; func
+meets it), flat hold on the partitions' synchronizers between core_clk
+and tx_clk in func, loopback and shift, and the release run. The flat hold
+needs a hold margin inside the partition for the top's two trees (tried:
+the partition then passes sign-off and flat func hold at FF), the loopback
+window a top tree whose two trunks stand apart, and the shift misses a
+scan_clk entry into the tx_clk tree that stands for the divider's path
+without taking the top's hold buffers over 8%.
 
 ## RTL freeze
 
@@ -104,7 +108,7 @@ report, a review or a failing test.
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
 | pcs_lane | 3,355.5 um2 (routed, ec1f6ca) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
-| pcs_tgc | 6,867.5 um2 (sign-off, top cells only, 5519a70) | 8 partitions at a 49.536 um pitch (4 um channels), a 35.98 um strip east of them for the top's cells, the PHY port column on the west edge, and the two bank stacks | 172.692 x 394.47 um, 68,122 um2 (goal 68,200 um2, met) |
+| pcs_tgc | 6,867.7 um2 (sign-off, top cells only, 8e98e7b) | 8 partitions at a 49.536 um pitch (4 um channels), a 35.98 um strip east of them for the top's cells, the PHY port column on the west edge, and the two bank stacks | 172.692 x 394.47 um, 68,122 um2 (goal 68,200 um2, met) |
 
 The partition's outline grows from 123.66 x 42.66 um, since hold repair
 added 2,533 buffers after the core had been sized. The top's strip is
@@ -128,7 +132,7 @@ needs rumur (Debian package `rumur`); it runs outside CI.
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, model tests, FIFO proof, flow through placement of `pcs_lane`, early sign-off of both levels, floorplan check and its self-test |
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
-| `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database, the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
+| `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database (and at the top a last ECO round, `6_eco_late`), the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts; it takes hours and runs outside CI |
 | `make handoff` | the hand-off set in `build/handoff/` from one build: GDS, netlists with scan and for LVS, SPEF and stand-alone SDC of each mode for each level, the partition's LEF and Liberty for SS, TT and FF, pin maps, scan chains and a manifest with checksums (see `doc/integration.rst`); it fails if the build changes while it runs |
 | `make handoff-trial` | the top timed as an integrator would, in a plain `sta` session per mode and corner that reads only the hand-off set and the kit's Liberty; fails on a link warning, an unmatched SDC object, a missing file or a crash |
