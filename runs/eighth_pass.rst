@@ -31,17 +31,20 @@ round repairs slew again            M4 between the new nets and the supply rails
 8e34b5d: the rounds back to those   The stage reads ``6_eco.odb`` and leaves the ECO rounds
 of 5519a70; the slew repair in a    current. With the 20% margin it put 47 buffers on 37
 last round of its own stage,        nets; the route left 30 violations on the same kind of
-``6_eco_late``, with the same       nets, and two reroutes of the 27 nets that the report
-margin and up to three reroutes     named left the same 30.
-4e718a8, 50c0396: a repeater for    At 288 ps it put 11 repeaters, several on functional
-each net's loads over a target,     nets with one load whose slew met the limit, after the
-midway between the driver and       timing rounds. At the limit (320 ps), one repeater on
-those loads, in place of the tool   the scan-enable net; the tool's repair then found the
-                                    INVx1 and left it.
-8c0f0af, 8e98e7b: the tool's        One BUFx8 on the scan-enable net (11 loads over 320 ps,
-repair after the repeaters, and a   placed at 143.9, 271.6 um) and the INVx1 ``_34779_`` to
-driver over the limit takes a       INVx3 (338.8 ps at its output, a partition pin's net).
-larger size of its kind             4 nets routed again, no violation, 23 minutes.
+``6_eco_late``, with the same       nets, and a reroute of the 27 nets that the report
+margin and up to three reroutes     named left the same 30; the run was stopped during
+                                    the second.
+4e718a8, 50c0396, 8c0f0af: a        At 288 ps it put 11 repeaters, several on functional
+repeater for each net's loads over  nets with one load whose slew met the limit, after the
+a target, midway between the        timing rounds; stopped before its route. At the limit
+driver and those loads, then the    (320 ps), one repeater on the scan-enable net, and the
+tool's repair                       INVx1's output was left; with the tool's repair after
+                                    the repeaters, it found the INVx1 and left it too.
+                                    Both stopped before their route.
+8e98e7b: a driver over the limit    One BUFx8 on the scan-enable net (11 loads over 320 ps,
+takes a larger size of its kind     placed at 143.9, 271.6 um) and the INVx1 ``_34779_`` to
+                                    INVx3 (338.8 ps at its output, a partition pin's net).
+                                    4 nets routed again, no violation, 24 minutes.
 =================================== ========================================================
 
 The last round (``flow/lib/eco_late.sh``, ``flow/lib/eco_late.tcl``,
@@ -176,25 +179,27 @@ Tried in a separate build (not this build):
   uncertainty between core_clk and tx_clk (in place of 10) in its repair.
   Its flow-SDC round added 13 buffers and its loopback round 105. The
   partition then passed a whole sign-off run (SIGNOFF PASS, setup
-  +32.4 ps, hold +3.3 ps, 3,364.1 um2). With the first form of the margin
+  +32.4 ps, hold +3.3 ps, 3,364.1 um2). With a first form of the margin
   (only the five synchronizers' first stages), flat hold in func at FF on
   the top of 5519a70 passed (+6.8 ps, a bank path, as sign-off reads it);
   loopback still failed at -16.6 ps on the write-code synchronizers, which
-  the clock-pair form covers. Its views differ from those of ec1f6ca by
-  under 0.01 ps, but its insertion at SS moved by up to 1.4 ps, which the
-  top's tree reads: it needs a new tree at the top and a new partition
-  sign-off.
+  the clock-pair form covers (not yet timed flat). The first form's views
+  differed from those of ec1f6ca by under 0.01 ps, but the partition's
+  insertion at SS, which the top's tree reads, moved by 0.2 ps, and with
+  the clock-pair form by up to 1.4 ps: the margin needs a new tree at the
+  top as well as the new partition sign-off.
 - The top's tree rebuilt on that partition, with the trunks in columns
   6 um apart, the scan lockup latches counted in the window, the window
   margin at 22 ps, and scan_clk entering the tx_clk mux behind five BUFx4
   for the divider's path. The tree step's estimate put the window from
-  539.7 to 630.6 ps. A whole-leaf move there carried earlier passes' delay
-  cells with it, and one register reached 608.7 ps; counting only the
-  leaf's registers brought the latest to 582.9 ps. Hold repair then added
-  7,237 cells, and 888 in shift (7,144 and 269 in this build): the shift
-  entry's delay moved the shift hold from the partitions' scan outputs to
-  their scan inputs, and the hold buffers would pass the 8% limit. That
-  build was stopped before its route.
+  539.7 to 630.6 ps. Its latest top register reached 608.7 ps, over the
+  insertion limit, until a whole-leaf move took only the leaf's registers
+  and latches (it had taken every load of the net, such as earlier
+  passes' delay cells): then 582.9 ps. Hold repair then added 7,237 cells,
+  and 888 in shift (7,144 and 269 in this build), since the shift entry's
+  delay moves the partitions' tx_clk registers 140 ps later in shift; the
+  hold buffers would pass the 8% limit. That build was stopped before its
+  route.
 
 Open after this pass
 --------------------
