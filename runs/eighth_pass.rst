@@ -182,8 +182,11 @@ Tried in a separate build (not this build):
   +32.4 ps, hold +3.3 ps, 3,364.1 um2). With a first form of the margin
   (only the five synchronizers' first stages), flat hold in func at FF on
   the top of 5519a70 passed (+6.8 ps, a bank path, as sign-off reads it);
-  loopback still failed at -16.6 ps on the write-code synchronizers, which
-  the clock-pair form covers (not yet timed flat). The first form's views
+  loopback still failed at -16.6 ps on the write-code synchronizers. The
+  clock-pair form, timed flat at FF on the top of 8e98e7b, passes hold in
+  func and loopback (+6.8 ps, the same bank path); shift at FF still
+  misses by 32.7 ps (TNS -16,837 ps), now first on ``snap_data`` into
+  ``cfg_rdata``, the shift entry's class below. The first form's views
   differed from those of ec1f6ca by under 0.01 ps, but the partition's
   insertion at SS, which the top's tree reads, moved by 0.2 ps, and with
   the clock-pair form by up to 1.4 ps: the margin needs a new tree at the
