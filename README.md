@@ -86,7 +86,8 @@ and tx_clk registers across the hierarchy in loopback (126.8 ps; func
 meets it), flat hold on the partitions' synchronizers between core_clk
 and tx_clk in func, loopback and shift, and the release run. The flat hold
 needs a hold margin inside the partition for the top's two trees (tried:
-the partition then passes sign-off and flat func hold at FF), the loopback
+the partition then passes sign-off, and flat hold at FF in func and
+loopback), the loopback
 window a top tree whose two trunks stand apart, and the shift misses a
 scan_clk entry into the tx_clk tree that stands for the divider's path
 without taking the top's hold buffers over 8%.
