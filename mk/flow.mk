@@ -201,7 +201,7 @@ pcs_tgc-gds: pcs_lane-gds
 pcs_tgc-final: pcs_lane-model
 pcs_lane-gds pcs_tgc-gds: %-gds: %-final
 	@$(STAGE) $(FLOW_OUT)/$*/6_final.gds $(FLOW_OUT)/$*/6_gds.log \
-	  flow/lib/gds.sh $(FLOW_OUT)/$*/6_final.def $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds) -- \
+	  flow/lib/gds.sh flow/lib/gds_dates.py $(FLOW_OUT)/$*/6_final.def $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds) -- \
 	  flow/lib/gds.sh $(FLOW_OUT)/$* $* $(KIT_LEFS) $(if $(filter pcs_tgc,$*),$(BANK_LEF) $(LANE_LEF)) -- \
 	  $(KIT_GDS) $(if $(filter pcs_tgc,$*),$(FLOW_OUT)/pcs_lane/6_final.gds)
 

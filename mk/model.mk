@@ -7,9 +7,9 @@ MODEL_PYTHON ?= python3
 
 model-test:
 	@if $(MODEL_PYTHON) -c 'import pytest' 2>/dev/null; then \
-	  $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider tests/model; \
+	  $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/flow; \
 	else \
-	  $(MODEL_PYTHON) -m unittest discover -s tests/model; \
+	  $(MODEL_PYTHON) -m unittest discover -s tests/model && $(MODEL_PYTHON) -m unittest discover -s tests/flow; \
 	fi
 
 vectors:

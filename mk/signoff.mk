@@ -2,24 +2,53 @@
 # Both levels from a clean checkout to GDS, the sign-off command at each
 # level (the partition first, since the top's run asks for its pass), then
 # the project's own scripts. Every part runs and the target fails if any did.
+#
+# Two jobs at a time: the partition's flow beside the top's placement, then
+# the partition's sign-off run (SIGNOFF_LANE_JOBS) beside the top's tree,
+# route and ECO. Each part writes its exit status, so that a failed part
+# stops none of the others.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS ?= report scan-shift four-state
+SIGNOFF_LANE_JOBS ?= 4
 
-.PHONY: signoff signoff-lane signoff-tgc signoff-own
+.PHONY: signoff signoff-lane signoff-tgc signoff-own signoff-parts
+.PHONY: signoff-lane-status signoff-tgc-status signoff-own-status
 
-signoff: flow-lane flow-tgc
+signoff:
+	@rm -f $(SIGNOFF_OUT)/pcs_lane.status $(SIGNOFF_OUT)/pcs_tgc.status $(SIGNOFF_OUT)/own.status
+	@$(MAKE) --no-print-directory -j 2 signoff-parts || true
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-tgc || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	for part in pcs_lane pcs_tgc own; do \
+	  if [ ! -s $(SIGNOFF_OUT)/$$part.status ]; then \
+	    echo "signoff: $$part did not run"; status=1; \
+	  elif [ "$$(cat $(SIGNOFF_OUT)/$$part.status)" != 0 ]; then \
+	    echo "signoff: $$part failed (exit $$(cat $(SIGNOFF_OUT)/$$part.status))"; status=1; \
+	  else \
+	    echo "signoff: $$part passed"; \
+	  fi; \
+	done; \
 	exit $$status
 
+signoff-parts: signoff-lane-status signoff-tgc-status signoff-own-status
+
+signoff-lane-status: flow-lane
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); echo $$? > $(SIGNOFF_OUT)/pcs_lane.status
+
+signoff-tgc-status: flow-tgc signoff-lane-status
+	@$(MAKE) --no-print-directory signoff-tgc; echo $$? > $(SIGNOFF_OUT)/pcs_tgc.status
+
+signoff-own-status: signoff-tgc-status
+	@$(MAKE) --no-print-directory signoff-own; echo $$? > $(SIGNOFF_OUT)/own.status
+
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff-lane:
-	signoff run signoff/pcs_lane.toml -j $(THREADS) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT)/pcs_lane
+	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT)/pcs_lane
 
 signoff-tgc:
-	signoff run signoff/pcs_tgc.toml -j $(THREADS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
+	signoff run signoff/pcs_tgc.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
 	  --out $(SIGNOFF_OUT)/pcs_tgc
 
 signoff-own:

@@ -165,6 +165,27 @@ proc repair_clock_slew { limit } {
 proc footprint { inst } {
   list [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""] [$inst getLocation]
 }
+# CROSSING MARGIN
+# A design may ask hold repair for more margin on the paths between two of
+# its clocks (eco_hold_uncertainty in flow/DESIGN/eco.tcl: a list of two
+# clocks and a hold uncertainty in ps, which replaces the clocks' own on the
+# paths between them, both ways). It serves where the design's clocks reach
+# it over trees that the level above builds apart. A mode without both
+# clocks leaves the pair out, and says so.
+if { [info exists eco_hold_uncertainty] } {
+  foreach { first second uncertainty } $eco_hold_uncertainty {
+    if { [llength [get_clocks -quiet $first]] == 0 || [llength [get_clocks -quiet $second]] == 0 } {
+      puts "ECO round in $mode: no crossing margin between $first and $second, a clock is missing"
+      continue
+    }
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $first] -to [get_clocks $second]
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $second] -to [get_clocks $first]
+    puts "ECO round in $mode: hold uncertainty $uncertainty ps between $first and $second"
+  }
+  puts "ECO round in $mode, with the crossing margin:"
+  report_worst_slack -min
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {

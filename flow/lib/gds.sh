@@ -27,3 +27,7 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$design" -rd in_def="$out/
   -rd in_files="$*" -rd seal_file= -rd out_file="$out/6_final.gds" \
   -rd tech_file="$out/klayout/asap7.lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"
+
+# The writer stamps the run's date into the stream: fixed here, so that the
+# same layout streams to the same file
+python3 flow/lib/gds_dates.py "$out/6_final.gds"

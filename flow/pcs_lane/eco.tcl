@@ -9,8 +9,16 @@ set eco_rounds {
 set eco_setup_margin 5
 set eco_hold_margin 5
 
-# The signed-off partition's ECO read its constraints ahead of the
-# extracted parasitics, and its shift round then swapped the forwarded
-# clock's inverter and port buffer to regular Vt. It keeps that order, so
-# that it rebuilds to the same layout, until the partition is next rebuilt.
+# The partition's ECO reads its constraints ahead of the extracted
+# parasitics. The partition signed off in that order (runs/fifth_pass.rst),
+# and its rebuild with the crossing margin below was tried in that order.
 set eco_constraints_first 1
+
+# Crossing margin. Timed flat at the top, the paths between core_clk and
+# tx_clk inside a partition read up to 24 ps less hold at FF than the
+# partition alone (runs/eighth_pass.rst): the top's two trees part at their
+# last common buffer, about 450 ps ahead of the partition pins, and the top's
+# 5% early and late derates then take about 45 ps from such a path. Hold
+# repair of those crossings counts that 45 ps on top of the clocks' own 10 ps
+# of hold uncertainty. Setup and sign-off keep the constraints' figures.
+set eco_hold_uncertainty {core_clk tx_clk 55}
