@@ -519,6 +519,45 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 puts "core_clk leaves: $added delay cells"
 
+# SCAN LOCKUP LATCHES
+# A lockup latch counts in the window at its enabling edge, the falling
+# one, and the leaf passes above leave it at its leaf. In loopback the
+# routed top of 8e98e7b had scan_chain19_lockup2 at 516.2 ps, against
+# 544.9 ps for the earliest other core_clk register of the top, and the
+# window at 126.8 ps (runs/eighth_pass.rst). A latch whose falling edge
+# comes before the leaves' threshold gets delay cells ahead of its own
+# clock pin, one at a time, as long as that edge stays at most at
+# core_latest_limit.
+set half_period [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
+proc latch_edge { pin } {
+  global half_period
+  expr { [get_property $pin arrival_max_fall] - $half_period }
+}
+set latch_delays 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if { ![string match DLL* [get_property $cell ref_name]] } {
+    continue
+  }
+  set name [get_name $cell]
+  set start [latch_edge $pin]
+  set index 0
+  while { [latch_edge $pin] < $threshold && [latch_edge $pin] + $leaf_step <= $core_latest_limit && $index < 4 } {
+    set net [get_name [get_nets -of_objects $pin]]
+    lassign [[$block findInst $name] getLocation] x y
+    set base [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -buffer_cell $root_delay_master -net $net -load_pins $pin \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 1.0 + $index }]] \
+      -buffer_name ${base}_delay$index -net_name ${base}_delayed$index
+    incr index
+    incr latch_delays
+    estimate_parasitics -placement
+  }
+  puts [format "lockup latch %s: falling edge from %.1f to %.1f ps after %d delay cells" $name $start [latch_edge $pin] $index]
+}
+puts "lockup latches: $latch_delays delay cells"
+detailed_placement
+
 # BANK CLOCK PINS AFTER THE LEAVES
 # The leaf delays move the registers that write a bank, while its clock
 # pins stay on the net above their leaf. A bank pin that is more than
