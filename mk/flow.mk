@@ -145,7 +145,7 @@ top_route_stage = $(call synth_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) SDC=$(S
   LANE_VIEWS=$(LANE_EARLY_VIEWS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/lib/detail_route.tcl
 pcs_lane-route pcs_tgc-route: %-route: %-grt
 	@$(STAGE) $(FLOW_OUT)/$*/6_route.odb $(FLOW_OUT)/$*/6_route.log \
-	  flow/lib/detail_route.tcl $(flow_lib) flow/$*/setup.tcl \
+	  flow/lib/detail_route.tcl flow/lib/reroute.tcl $(flow_lib) flow/$*/setup.tcl \
 	  $(FLOW_OUT)/$*/6_grt.odb $(if $(filter pcs_tgc,$*),$(LANE_LEF)) -- \
 	  $(if $(filter pcs_tgc,$*),$(call top_route_stage),$(call openroad_stage,$*,flow/lib/detail_route.tcl))
 
@@ -166,7 +166,7 @@ pcs_lane-eco pcs_tgc-eco: %-eco: %-route
 # rounds as they are
 pcs_tgc-eco-late: pcs_tgc-eco
 	@$(STAGE) $(FLOW_OUT)/pcs_tgc/6_eco_late.odb $(FLOW_OUT)/pcs_tgc/6_eco_late_stage.log \
-	  flow/lib/eco_late.sh flow/lib/eco_late.tcl $(eco_files) $(flow_lib) flow/pcs_tgc/setup.tcl \
+	  flow/lib/eco_late.sh flow/lib/eco_late.tcl flow/lib/reroute.tcl $(eco_files) $(flow_lib) flow/pcs_tgc/setup.tcl \
 	  flow/pcs_tgc/eco.tcl flow/pcs_tgc/eco_late.tcl $(call sdc_files,pcs_tgc) \
 	  $(FLOW_OUT)/pcs_tgc/6_eco.odb $(LANE_VIEWS) -- \
 	  $(call flow_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) LANE_VIEWS=$(FLOW_OUT)/pcs_lane flow/lib/eco_late.sh

@@ -43,13 +43,15 @@ signoff-own-status: signoff-tgc-status
 	@$(MAKE) --no-print-directory signoff-own; echo $$? > $(SIGNOFF_OUT)/own.status
 
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff-lane:
-	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT)/pcs_lane
+	signoff run signoff/pcs_lane.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT)/pcs_lane $(SIGNOFF_FLAGS)
 
 signoff-tgc:
 	signoff run signoff/pcs_tgc.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
-	  --out $(SIGNOFF_OUT)/pcs_tgc
+	  --out $(SIGNOFF_OUT)/pcs_tgc $(SIGNOFF_FLAGS)
 
 signoff-own:
 	@status=0; \

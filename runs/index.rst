@@ -67,6 +67,10 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-22 5519a70  pcs_tgc     sign-off  +13.6   0       +6.1     0      0         7,058
 2026-12-22 8e98e7b  pcs_tgc     last ECO  +13.4   0       +6.2     0      0         7,058
 2026-12-22 8e98e7b  pcs_tgc     sign-off  +13.4   0       +6.2     0      0         7,058
+2026-12-22 0370bc4  pcs_lane    final     +32.4   0       +3.3     0      0         --
+2026-12-22 0370bc4  pcs_lane    sign-off  +32.4   0       +3.3     0      0         3,364
+2026-12-22 0370bc4  pcs_tgc     repair    +25.0   0       see run  --     --        --
+2026-12-22 0370bc4  pcs_tgc     route     see run see run see run  1      --        --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -109,3 +113,6 @@ Records
   round of its own stage, the top's whole sign-off run (SIGNOFF PASS on
   the signed-off partition), and the flat misses traced to the top's two
   trees, with a partition-side hold margin and a new top tree tried.
+- ``ninth_pass.rst``: both levels rebuilt from an empty build, the
+  partition with its crossing margin at SIGNOFF PASS, the top's tree with
+  the lockup latch's delay, and the top's route stopped on one short.

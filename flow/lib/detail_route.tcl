@@ -5,6 +5,11 @@ read_db $out/6_grt.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $out/6_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# Violations that the route leaves (one M6 short at a partition's edge at
+# the top of 0370bc4) are routed again on their nets alone, twice at most
+source flow/lib/reroute.tcl
+reroute_violations $out/6_route_drc.rpt 2
 check_antennas -report_file $out/6_route_antennas.rpt
 
 write_db $out/6_route.odb

@@ -120,21 +120,7 @@ proc repair_design { args } {
   eco_kit_repair_design {*}$args
 }
 
-proc violation_nets { report } {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      foreach source $sources {
-        if { [regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names } {
-          lappend names $name
-        }
-      }
-    }
-  }
-  close $file
-  return $names
-}
+source flow/lib/reroute.tcl
 
 if { [catch { source flow/lib/eco.tcl } result] } {
   if { ![regexp {^ECO route left (\d+) violations$} $result -> violations] } {

@@ -24,6 +24,15 @@ at ec1f6ca is in `runs/images/pcs_lane_routed.png` and the top's GDS in
 
 ## Status
 
+Ninth pass (`runs/ninth_pass.rst`): the machine was replaced and both
+levels are being rebuilt from an empty build. The partition, rebuilt at
+0370bc4 with a 55 ps hold margin between core_clk and tx_clk in its ECO,
+gave SIGNOFF PASS (setup +32.4 ps, hold +3.3 ps, 3,364.1 um2, 6.07 mW).
+The top's rebuild on it stopped at its detailed route on one M6 short;
+the route stage now routes such nets again, and the top's route, ECO,
+sign-off and own scripts have not yet run on this build. The figures
+below are those of the eighth pass's build until they do.
+
 Both levels are **signed off** on one build. The partition, `pcs_lane`,
 gave SIGNOFF PASS in a whole run on the build of ec1f6ca
 (`runs/fifth_pass.rst`). The top, `pcs_tgc`, gave SIGNOFF PASS in a whole
