@@ -1,5 +1,5 @@
 Ninth pass: both levels rebuilt from an empty build, the partition with its crossing margin
-=========================================================================================
+===========================================================================================
 
 The machine that held the eighth pass's build was replaced, and ``build/``
 began empty. This pass rebuilds both levels from committed files with the
