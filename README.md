@@ -18,8 +18,8 @@ handle the PHY lanes.
 Routed top, build of 8e98e7b (`runs/eighth_pass.rst`): the eight
 partitions on the west behind the PHY port column, the top's cells
 coloured by port in the strip east of them, and the two bank stacks at the
-east edge. The partition signed off
-at ec1f6ca is in `runs/images/pcs_lane_routed.png` and the top's GDS in
+east edge. The partition rebuilt and signed off
+at 0370bc4 (`runs/ninth_pass.rst`) is in `runs/images/pcs_lane_routed.png` and the top's GDS in
 `runs/images/pcs_tgc_gds.png`.
 
 ## Status
