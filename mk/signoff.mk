@@ -1,7 +1,8 @@
 # SIGN-OFF RUN
 # Both levels from a clean checkout to GDS, the sign-off command at each
 # level (the partition first, since the top's run asks for its pass), then
-# the project's own scripts. Every part runs and the target fails if any did.
+# the project's own scripts and the hand-off views with their trial. Every
+# part runs and the target fails if any did.
 #
 # Two jobs at a time: the partition's flow beside the top's placement, then
 # the partition's sign-off run (SIGNOFF_LANE_JOBS) beside the top's tree,
@@ -9,7 +10,7 @@
 # stops none of the others.
 
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS ?= report scan-shift four-state
+OWN_CHECKS ?= report scan-shift four-state handoff handoff-trial
 SIGNOFF_LANE_JOBS ?= 4
 
 .PHONY: signoff signoff-lane signoff-tgc signoff-own signoff-parts
