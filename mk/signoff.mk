@@ -10,7 +10,10 @@
 # stops none of the others.
 
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS ?= report scan-shift four-state handoff handoff-trial
+# The own checks read the final databases and netlists of this build: the
+# scan flush of each level, and the four-state run of the synthesized and
+# final netlists. The transmit latency reads the bench's workload run.
+OWN_CHECKS ?= workload report scan-shift-final four-state-final handoff handoff-trial
 SIGNOFF_LANE_JOBS ?= 4
 
 .PHONY: signoff signoff-lane signoff-tgc signoff-own signoff-parts
@@ -53,6 +56,20 @@ signoff-lane:
 signoff-tgc:
 	signoff run signoff/pcs_tgc.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_OUT) -D lane_views=$(FLOW_OUT)/pcs_lane \
 	  --out $(SIGNOFF_OUT)/pcs_tgc $(SIGNOFF_FLAGS)
+
+.PHONY: workload scan-shift-final four-state-final
+workload:
+	@$(MAKE) --no-print-directory bench-one TEST=workload > /dev/null
+
+scan-shift-final:
+	@$(MAKE) --no-print-directory scan-shift LEVEL=pcs_lane DB=$(FLOW_OUT)/pcs_lane/6_final.odb
+	@$(MAKE) --no-print-directory scan-shift LEVEL=pcs_tgc DB=$(FLOW_OUT)/pcs_tgc/6_final.odb \
+	  DFT_LANE_DB=$(FLOW_OUT)/pcs_lane/6_final.odb
+
+four-state-final:
+	@$(MAKE) --no-print-directory four-state
+	@$(MAKE) --no-print-directory four-state VIEW=netlist FOUR_STATE_LANE_NETLIST=$(FLOW_OUT)/pcs_lane/6_final.v \
+	  FOUR_STATE_TGC_NETLIST=$(FLOW_OUT)/pcs_tgc/6_final.v
 
 signoff-own:
 	@status=0; \
