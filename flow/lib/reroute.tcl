@@ -99,3 +99,56 @@ proc reroute_violations { report attempts } {
   }
   return $violations
 }
+
+# Violations of a router's report that the stored database still shows:
+# drt::check_drc runs on each violation's box, grown by margin (um), and a
+# violation counts only where a violation of the same type on the same
+# layer overlaps its box. At the top of a5e6fc5 the router's last report
+# kept a short on M6 at a partition's edge that no stored wire makes: the
+# net that it names has no guide and no shape within 10 um of it, and
+# check_drc over the box finds no short. With a margin of 0.5 um check_drc
+# missed a spacing violation that it reports over a larger box; at 5 um it
+# finds it. Returns the confirmed violations,
+# one line each, and writes each box's check beside the report.
+proc confirmed_violations { report margin } {
+  set confirmed {}
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set number 0
+  foreach { - type x0 y0 x1 y1 layer } [regexp -all -inline \
+      {violation type: ([^\n]+)\n[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    incr number
+    set check $report.check$number.rpt
+    file delete $check
+    drt::check_drc -output_file $check -box [list \
+      [expr { round(($x0 - $margin) * $units) }] [expr { round(($y0 - $margin) * $units) }] \
+      [expr { round(($x1 + $margin) * $units) }] [expr { round(($y1 + $margin) * $units) }]]
+    if { ![file exists $check] } {
+      error "route: check_drc wrote no report for violation $number ($type on $layer)"
+    }
+    set found 0
+    set file [open $check]
+    set checked [read $file]
+    close $file
+    foreach { - ctype cx0 cy0 cx1 cy1 clayer } [regexp -all -inline \
+        {violation type: ([^\n]+)\n[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $checked] {
+      if { $ctype eq $type && $clayer eq $layer && $cx0 <= $x1 && $cx1 >= $x0 && $cy0 <= $y1 && $cy1 >= $y0 } {
+        set found 1
+      }
+    }
+    set line "$type on $layer at ($x0, $y0) - ($x1, $y1)"
+    if { $found } {
+      lappend confirmed $line
+      puts "route: violation $number confirmed in the database: $line"
+    } else {
+      puts "route: violation $number not in the database (check_drc over its box finds none): $line"
+    }
+  }
+  if { $number != [count_violations $report] } {
+    error "route: $report holds [count_violations $report] violations, of which $number were read"
+  }
+  return $confirmed
+}
