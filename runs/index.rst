@@ -71,6 +71,10 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-22 0370bc4  pcs_lane    sign-off  +32.4   0       +3.3     0      0         3,364
 2026-12-22 0370bc4  pcs_tgc     repair    +25.0   0       see run  --     --        --
 2026-12-22 0370bc4  pcs_tgc     route     see run see run see run  1      --        --
+2026-12-22 a5e6fc5  pcs_lane    final     +32.4   0       +3.3     0      0         --
+2026-12-22 a5e6fc5  pcs_lane    sign-off  +32.4   0       +3.3     0      0         3,364
+2026-12-22 a5e6fc5  pcs_tgc     global    see run see run +15.0    0      --        --
+2026-12-22 a5e6fc5  pcs_tgc     route     see run see run see run  --     1         --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -116,3 +120,7 @@ Records
 - ``ninth_pass.rst``: both levels rebuilt from an empty build, the
   partition with its crossing margin at SIGNOFF PASS, the top's tree with
   the lockup latch's delay, and the top's route stopped on one short.
+- ``release_1_0.rst``: the release run's first attempt, ``make signoff``
+  from a fresh clone: the partition at SIGNOFF PASS with the release bars,
+  the top stopped at its route on a short that the stored database does
+  not show, and a partition-side offset tried for flat hold in shift.

@@ -105,8 +105,8 @@ proc reroute_violations { report attempts } {
 # violation counts only where a violation of the same type on the same
 # layer overlaps its box. At the top of a5e6fc5 the router's last report
 # kept a short on M6 at a partition's edge that no stored wire makes: the
-# net that it names has no guide and no shape within 10 um of it, and
-# check_drc over the box finds no short. With a margin of 0.5 um check_drc
+# net that it names has no guide and no shape at the box (its M5 trunk runs
+# 2 um east of it), and check_drc over the box finds no short. With a margin of 0.5 um check_drc
 # missed a spacing violation that it reports over a larger box; at 5 um it
 # finds it. Returns the confirmed violations,
 # one line each, and writes each box's check beside the report.

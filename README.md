@@ -24,16 +24,19 @@ at 0370bc4 (`runs/ninth_pass.rst`) is in `runs/images/pcs_lane_routed.png` and t
 
 ## Status
 
-Ninth pass (`runs/ninth_pass.rst`): the machine was replaced and both
-levels are being rebuilt from an empty build. The partition, rebuilt at
-0370bc4 with a 55 ps hold margin between core_clk and tx_clk in its ECO,
-gave SIGNOFF PASS (setup +32.4 ps, hold +3.3 ps, 3,364.1 um2, 6.07 mW).
-The top's rebuild on it stopped at its detailed route on one M6 short;
-the route stage now routes such nets again, and the top's route, ECO,
-sign-off and own scripts have not yet run on this build. The figures
-below are those of the eighth pass's build until they do.
+Release run, first attempt (`runs/release_1_0.rst`): `make signoff` from
+a fresh clone of a5e6fc5 with an empty build took the partition to GDS and
+SIGNOFF PASS, and the partition also passed `signoff run --release` on
+that build (28 checks, lock and record included; setup +32.4 ps, hold
++3.3 ps, 3,364.1 um2, 6.07 mW). The top stopped at its detailed route on
+one short that the router's report kept at a partition's edge and that
+the stored database does not show; the route stage now counts only
+violations that `drt::check_drc` finds in the database (19791f8). The
+top's route, ECO and sign-off on the release build, the own scripts and
+the hand-off have not yet run, so **release 1.0 is not signed off**. The
+figures below are those of the eighth pass's build until they do.
 
-Both levels are **signed off** on one build. The partition, `pcs_lane`,
+The last build with both levels signed off is the eighth pass's. The partition, `pcs_lane`,
 gave SIGNOFF PASS in a whole run on the build of ec1f6ca
 (`runs/fifth_pass.rst`). The top, `pcs_tgc`, gave SIGNOFF PASS in a whole
 run on the build of 8e98e7b, on that partition and its GDS
@@ -49,8 +52,10 @@ The window of core_clk and tx_clk registers in loopback is 126.8 ps
 (limit 100), and flat hold misses on the partitions' synchronizers between
 core_clk and tx_clk: by 4.9, 15.7 and 21.5 ps at SS, TT and FF in func
 and loopback, and by up to 115.9 ps in shift. Each has a measured cause
-and a repair tried outside this build (`runs/eighth_pass.rst`). The
-release run (`make signoff` from an empty build) has not been run. Every
+and a repair tried outside this build (`runs/eighth_pass.rst`); a third
+attempt at the shift misses, an offset on the partition's tx_clk port in
+its ECO, cost 658 hold buffers a partition and left 53 route violations
+(`runs/release_1_0.rst`). The release run has not completed. Every
 open item is listed in `signoff/pending`.
 
 | Target | Required | Measured | Run |
