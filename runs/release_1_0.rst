@@ -158,7 +158,8 @@ stage: two more ECO rounds in shift, one corner each, with the partition's
 tx_clk port timed 150 ps (SS) and 95 ps (FF) before its clock's source
 (``set_clock_latency -source`` on the port), repairing paths between
 registers only. The figures are estimates of the flat offset and the
-top's derates, not measured on a flat build.
+top's derates, not measured on a flat build. The change is kept as
+``runs/trials/shift_offset.patch``.
 
 ======== ===================== ============ ========= ============================
 Round    Worst hold with the   Endpoints    Buffers   Result
