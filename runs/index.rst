@@ -75,6 +75,7 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-22 a5e6fc5  pcs_lane    sign-off  +32.4   0       +3.3     0      0         3,364
 2026-12-22 a5e6fc5  pcs_tgc     global    see run see run +15.0    0      --        --
 2026-12-22 a5e6fc5  pcs_tgc     route     see run see run see run  --     1         --
+2026-12-22 19791f8  pcs_tgc     route     see run see run see run  --     0 (run)   --
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records

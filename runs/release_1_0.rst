@@ -179,10 +179,16 @@ less; the attempt is recorded as the third, and the miss stays open in
 Open after this attempt
 -----------------------
 
-- The top's detailed route with the stage of 19791f8, then its ECO, the
-  top's sign-off with the release bars, the own scripts and the hand-off:
-  the route was running on this build when this record was written, and
-  its figures are not in this record.
+- The top's route stage of 19791f8 ran on this build (with the
+  partition's route stamp taken over, since its route left no violation
+  and the changed procedures run only on violations): the router's first
+  pass and its reroute each ended with the same short at y = 132.800 um,
+  which check_drc did not find in the stored database, and the stage
+  passed with no violation and no unrouted net in 3,898 s. Its ECO stage
+  was running when this record was written; the ECO, the top's sign-off
+  with the release bars, the own scripts and the hand-off are not in this
+  record. A release run must start again from an empty build at one
+  commit.
 - ``make signoff``'s own checks now read this build's final databases and
   netlists (scan flush of both levels, four-state of the final netlists)
   and run the bench's workload for the transmit latency (f9614fd); before,
