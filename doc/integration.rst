@@ -11,15 +11,27 @@ The partition's abstract is handed over as well, because the top's timing
 and layout views are built on it.
 
 Figures taken from the specification (``doc/spec.rst``) and the
-constraints are design values. Measured figures stand in tables that name
-their run, here the second full pass (d7e04f8) with the partition of
-cd331bb, as ``runs/second_full_pass.rst`` records it. The partition was
-rebuilt in the third and fourth passes, and the fourth pass routed the
-top with the 04d7335 partition (``runs/fourth_pass.rst``). The fifth pass
-rebuilt the partition at ec1f6ca, which passes sign-off
-(``runs/fifth_pass.rst``). Only the IR-drop table and the open items carry
-the later passes' figures so far. The top is not signed off, and what is
-open is listed at the end.
+constraints are design values. Measured figures come from the release
+build (a5e6fc5 for the partition, 19791f8 for the top), which
+``runs/release_1_0.rst`` records, unless they name another build.
+``make signoff`` built both levels from an empty ``build/`` at a5e6fc5.
+The partition's stages are from that command, and its sign-off run with
+the release bars (``signoff run --release``) read the same build. The
+top's stages up to global routing are from the same command, and its
+detailed route onward runs at 19791f8, whose only change to the flow's
+inputs is the route stage's handling of the violations that the router
+leaves (a reroute with the nets near each one, then a check of the stored
+database). Where a figure could not be read from the release build, the
+text says that it was not measured on it, and an older figure is given
+only under the name of its own build.
+
+The sign-off state of both levels is given in ``runs/release_1_0.rst`` and
+the README. The partition gave SIGNOFF PASS with the release bars, 28
+checks passed. For the top's sign-off state, see
+``runs/release_1_0.rst``. Its final databases, its sign-off run, the
+project's own scripts and the hand-off trial had not produced their
+figures on the release build, and each place below that needs one of them
+says so. What is open is listed at the end.
 
 Hand-off set
 ------------
@@ -90,7 +102,9 @@ Item                         Value
 ``pcs_tgc`` die width        set by the strip, which holds 6,709 um2 of
                              cells at 60% beside the bank stacks; limit
                              68,200 um2 of die
-Partition ``k`` origin       x = 1.152 um, y = 1.152 + 49.536 k um, R0
+PHY port column              1.512 um wide, 0.216 um from the die's west
+                             edge, over the core height
+Partition ``k`` origin       x = 1.728 um, y = 1.152 + 49.536 k um, R0
 Channel between partitions   4.176 um
 Banks                        8.36 x 33.6 um, R0, flush with the core's east
                              edge; port 0 at y = 29.376, 64.128, 98.688,
@@ -101,15 +115,23 @@ Banks                        8.36 x 33.6 um, R0, flush with the core's east
 Measured outline:
 
 ==================================== ======================================
-Second full pass (d7e04f8)           Value
+Release build                        Value
 ==================================== ======================================
-``pcs_tgc`` die                      168.156 x 394.47 um (66,333 um2), strip
-                                     32.02 um
-Top strip utilization after routing  69.7% (band 58 to 66%, open)
+``pcs_tgc`` die                      172.692 x 394.47 um (68,121 um2),
+                                     core 171.396 x 392.31 um, strip
+                                     35.98 um
+Top strip utilization after routing  not measured on the release build
+``pcs_lane`` cells                   3,364.1 um2 in 21,725 placed cells,
+                                     60.4% of the core
 ==================================== ======================================
 
-The second full pass sized the strip from the synthesized cells. The next
-build sizes it from that pass's routed cells, so the die width will change.
+The strip is sized from the cells that it held after routing in the
+second full pass (6,709 um2 with the tree, scan and hold buffers), at 60%.
+The die and strip figures are those that the floorplan stage of the
+release build reports (``2_floorplan.log``), where the outline is set.
+The strip's utilization after routing comes from ``make report-cells``
+on the top's final database, which had not run on the release build. The
+partition's figures are from its sign-off run with the release bars.
 
 Pins
 ----
@@ -118,7 +140,10 @@ All signal pins are on the west and east edges. The pin map is generated
 from the port tables of ``doc/interface.rst`` (``flow/pins/*.csv``), and
 ``NAME_pins.csv`` in the hand-off set gives each pin's edge, order, layer,
 centre and size as placed in the final database. The order runs south to
-north, so on the west edge it is the PHY's bit order.
+north, so on the west edge it is the PHY's bit order. The counts below are
+those of the release build: the partition's from its final database
+(``6_final.def``), the top's from its floorplan database
+(``2_floorplan.odb``, 957 signal pins), where the pins are placed.
 
 ================ ====== ============ =========================================
 Level, edge      Pins   Layers       Order, south to north
@@ -145,8 +170,13 @@ Level, edge      Pins   Layers       Order, south to north
                                      queue and status
 ================ ====== ============ =========================================
 
-A west pin of ``pcs_tgc`` is a stub to its partition's pin. The port nets
-carry no buffer, so each PHY pin sees the partition's pin and its wire.
+Every west port of ``pcs_tgc`` has one buffer in the PHY port column, at
+the port's height, placed so that its wires stay under 2 um. Each PHY input
+therefore sees one buffer input, and each PHY output is driven by one
+buffer. The placement stage puts the data and reset port buffers there
+and keeps them and their nets from later repair
+(``flow/pcs_tgc/place_repair.tcl``), and the clock tree stage puts each
+``rx_clk{k}`` buffer beside its pin (``flow/pcs_tgc/clock.tcl``).
 
 Routing layers and keep-outs
 ----------------------------
@@ -174,16 +204,18 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical. Its supply
-pins are the top's M7 straps, which run the full height of the die.
+pins are the top's M7 straps, which run the full height of the core. The
+strap positions below are read from the release build's floorplan
+database (``2_floorplan.odb``), where the grid is built.
 
 ================ ============================================================
 Level            Supply pins and grid
 ================ ============================================================
 ``pcs_tgc``      VDD and VSS straps on M7, vertical, 0.544 um wide,
-                 4.32 um pitch per net, 0.128 um apart, the first from
-                 x = 2.968 um, over the core height. Below them M6 straps at
-                 4.32 um, M5 at 2.16 um, and M1 and M2 rails. The banks' M4
-                 pins join the M5 straps
+                 4.32 um pitch per net, 0.128 um apart, 40 of each, the
+                 first (VSS) from x = 0.214 um, over the core height. Below
+                 them M6 straps at 4.32 um, M5 at 2.16 um, and M1 and M2
+                 rails. The banks' M4 pins join the M5 straps
 ``pcs_lane``     10 VDD and 10 VSS straps on M6, horizontal, 0.288 um wide,
                  4.32 um pitch per net, across the core width; M5 straps at
                  2.16 um and M1 and M2 rails below
@@ -201,36 +233,25 @@ partition (5.6 mV), from its M6 pins to its cells, and 1.2% at the top
 analysis) and the partitions' M6 pins. The drops add, so the chip's own
 drop to the M8 feed points comes on top of the block's 2%.
 
-===================================== =========== ====== ======================
-Second full pass (d7e04f8)            Worst drop  Limit  Note
-===================================== =========== ====== ======================
-``pcs_lane``                          0.093%      0.8%   partition of cd331bb
-``pcs_tgc`` VSS (M7 at 8.64 um)       1.21%       1.2%   at ``u_port0`` bank 2
-                                      (8.47 mV)          (open)
-``pcs_tgc`` power at the workload     95.8 mW     none   69.7 mW in the banks
-===================================== =========== ====== ======================
+Static IR drop and power from the sign-off runs of the release build:
 
-===================================== =========== ====== ======================
-Fourth to seventh passes              Worst drop  Limit  Note
-===================================== =========== ====== ======================
-``pcs_lane`` (ec1f6ca, signed off)    0.112%      0.8%   VDD; VSS 0.087%
-``pcs_tgc`` (M7 at 4.32 um)           0.53%       1.2%   VSS; VDD 0.46%, fourth
-                                                         pass, 04d7335
-                                                         partition
-``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD (3.43 mV at
-                                                         ``u_port1`` bank 1);
-                                                         VSS 0.463%; sixth
-                                                         pass, ce4479b, on the
-                                                         ec1f6ca partition
-``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD; VSS 0.463%;
-                                                         seventh pass, whole
-                                                         run of 5519a70
-``pcs_tgc`` (M7 at 4.32 um)           0.489%      1.2%   VDD; VSS 0.463%;
-                                                         eighth pass, whole
-                                                         run of 8e98e7b
-``pcs_tgc`` power at the workload     147.7 mW    none   TT, the partitions at
-                                                         6.04 mW each; 8e98e7b
-===================================== =========== ====== ======================
+==================================== ====================== ====== =========
+Release build                        Figure                 Limit  Corner
+==================================== ====================== ====== =========
+``pcs_lane`` worst drop, VDD         0.114% (0.795 mV)      0.8%
+``pcs_lane`` worst drop, VSS         0.106% (0.740 mV)      0.8%
+``pcs_lane`` power at the workload   6.07 mW                none   TT
+``pcs_tgc`` worst drop, VDD and VSS  not measured           1.2%
+``pcs_tgc`` power at the workload    not measured           none   TT
+==================================== ====================== ====== =========
+
+The partition's figures are from its sign-off run with the release bars
+(its ``ir`` and ``power`` checks), with ideal supplies on its ten M6 pin
+shapes per net. Its worst drops are at ``core_clk_delay02782`` (VDD) and
+``clkbuf_1_0__f_core_clk_regs`` (VSS), and its power is that of the
+bench's workload in func, of which 2.16 mW is in the clock tree.
+The top's figures come from its sign-off run, which had not written its
+report on the release build (see ``runs/release_1_0.rst``).
 
 Clocks
 ------
@@ -269,11 +290,11 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 30 ps setup uncertainty. The source's jitter and the chip tree's skew must
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
-100 ps at SS, with core_clk's insertion within 595 ps. In the build of
-8e98e7b the window spans 516.2 to 603.9 ps in func (87.7 ps) and 516.2 to
-643.0 ps in loopback (126.8 ps, open). In func the scan ports are timed on core_clk with 242 ps of the
-core period outside, counted from the registers' mean arrival, though they
-carry data only in shift.
+100 ps at SS, with core_clk's insertion within 595 ps. The window was
+not measured on the release build, and What is open, at the end, gives
+its last figures. In func the scan ports are timed on core_clk with 242 ps
+of the core period outside, counted from the registers' mean arrival,
+though they carry data only in shift.
 
 tx_clk_out and tx_data
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -284,11 +305,12 @@ leaf branch as the ``tx_data{k}`` registers at the pins. The PHY samples
 word, and needs 800 ps of setup and 60 ps of hold at the block's pins. The
 forwarded clock and its 50 data bits must reach the PHY matched. Any skew
 the chip adds between them comes out of the setup margin below. At the
-top, each ``tx_clk_out{k}`` passes one regular-Vt buffer ahead of its port
-buffer (two for lanes 4 to 7), which the ECO adds so that the port follows
-the scan_clk registers in shift. In func that delays the forwarded clock
-against its data and raised the worst ``tx_data`` setup margin from
-+16.4 ps to +39.0 ps at SS (build of 5519a70).
+top, the ECO puts up to four regular-Vt buffers ahead of each
+``tx_clk_out{k}`` port buffer, so that the port follows the scan_clk
+registers in shift (``flow/pcs_tgc/eco.tcl``). In func that delays the
+forwarded clock against its data. On the build of 5519a70 the ECO put one
+buffer on lanes 0 to 3 and two on lanes 4 to 7, which raised the worst
+``tx_data`` setup margin from +16.4 ps to +39.0 ps at SS. Neither the buffers nor the margin were measured on the release build.
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -314,10 +336,36 @@ In shift, muxes at the core_clk and hclk roots, after the tx_clk divider and
 in each partition after the glitch-free mux hand every tree to scan_clk.
 core_clk, hclk and every rx_clk must be held low while the chains shift.
 
-Measured insertion, from the pin to the latest register, in func:
+Measured insertion of the partition alone, from its clock pins to its
+registers, as the mean and the range of the late arrivals at SS
+(``insertion.tcl`` and ``insertion_loopback.tcl`` of the release build,
+which the top's tree is built to):
+
+============================ ================== ================== =========
+Release build, ``pcs_lane``  core_clk           tx_clk             Registers
+============================ ================== ================== =========
+func                         221.8 ps (218.0 to 211.8 ps (202.6 to 293, 609
+                             225.7)             227.4)
+loopback                     221.8 ps (218.0 to 236.6 ps (200.9 to 293, 3,924
+                             225.7)             266.2)
+============================ ================== ================== =========
+
+In loopback the receive registers join tx_clk through the glitch-free mux,
+which moves the latest tx_clk register to 266.2 ps. The partition's
+sign-off run of the release build gives the mean clock arrival at its port
+registers in func as 212.8, 156.9 and 124.5 ps for core_clk, 224.5, 164.1
+and 131.2 ps for tx_clk and 265.9, 194.1 and 154.5 ps for rx_clk, at SS,
+TT and FF.
+
+The flat insertion, from the block's pins to the latest register, was
+not measured on the release build. ``make report-clocks`` gives it at SS,
+and the same script (``flow/report/clock_tree.tcl``) run at TT and FF
+gives the other corners, but the release build's top had no final
+database for them (see ``runs/release_1_0.rst``). The table below is from
+the build of 5519a70 and holds only for that build:
 
 =================================== ========= ========= ========= ==========
-Build of 5519a70, flat              SS        TT        FF        Limit (SS)
+Build of 5519a70, flat, func        SS        TT        FF        Limit (SS)
 =================================== ========= ========= ========= ==========
 core_clk                            577.9 ps  437.6 ps  356.7 ps  595 ps
 tx_clk (from the core_clk pin)      603.7 ps  454.8 ps  372.8 ps  715 ps
@@ -325,15 +373,17 @@ rx_clk{k}                           319.5 ps  236.8 ps  191.2 ps  350 ps
 hclk                                624.3 ps  429.7 ps  326.1 ps  none
 =================================== ========= ========= ========= ==========
 
-SS is from ``make report-clocks``; on the build of 8e98e7b, whose last ECO
-round changed no clock net, it reads the same except tx_clk at 603.9 ps.
-TT and FF come from the same script
-(``flow/report/clock_tree.tcl``) run at those corners on the same
-databases, with the SDC's derates at every corner. The latest hclk sink is
-the chain 19 lockup latch; the latest hclk flop is at 553.9 ps at SS.
+On that build the latest hclk sink was the chain 19 lockup latch, and the
+latest hclk flop was at 553.9 ps at SS. TT and FF ran with the SDC's
+derates at every corner.
 
-Measured margins at the pins, ``pcs_tgc`` in func with the hand-off views,
-worst over each group of pins:
+The margins at the pins, worst over each group of pins, were not
+measured again on the release build. The table below is from the build of
+5519a70 and holds only for that build. It came from the hand-off trial's
+session (``flow/handoff/trial.tcl``) with the worst path to or from each
+group of ports added, ``pcs_tgc`` in func with the hand-off views.
+``rx_data`` paths end at the partition's pins, since the top times the
+partition by its view.
 
 ============================== ================ ================ ================
 Build of 5519a70, setup / hold SS               TT               FF
@@ -343,15 +393,6 @@ Build of 5519a70, setup / hold SS               TT               FF
 AHB inputs                     +815.7 / +56.9   +930.3 / +31.7   +993.3 / +15.7
 AHB outputs                    +1003.2 / +94.7  +1057.5 / +64.3  +1088.6 / +45.8
 ============================== ================ ================ ================
-
-On the build of 8e98e7b the trial reads setup and hold within 0.5 ps of
-that build's sign-off in every mode and corner; the margins by group of
-pins below were not read again on it (its last ECO round touched no port
-path).
-The margins come from the hand-off trial's session (``flow/handoff/trial.tcl``)
-with the worst path to or from each group of ports added. ``rx_data``
-paths end at the partition's pins, since the top times the partition by
-its view.
 
 Resets
 ------
@@ -464,15 +505,23 @@ is partition ``k``'s chain 0 and bit ``2k+1`` its chain 1. Bits 16 to 19 are
 the top's. ``NAME_scan.txt`` in the hand-off set lists each chain with its
 domains, lockup latches and the flops kept out.
 
-========================== ====== ====== ============================ =======
-Second full pass (d7e04f8)  Chain  Flops  Domains in chain order       Lockups
-========================== ====== ====== ============================ =======
-``pcs_lane``               0      2,104  tx_clk, rx_clk, core_clk     1
-``pcs_lane``               1      2,103  tx_clk, rx_clk, core_clk     1
-``pcs_tgc``                16     1,992  core_clk                     0
-``pcs_tgc``                17, 18 1,991  core_clk                     0
-``pcs_tgc``                19     1,991  hclk, core_clk, tx_clk       2
-========================== ====== ====== ============================ =======
+========================== ====== ====== ================================= =======
+Release build              Chain  Flops  Domains in chain order (flops)    Lockups
+========================== ====== ====== ================================= =======
+``pcs_lane``               0      2,104  tx_clk 305, rx_clk 1,654,         1
+                                         core_clk 145
+``pcs_lane``               1      2,103  tx_clk 304, rx_clk 1,653,         1
+                                         core_clk 146
+``pcs_tgc``                16     1,992  core_clk                          0
+``pcs_tgc``                17, 18 1,991  core_clk                          0
+``pcs_tgc``                19     1,991  hclk 144, core_clk 1,846,         2
+                                         tx_clk 1
+========================== ====== ====== ================================= =======
+
+The table is read from ``scan_chains.rpt`` of each level in the release
+build, which the placement stage writes when it stitches the chains. The
+block holds 41,621 scan flops: 4,207 in each partition and 7,965 at the
+top.
 
 - A DLLx1 lockup latch stands where a chain changes clock between two
   rising-edge flops: rx_clk to core_clk in each partition chain, hclk to
@@ -496,59 +545,84 @@ the registers are specified in ``doc/interface.rst``.
 Timing with the hand-off views
 ------------------------------
 
-We tried the set as an integrator would, in a plain ``sta`` session and in
-``openroad`` with the LEF: the PDK Liberty (SEQ edited as above), the banks'
-view and ``pcs_lane_CORNER.lib``, the top netlist linked as ``pcs_tgc``,
-each mode's SDC and the SPEF. ``make handoff-trial`` repeats the ``sta``
-half for every mode at SS, TT and FF from the hand-off folder alone. Every
-hand-off file reads without a warning. On the set of 8e98e7b the top's
-slack matches sign-off's to within 0.5 ps in every mode and corner (func
-at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold +6.1 ps), and the
-partition's to within 0.7 ps. The difference comes from the register that
-``-reference_pin`` names, which the hand-off SDC chooses over all three
-corners. ``check_setup`` then reports:
+The set is meant to be timed as an integrator would time it: the PDK
+Liberty (SEQ edited as above), the banks' view and
+``pcs_lane_CORNER.lib``, the top netlist linked as ``pcs_tgc``, each
+mode's SDC and the SPEF. ``make handoff-trial`` does this in a plain
+``sta`` session for every mode at SS, TT and FF from the hand-off folder
+alone, and fails on a link warning or an SDC object that matches nothing.
+The hand-off set and its trial had not been made from the release build
+(``make handoff`` and ``make handoff-trial`` follow the top's final stage,
+see ``runs/release_1_0.rst``), so no trial figure here is from it. On the
+set of 8e98e7b every hand-off file read without a warning, and the top's
+slack matched that build's sign-off to within 0.5 ps in every mode and
+corner (func at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold
++6.1 ps). The difference comes from the register that ``-reference_pin``
+names, which the hand-off SDC chooses over all three corners.
+``check_setup`` reported the following on the sets named:
 
-- 450 drivers without parasitics: the tree builder's dummy loads
-  (``clkload*``) and ``htrans[0]``, none of which drives a load.
+- 450 drivers without parasitics on the set of 5519a70: the tree
+  builder's dummy loads (``clkload*``) and ``htrans[0]``, none of which
+  drives a load.
 - ``rst_n``, ``rx_rst_n{k}``, ``scan_clk`` and ``tx_clk_out{k}`` without
   input or output delays in func and loopback. The resets are asynchronous
   and bounded by ``set_max_delay``, scan_clk is a clock only in shift, and
   ``tx_clk_out{k}`` is a clock.
-- 16 unconstrained endpoints at the top in func and loopback: the eight
-  ``tx_clk_out{k}`` and the eight ``u_lane{k}/rx_rst_n`` pins, whose
-  ``set_max_delay`` bound reaches the registers through the partition's
-  view.
-- 409 unconstrained endpoints at the top in shift: the 400
+- 16 unconstrained endpoints at the top in func and loopback on the set of
+  the second full pass (d7e04f8): the eight ``tx_clk_out{k}`` and the eight
+  ``u_lane{k}/rx_rst_n`` pins, whose ``set_max_delay`` bound reaches the
+  registers through the partition's view.
+- 409 unconstrained endpoints at the top in shift on the same set: the 400
   ``u_lane{k}/rx_data`` pins, whose view relates them to rx_clk, which is
   stopped in shift, the eight ``u_lane{k}/rx_rst_n`` pins and the core
   reset's first pipeline flop, which ``rst_n`` reaches around its bypassed
   synchronizer. The partition views are written in func, so ``rx_data``
   in shift is timed only flat.
 - In the partition, 3,315 receive registers "with multiple clocks" in func
-  and loopback. The report lists them, but each has only its mode's clock
-  in the timing reports. The project's own constraints give the same.
+  and loopback on the same set. The report lists them, but each has only
+  its mode's clock in the timing reports. The project's own constraints
+  give the same.
 - Without the SEQ edit, 2,418 unconstrained endpoints at the top in shift
-  and 2,456 in the partition, and shift hold misses behind the clock gates
-  go unseen. On the set of ce4479b, which still missed there, the top's
-  shift hold read -4.1 ps at SS without the edit and -5.5 ps with it.
+  and 2,456 in the partition on the same set, and shift hold misses behind
+  the clock gates go unseen. On the set of ce4479b, which still missed
+  there, the top's shift hold read -4.1 ps at SS without the edit and
+  -5.5 ps with it.
 
 What is open
 ------------
 
-From the eighth pass (``runs/eighth_pass.rst``: the build of 8e98e7b on
-the signed-off partition of ec1f6ca, whole sign-off run SIGNOFF PASS),
-with ``signoff/pending`` as the full list. Nothing that sign-off judges is
-open at either level; the items below are the project's own flat checks.
+``signoff/pending`` is the full list. The project's own scripts had not
+run on the release build (its ``build/report/`` held no log), so the
+items below are those that ``signoff/pending`` holds from their last run,
+on the build of 8e98e7b. On that build the sign-off runs of both levels
+passed, and nothing that sign-off judges was open.
 
 ============================= ============================================= =================
 Item                          Figure                                        Effect on the chip
 ============================= ============================================= =================
 core_clk and tx_clk window    loopback 126.8 ps with tx_clk (limit 100),    none at the pins
-                              flat at SS; func met (87.7 ps)
+                              flat at SS; func met (87.7 ps); build of
+                              8e98e7b
 Flat hold inside partitions   -4.9 ps at SS, -21.5 ps at FF in func and     none at the pins
                               loopback; -115.9 ps at SS in shift; the
-                              synchronizers between core_clk and tx_clk
+                              synchronizers between core_clk and tx_clk;
+                              build of 8e98e7b
 ============================= ============================================= =================
+
+The release build carries a change for the window and one for flat hold
+in func and loopback. The partition's ECO repairs hold between core_clk
+and tx_clk with 55 ps of hold uncertainty (``6_eco.log`` of the release
+build), which covers the top's 5% derates on the two trees below their
+last common buffer. It does not reach shift, where both partition pins
+carry scan_clk. The top's tree delays the
+falling edge of ``scan_chain19_lockup2``, the first register of the
+loopback window, from 520.1 to 551.2 ps at placement (``5_cts.log``).
+Whether the window and the flat hold now pass is judged only by
+``make report-clocks`` and ``make report-flat`` on the release build's
+final databases. For flat hold in shift, a third attempt, an offset on
+the partition's tx_clk port in its ECO, cost 658 hold buffers a partition
+and left 53 route violations, and was not taken into the flow
+(``runs/release_1_0.rst``).
 
 The hand-off set itself leaves open:
 

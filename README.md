@@ -31,9 +31,10 @@ that build (28 checks, lock and record included; setup +32.4 ps, hold
 +3.3 ps, 3,364.1 um2, 6.07 mW). The top stopped at its detailed route on
 one short that the router's report kept at a partition's edge and that
 the stored database does not show; the route stage now counts only
-violations that `drt::check_drc` finds in the database (19791f8). The
-top's route, ECO and sign-off on the release build, the own scripts and
-the hand-off have not yet run, so **release 1.0 is not signed off**. The
+violations that `drt::check_drc` finds in the database (19791f8), and
+with it the top's route passed on that build. The top's ECO and sign-off
+on the release build, the own scripts and the hand-off have not yet run,
+so **release 1.0 is not signed off**. The
 figures below are those of the eighth pass's build until they do.
 
 The last build with both levels signed off is the eighth pass's. The partition, `pcs_lane`,
