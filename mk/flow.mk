@@ -152,7 +152,7 @@ pcs_lane-route pcs_tgc-route: %-route: %-grt
 # ECO ON THE ROUTED DATABASE
 # Rounds of repair in each mode on extracted parasitics, each routed
 # incrementally (flow/NAME/eco.tcl lists them)
-eco_files := flow/lib/eco.sh flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/via_resistance.tcl
+eco_files := flow/lib/eco.sh flow/lib/eco.tcl flow/lib/reroute.tcl flow/lib/extract.tcl flow/lib/via_resistance.tcl
 pcs_lane-eco pcs_tgc-eco: %-eco: %-route
 	@$(STAGE) $(FLOW_OUT)/$*/6_eco.odb $(FLOW_OUT)/$*/6_eco.log \
 	  $(eco_files) $(flow_lib) flow/$*/setup.tcl flow/$*/eco.tcl $(call sdc_files,$*) \

@@ -127,9 +127,21 @@ proc repair_forwarded { margin } {
 
 # CLOCK PIN SLEW
 # A register whose clock pin's slew is over eco_clock_slew (ps, from
-# flow/DESIGN/eco.tcl) at the round's corners gets a clock buffer of its
-# own (eco_clock_buffer) beside it, so that the wire from its leaf buffer
-# ends on that buffer's input.
+# flow/DESIGN/eco.tcl) at the round's corners moves to the nearest leaf of
+# the same tree: a net that the tree builder named clknet_leaf_N_ROOT with
+# the same ROOT, with a register clock pin within eco_clock_leaf_radius um
+# of the register. Only the register's clock pin changes net, and the two
+# leaves are routed again. At the top of 75adc55 the tree had left
+# u_bridge_core.u_alive_sync.stage1 on a leaf whose buffer stood 157 um
+# away (84 ps at TT); a clock buffer beside the register, the repair that
+# follows where no leaf is near, rerouted that whole leaf along the banks'
+# pin column, and the ECO route stopped at 62 violations on it.
+proc leaf_root { name } {
+  if { [regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root] } {
+    return $root
+  }
+  return ""
+}
 proc clock_pins_over { limit } {
   set over {}
   foreach pin [all_registers -clock_pins] {
@@ -140,16 +152,64 @@ proc clock_pins_over { limit } {
   }
   return $over
 }
-proc repair_clock_slew { limit } {
+# The leaf net nearest to an instance: the leaf of tree root whose nearest
+# register lies closest to it, within radius um. Returns the net's name, or
+# an empty string.
+proc nearest_leaf { inst root skip radius } {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance [expr { $radius * $units }]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { $name eq $skip || [leaf_root $name] ne $root } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      if { ![[$load getMaster] isSequential] } {
+        continue
+      }
+      lassign [$load getLocation] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $name
+      }
+    }
+  }
+  return $best
+}
+set eco_rewired_nets {}
+proc repair_clock_slew { limit } {
+  global eco_rewired_nets
+  set block [ord::get_db_block]
+  set radius [expr { [info exists ::eco_clock_leaf_radius] ? $::eco_clock_leaf_radius : 0 }]
   set number 0
   foreach pin [clock_pins_over $limit] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set net [get_nets -of_objects $pin]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set slew [get_property $pin slew_max]
+    set root [leaf_root $net]
+    set leaf ""
+    if { $root ne "" && $radius > 0 } {
+      set leaf [nearest_leaf $inst $root $net $radius]
+    }
+    if { $leaf ne "" } {
+      puts [format "clock pin %s: %.1f ps, moved from %s to %s" [get_full_name $pin] $slew $net $leaf]
+      disconnect_pin $net $pin
+      connect_pin $leaf $pin
+      lappend eco_rewired_nets $net $leaf
+      continue
+    }
     set location [lmap dbu [$inst getLocation] {expr { double($dbu) / [$block getDbUnitsPerMicron] }}]
-    puts [format "clock pin %s: %.1f ps, %s inserted on %s" [get_full_name $pin] [get_property $pin slew_max] \
-      $::eco_clock_buffer [get_full_name $net]]
-    insert_buffer -buffer_cell $::eco_clock_buffer -net [get_full_name $net] -load_pins [list $pin] \
+    puts [format "clock pin %s: %.1f ps, %s inserted on %s" [get_full_name $pin] $slew \
+      $::eco_clock_buffer $net]
+    insert_buffer -buffer_cell $::eco_clock_buffer -net $net -load_pins [list $pin] \
       -location $location -buffer_name eco_clock_slew_$number -net_name eco_clock_slew_net_$number
     incr number
   }
@@ -254,6 +314,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A register moved to another clock leaf changes no footprint: both
+# leaves are routed again
+foreach name $eco_rewired_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "ECO round in $mode: rewired net $name is not in the database"
+  }
+  dict set touched $name $net
+}
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -314,13 +383,24 @@ while { [catch { detailed_route -output_drc $out/$::env(ECO_OUTPUT).drc.rpt -dro
   puts "ECO route stopped at $pin without an access point: its cell's nets are routed again"
 }
 
+# Violations left: as in the route stage (flow/lib/detail_route.tcl), one
+# reroute with the nets near each violation, and then a violation counts
+# where drt::check_drc finds it in the database, 5 um around its box
+source flow/lib/reroute.tcl
+set report $out/$::env(ECO_OUTPUT).drc.rpt
+set violations [count_violations $report]
+if { $violations > 0 } {
+  set violations [reroute_violations $report 1]
+}
+if { $violations > 0 } {
+  set confirmed [confirmed_violations $report 5]
+  puts "ECO route: $violations violations in the router's report, [llength $confirmed] in the database"
+  set violations [llength $confirmed]
+}
+
 # CHECKS
 check_placement -verbose
 write_db $out/$::env(ECO_OUTPUT)
-set violations 0
-if { [file exists $out/$::env(ECO_OUTPUT).drc.rpt] } {
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $out/$::env(ECO_OUTPUT).drc.rpt]]]
-}
 if { $violations > 0 } {
   error "ECO route left $violations violations"
 }

@@ -22,6 +22,11 @@ set eco_hold_margin 5
 set eco_clock_slew 58
 set eco_clock_buffer BUFx4_ASAP7_75t_L
 
+# A register over that slew moves to a leaf of its own tree with a register
+# within this many um, before a clock buffer is put beside it. 20 um is
+# about the span of one of the tree's leaf clusters in the strip.
+set eco_clock_leaf_radius 20
+
 # tx_clk_out leaves on scan_clk through the partition in shift and must
 # follow the mean of the top's scan_clk registers. The port's buffer is the
 # only cell at the top on that path; its threshold voltage alone gives too
