@@ -127,18 +127,39 @@ proc repair_forwarded { margin } {
 
 # CLOCK PIN SLEW
 # A register whose clock pin's slew is over eco_clock_slew (ps, from
-# flow/DESIGN/eco.tcl) at the round's corners moves to the nearest leaf of
-# the same tree: a net that the tree builder named clknet_leaf_N_ROOT with
-# the same ROOT, with a register clock pin within eco_clock_leaf_radius um
-# of the register. Only the register's clock pin changes net, and the two
-# leaves are routed again. At the top of 75adc55 the tree had left
+# flow/DESIGN/eco.tcl) at the round's corners moves to the clock net of the
+# nearest register on the same tree, within eco_clock_leaf_radius um. A
+# net is on a tree when it is a leaf that the tree builder named
+# clknet_leaf_N_ROOT, or lies behind buffers alone (the tree step's leaf
+# delay cells) on such a leaf; both registers then take the same clock,
+# ungated as before. Only the register's clock pin changes net, and the two
+# nets are routed again. At the top of 75adc55 the tree had left
 # u_bridge_core.u_alive_sync.stage1 on a leaf whose buffer stood 157 um
-# away (84 ps at TT); a clock buffer beside the register, the repair that
-# follows where no leaf is near, rerouted that whole leaf along the banks'
-# pin column, and the ECO route stopped at 62 violations on it.
-proc leaf_root { name } {
-  if { [regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root] } {
-    return $root
+# away (84 ps at TT), while its neighbours had moved behind a leaf delay
+# cell; a clock buffer beside the register, the repair that follows where
+# no register is near, rerouted that whole leaf along the banks' pin column,
+# and the ECO route stopped at 62 violations on it.
+proc tree_root { net } {
+  for { set step 0 } { $step < 8 && $net ne "NULL" } { incr step } {
+    if { [regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root] } {
+      return $root
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
   }
   return ""
 }
@@ -152,37 +173,39 @@ proc clock_pins_over { limit } {
   }
   return $over
 }
-# The leaf net nearest to an instance: the leaf of tree root whose nearest
-# register lies closest to it, within radius um. Returns the net's name, or
-# an empty string.
+proc clock_net_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+# The clock net of the nearest register to an instance whose clock net is
+# on tree root, other than skip, within radius um. Returns the net, or NULL.
 proc nearest_leaf { inst root skip radius } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance [expr { $radius * $units }]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { $name eq $skip || [leaf_root $name] ne $root } {
+  set limit [expr { $radius * $units }]
+  set near {}
+  foreach other [$block getInsts] {
+    if { $other eq $inst || ![[$other getMaster] isSequential] } {
       continue
     }
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if { [$iterm getIoType] ne "INPUT" } {
-        continue
-      }
-      if { ![[$load getMaster] isSequential] } {
-        continue
-      }
-      lassign [$load getLocation] lx ly
-      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
-      if { $distance < $best_distance } {
-        set best_distance $distance
-        set best $name
-      }
+    lassign [$other getLocation] ox oy
+    set distance [expr { abs($ox - $x) + abs($oy - $y) }]
+    if { $distance <= $limit } {
+      lappend near [list $distance $other]
     }
   }
-  return $best
+  foreach entry [lsort -integer -index 0 $near] {
+    set net [clock_net_of [lindex $entry 1]]
+    if { $net ne "NULL" && [$net getName] ne $skip && [tree_root $net] eq $root } {
+      return $net
+    }
+  }
+  return "NULL"
 }
 set eco_rewired_nets {}
 proc repair_clock_slew { limit } {
@@ -194,12 +217,13 @@ proc repair_clock_slew { limit } {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set net [get_full_name [get_nets -of_objects $pin]]
     set slew [get_property $pin slew_max]
-    set root [leaf_root $net]
-    set leaf ""
+    set root [tree_root [$block findNet $net]]
+    set leaf "NULL"
     if { $root ne "" && $radius > 0 } {
       set leaf [nearest_leaf $inst $root $net $radius]
     }
-    if { $leaf ne "" } {
+    if { $leaf ne "NULL" } {
+      set leaf [$leaf getName]
       puts [format "clock pin %s: %.1f ps, moved from %s to %s" [get_full_name $pin] $slew $net $leaf]
       disconnect_pin $net $pin
       connect_pin $leaf $pin
