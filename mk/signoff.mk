@@ -71,7 +71,10 @@ four-state-final:
 	@$(MAKE) --no-print-directory four-state VIEW=netlist FOUR_STATE_LANE_NETLIST=$(FLOW_OUT)/pcs_lane/6_final.v \
 	  FOUR_STATE_TGC_NETLIST=$(FLOW_OUT)/pcs_tgc/6_final.v
 
+# Each check runs all its parts (-k): at the release run of c959ce6 the
+# clock report's failure stopped 'report' before its flat timing, cell and
+# latency parts
 signoff-own:
 	@status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) -k --no-print-directory $$check || status=1; done; \
 	exit $$status
