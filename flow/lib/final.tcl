@@ -23,6 +23,31 @@ foreach inst $kept {
 }
 
 # VIEWS
+# A buffer or inverter that a repair named after a bus port, and its nets,
+# carry a bus index inside the name (tx_data0[11]_forward_014152 at the top
+# of c959ce6). The SPEF that OpenROAD writes then names them in a form
+# that OpenSTA does not match to the netlist, and sign-off's parasitics
+# check failed on those 44 nets at every corner. Their brackets become
+# underscores. Only an index followed by an underscore counts: bus bits
+# end on theirs, registers put a $ after it and generate blocks a dot.
+proc inner_index { name } {
+  regexp {\]_} $name
+}
+set renamed 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [inner_index [$inst getName]] } {
+    $inst rename [string map {[ _ ] _} [$inst getName]]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if { [inner_index [$net getName]] && [llength [$net getBTerms]] == 0 } {
+    $net rename [string map {[ _ ] _} [$net getName]]
+    incr renamed
+  }
+}
+puts "final: $renamed names with an inner bus index written without brackets"
+
 # A net named like an instance makes the written netlist illegal Verilog
 foreach net [$block getNets] {
   if { [$block findInst [$net getName]] ne "NULL" } {
