@@ -100,7 +100,14 @@ Findings
        pass, build of 8e98e7b: 126.8 ps (open); the top's tx_clk
        and core_clk trunks share one column, and the tx_clk trunk's route
        to u_lane0 to u_lane3 detours 13 um, 14 ps late
-       (``runs/eighth_pass.rst``)
+       (``runs/eighth_pass.rst``). Release build (partition of a5e6fc5,
+       top finished at 76d36f1), with the trunks in columns apart and the
+       lockup latches' delay cells: flat at SS, tx_clk insertion in
+       loopback 635.1 ps, tx_clk skew 85.2 ps (met), skew inside each
+       partition 67.6 to 68.9 ps (met), core_clk with tx_clk 109.3 ps
+       (open), from a deskew header register at 525.8 ps to a
+       partition's receive lockup latch at 635.1 ps
+       (``runs/release_1_0.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -140,7 +147,13 @@ Findings
        SS, TT and FF (+6.8 ps at FF in func). Eighth pass, whole top
        sign-off run of 8e98e7b: the same; flat, the partitions'
        synchronizers between core_clk and tx_clk miss hold by up to
-       21.5 ps at FF, the derates on the top's two trees (open)
+       21.5 ps at FF, the derates on the top's two trees. Release build,
+       with the partition's 55 ps crossing margin in its ECO: flat hold
+       in func met at SS, TT and FF (+21.5, +13.9 and +5.6 ps); in
+       loopback -1.8 ps at FF on one partition's ``snap_data`` into
+       ``cfg_rdata`` (open); the top's whole sign-off run of that build
+       (76d36f1) meets hold in every mode at SS, TT and FF (+5.2 ps,
+       shift at FF) (``runs/release_1_0.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -178,7 +191,10 @@ Findings
        the same in sign-off, and the 20 chains flush; flat shift hold
        misses by 115.9 ps at SS on the partitions' paths from tx_clk into
        core_clk registers, since the tx_clk mux takes scan_clk without the
-       divider's 140 ps (open)
+       divider's 140 ps. Release build: the 20 chains of the top and the
+       partition's two flush on the final databases; flat shift hold
+       -42.4, -45.6 and -47.9 ps at SS, TT and FF on the same class of
+       paths, after three attempts (open, ``runs/release_1_0.rst``)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -197,7 +213,12 @@ Findings
        cell (12 of 16); 7.92% hold buffers (limit 8%), 91 of them at bank
        inputs, and no bank input misses hold. Seventh pass, build of
        5519a70: 7.92%, and no hold miss at any corner in sign-off. Eighth
-       pass, build of 8e98e7b: 7.92%, and no hold miss in sign-off
+       pass, build of 8e98e7b: 7.92%, and no hold miss in sign-off.
+       Release build: 7.96% (7,721 buffers, 562.9 of 7,068.5 um2), bank
+       pins at 495.2 to 536.0 ps at SS against registers from 525.8 ps,
+       and flat hold on the bank inputs met at FF (+5.6 ps, the worst
+       func path, a bank write-data input); no hold miss in the top's
+       sign-off run of that build
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -12,26 +12,35 @@ and layout views are built on it.
 
 Figures taken from the specification (``doc/spec.rst``) and the
 constraints are design values. Measured figures come from the release
-build (a5e6fc5 for the partition, 19791f8 for the top), which
+build (partition of a5e6fc5, top finished at 76d36f1), which
 ``runs/release_1_0.rst`` records, unless they name another build.
 ``make signoff`` built both levels from an empty ``build/`` at a5e6fc5.
 The partition's stages are from that command, and its sign-off run with
 the release bars (``signoff run --release``) read the same build. The
-top's stages up to global routing are from the same command, and its
-detailed route onward runs at 19791f8, whose only change to the flow's
-inputs is the route stage's handling of the violations that the router
-leaves (a reroute with the nets near each one, then a check of the stored
-database). Where a figure could not be read from the release build, the
-text says that it was not measured on it, and an older figure is given
-only under the name of its own build.
+top's stages up to global routing are from the same command. Its detailed
+route ran at 19791f8, whose only change to the flow's inputs is the route
+stage's handling of the violations that the router leaves (a reroute with
+the nets near each one, then a check of the stored database). Its ECO
+stage and last ECO round ran at c959ce6, whose ECO moves a register with a
+clock pin slew over the limit to the clock net of the nearest register on
+its own tree, and whose ECO route takes the same reroute and database
+check. The final stage, GDS and timing ran at 76d36f1, which writes the
+names of 22 ECO buffers and of their 22 input nets with underscores for
+the brackets (see What is open); the final timing reads the same as on
+the database before that change in every mode and corner. The project's
+own reports and the hand-off set were run again on the final database of
+76d36f1. Where a figure could not be read from the release build, the text
+says so, and an older figure is given only under the name of its own
+build.
 
 The sign-off state of both levels is given in ``runs/release_1_0.rst`` and
 the README. The partition gave SIGNOFF PASS with the release bars, 28
-checks passed. For the top's sign-off state, see
-``runs/release_1_0.rst``. Its final databases, its sign-off run, the
-project's own scripts and the hand-off trial had not produced their
-figures on the release build, and each place below that needs one of them
-says so. What is open is listed at the end.
+checks passed. The top's first sign-off run on the release build, on the
+final database before 76d36f1, failed its parasitics check on the 44 nets
+at those buffers and was stopped. Its run on the final database of
+76d36f1 (``signoff run signoff/pcs_tgc.toml --record``) gave SIGNOFF PASS,
+29 checks passed. With the release bars (``signoff run --release``) it gave SIGNOFF PASS,
+30 checks passed, lock and record included. What is open is listed at the end.
 
 Hand-off set
 ------------
@@ -120,7 +129,8 @@ Release build                        Value
 ``pcs_tgc`` die                      172.692 x 394.47 um (68,121 um2),
                                      core 171.396 x 392.31 um, strip
                                      35.98 um
-Top strip utilization after routing  not measured on the release build
+Top strip utilization after routing  60.1% of the rows, 7,068.5 um2 of
+                                     cells in 11,760.1 um2
 ``pcs_lane`` cells                   3,364.1 um2 in 21,725 placed cells,
                                      60.4% of the core
 ==================================== ======================================
@@ -130,8 +140,9 @@ second full pass (6,709 um2 with the tree, scan and hold buffers), at 60%.
 The die and strip figures are those that the floorplan stage of the
 release build reports (``2_floorplan.log``), where the outline is set.
 The strip's utilization after routing comes from ``make report-cells``
-on the top's final database, which had not run on the release build. The
-partition's figures are from its sign-off run with the release bars.
+on the top's final database of the release build (limits 58 to 66%), and
+counts the tree, scan and hold buffers. The partition's figures are from
+its sign-off run with the release bars.
 
 Pins
 ----
@@ -143,7 +154,8 @@ centre and size as placed in the final database. The order runs south to
 north, so on the west edge it is the PHY's bit order. The counts below are
 those of the release build: the partition's from its final database
 (``6_final.def``), the top's from its floorplan database
-(``2_floorplan.odb``, 957 signal pins), where the pins are placed.
+(``2_floorplan.odb``, 957 signal pins), where the pins are placed. The
+hand-off pin maps of the release build give the same counts.
 
 ================ ====== ============ =========================================
 Level, edge      Pins   Layers       Order, south to north
@@ -223,9 +235,10 @@ Level            Supply pins and grid
 
 Each partition's M6 straps meet every M7 strap of the top that crosses it,
 with a via array at each crossing. The chip must feed the top's M7 straps from
-its M8 grid. The top's IR analysis puts its sources where a chip M8 grid of
-50 um pitch crosses the M7 straps, so the chip grid must be at least that
-dense.
+its M8 grid. Sign-off's IR check of the release build feeds the top as
+ideal sources over its 40 M7 supply pin shapes per net, so the chip grid
+must reach each of those pins; a sparser feed adds its own drop, which
+that check does not show.
 
 The static IR limit is 2% per rail. It is shared out as 0.8% in the
 partition (5.6 mV), from its M6 pins to its cells, and 1.2% at the top
@@ -241,8 +254,9 @@ Release build                        Figure                 Limit  Corner
 ``pcs_lane`` worst drop, VDD         0.114% (0.795 mV)      0.8%
 ``pcs_lane`` worst drop, VSS         0.106% (0.740 mV)      0.8%
 ``pcs_lane`` power at the workload   6.07 mW                none   TT
-``pcs_tgc`` worst drop, VDD and VSS  not measured           1.2%
-``pcs_tgc`` power at the workload    not measured           none   TT
+``pcs_tgc`` worst drop, VDD          0.49% (3.43 mV)        1.2%
+``pcs_tgc`` worst drop, VSS          0.46% (3.24 mV)        1.2%
+``pcs_tgc`` power at the workload    148.06 mW              none   TT
 ==================================== ====================== ====== =========
 
 The partition's figures are from its sign-off run with the release bars
@@ -250,8 +264,20 @@ The partition's figures are from its sign-off run with the release bars
 shapes per net. Its worst drops are at ``core_clk_delay02782`` (VDD) and
 ``clkbuf_1_0__f_core_clk_regs`` (VSS), and its power is that of the
 bench's workload in func, of which 2.16 mW is in the clock tree.
-The top's figures come from its sign-off run, which had not written its
-report on the release build (see ``runs/release_1_0.rst``).
+The top's figures come from its sign-off run (``signoff run
+signoff/pcs_tgc.toml --record``) on the final database of 76d36f1, which
+differs from the one before it only in the names of 22 ECO buffers and
+their input nets. Its ``ir`` check passed with ideal supplies on the 40
+M7 pin shapes of each net. Each partition counts with the 6.07 mW of its
+own run, and a bank's power is only what its typical Liberty view and the
+3 mW of the limits state, so the top's figures are estimates. With the
+partition's drop added, the block's worst drop on VDD is at most 0.61%
+of the 2%. Of the 148.06 mW at the workload, 118.27 mW is in the
+partitions and banks, which the run counts as macros, and 12.34 mW in the
+top's clock tree. The first run, on the database before the renaming, was
+stopped after its parasitics check failed on those names
+(``tx_data2[11]_forward_014164``), before its ``ir`` and ``power`` checks
+ended.
 
 Clocks
 ------
@@ -290,9 +316,10 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 30 ps setup uncertainty. The source's jitter and the chip tree's skew must
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
-100 ps at SS, with core_clk's insertion within 595 ps. The window was
-not measured on the release build, and What is open, at the end, gives
-its last figures. In func the scan ports are timed on core_clk with 242 ps
+100 ps at SS, with core_clk's insertion within 595 ps. On the release
+build, flat at SS, core_clk's insertion is 589.8 ps and the window is
+70.9 ps in func and 109.3 ps in loopback, which is open (What is open, at
+the end). In func the scan ports are timed on core_clk with 242 ps
 of the core period outside, counted from the registers' mean arrival,
 though they carry data only in shift.
 
@@ -308,9 +335,11 @@ the chip adds between them comes out of the setup margin below. At the
 top, the ECO puts up to four regular-Vt buffers ahead of each
 ``tx_clk_out{k}`` port buffer, so that the port follows the scan_clk
 registers in shift (``flow/pcs_tgc/eco.tcl``). In func that delays the
-forwarded clock against its data. On the build of 5519a70 the ECO put one
-buffer on lanes 0 to 3 and two on lanes 4 to 7, which raised the worst
-``tx_data`` setup margin from +16.4 ps to +39.0 ps at SS. Neither the buffers nor the margin were measured on the release build.
+forwarded clock against its data. On the release build the ECO put three
+buffers on lanes 0 to 3 and two on lanes 4 to 7, and one buffer ahead of
+the port buffers of 22 ``tx_data`` bits of lanes 0 to 3 for hold in shift
+(``6_eco_4.log``). The worst ``tx_data`` setup margin is then +59.1 ps at
+SS, on ``tx_data6[33]`` (table below).
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -357,41 +386,42 @@ registers in func as 212.8, 156.9 and 124.5 ps for core_clk, 224.5, 164.1
 and 131.2 ps for tx_clk and 265.9, 194.1 and 154.5 ps for rx_clk, at SS,
 TT and FF.
 
-The flat insertion, from the block's pins to the latest register, was
-not measured on the release build. ``make report-clocks`` gives it at SS,
-and the same script (``flow/report/clock_tree.tcl``) run at TT and FF
-gives the other corners, but the release build's top had no final
-database for them (see ``runs/release_1_0.rst``). The table below is from
-the build of 5519a70 and holds only for that build:
+The flat insertion, from the block's pins to the latest register, is
+given at SS by ``make report-clocks`` on the release build
+(``clocks_flat_func.log``). The same script (``flow/report/clock_tree.tcl``)
+was run at TT and FF on the release build's hand-off netlists and SPEF
+as written before 76d36f1 (the top's final database before the renaming,
+whose timing is the same) and the partition's. Run at SS on the same files, it gives the same figures as
+``make report-clocks``.
 
 =================================== ========= ========= ========= ==========
-Build of 5519a70, flat, func        SS        TT        FF        Limit (SS)
+Release build, flat, func           SS        TT        FF        Limit (SS)
 =================================== ========= ========= ========= ==========
-core_clk                            577.9 ps  437.6 ps  356.7 ps  595 ps
-tx_clk (from the core_clk pin)      603.7 ps  454.8 ps  372.8 ps  715 ps
-rx_clk{k}                           319.5 ps  236.8 ps  191.2 ps  350 ps
-hclk                                624.3 ps  429.7 ps  326.1 ps  none
+core_clk                            589.8 ps  448.4 ps  366.4 ps  595 ps
+tx_clk (from the core_clk pin)      596.7 ps  447.7 ps  365.6 ps  715 ps
+rx_clk{k}                           319.3 ps  236.6 ps  191.1 ps  350 ps
+hclk                                624.1 ps  429.5 ps  326.0 ps  none
 =================================== ========= ========= ========= ==========
 
-On that build the latest hclk sink was the chain 19 lockup latch, and the
-latest hclk flop was at 553.9 ps at SS. TT and FF ran with the SDC's
-derates at every corner.
+In loopback at SS, tx_clk reaches 635.1 ps at the receive lockup latch of
+``u_lane5`` (``clocks_flat_loopback.log``). The latest hclk sink is the
+chain 19 lockup latch, and the latest hclk flop is at 553.9 ps at SS. TT
+and FF ran with the SDC's derates at every corner. Loopback was not run at
+TT and FF.
 
-The margins at the pins, worst over each group of pins, were not
-measured again on the release build. The table below is from the build of
-5519a70 and holds only for that build. It came from the hand-off trial's
-session (``flow/handoff/trial.tcl``) with the worst path to or from each
-group of ports added, ``pcs_tgc`` in func with the hand-off views.
-``rx_data`` paths end at the partition's pins, since the top times the
-partition by its view.
+The margins at the pins, worst over each group of pins, come from the
+hand-off trial's session (``flow/handoff/trial.tcl``) with the worst path
+to or from each group of ports added, ``pcs_tgc`` in func with the
+release build's hand-off views. ``rx_data`` paths end at the partition's
+pins, since the top times the partition by its view.
 
 ============================== ================ ================ ================
-Build of 5519a70, setup / hold SS               TT               FF
+Release build, setup / hold    SS               TT               FF
 ============================== ================ ================ ================
-``tx_data``                    +39.0 / +847.7   +69.3 / +857.9   +82.8 / +865.8
-``rx_data``                    +421.0 / +750.5  +369.3 / +827.3  +341.3 / +868.5
-AHB inputs                     +815.7 / +56.9   +930.3 / +31.7   +993.3 / +15.7
-AHB outputs                    +1003.2 / +94.7  +1057.5 / +64.3  +1088.6 / +45.8
+``tx_data``                    +59.1 / +830.2   +81.9 / +846.6   +92.2 / +857.9
+``rx_data``                    +421.0 / +750.4  +369.4 / +827.3  +341.4 / +868.4
+AHB inputs                     +816.7 / +55.8   +931.5 / +32.1   +994.6 / +15.9
+AHB outputs                    +1000.4 / +94.5  +1056.2 / +64.1  +1087.9 / +45.7
 ============================== ================ ================ ================
 
 Resets
@@ -551,25 +581,40 @@ Liberty (SEQ edited as above), the banks' view and
 mode's SDC and the SPEF. ``make handoff-trial`` does this in a plain
 ``sta`` session for every mode at SS, TT and FF from the hand-off folder
 alone, and fails on a link warning or an SDC object that matches nothing.
-The hand-off set and its trial had not been made from the release build
-(``make handoff`` and ``make handoff-trial`` follow the top's final stage,
-see ``runs/release_1_0.rst``), so no trial figure here is from it. On the
-set of 8e98e7b every hand-off file read without a warning, and the top's
-slack matched that build's sign-off to within 0.5 ps in every mode and
-corner (func at SS: setup +13.3 ps, hold +23.4 ps; shift at FF: hold
-+6.1 ps). The difference comes from the register that ``-reference_pin``
-names, which the hand-off SDC chooses over all three corners.
-``check_setup`` reported the following on the sets named:
+The hand-off set of the release build was written from the final
+databases of 76d36f1 (``manifest.tsv``), and its trial passed in all nine
+sessions. Link, Verilog, SPEF and SDC read without a warning. Each session
+printed 30 warnings while reading the PDK's SIMPLE libraries (Warning 1212,
+timing group from output port), none from a hand-off file. The top's
+slack in the trial against the flow's final timing (``6_timing.rpt``):
 
-- 450 drivers without parasitics on the set of 5519a70: the tree
+========== ====== ========================= =========================
+Mode       Corner Trial, setup / hold       Final timing, setup / hold
+========== ====== ========================= =========================
+func       SS     +10.0 / +30.9 ps          +11.4 / +32.3 ps
+func       TT     +81.9 / +19.3 ps          +81.9 / +19.3 ps
+func       FF     +92.2 / +5.6 ps           +92.2 / +5.6 ps
+shift      SS     +858.7 / +14.6 ps         +858.7 / +13.2 ps
+shift      TT     +893.0 / +7.2 ps          +893.0 / +6.7 ps
+shift      FF     +910.2 / +4.2 ps          +910.2 / +5.2 ps
+========== ====== ========================= =========================
+
+Loopback reads as func in both. The differences are at most 1.4 ps. On
+the set of 8e98e7b, where they stayed within 0.5 ps of that build's
+sign-off, they came from the register that ``-reference_pin`` names,
+which the hand-off SDC chooses over all three corners. They were not
+traced on the release build. ``check_setup`` reported the following on
+the sets named:
+
+- 450 drivers without parasitics on the release build's set: the tree
   builder's dummy loads (``clkload*``) and ``htrans[0]``, none of which
   drives a load.
 - ``rst_n``, ``rx_rst_n{k}``, ``scan_clk`` and ``tx_clk_out{k}`` without
   input or output delays in func and loopback. The resets are asynchronous
   and bounded by ``set_max_delay``, scan_clk is a clock only in shift, and
   ``tx_clk_out{k}`` is a clock.
-- 16 unconstrained endpoints at the top in func and loopback on the set of
-  the second full pass (d7e04f8): the eight ``tx_clk_out{k}`` and the eight
+- 16 unconstrained endpoints at the top in func and loopback on the
+  release build's set: the eight ``tx_clk_out{k}`` and the eight
   ``u_lane{k}/rx_rst_n`` pins, whose ``set_max_delay`` bound reaches the
   registers through the partition's view.
 - 409 unconstrained endpoints at the top in shift on the same set: the 400
@@ -579,9 +624,9 @@ names, which the hand-off SDC chooses over all three corners.
   synchronizer. The partition views are written in func, so ``rx_data``
   in shift is timed only flat.
 - In the partition, 3,315 receive registers "with multiple clocks" in func
-  and loopback on the same set. The report lists them, but each has only
-  its mode's clock in the timing reports. The project's own constraints
-  give the same.
+  and loopback on the set of the second full pass (d7e04f8). The report
+  lists them, but each has only its mode's clock in the timing reports.
+  The project's own constraints give the same.
 - Without the SEQ edit, 2,418 unconstrained endpoints at the top in shift
   and 2,456 in the partition on the same set, and shift hold misses behind
   the clock gates go unseen. On the set of ce4479b, which still missed
@@ -591,38 +636,55 @@ names, which the hand-off SDC chooses over all three corners.
 What is open
 ------------
 
-``signoff/pending`` is the full list. The project's own scripts had not
-run on the release build (its ``build/report/`` held no log), so the
-items below are those that ``signoff/pending`` holds from their last run,
-on the build of 8e98e7b. On that build the sign-off runs of both levels
-passed, and nothing that sign-off judges was open.
+``signoff/pending`` is the full list. The project's own scripts ran on
+the release build (``make report-clocks``, ``make report-flat``, ``make
+report-cells`` and the latency check), and the items below are their
+misses, with the ECO buffer names that failed the top's first sign-off run. Flat setup is met in
+every mode at SS, TT and FF (worst +0.6 ps, loopback at SS), flat hold in
+func at SS, TT and FF (+21.5, +13.9 and +5.6 ps), and the top's hold
+buffers take 7.96% of its cell area (limit 8%).
 
 ============================= ============================================= =================
-Item                          Figure                                        Effect on the chip
+Item                          Figure, release build                         Effect on the chip
 ============================= ============================================= =================
-core_clk and tx_clk window    loopback 126.8 ps with tx_clk (limit 100),    none at the pins
-                              flat at SS; func met (87.7 ps); build of
-                              8e98e7b
-Flat hold inside partitions   -4.9 ps at SS, -21.5 ps at FF in func and     none at the pins
-                              loopback; -115.9 ps at SS in shift; the
-                              synchronizers between core_clk and tx_clk;
-                              build of 8e98e7b
+core_clk and tx_clk window    loopback 109.3 ps with tx_clk (limit 100),    none at the pins
+                              flat at SS, from a deskew header register at
+                              525.8 ps to the receive lockup latch of
+                              ``u_lane5`` at 635.1 ps; func met (70.9 ps)
+Flat hold in loopback         -1.8 ps at FF (TNS -13.6 ps), from            none at the pins
+                              ``u_lane0/snap_data[30]`` on tx_clk to
+                              ``cfg_rdata[30]`` on core_clk; met at SS
+                              and TT
+Flat hold in shift            -42.4, -45.6 and -47.9 ps at SS, TT and FF,   none at the pins
+                              on the partitions' paths from tx_clk
+                              registers into core_clk registers
+                              (``inject_done`` into its synchronizer, the
+                              FIFO's entries into ``rxq_payload``)
+ECO buffer names              the ECO names 22 forwarded-output buffers     none: the final
+                              after their bus ports (such as                stage writes them
+                              ``tx_data0[11]_forward_014152``); before      without brackets
+                              76d36f1 the SPEF named them and their nets
+                              in a form that OpenSTA did not match (44
+                              nets partly annotated). The final stage of
+                              76d36f1 writes them with underscores, and
+                              sign-off's parasitics check and the top's
+                              own clock report pass; the ECO's naming
+                              changes with its next rebuild
 ============================= ============================================= =================
 
-The release build carries a change for the window and one for flat hold
-in func and loopback. The partition's ECO repairs hold between core_clk
-and tx_clk with 55 ps of hold uncertainty (``6_eco.log`` of the release
-build), which covers the top's 5% derates on the two trees below their
-last common buffer. It does not reach shift, where both partition pins
-carry scan_clk. The top's tree delays the
-falling edge of ``scan_chain19_lockup2``, the first register of the
-loopback window, from 520.1 to 551.2 ps at placement (``5_cts.log``).
-Whether the window and the flat hold now pass is judged only by
-``make report-clocks`` and ``make report-flat`` on the release build's
-final databases. For flat hold in shift, a third attempt, an offset on
-the partition's tx_clk port in its ECO, cost 658 hold buffers a partition
-and left 53 route violations, and was not taken into the flow
-(``runs/release_1_0.rst``).
+On the build of 8e98e7b the window was 126.8 ps in loopback, and flat
+hold was -4.9 ps at SS and -21.5 ps at FF in func and loopback and
+-115.9 ps at SS in shift. The partition's ECO on the release build
+repairs hold between core_clk and tx_clk with 55 ps of hold uncertainty
+(``6_eco.log``), which covers the top's 5% derates on the two trees below
+their last common buffer. It does not reach shift, where both partition
+pins carry scan_clk. Loopback moves the latest flat tx_clk register from
+596.7 to 635.1 ps, about the step seen in the partition alone, whose
+latest tx_clk register moves from 227.4 to 266.2 ps when its receive
+registers join tx_clk (partition insertion table above). For flat hold in
+shift, a third attempt, an offset on the partition's tx_clk port in its
+ECO, cost 658 hold buffers a partition and left 53 route violations, and
+was not taken into the flow (``runs/release_1_0.rst``).
 
 The hand-off set itself leaves open:
 

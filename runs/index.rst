@@ -76,6 +76,9 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-22 a5e6fc5  pcs_tgc     global    see run see run +15.0    0      --        --
 2026-12-22 a5e6fc5  pcs_tgc     route     see run see run see run  --     1         --
 2026-12-22 19791f8  pcs_tgc     route     see run see run see run  --     0 (run)   --
+2026-12-23 c959ce6  pcs_tgc     ECO       see run see run see run  --     0 (run)   --
+2026-12-23 76d36f1  pcs_tgc     final     +11.4   0       +5.2     --     --        7,068.5
+2026-12-23 76d36f1  pcs_tgc     sign-off  +11.4   0       +5.2     0      0         6,878 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -124,4 +127,7 @@ Records
 - ``release_1_0.rst``: the release run's first attempt, ``make signoff``
   from a fresh clone: the partition at SIGNOFF PASS with the release bars,
   the top stopped at its route on a short that the stored database does
-  not show, and a partition-side offset tried for flat hold in shift.
+  not show, and a partition-side offset tried for flat hold in shift; its
+  second attempt finished the same build: the ECO's clock-slew repair by a
+  move to a near leaf, names that the SPEF did not match, the top's
+  sign-off runs, the own scripts and the hand-off.

@@ -176,24 +176,245 @@ offset was an estimate, so a smaller one measured on a flat build may cost
 less; the attempt is recorded as the third, and the miss stays open in
 ``signoff/pending``.
 
+Second attempt: the same build, finished
+----------------------------------------
+
+The build of the first attempt was carried on in its clone rather than
+started again, since a fresh build of the same inputs repeats it stage by
+stage (the partition's stages of a5e6fc5 gave the databases and GDS of
+0370bc4). Each stage is up to date against the commit named below by the
+hash of its inputs; where a commit changed an input without changing what
+a stage does, the stage's hash was written again over its output (marked
+"taken over"), with the reason.
+
+======================== ============ ============================================================
+Stage                    Commit       How it stands
+======================== ============ ============================================================
+Partition, synthesis to  a5e6fc5      built from an empty ``build/`` (first attempt)
+detailed route
+Partition route          19791f8,     taken over: the changed procedures run only on a route that
+                         4f87d94      leaves violations, and this one left none; 4f87d94 changed a
+                                      comment
+Partition ECO            220aaa1,     taken over: its rounds have no clock-slew repair and each
+                         c959ce6      route ended with no violation, so none of the changed code ran
+Partition final, views   76d36f1      run again: the database, netlist, DEF and the three Liberty
+                                      views are the same bytes as before (MD5 compared)
+Top, synthesis to global a5e6fc5      built from an empty ``build/`` (first attempt)
+route
+Top route                19791f8      run (3,898 s); 4f87d94's comment change taken over
+Top ECO                  c959ce6      run (5,977 s), below
+Top last ECO round       c959ce6      run (829 s)
+Top final, GDS, timing   76d36f1      run (about 2, 0.3 and 2 minutes)
+======================== ============ ============================================================
+
+The top's ECO stage: a clock pin 157 um from its leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's first round (func at TT, clock-pin slew) found one register over
+its 58 ps target: ``u_bridge_core.u_alive_sync.stage1`` at 84.0 ps. The
+tree had left it on ``clknet_leaf_365_core_clk_root_regs``, whose buffer
+stands at (160.5, 41.9) um, 157 um south of the register at
+(162.5, 198.7) um; the leaf delay passes of the tree step had moved the
+leaf's other registers behind a delay cell and kept this one, the leaf's
+latest. The round's repair, a clock buffer beside the register, routed the
+whole leaf again along the column west of the banks, and the ECO route
+stopped after 64 iterations at 62 violations (shorts on M5 and cut spacing
+on V4 between the leaf and the banks' ``read_data`` nets, and 12 on the
+scan-enable net ``scan_chain18_enable11_output``, whose cell had no access
+point, DRT-1231, and whose wires the round had destroyed).
+
+The clock-slew repair now moves such a register to the clock net of the
+nearest register on its own tree, within 20 um, counting the tree step's
+leaf delay cells as part of the tree (220aaa1, c959ce6): only the
+register's clock pin changes net. The register moved to
+``core_leaf_delayed_2_14036091``, the net of its neighbour
+``u_bridge_core.u_req_sync.stage1`` 1.8 um away. The ECO route also takes
+the route stage's reroute of the nets near each violation and its check
+of the stored database.
+
+======= ================ ====================================== =====================================
+Round   Mode, corners    Change                                 Route
+======= ================ ====================================== =====================================
+1       func, TT, clock  one clock pin moved to another leaf    10 violations in the router's report
+                                                                after the reroute, none in the
+                                                                database (DRT-1231 twice on
+                                                                scan-enable pins, their nets rerouted)
+2       func, SS, design one buffer, two cells to a faster Vt   26 in the report, none in the
+        and setup                                               database
+3       flow, SS and FF, 4 buffers (slew), 3 hold buffers       clean
+        design and hold
+4       shift, SS and    42 cells: slower Vt and delay buffers  clean
+        FF, forwarded    ahead of the tx_clk_out and 26
+        and hold         tx_data ports' own buffers
+======= ================ ====================================== =====================================
+
+Every violation that the router's reports kept lay on M2 to M4 around the
+scan-enable pins of chain 18 at about (139.5, 243 to 253) um, and
+``drt::check_drc`` over each box grown by 5 um found none. Sign-off's
+routing check runs the router's checker afresh over the whole final
+database, which judges them: it passed (below).
+
+Names that the SPEF did not match
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth round named its buffers after the ports: 22 buffers such as
+``tx_data0[11]_forward_014152`` and their 22 input nets. OpenROAD's SPEF
+wrote those names in a form that OpenSTA did not match to the netlist
+(``STA-1650``, ``STA-1648``), so that the first sign-off run of the top on
+this build failed its parasitics check at every corner (0 of 3 items), and
+the project's clock report of the top alone failed its own parasitics item
+(44 drivers partly annotated); the flat reports, which read the Verilog
+netlists in OpenSTA, annotated every net. That run was stopped. The final
+stage now writes such names with underscores for the brackets (76d36f1);
+on this build it renamed those 44 names and no other, and the partition's
+final stage wrote the same bytes as before. The cause stays in the ECO's
+naming (``repair_forwarded`` in ``flow/lib/eco.tcl``), to be changed with
+its next rebuild.
+
+Top timing on the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final report (``build/flow/pcs_tgc/6_timing.rpt``, each mode
+and corner in a session of its own, read_spef per corner):
+
+========= ========== ========= =========
+Mode      Corner     Setup ps  Hold ps
+========= ========== ========= =========
+func      SS         +11.4     +32.3
+func      TT         +81.9     +19.3
+func      FF         +92.2     +5.6
+loopback  SS, TT, FF as func   as func
+shift     SS         +858.7    +13.2
+shift     TT         +893.0    +6.7
+shift     FF         +910.2    +5.2
+========= ========== ========= =========
+
+Own scripts on the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-own`` on this build after 76d36f1 (``build/own7.log``):
+
+- ``make report-cells``: the top's hold buffers 7.96% of its cell area
+  (7,721 BUFx2, 562.9 of 7,068.5 um2; limit 8%), SLVT 4.6% of cells, the
+  strip 60.1% of its rows; the partition 6.57%, 6.1% and 60.4%.
+- ``make report-clocks``: each level alone passes in func and loopback
+  (the top's core_clk insertion 584.8 ps, its bank pins at 495.2 to
+  536.0 ps, the partitions' core_clk pins at 354.2 to 358.4 ps and tx_clk
+  pins at 341.2 to 355.5 ps). Flat at SS, func passes every item:
+  core_clk insertion 589.8 ps (limit 595), tx_clk 596.7 ps, rx_clk
+  319.3 ps (limit 350), core_clk skew 64.0 ps, tx_clk skew 46.8 ps,
+  core_clk with tx_clk 70.9 ps. Loopback fails one item: core_clk with
+  tx_clk 109.3 ps (limit 100), from
+  ``u_port0.u_deskew.g_header[0].u_header.header_ok[64]`` at 525.8 ps to
+  ``u_lane5/scan_chain1_lockup1`` at 635.1 ps; the tx_clk skew inside each
+  partition is 67.6 to 68.9 ps (limit 80).
+- ``make report-flat``, flat across the hierarchy, one session a mode and
+  corner:
+
+  ========= ================== ======================================================
+  Mode      Setup SS/TT/FF ps  Hold SS/TT/FF ps
+  ========= ================== ======================================================
+  func      +3.4/+90.7/+99.7   +21.5/+13.9/+5.6
+  loopback  +0.6/+90.7/+99.7   +21.5/+13.9/-1.8 (``u_lane0/snap_data[30]`` into
+                               ``cfg_rdata[30]``, TNS -13.6 ps)
+  shift     +858.7/+893.0/     -42.4/-45.6/-47.9 (``inject_done`` into its
+            +910.2             synchronizer, the FIFO's entries into ``rxq_payload``;
+                               TNS -35,153 ps at FF)
+  ========= ================== ======================================================
+
+- ``make report-latency``: 5 core cycles on both ports (limit 16), equal
+  on each port's 20 lanes, from the bench's workload run, which passed.
+- ``make scan-shift-final``: the partition's 2 chains and the top's 20
+  chains (41,621 scan flops) flush on the final databases.
+- ``make four-state-final``: the synthesized and final netlists of both
+  levels pass, with the tx_clk divider starting at 0 and at 1.
+- ``make handoff`` and ``make handoff-trial``: 22 files with their
+  checksums in ``build/handoff/manifest.tsv``; the trial links the top
+  from the hand-off set alone and reads every mode's SDC and SPEF at SS,
+  TT and FF with no Verilog, SPEF or SDC warning (30 warnings while
+  reading the kit's Liberty). Its slacks are those of the flow's report
+  within 1.5 ps (func setup +10.0 ps at SS; hold +5.6 ps at FF in func
+  and loopback, +4.2 ps at FF in shift).
+
+Against the build of 8e98e7b, the partition's crossing margin and the
+top's new tree closed flat hold in func (from -4.9, -15.7 and -21.5 ps)
+and took the loopback window from 126.8 to 109.3 ps and flat shift hold
+from -115.9 to -42.4 ps at SS; the top's hold buffers rose from 7.92% to
+7.96%.
+
+Top sign-off on the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pcs_tgc.toml -j 12 --record`` on the final
+database of 76d36f1, with the partition's passing run of this build (same
+GDS and RTL), in 1,881 s:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  power        12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1692 s
+           note: the deck ran on 144 of the die's 720 windows; --seed draws others
+   PASS  clocks       27 of 27 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6877.8 power_mw=148.06 setup_slack_ns=0.01144 hold_slack_ns=0.00523
+   SIGNOFF PASS pcs_tgc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its routing check, which runs the router's checker afresh over the whole
+final database, found no violation, so the router's reports of the ECO
+rounds held none that the database has. The figures written to
+``runs/signoff.csv`` (committed with this record) replace those of
+8e98e7b: cell area 6,877.8 um2 (6,867.7), power 148.06 mW (147.7), setup
++11.4 ps (+13.4), hold +5.2 ps (+6.2). IR drop: 0.489% (VDD) and 0.463%
+(VSS) of 0.7 V at TT, fed as ideal sources over the top's 40 supply pin shapes
+of each rail on M7.
+
+Then ``signoff run signoff/pcs_tgc.toml -j 12 --release`` on the same
+build, in 1,542 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1416 s
+   PASS  mutants      2 of 2 items passed, 1533 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pcs_tgc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run with the release bars was repeated in the clone
+(``signoff run signoff/pcs_lane.toml -j 3 --release``, checkout at
+75adc55, whose partition inputs are those of this build): SIGNOFF PASS,
+28 checks passed, lock passed and record 18 of 18. With it, both
+levels pass sign-off with the release bars on one build. The release is
+not signed off against the project's own flat checks, whose three misses
+stay open below.
+
 Open after this attempt
 -----------------------
 
-- The top's route stage of 19791f8 ran on this build (with the
-  partition's route stamp taken over, since its route left no violation
-  and the changed procedures run only on violations): the router's first
-  pass and its reroute each ended with the same short at y = 132.800 um,
-  which check_drc did not find in the stored database, and the stage
-  passed with no violation and no unrouted net in 3,898 s. Its ECO stage
-  was running when this record was written; the ECO, the top's sign-off
-  with the release bars, the own scripts and the hand-off are not in this
-  record. A release run must start again from an empty build at one
-  commit.
-- ``make signoff``'s own checks now read this build's final databases and
-  netlists (scan flush of both levels, four-state of the final netlists)
-  and run the bench's workload for the transmit latency (f9614fd); before,
-  they read the placed partition and the synthesized netlists by default.
-- Flat hold in shift, the loopback window and flat hold in func and
-  loopback: measured last on the build of 8e98e7b; the partition's
-  crossing margin and the lockup latch's delay cells of this build are
-  judged only once the top is routed.
+- The loopback window of core_clk and tx_clk registers across the
+  hierarchy: 109.3 ps (limit 100). Attempts: the tree step's leaf delay
+  passes (sixth and seventh passes), the lockup latches' delay cells and
+  the trunks in columns apart (ninth pass, this build).
+- Flat hold in loopback at FF: -1.8 ps on ``u_lane0/snap_data[30]`` into
+  ``cfg_rdata[30]`` (TNS -13.6 ps), a tx_clk to core_clk path in loopback.
+- Flat hold in shift: -42.4, -45.6 and -47.9 ps at SS, TT and FF, after
+  the three attempts above.
+- The ECO names its forwarded-output buffers after their bus ports; the
+  final stage writes those names without brackets (76d36f1), and the
+  ECO's own naming changes with its next rebuild.
+- The top's ECO route left violations in the router's reports twice
+  (10 and 26, around chain 18's scan-enable pins) that the stored
+  database does not hold; sign-off's routing check confirms it, but the
+  router's pin access failure there (DRT-1231) recurs in every round.
+- A second release clone started at 75adc55 and pulled to c959ce6 stood
+  at its top ECO when this record was written; it is not part of this
+  record.
