@@ -39,7 +39,7 @@ commit is the one that lands this record; its flow is that of 76d36f1.
 - The project's own scripts on the same databases: hold buffers, SLVT,
   utilization, latency, insertion in func, the scan flush of both levels,
   four-state and the hand-off set with its trial pass. Three items fail
-  and stay open in `signoff/pending`, each after three attempts: the
+  and stay open in `signoff/pending`, with the attempts on each recorded: the
   window of core_clk and tx_clk registers across the hierarchy in
   loopback (109.3 ps, limit 100), flat hold in loopback at FF (-1.8 ps,
   one partition's `snap_data` into `cfg_rdata`), and flat hold in shift
