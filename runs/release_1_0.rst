@@ -418,3 +418,16 @@ Open after this attempt
 - A second release clone started at 75adc55 and pulled to c959ce6 stood
   at its top ECO when this record was written; it is not part of this
   record.
+
+README against this run
+-----------------------
+
+Each row of the README's table was set from this run's outputs and read
+back against them: the partition's rows from its run with the release
+bars and ``build/flow/pcs_lane/6_timing.rpt``, the top's timing rows from
+``build/flow/pcs_tgc/6_timing.rpt`` and its two sign-off runs
+(``report.json``: setup +11.44 ps, hold +5.23 ps, 148.06 mW, IR drop
+0.489%), and the own scripts' rows from ``build/report/*.log`` of
+``make signoff-own`` after 76d36f1. The rows that named the builds of
+ec1f6ca and 8e98e7b were replaced; the cell-area table under the RTL
+freeze now gives this build's sign-off areas (3,364.1 and 6,877.8 um2).
