@@ -93,7 +93,11 @@ proc repair_forwarded { margin } {
       set input [lindex [lmap iterm [$inst getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}] 0]
       set upstream [$input getNet]
       set location [lmap dbu [$inst getLocation] {expr { double($dbu) / [$block getDbUnitsPerMicron] }}]
-      set name [get_full_name $port]_forward_$added
+      # A bus index inside a name (tx_data0[11]_forward_0) is written
+      # with underscores: OpenROAD's SPEF named such nets in a form that
+      # OpenSTA did not match, and the top's sign-off failed its
+      # parasitics check on 44 of them at c959ce6
+      set name [string map {[ _ ] _} [get_full_name $port]]_forward_$added
       puts [format "forwarded output %s: %s inserted ahead of %s at %.1f ps" [get_full_name $port] \
         $::eco_forwarded_buffer [$inst getName] [get_property $port slack_min]]
       # A net kept from repair is opened for the insertion; the new buffers
@@ -256,6 +260,11 @@ proc footprint { inst } {
 # paths between them, both ways). It serves where the design's clocks reach
 # it over trees that the level above builds apart. A mode without both
 # clocks leaves the pair out, and says so.
+# A mode may have its own list (eco_hold_uncertainty_MODE), which then
+# replaces the design's one in that mode's rounds.
+if { [info exists eco_hold_uncertainty_$mode] } {
+  set eco_hold_uncertainty [set eco_hold_uncertainty_$mode]
+}
 if { [info exists eco_hold_uncertainty] } {
   foreach { first second uncertainty } $eco_hold_uncertainty {
     if { [llength [get_clocks -quiet $first]] == 0 || [llength [get_clocks -quiet $second]] == 0 } {

@@ -30,6 +30,9 @@ foreach inst $kept {
 # check failed on those 44 nets at every corner. Their brackets become
 # underscores. Only an index followed by an underscore counts: bus bits
 # end on theirs, registers put a $ after it and generate blocks a dot.
+# The ECO's forwarded-output repair names its buffers without brackets
+# since the release build; this step stays for any other repair that names
+# a cell after a bus bit, and reports how many it renamed.
 proc inner_index { name } {
   regexp {\]_} $name
 }

@@ -22,3 +22,9 @@ set eco_constraints_first 1
 # repair of those crossings counts that 45 ps on top of the clocks' own 10 ps
 # of hold uncertainty. Setup and sign-off keep the constraints' figures.
 set eco_hold_uncertainty {core_clk tx_clk 55}
+# In loopback the flat timing of the release build read 7 ps less on these
+# crossings than in func: hold at FF -1.8 ps on u_lane0/snap_data[30] into
+# u_lane0/cfg_rdata[30] (tx_clk to core_clk), against +5.6 ps for the worst
+# func path, with the same 55 ps in the partition's rounds
+# (runs/release_1_0.rst). The loopback rounds count 65 ps.
+set eco_hold_uncertainty_loopback {core_clk tx_clk 65}
