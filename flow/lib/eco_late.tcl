@@ -72,10 +72,13 @@ proc far_load_repeaters { target master } {
     incr number
   }
   puts "repeaters: $number"
+}
 
-  # A driver whose own output is over the target (an INVx1 at 338.8 ps on
-  # a partition pin's net) takes the next size up of its kind that exists,
-  # at least three times its drive
+# A driver whose own output is over the target (an INVx1 at 338.8 ps on
+# a partition pin's net) takes the next size up of its kind that exists,
+# at least three times its drive
+proc larger_drivers { target } {
+  set block [ord::get_db_block]
   set resized 0
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set slew [get_property $pin slew_max]
@@ -112,12 +115,17 @@ proc far_load_repeaters { target master } {
 
 # flow/lib/eco.tcl calls repair_design for its design repair (through
 # repair_design_released in common.tcl); here that call places the
-# repeaters first, and the tool's repair then takes what they leave, such
-# as a driver's own output over the limit, which it resizes
+# repeaters first, then runs the tool's repair, and last resizes a driver
+# whose own output is still over the target. The tool's repair does not
+# resize such a driver (on the top of 8fc435b it counted _34779_, an INVx1
+# at 353.1 ps, as repaired and left it), and with the driver resized ahead
+# of it, with no repeater between, it stopped on EST-0104 (inconsistent
+# parasitics state).
 rename repair_design eco_kit_repair_design
 proc repair_design { args } {
   far_load_repeaters $::eco_late_slew_target $::eco_late_repeater
   eco_kit_repair_design {*}$args
+  larger_drivers $::eco_late_slew_target
 }
 
 source flow/lib/reroute.tcl
