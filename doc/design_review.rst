@@ -107,7 +107,11 @@ Findings
        partition 67.6 to 68.9 ps (met), core_clk with tx_clk 109.3 ps
        (open), from a deskew header register at 525.8 ps to a
        partition's receive lockup latch at 635.1 ps
-       (``runs/release_1_0.rst``)
+       (``runs/release_1_0.rst``). Release 1.1 (one build, 7450ea6):
+       tx_clk insertion in loopback 639.1 ps, tx_clk skew 90.5 ps
+       (met), skew inside each partition 68.7 to 69.2 ps (met), core_clk
+       with tx_clk 115.4 ps (open), from 523.7 to 639.1 ps
+       (``runs/release_1_1.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -153,7 +157,11 @@ Findings
        loopback -1.8 ps at FF on one partition's ``snap_data`` into
        ``cfg_rdata`` (open); the top's whole sign-off run of that build
        (76d36f1) meets hold in every mode at SS, TT and FF (+5.2 ps,
-       shift at FF) (``runs/release_1_0.rst``)
+       shift at FF) (``runs/release_1_0.rst``). Release 1.1, with a
+       65 ps crossing margin in the partition's loopback rounds: flat hold
+       met in func and loopback at SS, TT and FF (+21.7, +14.1 and
+       +6.8 ps); the top's sign-off meets hold in every mode (+6.8 ps at
+       FF) (``runs/release_1_1.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -194,7 +202,9 @@ Findings
        divider's 140 ps. Release build: the 20 chains of the top and the
        partition's two flush on the final databases; flat shift hold
        -42.4, -45.6 and -47.9 ps at SS, TT and FF on the same class of
-       paths, after three attempts (open, ``runs/release_1_0.rst``)
+       paths, after three attempts (open, ``runs/release_1_0.rst``).
+       Release 1.1: the chains flush; flat shift hold -4.5, -8.3 and
+       -17.4 ps at SS, TT and FF (open, ``runs/release_1_1.rst``)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -218,7 +228,9 @@ Findings
        pins at 495.2 to 536.0 ps at SS against registers from 525.8 ps,
        and flat hold on the bank inputs met at FF (+5.6 ps, the worst
        func path, a bank write-data input); no hold miss in the top's
-       sign-off run of that build
+       sign-off run of that build. Release 1.1: 7.91% (7,664 buffers,
+       88 at bank inputs), bank pins at 493.3 to 539.3 ps, and no hold
+       miss in the top's sign-off run (``runs/release_1_1.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -11,36 +11,26 @@ The partition's abstract is handed over as well, because the top's timing
 and layout views are built on it.
 
 Figures taken from the specification (``doc/spec.rst``) and the
-constraints are design values. Measured figures come from the release
-build (partition of a5e6fc5, top finished at 76d36f1), which
-``runs/release_1_0.rst`` records, unless they name another build.
-``make signoff`` built both levels from an empty ``build/`` at a5e6fc5.
-The partition's stages are from that command, and its sign-off run with
-the release bars (``signoff run --release``) read the same build. The
-top's stages up to global routing are from the same command. Its detailed
-route ran at 19791f8, whose only change to the flow's inputs is the route
-stage's handling of the violations that the router leaves (a reroute with
-the nets near each one, then a check of the stored database). Its ECO
-stage and last ECO round ran at c959ce6, whose ECO moves a register with a
-clock pin slew over the limit to the clock net of the nearest register on
-its own tree, and whose ECO route takes the same reroute and database
-check. The final stage, GDS and timing ran at 76d36f1, which writes the
-names of 22 ECO buffers and of their 22 input nets with underscores for
-the brackets (see What is open); the final timing reads the same as on
-the database before that change in every mode and corner. The project's
-own reports and the hand-off set were run again on the final database of
-76d36f1. Where a figure could not be read from the release build, the text
-says so, and an older figure is given only under the name of its own
-build.
+constraints are design values. Measured figures come from release 1.1,
+which ``runs/release_1_1.rst`` records, unless they name another build.
+A fresh clone of 8fc435b built both levels from an empty ``build/`` with
+``make``. The partition's stages are from that build, and its sign-off
+run with the release bars (``signoff run --release``) read the same
+build. The top's stages up to its ECO stage are from the same build. Its
+last ECO round (``6_eco_late``) and the final stage, GDS and timing after
+it ran again at 7450ea6, whose only change to the flow's inputs is in
+``flow/lib/eco_late.tcl``. The other stages stayed up to date by the hash
+of their inputs. The project's own reports and the hand-off set were run
+on the final databases of 7450ea6. Where a figure could not be read from
+release 1.1, the text says so, and an older figure is given only under
+the name of its own build.
 
-The sign-off state of both levels is given in ``runs/release_1_0.rst`` and
+The sign-off state of both levels is given in ``runs/release_1_1.rst`` and
 the README. The partition gave SIGNOFF PASS with the release bars, 28
-checks passed. The top's first sign-off run on the release build, on the
-final database before 76d36f1, failed its parasitics check on the 44 nets
-at those buffers and was stopped. Its run on the final database of
-76d36f1 (``signoff run signoff/pcs_tgc.toml --record``) gave SIGNOFF PASS,
-29 checks passed. With the release bars (``signoff run --release``) it gave SIGNOFF PASS,
-30 checks passed, lock and record included. What is open is listed at the end.
+checks passed. The top's run on the final database of 7450ea6
+(``signoff run signoff/pcs_tgc.toml --record``) gave SIGNOFF PASS, 29
+checks passed. Its run with the release bars is recorded in
+``runs/release_1_1.rst``. What is open is listed at the end.
 
 Hand-off set
 ------------
@@ -124,23 +114,23 @@ Banks                        8.36 x 33.6 um, R0, flush with the core's east
 Measured outline:
 
 ==================================== ======================================
-Release build                        Value
+Release 1.1                          Value
 ==================================== ======================================
-``pcs_tgc`` die                      172.692 x 394.47 um (68,121 um2),
+``pcs_tgc`` die                      172.692 x 394.47 um (68,122 um2),
                                      core 171.396 x 392.31 um, strip
                                      35.98 um
-Top strip utilization after routing  60.1% of the rows, 7,068.5 um2 of
+Top strip utilization after routing  60.1% of the rows, 7,063.0 um2 of
                                      cells in 11,760.1 um2
-``pcs_lane`` cells                   3,364.1 um2 in 21,725 placed cells,
-                                     60.4% of the core
+``pcs_lane`` cells                   3,380.5 um2 in 21,949 placed cells,
+                                     60.7% of the core
 ==================================== ======================================
 
 The strip is sized from the cells that it held after routing in the
 second full pass (6,709 um2 with the tree, scan and hold buffers), at 60%.
-The die and strip figures are those that the floorplan stage of the
-release build reports (``2_floorplan.log``), where the outline is set.
+The die and strip figures are those that the floorplan stage of
+release 1.1 reports (``2_floorplan.log``), where the outline is set.
 The strip's utilization after routing comes from ``make report-cells``
-on the top's final database of the release build (limits 58 to 66%), and
+on the top's final database of release 1.1 (limits 58 to 66%), and
 counts the tree, scan and hold buffers. The partition's figures are from
 its sign-off run with the release bars.
 
@@ -152,10 +142,10 @@ from the port tables of ``doc/interface.rst`` (``flow/pins/*.csv``), and
 ``NAME_pins.csv`` in the hand-off set gives each pin's edge, order, layer,
 centre and size as placed in the final database. The order runs south to
 north, so on the west edge it is the PHY's bit order. The counts below are
-those of the release build: the partition's from its final database
+those of release 1.1: the partition's from its final database
 (``6_final.def``), the top's from its floorplan database
 (``2_floorplan.odb``, 957 signal pins), where the pins are placed. The
-hand-off pin maps of the release build give the same counts.
+hand-off pin maps of release 1.1 give the same counts.
 
 ================ ====== ============ =========================================
 Level, edge      Pins   Layers       Order, south to north
@@ -217,8 +207,8 @@ Power
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical. Its supply
 pins are the top's M7 straps, which run the full height of the core. The
-strap positions below are read from the release build's floorplan
-database (``2_floorplan.odb``), where the grid is built.
+strap positions below are read from the floorplan database of
+release 1.1 (``2_floorplan.odb``), where the grid is built.
 
 ================ ============================================================
 Level            Supply pins and grid
@@ -235,7 +225,7 @@ Level            Supply pins and grid
 
 Each partition's M6 straps meet every M7 strap of the top that crosses it,
 with a via array at each crossing. The chip must feed the top's M7 straps from
-its M8 grid. Sign-off's IR check of the release build feeds the top as
+its M8 grid. Sign-off's IR check of release 1.1 feeds the top as
 ideal sources over its 40 M7 supply pin shapes per net, so the chip grid
 must reach each of those pins; a sparser feed adds its own drop, which
 that check does not show.
@@ -246,17 +236,17 @@ partition (5.6 mV), from its M6 pins to its cells, and 1.2% at the top
 analysis) and the partitions' M6 pins. The drops add, so the chip's own
 drop to the M8 feed points comes on top of the block's 2%.
 
-Static IR drop and power from the sign-off runs of the release build:
+Static IR drop and power from the sign-off runs of release 1.1:
 
 ==================================== ====================== ====== =========
-Release build                        Figure                 Limit  Corner
+Release 1.1                          Figure                 Limit  Corner
 ==================================== ====================== ====== =========
-``pcs_lane`` worst drop, VDD         0.114% (0.795 mV)      0.8%
-``pcs_lane`` worst drop, VSS         0.106% (0.740 mV)      0.8%
-``pcs_lane`` power at the workload   6.07 mW                none   TT
+``pcs_lane`` worst drop, VDD         0.115% (0.807 mV)      0.8%
+``pcs_lane`` worst drop, VSS         0.105% (0.733 mV)      0.8%
+``pcs_lane`` power at the workload   6.08 mW                none   TT
 ``pcs_tgc`` worst drop, VDD          0.49% (3.43 mV)        1.2%
 ``pcs_tgc`` worst drop, VSS          0.46% (3.24 mV)        1.2%
-``pcs_tgc`` power at the workload    148.06 mW              none   TT
+``pcs_tgc`` power at the workload    148.14 mW              none   TT
 ==================================== ====================== ====== =========
 
 The partition's figures are from its sign-off run with the release bars
@@ -265,19 +255,14 @@ shapes per net. Its worst drops are at ``core_clk_delay02782`` (VDD) and
 ``clkbuf_1_0__f_core_clk_regs`` (VSS), and its power is that of the
 bench's workload in func, of which 2.16 mW is in the clock tree.
 The top's figures come from its sign-off run (``signoff run
-signoff/pcs_tgc.toml --record``) on the final database of 76d36f1, which
-differs from the one before it only in the names of 22 ECO buffers and
-their input nets. Its ``ir`` check passed with ideal supplies on the 40
-M7 pin shapes of each net. Each partition counts with the 6.07 mW of its
-own run, and a bank's power is only what its typical Liberty view and the
-3 mW of the limits state, so the top's figures are estimates. With the
-partition's drop added, the block's worst drop on VDD is at most 0.61%
-of the 2%. Of the 148.06 mW at the workload, 118.27 mW is in the
-partitions and banks, which the run counts as macros, and 12.34 mW in the
-top's clock tree. The first run, on the database before the renaming, was
-stopped after its parasitics check failed on those names
-(``tx_data2[11]_forward_014164``), before its ``ir`` and ``power`` checks
-ended.
+signoff/pcs_tgc.toml --record``) on the final database of 7450ea6. Its
+``ir`` check passed with ideal supplies on the 40 M7 pin shapes of each
+net. Each partition counts with the 6.08 mW of its own run, and a bank's
+power is only what its typical Liberty view and the 3 mW of the limits
+state, so the top's figures are estimates. With the partition's drop
+added, the block's worst drop on VDD is at most 0.61% of the 2%. Of the
+148.14 mW at the workload, 118.35 mW is in the partitions and banks,
+which the run counts as macros, and 12.35 mW in the top's clock tree.
 
 Clocks
 ------
@@ -316,10 +301,10 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 30 ps setup uncertainty. The source's jitter and the chip tree's skew must
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
-100 ps at SS, with core_clk's insertion within 595 ps. On the release
-build, flat at SS, core_clk's insertion is 589.8 ps and the window is
-70.9 ps in func and 109.3 ps in loopback, which is open (What is open, at
-the end). In func the scan ports are timed on core_clk with 242 ps
+100 ps at SS, with core_clk's insertion within 595 ps. On release 1.1,
+flat at SS, core_clk's insertion is 583.7 ps and the window is 76.1 ps in
+func and 115.4 ps in loopback, which is open (What is open, at the
+end). In func the scan ports are timed on core_clk with 242 ps
 of the core period outside, counted from the registers' mean arrival,
 though they carry data only in shift.
 
@@ -335,11 +320,10 @@ the chip adds between them comes out of the setup margin below. At the
 top, the ECO puts up to four regular-Vt buffers ahead of each
 ``tx_clk_out{k}`` port buffer, so that the port follows the scan_clk
 registers in shift (``flow/pcs_tgc/eco.tcl``). In func that delays the
-forwarded clock against its data. On the release build the ECO put three
-buffers on lanes 0 to 3 and two on lanes 4 to 7, and one buffer ahead of
-the port buffers of 22 ``tx_data`` bits of lanes 0 to 3 for hold in shift
-(``6_eco_4.log``). The worst ``tx_data`` setup margin is then +59.1 ps at
-SS, on ``tx_data6[33]`` (table below).
+forwarded clock against its data. On release 1.1 the ECO put two buffers
+on each of the eight lanes and none ahead of the ``tx_data`` port buffers
+(``6_eco_4.log``). The worst ``tx_data`` setup margin is then +59.0 ps at
+SS, on ``tx_data3[33]`` (table below).
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -367,61 +351,67 @@ core_clk, hclk and every rx_clk must be held low while the chains shift.
 
 Measured insertion of the partition alone, from its clock pins to its
 registers, as the mean and the range of the late arrivals at SS
-(``insertion.tcl`` and ``insertion_loopback.tcl`` of the release build,
-which the top's tree is built to):
+(``insertion.tcl`` and ``insertion_loopback.tcl`` of release 1.1, which
+the top's tree is built to):
 
 ============================ ================== ================== =========
-Release build, ``pcs_lane``  core_clk           tx_clk             Registers
+Release 1.1, ``pcs_lane``    core_clk           tx_clk             Registers
 ============================ ================== ================== =========
-func                         221.8 ps (218.0 to 211.8 ps (202.6 to 293, 609
-                             225.7)             227.4)
-loopback                     221.8 ps (218.0 to 236.6 ps (200.9 to 293, 3,924
-                             225.7)             266.2)
+func                         222.7 ps (219.1 to 211.8 ps (202.6 to 293, 609
+                             226.1)             227.4)
+loopback                     222.7 ps (219.1 to 237.1 ps (201.4 to 293, 3,924
+                             226.1)             266.7)
 ============================ ================== ================== =========
 
 In loopback the receive registers join tx_clk through the glitch-free mux,
-which moves the latest tx_clk register to 266.2 ps. The partition's
-sign-off run of the release build gives the mean clock arrival at its port
-registers in func as 212.8, 156.9 and 124.5 ps for core_clk, 224.5, 164.1
-and 131.2 ps for tx_clk and 265.9, 194.1 and 154.5 ps for rx_clk, at SS,
+which moves the latest tx_clk register to 266.7 ps. The partition's
+sign-off run of release 1.1 gives the mean clock arrival at its port
+registers in func as 213.7, 157.5 and 125.0 ps for core_clk, 225.4, 164.6
+and 131.5 ps for tx_clk and 266.0, 194.2 and 154.5 ps for rx_clk, at SS,
 TT and FF.
 
 The flat insertion, from the block's pins to the latest register, is
-given at SS by ``make report-clocks`` on the release build
-(``clocks_flat_func.log``). The same script (``flow/report/clock_tree.tcl``)
-was run at TT and FF on the release build's hand-off netlists and SPEF
-as written before 76d36f1 (the top's final database before the renaming,
-whose timing is the same) and the partition's. Run at SS on the same files, it gives the same figures as
-``make report-clocks``.
+given at SS by ``make report-clocks`` on release 1.1
+(``clocks_flat_func.log``). TT and FF were not run on release 1.1, and
+those columns are from release 1.0 (``runs/release_1_0.rst``). There the
+same script
+(``flow/report/clock_tree.tcl``) was run at TT and FF on that build's
+hand-off netlists and SPEF, and at SS on the same files it gave the same
+figures as that build's ``make report-clocks``.
 
 =================================== ========= ========= ========= ==========
-Release build, flat, func           SS        TT        FF        Limit (SS)
+Flat, func                          SS        TT        FF        Limit (SS)
+Release                             1.1       1.0       1.0
 =================================== ========= ========= ========= ==========
-core_clk                            589.8 ps  448.4 ps  366.4 ps  595 ps
-tx_clk (from the core_clk pin)      596.7 ps  447.7 ps  365.6 ps  715 ps
-rx_clk{k}                           319.3 ps  236.6 ps  191.1 ps  350 ps
-hclk                                624.1 ps  429.5 ps  326.0 ps  none
+core_clk                            583.7 ps  448.4 ps  366.4 ps  595 ps
+tx_clk (from the core_clk pin)      599.8 ps  447.7 ps  365.6 ps  715 ps
+rx_clk{k}                           319.5 ps  236.6 ps  191.1 ps  350 ps
+hclk                                624.0 ps  429.5 ps  326.0 ps  none
 =================================== ========= ========= ========= ==========
 
-In loopback at SS, tx_clk reaches 635.1 ps at the receive lockup latch of
-``u_lane5`` (``clocks_flat_loopback.log``). The latest hclk sink is the
-chain 19 lockup latch, and the latest hclk flop is at 553.9 ps at SS. TT
-and FF ran with the SDC's derates at every corner. Loopback was not run at
-TT and FF.
+In loopback at SS, tx_clk reaches 639.1 ps at the receive lockup latch of
+``u_lane1`` (``clocks_flat_loopback.log``). The latest hclk sink is the
+chain 19 lockup latch, and the latest hclk flop is at 553.0 ps at SS. The
+TT and FF runs of release 1.0 used the SDC's derates at every corner, and
+loopback was not run at TT and FF.
 
 The margins at the pins, worst over each group of pins, come from the
-hand-off trial's session (``flow/handoff/trial.tcl``) with the worst path
-to or from each group of ports added, ``pcs_tgc`` in func with the
-release build's hand-off views. ``rx_data`` paths end at the partition's
-pins, since the top times the partition by its view.
+hand-off trial's sessions (``flow/handoff/trial.tcl``), ``pcs_tgc`` in
+func with the hand-off views. ``rx_data`` paths end at the partition's
+pins, since the top times the partition by its view. The trial of
+release 1.1 reports the worst path of each clock group, which gives the
+``tx_data`` and ``rx_data`` rows. The AHB rows are from release 1.0,
+whose trial session was run again with the worst path to or from each
+group of ports added. On release 1.1 the worst hclk setup path starts at
+``hresetn``, with +814.0, +929.2 and +992.5 ps at SS, TT and FF.
 
 ============================== ================ ================ ================
-Release build, setup / hold    SS               TT               FF
+Setup / hold                   SS               TT               FF
 ============================== ================ ================ ================
-``tx_data``                    +59.1 / +830.2   +81.9 / +846.6   +92.2 / +857.9
-``rx_data``                    +421.0 / +750.4  +369.4 / +827.3  +341.4 / +868.4
-AHB inputs                     +816.7 / +55.8   +931.5 / +32.1   +994.6 / +15.9
-AHB outputs                    +1000.4 / +94.5  +1056.2 / +64.1  +1087.9 / +45.7
+``tx_data``, release 1.1       +59.0 / +847.4   +81.8 / +857.2   +92.0 / +865.0
+``rx_data``, release 1.1       +421.0 / +750.5  +369.4 / +827.3  +341.4 / +868.4
+AHB inputs, release 1.0        +816.7 / +55.8   +931.5 / +32.1   +994.6 / +15.9
+AHB outputs, release 1.0       +1000.4 / +94.5  +1056.2 / +64.1  +1087.9 / +45.7
 ============================== ================ ================ ================
 
 Resets
@@ -536,7 +526,7 @@ the top's. ``NAME_scan.txt`` in the hand-off set lists each chain with its
 domains, lockup latches and the flops kept out.
 
 ========================== ====== ====== ================================= =======
-Release build              Chain  Flops  Domains in chain order (flops)    Lockups
+Release 1.1                Chain  Flops  Domains in chain order (flops)    Lockups
 ========================== ====== ====== ================================= =======
 ``pcs_lane``               0      2,104  tx_clk 305, rx_clk 1,654,         1
                                          core_clk 145
@@ -548,8 +538,8 @@ Release build              Chain  Flops  Domains in chain order (flops)    Locku
                                          tx_clk 1
 ========================== ====== ====== ================================= =======
 
-The table is read from ``scan_chains.rpt`` of each level in the release
-build, which the placement stage writes when it stitches the chains. The
+The table is read from ``scan_chains.rpt`` of each level in release 1.1,
+which the placement stage writes when it stitches the chains. The
 block holds 41,621 scan flops: 4,207 in each partition and 7,965 at the
 top.
 
@@ -581,32 +571,34 @@ Liberty (SEQ edited as above), the banks' view and
 mode's SDC and the SPEF. ``make handoff-trial`` does this in a plain
 ``sta`` session for every mode at SS, TT and FF from the hand-off folder
 alone, and fails on a link warning or an SDC object that matches nothing.
-The hand-off set of the release build was written from the final
-databases of 76d36f1 (``manifest.tsv``), and its trial passed in all nine
-sessions. Link, Verilog, SPEF and SDC read without a warning. Each session
-printed 30 warnings while reading the PDK's SIMPLE libraries (Warning 1212,
-timing group from output port), none from a hand-off file. The top's
-slack in the trial against the flow's final timing (``6_timing.rpt``):
+The hand-off set of release 1.1 was written from the final databases of
+7450ea6, and its trial passed in all nine sessions. ``manifest.tsv`` gives
+the commit as ``7450ea6-modified``. The clone's only local change is
+``runs/signoff.csv``, which the sign-off record rewrites. Link, Verilog,
+SPEF and SDC read without a warning. Each session printed 30 warnings
+while reading the PDK's SIMPLE libraries (Warning 1212, timing group from
+output port), none from a hand-off file. The top's slack in the trial
+against the flow's final timing (``6_timing.rpt``):
 
 ========== ====== ========================= =========================
 Mode       Corner Trial, setup / hold       Final timing, setup / hold
 ========== ====== ========================= =========================
-func       SS     +10.0 / +30.9 ps          +11.4 / +32.3 ps
-func       TT     +81.9 / +19.3 ps          +81.9 / +19.3 ps
-func       FF     +92.2 / +5.6 ps           +92.2 / +5.6 ps
-shift      SS     +858.7 / +14.6 ps         +858.7 / +13.2 ps
-shift      TT     +893.0 / +7.2 ps          +893.0 / +6.7 ps
-shift      FF     +910.2 / +4.2 ps          +910.2 / +5.2 ps
+func       SS     +10.9 / +31.1 ps          +11.1 / +31.1 ps
+func       TT     +81.8 / +21.1 ps          +81.8 / +21.1 ps
+func       FF     +92.0 / +6.8 ps           +92.0 / +6.8 ps
+shift      SS     +858.4 / +15.7 ps         +858.4 / +14.5 ps
+shift      TT     +892.9 / +10.1 ps         +892.9 / +10.8 ps
+shift      FF     +910.1 / +6.8 ps          +910.1 / +6.8 ps
 ========== ====== ========================= =========================
 
-Loopback reads as func in both. The differences are at most 1.4 ps. On
+Loopback reads as func in both. The differences are at most 1.2 ps. On
 the set of 8e98e7b, where they stayed within 0.5 ps of that build's
 sign-off, they came from the register that ``-reference_pin`` names,
 which the hand-off SDC chooses over all three corners. They were not
-traced on the release build. ``check_setup`` reported the following on
+traced on release 1.1. ``check_setup`` reported the following on
 the sets named:
 
-- 450 drivers without parasitics on the release build's set: the tree
+- 450 drivers without parasitics on the set of release 1.1: the tree
   builder's dummy loads (``clkload*``) and ``htrans[0]``, none of which
   drives a load.
 - ``rst_n``, ``rx_rst_n{k}``, ``scan_clk`` and ``tx_clk_out{k}`` without
@@ -614,7 +606,7 @@ the sets named:
   and bounded by ``set_max_delay``, scan_clk is a clock only in shift, and
   ``tx_clk_out{k}`` is a clock.
 - 16 unconstrained endpoints at the top in func and loopback on the
-  release build's set: the eight ``tx_clk_out{k}`` and the eight
+  set of release 1.1: the eight ``tx_clk_out{k}`` and the eight
   ``u_lane{k}/rx_rst_n`` pins, whose ``set_max_delay`` bound reaches the
   registers through the partition's view.
 - 409 unconstrained endpoints at the top in shift on the same set: the 400
@@ -637,54 +629,53 @@ What is open
 ------------
 
 ``signoff/pending`` is the full list. The project's own scripts ran on
-the release build (``make report-clocks``, ``make report-flat``, ``make
+release 1.1 (``make report-clocks``, ``make report-flat``, ``make
 report-cells`` and the latency check), and the items below are their
-misses, with the ECO buffer names that failed the top's first sign-off run. Flat setup is met in
-every mode at SS, TT and FF (worst +0.6 ps, loopback at SS), flat hold in
-func at SS, TT and FF (+21.5, +13.9 and +5.6 ps), and the top's hold
-buffers take 7.96% of its cell area (limit 8%).
+misses. Flat setup is met in every mode at SS, TT and FF (worst +11.0 ps,
+func and loopback at SS), flat hold in func and loopback at SS, TT and FF
+(+21.7, +14.1 and +6.8 ps), and the top's hold buffers take 7.91% of its
+cell area (limit 8%).
 
 ============================= ============================================= =================
-Item                          Figure, release build                         Effect on the chip
+Item                          Figure, release 1.1                           Effect on the chip
 ============================= ============================================= =================
-core_clk and tx_clk window    loopback 109.3 ps with tx_clk (limit 100),    none at the pins
+core_clk and tx_clk window    loopback 115.4 ps with tx_clk (limit 100),    none at the pins
                               flat at SS, from a deskew header register at
-                              525.8 ps to the receive lockup latch of
-                              ``u_lane5`` at 635.1 ps; func met (70.9 ps)
-Flat hold in loopback         -1.8 ps at FF (TNS -13.6 ps), from            none at the pins
-                              ``u_lane0/snap_data[30]`` on tx_clk to
-                              ``cfg_rdata[30]`` on core_clk; met at SS
-                              and TT
-Flat hold in shift            -42.4, -45.6 and -47.9 ps at SS, TT and FF,   none at the pins
-                              on the partitions' paths from tx_clk
-                              registers into core_clk registers
-                              (``inject_done`` into its synchronizer, the
-                              FIFO's entries into ``rxq_payload``)
-ECO buffer names              the ECO names 22 forwarded-output buffers     none: the final
-                              after their bus ports (such as                stage writes them
-                              ``tx_data0[11]_forward_014152``); before      without brackets
-                              76d36f1 the SPEF named them and their nets
-                              in a form that OpenSTA did not match (44
-                              nets partly annotated). The final stage of
-                              76d36f1 writes them with underscores, and
-                              sign-off's parasitics check and the top's
-                              own clock report pass; the ECO's naming
-                              changes with its next rebuild
+                              523.7 ps to the receive lockup latch of
+                              ``u_lane1`` at 639.1 ps; func met (76.1 ps)
+Flat hold in shift            -4.5, -8.3 and -17.4 ps at SS, TT and FF      at SS on
+                              (TNS -3,707.7 ps at FF). At SS the one miss   ``scan_in[19]``,
+                              is the top's path from ``scan_in[19]`` into   otherwise none at
+                              ``req_wdata[11]``. At TT and FF the worst     the pins
+                              are the partitions' paths from tx_clk
+                              registers into core_clk registers (the
+                              FIFO's entries into ``rxq_lane`` and
+                              ``rxq_payload``, ``inject_done`` and the
+                              FIFO's acknowledge into their synchronizers)
 ============================= ============================================= =================
 
-On the build of 8e98e7b the window was 126.8 ps in loopback, and flat
-hold was -4.9 ps at SS and -21.5 ps at FF in func and loopback and
--115.9 ps at SS in shift. The partition's ECO on the release build
-repairs hold between core_clk and tx_clk with 55 ps of hold uncertainty
-(``6_eco.log``), which covers the top's 5% derates on the two trees below
-their last common buffer. It does not reach shift, where both partition
-pins carry scan_clk. Loopback moves the latest flat tx_clk register from
-596.7 to 635.1 ps, about the step seen in the partition alone, whose
-latest tx_clk register moves from 227.4 to 266.2 ps when its receive
-registers join tx_clk (partition insertion table above). For flat hold in
-shift, a third attempt, an offset on the partition's tx_clk port in its
-ECO, cost 658 hold buffers a partition and left 53 route violations, and
-was not taken into the flow (``runs/release_1_0.rst``).
+On release 1.0 the loopback window was 109.3 ps, flat hold in loopback was
+-1.8 ps at FF, and flat hold in shift was -42.4 to -47.9 ps. On the build
+of 8e98e7b the window was 126.8 ps in loopback, and flat hold was -4.9 ps
+at SS and -21.5 ps at FF in func and loopback and -115.9 ps at SS in
+shift. The partition's ECO on release 1.1 repairs hold between core_clk
+and tx_clk with 65 ps of hold uncertainty in its loopback round and 55 ps
+in the others (``6_eco.log``). The 55 ps cover the top's 5% derates on the
+two trees below their last common buffer. The loopback round takes 65 ps
+because flat loopback hold at FF read -1.8 ps with 55 ps on release 1.0,
+and it added 329 cells. The margin does not reach shift, where both
+partition pins carry scan_clk. Loopback moves the latest flat tx_clk
+register from 599.8 to 639.1 ps, about the step seen in the partition
+alone, whose latest tx_clk register moves from 227.4 to 266.7 ps when its
+receive registers join tx_clk (partition insertion table above). For flat
+hold in shift, a third attempt, an offset on the partition's tx_clk port
+in its ECO, cost 658 hold buffers a partition and left 53 route
+violations, and was not taken into the flow (``runs/release_1_0.rst``).
+
+The ECO of 8fc435b names forwarded-output buffers with underscores for a
+bus index. The final stage of release 1.1 found no bracketed name to
+rewrite (``6_final.log``), and the parasitics check that failed the top's
+first sign-off run on release 1.0 passed.
 
 The hand-off set itself leaves open:
 

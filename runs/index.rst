@@ -79,6 +79,14 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-23 c959ce6  pcs_tgc     ECO       see run see run see run  --     0 (run)   --
 2026-12-23 76d36f1  pcs_tgc     final     +11.4   0       +5.2     --     --        7,068.5
 2026-12-23 76d36f1  pcs_tgc     sign-off  +11.4   0       +5.2     0      0         6,878 (release bars)
+2026-12-23 8fc435b  pcs_lane    final     +32.4   0       +3.0     0      0         --
+2026-12-23 8fc435b  pcs_lane    sign-off  +32.4   0       +3.0     0      0         3,380 (release bars)
+2026-12-23 8fc435b  pcs_tgc     global    see run see run +12.2    0      --        --
+2026-12-23 8fc435b  pcs_tgc     route     see run see run see run  --     0         --
+2026-12-23 8fc435b  pcs_tgc     ECO       see run see run see run  --     0         --
+2026-12-23 8fc435b  pcs_tgc     last ECO  stopped --      --       --     --        --
+2026-12-23 7450ea6  pcs_tgc     final     +11.1   0       +6.8     --     --        7,063.0
+2026-12-23 7450ea6  pcs_tgc     sign-off  +11.1   0       +6.8     0      0         6,872 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -131,3 +139,8 @@ Records
   second attempt finished the same build: the ECO's clock-slew repair by a
   move to a near leaf, names that the SPEF did not match, the top's
   sign-off runs, the own scripts and the hand-off.
+- ``release_1_1.rst``: release 1.1, one build from an empty ``build/``:
+  the partition's loopback crossing margin of 65 ps, the last ECO round's
+  EST-0104 stop and its fix, both levels at SIGNOFF PASS with the release
+  bars, flat hold met in func and loopback, and the loopback window and
+  flat shift hold still open.
