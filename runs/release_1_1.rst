@@ -312,6 +312,56 @@ routed, the earliest top register came 2 ps earlier and
 ``u_lane1``'s receive lockup latch 4 ps later than their counterparts
 there.
 
+Flat hold in shift: what a fourth attempt can take
+--------------------------------------------------
+
+Two readings on this build, after its sign-off, to choose the next
+attempt. Neither is in the flow.
+
+The partition-side offset of release 1.0 (``runs/trials/shift_offset.patch``)
+was tried again on this build's partition (``6_eco.odb``), with the same
+offsets, since the flat clock paths of this build give about the same
+lead of the tx_clk pin over the core_clk pin (at FF, 125.9 ps against
+216.9 ps at ``u_lane6``'s pins on the worst path):
+
+======== ===================== ============ ========= ============================
+Round    Worst hold with the   Endpoints    Buffers   Result
+         offset                repaired     added
+======== ===================== ============ ========= ============================
+SS       +4.04 ps              none         0         nothing to repair (release
+                                                      1.0: -16.66 ps, 152 buffers)
+FF       -25.19 ps             121          442       routed clean (release 1.0:
+                                                      -26.96 ps, 506 buffers, 53
+                                                      violations left)
+======== ===================== ============ ========= ============================
+
+The loopback margin has taken the SS round's misses, but FF still needs
+442 buffers a partition (3,536 at the top's eight copies), which would
+put the partition's hold buffers at about 7.9% of its area.
+
+The other side of the same trade is the top's tree. In shift the paths
+from the top's core_clk registers into the partitions' tx_clk registers
+(the ``txq_data`` hop) gain hold from the same lead. A flat run in shift
+through the partitions' pins (``sta`` with the project's flat loader, on
+this build's netlists and SPEF) gives:
+
+================ ====================== =======================
+Pins             Worst hold at FF       Worst hold at SS
+================ ====================== =======================
+``txq_*``        +54.1 ps               +163.1 ps
+``cfg_*``        +37.3 ps               +105.0 ps
+================ ====================== =======================
+
+Five buffers at the tx_clk mux's scan input (release 1.0's second
+attempt) took more than that from the ``txq_data`` hop, whose hold repair
+in shift would then have taken the top's hold buffers over 8%. We
+estimate that a delay of about 25 ps at FF (about 40 ps at SS, two BUFx4)
+would take the partitions' crossings in shift from -17.4 ps to positive
+and leave the ``txq_data`` hop about 29 ps at FF. That is the fourth
+attempt to build, in the top's tree step. It leaves the
+SS miss on ``scan_in[19]``, which lies on hclk's tree and counts its
+budget from a different reference in flat timing.
+
 Open after this run
 -------------------
 
@@ -326,3 +376,7 @@ Open after this run
   cell's nets cleared it, and sign-off's routing check passed.
 - The partition's sign-off runs read the checkout of 8fc435b. Its inputs
   are those of 7450ea6, whose only change is in the top's last ECO round.
+- The hand-off manifest names its checkout ``7450ea6-modified``. The only
+  change in the clone was ``runs/signoff.csv``, which the ``--record``
+  runs had written before the hand-off ran, and which is committed with
+  this record.
