@@ -160,6 +160,92 @@ foreach root {core_clk_root hclk_root tx_clk} {
   }
 }
 
+# TX_CLK MUX SCAN INPUT
+# In shift the tx_clk mux takes scan_clk from its port buffer, while the
+# core_clk tree also carries the core root delay below. Flat on the
+# release 1.1 build at FF, the partitions' tx_clk pins led their core_clk
+# pins (125.9 against 216.9 ps at u_lane6), and the partitions' paths from
+# tx_clk into core_clk registers missed shift hold by 17.4 ps; the top's
+# core_clk paths into the partitions' tx_clk registers kept 54.1 ps
+# (txq_*) and 37.3 ps (cfg_*). Delay cells ahead of the mux's scan_clk
+# input alone, about 30 ps at FF, put both sides inside that range. They
+# are counted at SS, this step's corner: on the placed top of 05dd756 a
+# BUFx4 there added 26.1 ps at SS and 15.2 ps at FF, so the target below
+# gives two of them, 52.2 ps at SS and 30.4 ps at FF. In func and loopback
+# scan_mode is 0 and the mux's scan input is off, so only shift and
+# capture see them. Five of them (release 1.0's second attempt) took more
+# than the txq_data hop's margin.
+set tx_scan_delay_target 45.0                ;# ps at SS
+proc scan_clk_nets { } {
+  # The scan_clk port's net and the nets behind its buffers
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  set found {}
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set tx_mux [net_driver [$block findNet tx_clk]]
+set scan_nets [scan_clk_nets]
+set tx_scan_pins {}
+foreach iterm [$tx_mux getITerms] {
+  if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  # The mux's scan branch is the gate in front of it that scan_clk enters
+  set gate [net_driver [$iterm getNet]]
+  foreach input [$gate getITerms] {
+    if { [$input isInputSignal] && [$input getNet] in $scan_nets } {
+      lappend tx_scan_pins "[$gate getName]/[[$input getMTerm] getName]"
+    }
+  }
+}
+if { [llength $tx_scan_pins] != 1 } {
+  error "tx_clk mux [$tx_mux getName]: expected one scan_clk input in front of it, found [llength $tx_scan_pins] ($tx_scan_pins)"
+}
+set tx_scan_pin [lindex $tx_scan_pins 0]
+# scan_clk is no clock in these constraints: a clock of its own on the port
+# gives the arrival at the pin while the cells go in, and leaves again
+create_clock -name scan_clk_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk_probe]
+proc scan_pin_arrival { pin } {
+  estimate_parasitics -placement
+  get_property [sta::find_pin $pin] arrival_max_rise
+}
+set tx_scan_start [scan_pin_arrival $tx_scan_pin]
+set tx_scan_added 0.0
+set tx_scan_step 22.0
+set index 0
+while { $tx_scan_added + $tx_scan_step / 2 < $tx_scan_delay_target && $index < 4 } {
+  lassign [split $tx_scan_pin /] gate_name pin_name
+  set gate [$block findInst $gate_name]
+  set net [[$gate findITerm $pin_name] getNet]
+  set box [$gate getBBox]
+  insert_buffer -buffer_cell $root_delay_master -net [$net getName] -load_pins [sta::find_pin $tx_scan_pin] \
+    -location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 + 1.0 + $index }]] \
+    -buffer_name tx_clk_scan_delay$index -net_name tx_clk_scan_delayed$index
+  incr index
+  set before $tx_scan_added
+  set tx_scan_added [expr { [scan_pin_arrival $tx_scan_pin] - $tx_scan_start }]
+  set tx_scan_step [expr { $tx_scan_added - $before }]
+}
+delete_clock [get_clocks scan_clk_probe]
+detailed_placement
+puts [format "tx_clk mux scan input %s: %d %s cells, %.1f ps at SS" $tx_scan_pin $index $root_delay_master $tx_scan_added]
+
 # CLOCK GATES BY LOCATION
 source flow/lib/clock_gates.tcl
 split_clock_gates 12 ICGx3_ASAP7_75t_L
