@@ -111,7 +111,11 @@ Findings
        tx_clk insertion in loopback 639.1 ps, tx_clk skew 90.5 ps
        (met), skew inside each partition 68.7 to 69.2 ps (met), core_clk
        with tx_clk 115.4 ps (open), from 523.7 to 639.1 ps
-       (``runs/release_1_1.rst``)
+       (``runs/release_1_1.rst``). Release 1.2 (one build, 6adea97):
+       tx_clk insertion in loopback 639.3 ps, tx_clk skew 91.2 ps
+       (met), skew inside each partition 68.9 to 69.4 ps (met), core_clk
+       with tx_clk 115.0 ps (open), from 524.3 to 639.3 ps
+       (``runs/release_1_2.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -161,7 +165,10 @@ Findings
        65 ps crossing margin in the partition's loopback rounds: flat hold
        met in func and loopback at SS, TT and FF (+21.7, +14.1 and
        +6.8 ps); the top's sign-off meets hold in every mode (+6.8 ps at
-       FF) (``runs/release_1_1.rst``)
+       FF) (``runs/release_1_1.rst``). Release 1.2: flat hold met in
+       func and loopback (+21.7, +14.1 and +7.5 ps) and in shift (+21.7,
+       +14.1 and +2.7 ps); the top's sign-off meets hold in every mode
+       (+7.5 ps at FF) (``runs/release_1_2.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -204,7 +211,12 @@ Findings
        -42.4, -45.6 and -47.9 ps at SS, TT and FF on the same class of
        paths, after three attempts (open, ``runs/release_1_0.rst``).
        Release 1.1: the chains flush; flat shift hold -4.5, -8.3 and
-       -17.4 ps at SS, TT and FF (open, ``runs/release_1_1.rst``)
+       -17.4 ps at SS, TT and FF (open, ``runs/release_1_1.rst``).
+       Release 1.2, with two delay cells ahead of the tx_clk mux's scan
+       input (30.4 ps at FF): the chains flush, and flat shift hold is
+       met at SS, TT and FF (+21.7, +14.1 and +2.7 ps; the worst a
+       partition's core_clk register into a receive synchronizer)
+       (``runs/release_1_2.rst``)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -230,7 +242,10 @@ Findings
        func path, a bank write-data input); no hold miss in the top's
        sign-off run of that build. Release 1.1: 7.91% (7,664 buffers,
        88 at bank inputs), bank pins at 493.3 to 539.3 ps, and no hold
-       miss in the top's sign-off run (``runs/release_1_1.rst``)
+       miss in the top's sign-off run (``runs/release_1_1.rst``).
+       Release 1.2: 7.91% (7,664 buffers, 88 at bank inputs), bank pins
+       at 494.4 to 540.6 ps, and no hold miss in the top's sign-off run
+       (``runs/release_1_2.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -25,8 +25,17 @@ on the final databases of 7450ea6. Where a figure could not be read from
 release 1.1, the text says so, and an older figure is given only under
 the name of its own build.
 
-The sign-off state of both levels is given in ``runs/release_1_1.rst`` and
-the README. The partition gave SIGNOFF PASS with the release bars, 28
+Release 1.2 (``runs/release_1_2.rst``, one build of 6adea97 from an
+empty ``build/``) changes only the top's tree step: two delay cells ahead
+of the tx_clk mux's scan_clk input, seen in shift and capture. Its
+partition is the same as release 1.1's, and its top figures differ from
+release 1.1's by under 1 ps in func, with one exception, the forwarded
+clock in func (tx_clk_out and tx_data, below), whose release 1.2 figures
+are given. Both levels of release 1.2 gave SIGNOFF PASS with the release
+bars (28 and 30 checks passed).
+
+The sign-off state of both levels of release 1.1 is given in
+``runs/release_1_1.rst`` and the README. The partition gave SIGNOFF PASS with the release bars, 28
 checks passed. The top's run on the final database of 7450ea6
 (``signoff run signoff/pcs_tgc.toml --record``) gave SIGNOFF PASS, 29
 checks passed. Its run with the release bars is recorded in
@@ -322,8 +331,14 @@ top, the ECO puts up to four regular-Vt buffers ahead of each
 registers in shift (``flow/pcs_tgc/eco.tcl``). In func that delays the
 forwarded clock against its data. On release 1.1 the ECO put two buffers
 on each of the eight lanes and none ahead of the ``tx_data`` port buffers
-(``6_eco_4.log``). The worst ``tx_data`` setup margin is then +59.0 ps at
-SS, on ``tx_data3[33]`` (table below).
+(``6_eco_4.log``), and the worst ``tx_data`` setup margin was +59.0 ps at
+SS, on ``tx_data3[33]``. On release 1.2 tx_clk reaches the partitions
+about 52 ps later in shift (two delay cells at the tx_clk mux's scan
+input), the ECO's shift round found nothing to repair, and no buffer
+stands ahead of the ``tx_clk_out`` port buffers. The worst ``tx_data``
+setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]`` (table
+below): any skew that the chip adds between a forwarded clock and its
+data must stay within it.
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -400,7 +415,8 @@ hand-off trial's sessions (``flow/handoff/trial.tcl``), ``pcs_tgc`` in
 func with the hand-off views. ``rx_data`` paths end at the partition's
 pins, since the top times the partition by its view. The trial of
 release 1.1 reports the worst path of each clock group, which gives the
-``tx_data`` and ``rx_data`` rows. The AHB rows are from release 1.0,
+``tx_data`` and ``rx_data`` rows; that of release 1.2 gives its
+``tx_data`` row, and the same ``rx_data`` figures. The AHB rows are from release 1.0,
 whose trial session was run again with the worst path to or from each
 group of ports added. On release 1.1 the worst hclk setup path starts at
 ``hresetn``, with +814.0, +929.2 and +992.5 ps at SS, TT and FF.
@@ -408,6 +424,7 @@ group of ports added. On release 1.1 the worst hclk setup path starts at
 ============================== ================ ================ ================
 Setup / hold                   SS               TT               FF
 ============================== ================ ================ ================
+``tx_data``, release 1.2       +16.4 / +896.3   +52.4 / +890.7   +70.4 / +889.4
 ``tx_data``, release 1.1       +59.0 / +847.4   +81.8 / +857.2   +92.0 / +865.0
 ``rx_data``, release 1.1       +421.0 / +750.5  +369.4 / +827.3  +341.4 / +868.4
 AHB inputs, release 1.0        +816.7 / +55.8   +931.5 / +32.1   +994.6 / +15.9

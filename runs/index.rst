@@ -87,6 +87,12 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-23 8fc435b  pcs_tgc     last ECO  stopped --      --       --     --        --
 2026-12-23 7450ea6  pcs_tgc     final     +11.1   0       +6.8     --     --        7,063.0
 2026-12-23 7450ea6  pcs_tgc     sign-off  +11.1   0       +6.8     0      0         6,872 (release bars)
+2026-12-23 6adea97  pcs_lane    final     +32.4   0       +3.0     0      0         --
+2026-12-23 6adea97  pcs_lane    sign-off  +32.4   0       +3.0     0      0         3,380 (release bars)
+2026-12-23 6adea97  pcs_tgc     global    see run see run +12.2    0      --        --
+2026-12-23 6adea97  pcs_tgc     route     see run see run see run  --     0         --
+2026-12-23 6adea97  pcs_tgc     final     +11.1   0       +7.5     --     --        7,062.9
+2026-12-23 6adea97  pcs_tgc     sign-off  +11.1   0       +7.5     0      0         6,872 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -144,3 +150,8 @@ Records
   EST-0104 stop and its fix, both levels at SIGNOFF PASS with the release
   bars, flat hold met in func and loopback, and the loopback window and
   flat shift hold still open.
+- ``release_1_2.rst``: release 1.2, one build from an empty ``build/``:
+  two delay cells ahead of the tx_clk mux's scan input in the top's tree,
+  both levels at SIGNOFF PASS with the release bars, flat hold met in
+  func, loopback and shift at SS, TT and FF, and the loopback window
+  still open.

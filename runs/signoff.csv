@@ -17,17 +17,17 @@ pcs_lane,timed_endpoints,26488
 pcs_lane,wire_length_um,102035
 pcs_tgc,bench_max_tx_latency_cycles,5
 pcs_tgc,bench_min_port_gbps,103.134
-pcs_tgc,cell_area_um2,6872.33
+pcs_tgc,cell_area_um2,6872.17
 pcs_tgc,core_area_um2,67240.4
 pcs_tgc,die_area_um2,68121.8
 pcs_tgc,excepted_endpoints,1474
 pcs_tgc,exceptions,18
-pcs_tgc,hold_slack_ns,0.006762
+pcs_tgc,hold_slack_ns,0.007454
 pcs_tgc,max_delays_ns,10.9697
 pcs_tgc,multicycles,1
 pcs_tgc,period_ns,0.969697
-pcs_tgc,power_mw,148.137
-pcs_tgc,setup_slack_ns,0.011074
+pcs_tgc,power_mw,148.13
+pcs_tgc,setup_slack_ns,0.011095
 pcs_tgc,synth_cells,38096
 pcs_tgc,timed_endpoints,56346
-pcs_tgc,wire_length_um,364155
+pcs_tgc,wire_length_um,364281
