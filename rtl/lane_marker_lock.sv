@@ -6,7 +6,7 @@ module lane_marker_lock (
   input  logic        block_valid,
   input  logic        block_lock,
   input  logic [13:0] am_spacing,       // data blocks between markers
-  input  logic        restart,          // AM_SPACING changed
+  input  logic        restart,          // AM_SPACING changed, with its first cycle
   output logic        step,             // the block is decided in this cycle
   output logic        marker_position,  // with step
   output logic        bip_check,        // with step
@@ -128,7 +128,7 @@ module lane_marker_lock (
   assign lock_lost   = (state == LOCKED) && at_expected && !lane_match && (invalid_count == 2'd3);
 
   assign marker_position = (state == FIND_FIRST) ? marker_valid_2 : at_expected;
-  assign bip_check       = at_expected && ((state == LOCKED) || lane_match);
+  assign bip_check       = at_expected && ((state == LOCKED) || lane_match) && !restart;
   assign am_lock         = (state == LOCKED);
 
   always_ff @(posedge clk) begin
@@ -177,17 +177,19 @@ module lane_marker_lock (
 
   // Once locked, the block at every expected position is passed on as a
   // marker whatever it holds. The block that completes the lock is the
-  // first one written, and the one that loses it is not written.
+  // first one written, and the one that loses it is not written. A block
+  // decided as the lock restarts is neither written nor counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid  <= 1'b0;
       write_marker <= 1'b0;
       am_invalid   <= 1'b0;
     end else begin
-      write_valid  <= step && (((state == LOCKED) && !lock_lost) ||
-                               ((state == COUNT_SECOND) && at_expected && lane_match));
+      write_valid  <= step && !restart &&
+                      (((state == LOCKED) && !lock_lost) ||
+                       ((state == COUNT_SECOND) && at_expected && lane_match));
       write_marker <= at_expected;
-      am_invalid   <= step && (state == LOCKED) && at_expected && !lane_match;
+      am_invalid   <= step && !restart && (state == LOCKED) && at_expected && !lane_match;
     end
   end
 

@@ -22,7 +22,7 @@ module lane_rx_registers (
   output logic          heartbeat,
   // receive settings
   output logic [13:0]   am_spacing_rx,
-  output logic          am_spacing_change,  // one cycle after a new value
+  output logic          am_spacing_change,  // with the first cycle of a new value
   output logic          rx_prbs_rx,
   output logic          prbs9_rx,
   output logic          clear_prbs
@@ -31,21 +31,23 @@ module lane_rx_registers (
   // STATIC SETTINGS
   // AM_SPACING changes only by a register write or a core reset. The marker
   // locks then start again, without counting the markers that the old
-  // spacing misplaces, so a plain two-register copy is enough.
+  // spacing misplaces, so a plain register copy is enough. The
+  // change flag is high in the first cycle of the new value, so a marker
+  // lock never decides a block on the new value before it restarts.
   logic [13:0] am_spacing_meta;
-  logic [13:0] am_spacing_seen;
+  logic [13:0] am_spacing_sync;
 
   always_ff @(posedge clk) begin
     am_spacing_meta <= am_spacing;
-    am_spacing_rx   <= am_spacing_meta;
-    am_spacing_seen <= am_spacing_rx;
+    am_spacing_sync <= am_spacing_meta;
+    am_spacing_rx   <= am_spacing_sync;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       am_spacing_change <= 1'b0;
     end else begin
-      am_spacing_change <= (am_spacing_rx != am_spacing_seen);
+      am_spacing_change <= (am_spacing_sync != am_spacing_rx);
     end
   end
 
