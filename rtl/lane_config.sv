@@ -163,8 +163,6 @@ module lane_config (
       prbs9          <= 1'b0;
       rx_prbs        <= 1'b0;
       inject_request <= 1'b0;
-      clear_request  <= '0;
-      snap_request   <= 1'b0;
       snap_address   <= '0;
       waiting        <= 1'b0;
       issued         <= 1'b0;
@@ -214,11 +212,13 @@ module lane_config (
           end
         end
       end
-      // The receive side restarts its toggles from 0 after its reset.
-      if (rx_domain_reset) begin
-        snap_request  <= 1'b0;
-        clear_request <= '0;
-      end
+    end
+    // The toggles to the receive domain follow its reset, not the core
+    // reset, since the receive side keeps its copies over rst_n. They start
+    // again from 0 with the receive side.
+    if (rx_domain_reset) begin
+      snap_request  <= 1'b0;
+      clear_request <= '0;
     end
   end
 

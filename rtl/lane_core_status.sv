@@ -51,9 +51,11 @@ module lane_core_status (
     .data_out (heartbeat_sync)
   );
 
+  // This copy is not cleared by the core reset either, so that it shows the
+  // receive domain's reset during and after rst_n as it is.
   sync_bit u_rx_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (rx_reset_n),
     .data_out (rx_reset_sync_n)
   );
