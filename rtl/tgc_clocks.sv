@@ -1,4 +1,14 @@
 // Clock roots, transmit clock divider and core reset pipe of the top.
+
+// A test build gives the divider and the reset pipe registers, which the
+// tx_clk domain samples, a clock-to-output delay in ns, as the layout has, with
+// +define+TGC_CLOCK_TO_Q=<ns>. Without it they switch with the clock edge.
+`ifdef TGC_CLOCK_TO_Q
+`define TGC_DELAY #(`TGC_CLOCK_TO_Q)
+`else
+`define TGC_DELAY
+`endif
+
 module tgc_clocks (
   input  logic core_clk,
   input  logic hclk,
@@ -40,8 +50,8 @@ module tgc_clocks (
   );
 
   always_ff @(posedge core_clk_root) begin
-    core_reset_pipe[0] <= core_reset_sync_n;
-    core_reset_pipe[1] <= core_reset_pipe[0];
+    core_reset_pipe[0] <= `TGC_DELAY core_reset_sync_n;
+    core_reset_pipe[1] <= `TGC_DELAY core_reset_pipe[0];
   end
 
   assign core_rst_n = core_reset_pipe[1];
@@ -59,9 +69,9 @@ module tgc_clocks (
 
   always_ff @(posedge core_clk_root) begin
     if (phase_align) begin
-      tx_divider <= 1'b1;
+      tx_divider <= `TGC_DELAY 1'b1;
     end else begin
-      tx_divider <= ~tx_divider;
+      tx_divider <= `TGC_DELAY ~tx_divider;
     end
   end
 
@@ -87,8 +97,15 @@ module tgc_clocks (
   end
 
   // TX RESET
+  // The tx_clk register takes the last two stages of the pipe, which are
+  // low together, or one after the other, for at least three core cycles
+  // after any core reset, however short. tx_clk rises at least once in
+  // them, so every core reset reaches the tx_clk domain, and the release
+  // still comes one core cycle after that of core_rst_n.
   always_ff @(posedge tx_clk) begin
-    tx_rst_n <= core_rst_n;
+    tx_rst_n <= core_reset_pipe[0] & core_reset_pipe[1];
   end
 
 endmodule
+
+`undef TGC_DELAY
