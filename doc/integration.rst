@@ -442,8 +442,10 @@ Reset            Assert and  Alone, it
                              every partition and the FIFO write sides. AHB
                              transfers get ERROR until at most 3 hclk edges
                              after core_clk edge ``E0 + 4`` (about 12.4 ns
-                             after ``rst_n`` rises). ``tx_data`` is 0 while it
-                             is held
+                             after ``rst_n`` rises). ``tx_data`` reads 0 from
+                             5 to 7 core cycles (4.9 to 6.8 ns) after
+                             ``rst_n`` falls, by clock phase, until each
+                             slot's first block after the release
 ``hresetn``      on hclk     clears the AHB slave and the hclk half of the
                              bridge. A NONSEQ transfer in the first cycle after
                              it rises is accepted
@@ -517,8 +519,12 @@ AHB outputs                out, max 1250, min 0, hclk mean   out, max 2500,
                            mean                              min 0
 ``scan_out``               out, max 242, min 0, core_clk     out, max 2500,
                            mean                              min 0
-``rst_n``, ``rx_rst_n{k}`` asynchronous, held to 969.697     as in func
+``rst_n``                  asynchronous, held to 969.697     as in func
                            with no hold check
+``rx_rst_n{k}``            asynchronous, held to 969.697 at  held to 10,000 at
+                           the partition pins with no hold   the partition
+                           check                             pins with no hold
+                                                             check
 ``scan_en``, ``scan_mode`` held at 0                         held at 1
 ========================== ================================= ==================
 

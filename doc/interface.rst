@@ -18,7 +18,8 @@ Bit and block order
 - The idle control block has payload ``0x000000000000001E`` (block type 0x1E in
   payload bits 7:0, eight idle characters of value 0).
 - Alignment markers follow IEEE 802.3 Clause 82 (Table 82-2 encodings, BIP3
-  as in 82.2.8). They are control blocks and are not scrambled.
+  as in 82.2.8). They are control blocks and are not scrambled. The markers
+  of round 0 after a core reset carry BIP3 0x00 and BIP7 0xFF.
 - The aggregate stream of a port is block ``n`` on PCS lane ``n mod 20``. A
   round is the 20 blocks of one value of ``n div 20``.
 - On transmit, partition ``p`` of a port (``u_lane{p}`` of port 0,
@@ -117,13 +118,17 @@ Transfer                                Wait states
 ======================================= =======================================
 ID, CYCLE_LO, CYCLE_HI                  6
 port register, lane core-domain         7 to 8
-register
-lane rx register (snapshot)             12
-second of two back-to-back transfers    9
+register, write to a lane rx register
+lane rx register read (snapshot)        11
+second of two back-to-back transfers    about one more than alone (ID and
+                                        CYCLE 6 to 8, port and lane core
+                                        registers 7 to 10, lane rx registers
+                                        10 to 13)
+address not listed                      6 to 8, then ERROR
 size other than 32 bits, or unaligned   1, then ERROR
 any transfer during a core reset or its 2, then ERROR
 release
-lane rx register with rx_clk stopped    256 core cycles and the crossing, then
+lane rx register read, rx_clk stopped   256 core cycles and the crossing, then
                                         ERROR
 ======================================= =======================================
 
@@ -194,7 +199,8 @@ takes the head in cycle ``t`` and drives ``rxq_pop`` from a register in cycle
 must not take from the same partition in the cycle after a take. The head
 register is loaded with the next entry at the end of cycle ``t+1``. The queue
 therefore delivers at most one block every two core cycles per partition,
-against the 0.379 that a lane partition produces on average.
+against the 0.379 that a lane partition produces on average. A slot's first
+entry after marker lock is the marker that declares it.
 
 Transmit block handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,15 +324,16 @@ Kind Point                  Exact effect, per request
 3    reserved               the request is dropped
 ==== ====================== ===================================================
 
-A request is taken when GO is written while BUSY is 0. BUSY stays set until
-the request has been applied. A request written while BUSY is set, a kind 3
-request and a request for a lane above 19 are dropped and set
-INJECT_DROPPED. While BUSY is 0, a write without GO and a dropped kind 3 or
-lane request change only the fields read back. While BUSY is 1 every write
-leaves the request as it is. The generator applies kinds 1 and 2 at most
-once per lane in a marker period, and every kind at least two data blocks
-after the previous injection on the port, holding the request until both
-hold, so injections never cancel in BIP-8 and never share an errored
+A request is taken when GO is written while BUSY is 0, and a write without
+GO is no request. BUSY stays set until the request has been applied. A
+request written while BUSY is set, a kind 3 request and a request for a
+lane above 19 are dropped and set INJECT_DROPPED. While BUSY is 0, a write
+without GO and a dropped kind 3 or lane request change only the fields read
+back. While BUSY is 1 every write leaves the request as it is, and one
+without GO sets no flag. The generator applies kinds 1 and 2 at most once
+per lane in a marker period, and every kind at least two data blocks after
+the previous injection on the port, holding the request until both hold, so
+injections never cancel in BIP-8 and never share an errored
 block. Where a sticky status bit is set
 and cleared in the same cycle, it stays set. The checker counts a bit error
 for each payload bit that differs from the idle block after descrambling,
@@ -362,7 +369,9 @@ Offset  Name           Type  Reset      Dom.  Description
                                               on slot s (valid while slot s
                                               is locked)
 0x0C    PRBS_INJECT    W1    0          core  bit 0: flip bit 0 (sent first)
-                                              of the next PRBS word
+                                              of the next PRBS word. While
+                                              TX_PRBS is 0 the write flips
+                                              nothing
 0x10    PRBS_ERRORS    RO    0          rx    PRBS bit errors since lock or
                                               clear (32 bits). The read also
                                               captures the timer for the two
@@ -381,7 +390,8 @@ Offset  Name           Type  Reset      Dom.  Description
                                               compared
 0x34+4s SH_ERRORS s    RO    0          rx    blocks with an invalid sync
                                               header on slot s while block
-                                              locked (16 bits)
+                                              locked, the one that drops the
+                                              lock included (16 bits)
 0x48+4s AM_INVALID s   RO    0          rx    expected marker positions that
                                               held no valid marker for the
                                               slot's lane (16 bits). Such a
@@ -419,13 +429,19 @@ AHB access to an rx register of   ERROR while the core side still sees the
 lane k just after rx_rst_n{k}     reset (2 core cycles). Later accesses wait
 rises                             for the receive domain to leave its reset
                                   and return the reset value 0
+rx_rst_n{k} asserted while a read ERROR, or OKAY with the value from before
+of an rx register of lane k is    the reset if the acknowledge reached the
+answered                          core side first
 AHB access to an rx register of   ERROR after 256 core cycles without an
 lane k while rx_clk{k} is stopped acknowledge. A late acknowledge is
                                   discarded
 rx_clk{k} stops with rx_rst_n{k}  lane k reads unlocked (LANE_STATUS). About
 high on an aligned port           95 ns after the clock stops the port drops
                                   ALIGNED and counts a lane loss. It
-                                  realigns once the clock returns
+                                  realigns once the clock returns. If bits
+                                  were lost while it was stopped, the port
+                                  may first align once on the held lock and
+                                  count a second lane loss
 marker corrupted on the line,     the block is removed as the marker all the
 lane marker-locked                same: one AM_INVALID, and one BIP-8 error at
                                   the next marker. No errored block is
@@ -444,6 +460,9 @@ LOOPBACK written in mid-traffic   the lane's receive logic is held in reset,
                                   locks again on the new source. The port
                                   loses alignment and realigns. Counters are
                                   kept
+read of an rx register of lane k  answered as usual, with the kept counters.
+during a loopback switch          LANE_MAP may read the old lane, the new
+                                  one or 0
 two INJECT requests close         the second, if written while BUSY, is
 together                          dropped and sets INJECT_DROPPED
 two PRBS_INJECT writes close      each write flips one bit, one tx_clk cycle
@@ -465,12 +484,15 @@ Reset            Effect
 ================ ===============================================================
 rst_n            core and tx_clk domains of the top and of every partition:
                  generators, deskew, checkers, register file, FIFO read sides
-                 and the transmit paths. tx_data is 0 while it is held. The
-                 FIFO write sides are cleared too. AHB accesses get ERROR.
-                 The receive counters are kept. AM_SPACING returns to
-                 16,383, and where that changes it every lane restarts
-                 marker lock without counting and relocks. The first marker
-                 period after the release has 16,384 blocks
+                 and the transmit paths. tx_data reads 0 from 5 to 7 core
+                 cycles (4.9 to 6.8 ns) after rst_n falls, by clock phase,
+                 however short the pulse. After the release each slot sends
+                 0 until its first block. The FIFO write sides are cleared
+                 too. AHB accesses get ERROR. The receive counters are kept.
+                 AM_SPACING returns to 16,383, and where that changes it
+                 every lane restarts marker lock without counting and
+                 relocks. The first marker period after the release has
+                 16,384 blocks
 hresetn          the AHB slave and the hclk half of the bridge. The core half
                  sees it through a synchronizer, drops any answer in flight
                  and reports idle before the next request

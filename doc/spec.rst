@@ -82,9 +82,12 @@ Marker lock, x5     rx    Compares the block with the 20 marker encodings and
                           takes the lane number. Locks on two markers
                           AM_SPACING + 1 blocks apart and loses lock after 4
                           consecutive bad markers at the expected position.
-                          A change of AM_SPACING restarts it without
-                          counting. Counts AM_INVALID. 3 stages (match
-                          flags, lane number and position, state)
+                          A marker that fails as the second is not taken as
+                          a new first, so lock returns at the second good
+                          marker after it or one period later. A change of
+                          AM_SPACING restarts the lock without counting.
+                          Counts AM_INVALID. 3 stages (match flags, lane
+                          number and position, state)
 BIP-8, x5           rx    BIP3 as in IEEE 802.3 82.2.8, sync header bits
                           included. Parity fold and accumulator, compared at
                           each marker. 2 stages
@@ -314,14 +317,14 @@ of each partition and are read through a snapshot, so a read never tears.
 - The core side takes the holding register once the acknowledge is
   synchronized, and answers with ``cfg_ack``.
 
-A snapshot normally takes about 12 core cycles: up to 3 rx_clk cycles for the
-request, one for the copy and 3 core cycles for the acknowledge. If no
-acknowledge arrives within 256 core cycles (248 ns), the access ends with
-``cfg_err``. An acknowledge whose tag does not match the open request is
-discarded. If the core side sees ``rx_rst_n`` asserted, the access ends with
-``cfg_err`` at once. A request that finds the receive domain still leaving
-its reset waits until it is out, within the same 256 cycles, and then reads
-the reset value. The longest AHB wait is the timeout and the bridge
+A snapshot takes 10 to 11 core cycles at the partition port: up to 3 rx_clk
+cycles for the request, one for the copy and 3 core cycles for the
+acknowledge. If no acknowledge arrives within 256 core cycles (248 ns), the
+access ends with ``cfg_err``. An acknowledge whose tag does not match the
+open request is discarded. If the core side sees ``rx_rst_n`` asserted, the
+access ends with ``cfg_err`` at once. A request that finds the receive
+domain still leaving its reset waits until it is out, within the same 256
+cycles, and then reads the reset value. The longest AHB wait is the timeout and the bridge
 crossing, about 260 ns.
 
 A write of a CLEAR bit for a receive counter is carried to the receive
@@ -329,10 +332,10 @@ domain by a toggle and completes at once. If an increment meets a clear in
 the same cycle, the counter is cleared. If it meets a snapshot, the snapshot
 holds the value before the increment.
 
-BIP-8 is compared at every marker from the second one found after block
-lock, that is from the marker that declares marker lock on. The accumulator
-restarts at each marker found, so the first compared period is complete.
-Only BIP3 is compared, and a mismatch counts once per marker however many
+BIP3 is compared at the marker that declares marker lock, and then at every
+expected marker position while marker-locked, the one at which lock is lost
+included. The accumulator restarts at each marker found, so the first
+compared period is complete. A mismatch counts once per marker however many
 bits differ. BIP7 is not checked.
 
 Receive clock stopped
@@ -343,8 +346,10 @@ then hold their lock flags, so the receive domain toggles a heartbeat every
 two rx_clk cycles. If the core side sees no change for 64 core cycles, it
 reports the lane's five slots unlocked and clears PRBS_LOCK. About 95 ns
 after rx_clk stops the port drops ALIGNED and counts a lane loss. It
-realigns once the clock returns. Snapshot reads end with ``cfg_err`` after
-the timeout above, and the lane's core-domain registers answer as usual.
+realigns once the clock returns. If bits were lost while the clock was
+stopped, the port may align once on the held lock and count a second lane
+loss. Snapshot reads end with ``cfg_err`` after the timeout above, and the
+lane's core-domain registers answer as usual.
 
 PRBS
 ----
@@ -358,8 +363,9 @@ both. The pattern is not inverted: bit ``n`` is bit ``n-28`` xor bit
   and replaces ``tx_data`` while LANE_CTRL.TX_PRBS is set. Its LFSR resets to
   all ones, and restarts from all ones if a change of polynomial leaves it
   at zero.
-- A PRBS_INJECT write flips bit 0 of the next transmitted word without
-  touching the LFSR. A write while one is pending is dropped.
+- A PRBS_INJECT write flips bit 0 of the next PRBS word without touching
+  the LFSR. While TX_PRBS is 0 the write flips nothing. A write while one
+  is pending is dropped.
 - The checker runs on the receive word after the loopback mux while
   LANE_CTRL.RX_PRBS is set. Like the checker in "Debug and testability
   features for multi-protocol 10G Serdes", section 3.1, it has a 32-bit error
@@ -492,8 +498,12 @@ synchronized reset, because ASAP7's scan flops have no asynchronous reset.
 In scan mode the synchronizers are bypassed.
 
 The top synchronizes ``rst_n`` once and pipes it through two flops to the
-partitions as ``core_rst_n``. ``tx_rst_n`` is ``core_rst_n`` retimed on tx_clk
-at the top. Each partition synchronizes ``rx_rst_n`` on ``rx_lane_clk``.
+partitions as ``core_rst_n``. ``tx_rst_n`` is the AND of the two flops,
+retimed on tx_clk at the top. That AND stays low for at least three core
+cycles after any core reset, however short, so a tx_clk rising edge always
+samples it low. ``tx_rst_n`` releases one core cycle after ``core_rst_n``.
+Each partition registers both once more at its east edge and synchronizes
+``rx_rst_n`` on ``rx_lane_clk``.
 The receive datapath's reset synchronizer has four stages instead of two,
 so that the words taken while the clock mux settles after power-up have
 left the input and loopback registers before the datapath leaves reset.
@@ -506,16 +516,18 @@ Reset alone      Effect
 ``rst_n``        Clears the core and tx_clk domains of the top and every
                  partition: generators, deskew, checkers, register file, FIFO
                  read sides, transmit paths. The FIFO write sides are cleared
-                 too. tx_data reads 0 once the transmit paths are cleared.
-                 LANE_CTRL returns to 0, and a lane in loopback leaves it
-                 through the switch above, which may end after the release.
-                 AHB transfers get ERROR until the core half of the bridge
-                 is out of reset and the hclk half has seen it, at most 3
-                 hclk edges after ``E0 + 4`` (about 12.4 ns after ``rst_n``
-                 rises). The receive domains keep their counters. AM_SPACING
-                 returns to 16,383. Where that changes it, every lane
-                 restarts marker lock without counting and relocks. The
-                 ports realign in any case
+                 too. tx_data reads 0 from the sixth or seventh core_clk
+                 edge after ``rst_n`` falls (below), and after the release
+                 each slot sends 0 until its first block. LANE_CTRL returns
+                 to 0, and a lane in loopback leaves it through the switch
+                 above, which may end after the release. AHB transfers get
+                 ERROR until the core half of the bridge is out of reset
+                 and the hclk half has seen it, at most 3 hclk edges after
+                 ``E0 + 4`` (about 12.4 ns after ``rst_n`` rises). The
+                 receive domains keep their counters. AM_SPACING returns to
+                 16,383. Where that changes it, every lane restarts marker
+                 lock without counting and relocks. The ports realign in
+                 any case
 ``hresetn``      Clears the AHB slave and the hclk half of the bridge at
                  once, and the core half through a synchronizer. A request
                  already handed to the core half either completes or is
@@ -533,6 +545,15 @@ Reset alone      Effect
                  lane, OVERFLOWS included, carry on
 ================ =============================================================
 
+A falling ``rst_n`` clears the pipe's first flop at the next core_clk edge,
+and the tx_clk rising edge after that takes ``tx_rst_n`` low. The
+partition's register and the pin registers follow on the next two tx_clk
+rising edges, so ``tx_data`` reads 0 from the sixth or seventh core_clk
+edge after the fall (4.9 to 6.8 ns), by the phase of tx_clk. In a
+zero-delay simulation a tx_clk register takes a core_clk register's new
+value at a shared edge, and ``tx_data`` reads 0 from the fifth or sixth
+edge.
+
 While ``rx_rst_n`` is low the rx side of the mux is off, so the receive flops
 get no clock and may hold old values. The core side therefore masks
 ``lane_locked``, PRBS_LOCK and ``rxq_valid`` with a synchronized copy of the
@@ -545,6 +566,8 @@ drops a handshake level to the other side, both sides clear their pointers,
 and neither runs again until each has seen the other cleared. A pointer
 passes one register stage more than the handshake level, so a cleared
 pointer never reaches the other side before the notice of its reset.
+After ``rst_n``, blocks already in the receive pipeline ahead of the FIFO
+may enter it after the release.
 
 Sizes
 -----
@@ -934,33 +957,35 @@ from registers, since 1.25 ns in and 1.25 ns out fill the period.
 Partition east edge
 ~~~~~~~~~~~~~~~~~~~
 
-Each east-edge data pin is registered inside the partition. The partition
-takes at most 300 ps of each path (clock to pin with clock to output, or pin
-to register with setup). The rest, less uncertainty and an 80 ps skew
-reserve, is the top's.
+Each east-edge data pin is registered inside the partition. The top takes
+60% of the period (clock to output, its logic and the route to the pin),
+which is the SDC's ``-max``. The partition takes the other 40% (pin to
+register with setup and the clock uncertainty).
 
 ==================================== ============= ========== ==========
-Pins                                 Timed against SDC -max   Top side
+Pins                                 Timed against SDC -max   Partition
 ==================================== ============= ========== ==========
-core inputs and outputs (``cfg_*``,  core_clk      640        560
+core inputs and outputs (``cfg_*``,  core_clk      582        388
 ``rxq_*``, ``lane_*``,
 ``core_rst_n``)
-``txq_data``, ``txq_valid`` (hop)    core_clk      620        540
-``tx_rst_n``                         tx_clk        1,590      1,510
+``txq_data``, ``txq_valid`` (hop)    core_clk      582        388
+``tx_rst_n``                         tx_clk        1,164      776
 ==================================== ============= ========== ==========
 
-The SDC values are 969.7 - 30 - 300, 969.7 - 50 - 300 and 1939.4 - 50 - 300.
-``-min`` is 0 on all east-edge pins. The partition's paths need about 100
-to 130 ps. The top's longest is the crossbar path from ``rxq_*``, about 250 ps.
+``-min`` is 0 on all east-edge pins, since the top times the real hold on
+the partition's views. The partition's paths need about 100 to 130 ps. The
+top's longest is the crossbar path from ``rxq_*``, about 250 ps.
 ``cfg_am_spacing`` is static and crosses as such.
 
 Scan ports
 ~~~~~~~~~~
 
-In shift mode ``scan_in`` and ``scan_en`` have 3,000 ps of input delay and
-``scan_out`` 3,000 ps of output delay against scan_clk, with ``-min`` 0, at
-both levels. In func and loopback, ``scan_en`` and ``scan_mode`` are held at 0
-by case analysis.
+In shift mode ``scan_in`` has an input delay and ``scan_out`` an output
+delay against scan_clk of 2,500 ps at the top, a quarter of the scan period
+for the tester, and 5,000 ps in the partition, half of it for the tester
+and the route across the top. ``-min`` is 0. ``scan_en`` and ``scan_mode``
+are held by case analysis in every mode, at 1 in shift and at 0 in func
+and loopback.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -968,10 +993,10 @@ Drivers and loads
 ==================================================== =======================
 Ports                                                Driver or load
 ==================================================== =======================
-top and partition clock inputs                       BUFx8_ASAP7_75t_R
-top west inputs (``rx_*``), east inputs              BUFx4_ASAP7_75t_R
-partition inputs other than clocks                   BUFx4_ASAP7_75t_R
-all outputs                                          4 fF
+every input at both levels, clocks included          BUFx4_ASAP7_75t_R
+PHY outputs (``tx_data``, ``tx_clk_out``)            4 fF
+partition east outputs                               4 fF
+top east outputs (AHB and ``scan_out``)              10 fF
 ==================================================== =======================
 
 Hold buffers
@@ -979,7 +1004,7 @@ Hold buffers
 
 Each level keeps its hold buffers under 8% of its standard-cell area. We
 count BUFx2 at 0.0729 um2. The platform bars the smaller HB cells by default.
-The flow repairs hold inside a partition with 10 ps of margin, since flat
+The flow repairs hold inside a partition with 15 ps of margin, since flat
 timing reads 4 to 6 ps worse than the partition alone.
 
 pcs_lane (allowance 8% of 3,150 um2 = 252 um2):
