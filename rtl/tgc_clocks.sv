@@ -1,8 +1,10 @@
 // Clock roots, transmit clock divider and core reset pipe of the top.
 
-// A test build gives the divider and the reset pipe registers, which the
-// tx_clk domain samples, a clock-to-output delay in ns, as the layout has, with
-// +define+TGC_CLOCK_TO_Q=<ns>. Without it they switch with the clock edge.
+// A test build gives the reset pipe registers a clock-to-output delay in ns
+// with +define+TGC_CLOCK_TO_Q=<ns>, so that a tx_clk register takes their
+// old value at an edge that tx_clk shares with core_clk, as in the layout.
+// Without it they switch in the edge's time step, where tx_clk, a delta
+// behind core_clk, already sees the new value.
 `ifdef TGC_CLOCK_TO_Q
 `define TGC_DELAY #(`TGC_CLOCK_TO_Q)
 `else
@@ -69,9 +71,9 @@ module tgc_clocks (
 
   always_ff @(posedge core_clk_root) begin
     if (phase_align) begin
-      tx_divider <= `TGC_DELAY 1'b1;
+      tx_divider <= 1'b1;
     end else begin
-      tx_divider <= `TGC_DELAY ~tx_divider;
+      tx_divider <= ~tx_divider;
     end
   end
 
