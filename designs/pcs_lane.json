@@ -105,7 +105,9 @@
       "+test=markers",
       "+test=murphi",
       "+test=counters",
-      "+test=locks"
+      "+test=locks",
+      "+test=spacing",
+      "+test=clears"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
-BENCH_RUNS := workload ppm skew resets prbs markers murphi counters locks
+BENCH_RUNS := workload ppm skew resets prbs markers murphi counters locks spacing clears
 BENCH_SOURCES := tb/pcs_tb_pkg.sv tb/far_end_port.sv tb/tx_monitor_port.sv tb/pcs_tgc_tb.sv
 BENCH_RTL = rtl/macros/fakeregfile_128x64.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")

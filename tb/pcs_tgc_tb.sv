@@ -372,6 +372,28 @@ module pcs_tgc_tb;
     end
   end
 
+  // LANE 0 MARKERS AT THE TX PINS
+  // Slot 0 of a port's first partition carries PCS lane 0. A marker is
+  // matched on its header and on both copies of M0 to M2, BIP3 aside.
+  realtime lane0_marker_time [2];
+  longint  lane0_markers [2] = '{0, 0};
+
+  for (genvar port = 0; port < 2; port++) begin : g_lane0_markers
+    logic [75:0] recent = '0;            // newest bit at 75
+
+    always @(posedge tx_clk_out[4 * port]) begin
+      logic [65:0] block;
+      for (int i = 0; i < 10; i++) begin
+        recent = {tx_data[4 * port][5 * i], recent[75:1]};
+        block = recent[75:10];
+        if (block[1:0] == HEADER_CONTROL && block[25:2] == MARKER_CODE[0] && block[57:34] == ~MARKER_CODE[0]) begin
+          lane0_marker_time[port] = $realtime;
+          lane0_markers[port] = lane0_markers[port] + 1;
+        end
+      end
+    end
+  end
+
   // WATCHDOG
   initial begin
     wait (clocks_go);
@@ -2722,8 +2744,217 @@ module pcs_tgc_tb;
     check_tx_latency(1);
   endtask
 
+  // AM_SPACING CHANGES IN MID-PERIOD
+  localparam int LONG_SPACING = 280;
+
+  task automatic wait_locked(input int port, input realtime limit, input string what);
+    logic [31:0] status;
+    realtime start;
+    int locked;
+    start = $realtime;
+    forever begin
+      locked = 0;
+      for (int p = 4 * port; p < 4 * port + 4; p++) begin
+        reg_read(lane_base(p) + LANE_STATUS, status);
+        if (status[4:0] == 5'h1F) begin
+          locked++;
+        end
+      end
+      if (locked == 4) begin
+        return;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: port %0d lanes not locked after %0.0f ns", what, port, limit));
+        return;
+      end
+      #(50.0);
+    end
+  endtask
+
+  // Every partition is in loopback, so each port receives its own generator.
+  // Port 1 goes from 280 to 63 and back twelve times while port 0 stays at
+  // 280. Each write lands at its own point of the period being sent, counted
+  // from the last marker of lane 0 at the pins: 0.5 to 0.9 of it going down,
+  // where a lane locked at 280 has counted more than 63 blocks, and 0.3 to
+  // 0.9 going up. The next change follows as soon as the lanes have locked
+  // again. No lane may count, and the port must realign clean at the end.
+  task automatic run_spacing();
+    logic [31:0] value;
+    longint markers;
+    int spacing;
+    int previous;
+    real fraction;
+    realtime target;
+    watchdog_ns = 400000.0;
+    clocks_go = 1;
+    power_on();
+    u_monitor0.enabled = 0;
+    u_monitor1.enabled = 0;
+    set_spacing(LONG_SPACING);
+
+    // The first generator period has the reset spacing. To save simulation
+    // time the receive and bus clocks stand still over most of it, and
+    // loopback is entered shortly before its end.
+    for (int k = 0; k < 8; k++) begin
+      rx_running[k] = 0;
+    end
+    hclk_running = 0;
+    #(release_time + marker_period(STANDARD_SPACING) - 3000.0 - $realtime);
+    hclk_running = 1;
+    for (int p = 0; p < 8; p++) begin
+      reg_write(lane_base(p) + LANE_CTRL, LOOPBACK);
+    end
+    #(300.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[8], $sformatf("partition %0d: LOOPBACK_ACTIVE clear", p));
+    end
+    wait_aligned(0, 20000.0, "loopback at AM_SPACING 280");
+    wait_aligned(1, 20000.0, "loopback at AM_SPACING 280");
+    wait_checked(0);
+    wait_checked(1);
+    check_lanes_clean(1, 0, "loopback at AM_SPACING 280");
+
+    previous = LONG_SPACING;
+    for (int change = 0; change < 24; change++) begin
+      if (change % 2 == 0) begin
+        spacing = SHORT_SPACING;
+        fraction = 0.5 + 0.4 * real'((5 * change / 2) % 12) / 11.0;
+      end else begin
+        spacing = LONG_SPACING;
+        fraction = 0.3 + 0.6 * real'((7 * (change / 2)) % 12) / 11.0;
+      end
+      target = lane0_marker_time[1] + fraction * marker_period(previous);
+      if (target < $realtime + 10.0) begin
+        markers = lane0_markers[1];
+        wait (lane0_markers[1] > markers);
+        target = lane0_marker_time[1] + fraction * marker_period(previous);
+      end
+      #(target - $realtime);
+      reg_write(port_base(1) + AM_SPACING, spacing);
+
+      // the generator switches at its next marker, and lock takes one more
+      markers = lane0_markers[1];
+      wait (lane0_markers[1] >= markers + 2);
+      wait_locked(1, marker_period(spacing), $sformatf("change %0d to AM_SPACING %0d", change, spacing));
+      previous = spacing;
+    end
+
+    wait_aligned(1, 3.0 * marker_period(LONG_SPACING), "after 24 AM_SPACING changes");
+    wait_checked(1);
+    #(marker_period(LONG_SPACING));
+    check_port_clean(0, 1, 0, "port 0 beside the AM_SPACING changes");
+    check_port_clean(1, -1, -1, "port 1 after 24 AM_SPACING changes");
+    check_lanes_clean(0, 0, "port 0 beside the AM_SPACING changes");
+    check_lanes_clean(1, 0, "port 1 after 24 AM_SPACING changes");
+  endtask
+
+  // RECEIVE COUNTERS OVER rst_n
+  // Each partition toggles its own CLEAR bits an odd number of times, then
+  // every slot counts invalid headers and a corrupted marker with its BIP-8
+  // error. A core reset of 4 and then one of 40 cycles must keep every
+  // receive counter, read first just after the reset and again once the
+  // lanes have relocked.
+  localparam logic [31:0] CLEAR_BITS [8] = '{32'h5, 32'h1, 32'h2, 32'h4, 32'h7, 32'h5, 32'h3, 32'h6};
+
+  task automatic check_counters_kept(input lane_counts_t kept [8], input string what);
+    lane_counts_t counts;
+    for (int p = 0; p < 8; p++) begin
+      read_lane(p, counts);
+      for (int s = 0; s < 5; s++) begin
+        check_equal(counts.bip[s], kept[p].bip[s], $sformatf("%s: BIP_ERRORS of partition %0d slot %0d", what, p, s));
+        check_equal(counts.header[s], kept[p].header[s], $sformatf("%s: SH_ERRORS of partition %0d slot %0d", what, p, s));
+        check_equal(counts.marker[s], kept[p].marker[s], $sformatf("%s: AM_INVALID of partition %0d slot %0d", what, p, s));
+      end
+    end
+  endtask
+
+  task automatic run_clears();
+    lane_counts_t kept [8];
+    int first;
+    int round;
+    int width;
+    watchdog_ns = 60000.0;
+    clocks_go = 1;
+    u_far0.start(58'h15A3C96E07B24D8);
+    u_far1.start(58'h2E4D6F8091A3B5C);
+    u_monitor0.spacing_old = STANDARD_SPACING;
+    u_monitor1.spacing_old = STANDARD_SPACING;
+    u_monitor0.switch_round = 1;
+    u_monitor1.switch_round = 1;
+    power_on();
+    set_spacing(SHORT_SPACING);
+    wait_aligned(0, 20000.0, "clears");
+    wait_aligned(1, 20000.0, "clears");
+    wait_checked(0);
+    wait_checked(1);
+    check_monitor(0, "clears");
+    check_monitor(1, "clears");
+    u_monitor0.enabled = 0;
+    u_monitor1.enabled = 0;
+
+    // Every pass reads 48 receive registers of a partition, so this read
+    // leaves an odd number of snapshot requests before each reset.
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(lane_base(p) + LANE_MAP, far_map(p), "LANE_MAP before the clears");
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      width = (pass == 0) ? 4 : 40;
+      for (int p = 0; p < 8; p++) begin
+        reg_write(lane_base(p) + LANE_CLEAR, CLEAR_BITS[(p + pass) % 8]);
+      end
+
+      // two invalid headers on every lane, then one corrupted marker round
+      first = u_far0.data_index_now() + 40;
+      if (u_far1.data_index_now() + 40 > first) begin
+        first = u_far1.data_index_now() + 40;
+      end
+      for (int lane = 0; lane < 20; lane++) begin
+        u_far0.add_faults(lane, 0, first + 2 * lane, 2, 1);
+        u_far1.add_faults(lane, 0, first + 2 * lane, 2, 1);
+      end
+      u_far0.corrupt_bit = 11 + pass;
+      u_far1.corrupt_bit = 40 + pass;
+      round = u_far0.round_now() + 2;
+      u_far0.corrupt_all_first = round;
+      u_far0.corrupt_all_last = round;
+      round = u_far1.round_now() + 2;
+      u_far1.corrupt_all_first = round;
+      u_far1.corrupt_all_last = round;
+      wait_far_rounds(4);
+      #(marker_period(SHORT_SPACING));
+      for (int p = 0; p < 8; p++) begin
+        read_lane(p, kept[p]);
+        for (int s = 0; s < 5; s++) begin
+          check(kept[p].bip[s] > 0 && kept[p].header[s] > 0 && kept[p].marker[s] > 0,
+                $sformatf("line faults before rst_n: partition %0d slot %0d counts BIP %0d SH %0d AM %0d", p, s,
+                          kept[p].bip[s], kept[p].header[s], kept[p].marker[s]));
+        end
+      end
+
+      @(negedge core_clk);
+      rst_n = 1'b0;
+      repeat (width) @(negedge core_clk);
+      rst_n = 1'b1;
+      release_time = $realtime;
+      #(20.0);
+      check_counters_kept(kept, $sformatf("just after a %0d-cycle rst_n", width));
+
+      // the lanes restart on the reset spacing, and again on 63
+      set_spacing(SHORT_SPACING);
+      wait_aligned(0, 20000.0, "after rst_n");
+      wait_aligned(1, 20000.0, "after rst_n");
+      wait_checked(0);
+      wait_checked(1);
+      #(marker_period(SHORT_SPACING));
+      check_counters_kept(kept, $sformatf("relocked after a %0d-cycle rst_n", width));
+    end
+  endtask
+
   // One process per run keeps each coroutine small enough to compile.
-  string run_names [9] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi", "counters", "locks"};
+  string run_names [11] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi", "counters", "locks", "spacing",
+                            "clears"};
   bit    run_started = 0;
   bit    run_finished = 0;
 
@@ -2795,6 +3026,22 @@ module pcs_tgc_tb;
     wait (run_started);
     if (test_name == "locks") begin
       run_locks();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "spacing") begin
+      run_spacing();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "clears") begin
+      run_clears();
       run_finished = 1;
     end
   end
