@@ -107,7 +107,8 @@
       "+test=counters",
       "+test=locks",
       "+test=spacing",
-      "+test=clears"
+      "+test=clears",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,13 +3,13 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
-BENCH_RUNS := workload ppm skew resets prbs markers murphi counters locks spacing clears
+BENCH_RUNS := workload ppm skew resets prbs markers murphi counters locks spacing clears reset_pulse
 BENCH_SOURCES := tb/pcs_tb_pkg.sv tb/far_end_port.sv tb/tx_monitor_port.sv tb/pcs_tgc_tb.sv
 BENCH_RTL = rtl/macros/fakeregfile_128x64.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 BENCH_BINARY := $(BENCH_DIR)/obj/Vpcs_tgc_tb
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-timed
 
 bench-build:
 	@mkdir -p $(BENCH_DIR)
@@ -39,3 +39,19 @@ bench: bench-build
 bench-one: bench-build
 	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/$(TEST).log
 	@grep -v '^- ' $(BENCH_DIR)/$(TEST).log | tail -1 | grep -qx "BENCH PASS"
+
+# The reset_pulse run on a build whose core reset pipe registers switch
+# 30 ps after their clock edge. In a zero-delay build a tx_clk register
+# sees the pipe's new value at an edge that tx_clk shares with core_clk,
+# which hides a core reset that misses the tx_clk domain.
+BENCH_TIMED_DIR := $(BUILD)/bench_timed
+BENCH_CLOCK_TO_Q := 0.03
+
+bench-timed:
+	@mkdir -p $(BENCH_TIMED_DIR)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps +define+TGC_CLOCK_TO_Q=$(BENCH_CLOCK_TO_Q) \
+	  --top-module pcs_tgc_tb -Mdir $(BENCH_TIMED_DIR)/obj $(BENCH_RTL) $(BENCH_SOURCES) \
+	  > $(BENCH_TIMED_DIR)/build.log 2>&1 || { tail -20 $(BENCH_TIMED_DIR)/build.log; exit 1; }
+	$(BENCH_TIMED_DIR)/obj/Vpcs_tgc_tb +test=reset_pulse +period_ns=$(BENCH_PERIOD) > $(BENCH_TIMED_DIR)/reset_pulse.log 2>&1; \
+	grep -v '^- ' $(BENCH_TIMED_DIR)/reset_pulse.log | tail -1; \
+	[ "$$(grep -v '^- ' $(BENCH_TIMED_DIR)/reset_pulse.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_TIMED_DIR)/reset_pulse.log

@@ -15,7 +15,7 @@ CI_NICENESS ?= 5
 # The flow steps go to one make, CI_FLOW_JOBS at a time, which builds each
 # stage that they share once and starts a step when its stages are ready
 CI_FLOW_STEPS := model-test formal-fifo ci-flow ci-early-lane ci-early-tgc \
-                 check-floorplan check-floorplan-selftest
+                 check-floorplan check-floorplan-selftest bench-timed
 CI_FLOW_JOBS ?= 3
 CI_EARLY_JOBS ?= 2
 CI_SELFTEST_JOBS ?= 2

@@ -372,11 +372,12 @@ module pcs_tgc_tb;
     end
   end
 
-  // LANE 0 MARKERS AT THE TX PINS
+  // LANE 0 MARKERS AND ZERO WORDS AT THE TX PINS
   // Slot 0 of a port's first partition carries PCS lane 0. A marker is
   // matched on its header and on both copies of M0 to M2, BIP3 aside.
   realtime lane0_marker_time [2];
   longint  lane0_markers [2] = '{0, 0};
+  bit      zero_word_seen [8];
 
   for (genvar port = 0; port < 2; port++) begin : g_lane0_markers
     logic [75:0] recent = '0;            // newest bit at 75
@@ -390,6 +391,14 @@ module pcs_tgc_tb;
           lane0_marker_time[port] = $realtime;
           lane0_markers[port] = lane0_markers[port] + 1;
         end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_zero_words
+    always @(posedge tx_clk_out[k]) begin
+      if (tx_data[k] == '0) begin
+        zero_word_seen[k] = 1;
       end
     end
   end
@@ -2952,9 +2961,64 @@ module pcs_tgc_tb;
     end
   endtask
 
+  // SHORT rst_n PULSES
+  // rst_n is low for 300 ps from 0.1 ns after a core_clk rising edge, so no
+  // core_clk edge falls inside it. Fourteen pulses, each on the edge 40 to 53
+  // cycles after the previous release, cover a round of the transmit
+  // schedule, and tx_clk_out tells whether tx_clk rose at that edge. After
+  // each pulse every lane must send a zero word, then its first marker on
+  // its own slot at the latency of the schedule.
+  task automatic run_reset_pulse();
+    realtime edge_time;
+    bit rose;
+    int rising_edges;
+    watchdog_ns = 20000.0;
+    clocks_go = 1;
+    power_on();
+    rising_edges = 0;
+    for (int pulse = 0; pulse < 14; pulse++) begin
+      while ($realtime < release_time + (40 + pulse) * core_period) begin
+        @(posedge core_clk);
+      end
+      if (pulse > 0) begin
+        check_tx_latency(0);
+        check_tx_latency(1);
+        for (int k = 0; k < 8; k++) begin
+          check(zero_word_seen[k], $sformatf("pulse %0d: tx_data%0d sends no zero word", pulse - 1, k));
+        end
+      end
+      edge_time = $realtime;
+      #(0.1);
+
+      // tx_clk_out is tx_clk inverted
+      rose = !tx_clk_out[0];
+      if (rose) begin
+        rising_edges++;
+      end
+      u_monitor0.restart();
+      u_monitor1.restart();
+      for (int k = 0; k < 8; k++) begin
+        zero_word_seen[k] = 0;
+      end
+      rst_n = 1'b0;
+      #(0.3);
+      rst_n = 1'b1;
+      release_time = $realtime;
+      $display("%0t pulse %0d after the core_clk edge at %0t, tx_clk rose %0d", $realtime, pulse, edge_time, rose);
+    end
+    #(60.0 * core_period);
+    check_tx_latency(0);
+    check_tx_latency(1);
+    for (int k = 0; k < 8; k++) begin
+      check(zero_word_seen[k], $sformatf("pulse 13: tx_data%0d sends no zero word", k));
+    end
+    check_equal(rising_edges, 7, "pulses after a core_clk edge at which tx_clk rose");
+    reg_expect(ID, 32'h50435301, "ID after the pulses");
+  endtask
+
   // One process per run keeps each coroutine small enough to compile.
-  string run_names [11] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi", "counters", "locks", "spacing",
-                            "clears"};
+  string run_names [12] = '{"workload", "ppm", "skew", "resets", "prbs", "markers", "murphi", "counters", "locks", "spacing",
+                            "clears", "reset_pulse"};
   bit    run_started = 0;
   bit    run_finished = 0;
 
@@ -3042,6 +3106,14 @@ module pcs_tgc_tb;
     wait (run_started);
     if (test_name == "clears") begin
       run_clears();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_pulse") begin
+      run_reset_pulse();
       run_finished = 1;
     end
   end
