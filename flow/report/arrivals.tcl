@@ -66,9 +66,9 @@ proc tree_registers { } {
 }
 
 # Sinks by clock: a list of {pin latency} for each clock. The banks' clock
-# pins are kept apart, since the banks are clocked ahead on purpose, and so
-# are the clock pins of a partition seen through its timing view, which
-# are no sinks of the level's own tree.
+# pins are kept apart, since they are clocked ahead on purpose and each
+# report shows them both ways, and so are the clock pins of a partition
+# seen through its timing view, which are no sinks of the level's own tree.
 proc clock_sinks { bank_master block_master } {
   worst_slack -max
   set skipped [tree_registers]

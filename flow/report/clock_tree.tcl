@@ -49,17 +49,41 @@ proc insertion_limit { clock } {
   return [expr { [dict exists $insertion_limits $base] ? [dict get $insertion_limits $base] : "" }]
 }
 
-proc judge_skew { scope item entries limit } {
+proc skew_span { entries } {
   lassign [spread $entries] early late
   lassign $early early_pin early_time
   lassign $late late_pin late_time
-  set skew [expr { $late_time - $early_time }]
-  set span [format "%.1f ps at %s to %.1f ps at %s" $early_time $early_pin $late_time $late_pin]
+  return [list [expr { $late_time - $early_time }] \
+            [format "%.1f ps at %s to %.1f ps at %s" $early_time $early_pin $late_time $late_pin]]
+}
+
+proc judge_skew { scope item entries limit } {
+  lassign [skew_span $entries] skew span
   if { $limit eq "" } {
     note $scope $item [format "%.1f ps (no limit): %s" $skew $span]
   } else {
     result [expr { $skew <= $limit }] $scope $item [format "%.1f ps (limit %s): %s" $skew $limit $span]
   }
+}
+
+# The banks' clock pins are core_clk sinks like any other, so every skew
+# item counts them. The figure without them follows as a note.
+proc judge_skew_banks { scope item entries bank_entries limit } {
+  judge_skew $scope $item [concat $entries $bank_entries] $limit
+  if { [llength $bank_entries] } {
+    lassign [skew_span $entries] skew span
+    note $scope "$item without the bank clock pins" [format "%.1f ps: %s" $skew $span]
+  }
+}
+
+proc bank_entries { bank_pins clocks } {
+  set entries {}
+  foreach clock $clocks {
+    if { [dict exists $bank_pins $clock] } {
+      lappend entries {*}[dict get $bank_pins $clock]
+    }
+  }
+  return $entries
 }
 
 # INSERTION AND SKEW OF EACH CLOCK
@@ -84,14 +108,16 @@ foreach clock $clocks {
   }
 
   if { $level ne "pcs_lane" } {
-    judge_skew $scope "$clock skew" $entries [expr { $clock in {core_clk tx_clk} ? $hierarchy_skew : "" }]
+    judge_skew_banks $scope "$clock skew" $entries [bank_entries $bank_pins $clock] \
+      [expr { $clock in {core_clk tx_clk} ? $hierarchy_skew : "" }]
   }
 }
 
 # CORE_CLK AGAINST TX_CLK
 if { [dict exists $sinks core_clk] && [dict exists $sinks tx_clk] } {
-  judge_skew $scope "core_clk with tx_clk skew" \
-    [concat [dict get $sinks core_clk] [dict get $sinks tx_clk]] $hierarchy_skew
+  judge_skew_banks $scope "core_clk with tx_clk skew" \
+    [concat [dict get $sinks core_clk] [dict get $sinks tx_clk]] \
+    [bank_entries $bank_pins {core_clk tx_clk}] $hierarchy_skew
 }
 
 # SKEW INSIDE EACH PARTITION
@@ -115,9 +141,8 @@ foreach {name prefix partition_clocks} $groups {
 }
 
 # BANK AND PARTITION CLOCK PINS
-# The banks are clocked ahead of the registers around them on purpose, so
-# they count for insertion but not for skew. A partition's clock pins at
-# the top are where its own tree starts.
+# A partition's clock pins at the top are where its own tree starts, so
+# they count for neither insertion nor skew.
 foreach {kind pins} [list bank $bank_pins partition $partition_pins] {
   dict for {clock entries} $pins {
     lassign [spread $entries] early late
