@@ -7,7 +7,7 @@ the plan now carries its fix. No requirement was eased. DR1 to DR10 are the
 findings of the first round. R1 to R5 are cases from a second reading of the
 plan.
 
-The runs named are the nine testbench runs (``make bench``), the reference
+The runs named are the testbench runs (``make bench``), the reference
 model tests (``make model-test``), the Murphi models (``make model``), the
 first synthesis, and the project's scripts and ``signoff run`` in the modes
 func, loopback and shift. The last column says where each case stands:

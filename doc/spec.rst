@@ -1170,11 +1170,26 @@ counters    AHB transfers that must start nothing (IDLE, BUSY, deselected),
             receive clocks stopped
 locks       Three and four bad markers in a row, and 64 and 65 invalid
             headers in a window of 1,024
+spacing     All eight partitions in loopback at AM_SPACING 280, then port
+            1's AM_SPACING written to 63 and back 24 times, each at its own
+            point of the marker period. No lane counts a BIP-8 error or an
+            invalid marker, and both ports end aligned with no errors
+clears      CLEAR bits toggled in every lane window, errors counted on every
+            slot, then ``rst_n`` held for 4 and for 40 core cycles with no
+            ``rx_rst_n``. Every receive counter keeps its value, just after
+            the release and after the lanes relock
+reset_pulse ``rst_n`` low for 300 ps from 0.1 ns after 14 consecutive core
+            edges, seven at which tx_clk rose and seven at which it fell.
+            After each pulse every tx_data lane sends a zero word, and every
+            PCS lane its first marker on its own slot. ``make bench-timed``
+            runs it on a build in which the core reset pipe switches 30 ps
+            after the edge, as in the layout, since zero delay hides a
+            reset that misses the tx_clk domain
 =========== =================================================================
 
 The generator's hop assertions are checked in every run. Every run except
 prbs also checks the scrambled stream at the tx pins with the testbench's
-own monitor. ``make bench`` runs all nine.
+own monitor. ``make bench`` runs all twelve.
 
 The throughput figure counts all block slots that leave the deskew,
 markers included, times 66 bits, over a window that starts at a marker slot

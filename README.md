@@ -100,6 +100,15 @@ it failed every gate-level run of the top; the partition then maps to
 17,448 cells (17,511 before). From here an RTL change needs a reason from a
 report, a review or a failing test.
 
+Three repairs followed, each with a testbench run that fails without it:
+the marker lock restarts in the first cycle of a new AM_SPACING and counts
+and writes nothing in that cycle (d540088, run `spacing`), the clear and
+snapshot toggles to the receive domain keep their values over `rst_n`
+(40d7c21, run `clears`), and `tx_rst_n` takes both stages of the core
+reset pipe, so a short `rst_n` pulse also resets the tx_clk domains
+(d7bc920, run `reset_pulse` in `make bench-timed`). Synthesis now gives
+17,656 cells for the partition and 37,916 for the top.
+
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
 | pcs_lane | 3,380.5 um2 (sign-off, release 1.2) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
@@ -127,6 +136,7 @@ needs rumur (Debian package `rumur`); it runs outside CI.
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, model tests, FIFO proof, flow through placement of `pcs_lane`, early sign-off of both levels, floorplan check and its self-test |
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
+| `make bench-timed` | the `reset_pulse` run on a build whose core reset pipe switches 30 ps after the clock edge |
 | `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database (and at the top a last ECO round, `6_eco_late`), the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts; it takes hours and runs outside CI |
 | `make handoff` | the hand-off set in `build/handoff/` from one build: GDS, netlists with scan and for LVS, SPEF and stand-alone SDC of each mode for each level, the partition's LEF and Liberty for SS, TT and FF, pin maps, scan chains and a manifest with checksums (see `doc/integration.rst`); it fails if the build changes while it runs |
@@ -152,4 +162,4 @@ inputs changes.
 | `constraints/` | SDC per level and mode, in ps and fF |
 | `flow/` | the Tcl flow, pin maps and the floorplan check |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `runs/` | run table and run records |
+| `runs/` | run table and run records; `runs/trials/shift_offset.patch`, a flow change tried at release 1.0 and not taken, is outside the build and CI and applies with `git apply` at b490770 |
