@@ -115,7 +115,13 @@ Findings
        tx_clk insertion in loopback 639.3 ps, tx_clk skew 91.2 ps
        (met), skew inside each partition 68.9 to 69.4 ps (met), core_clk
        with tx_clk 115.0 ps (open), from 524.3 to 639.3 ps
-       (``runs/release_1_2.rst``)
+       (``runs/release_1_2.rst``). Release 1.3, with the deskew banks'
+       clock pins counted as core_clk sinks: func core_clk with tx_clk
+       99.7 ps (met, 71.4 ps without the banks); loopback tx_clk skew
+       94.4 ps (met), core_clk with tx_clk 147.7 ps (open, 119.4 ps
+       without the banks), from a bank's wclk at 480.8 ps to a
+       partition's receive lockup latch at 628.5 ps
+       (``runs/release_1_3.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -168,7 +174,10 @@ Findings
        FF) (``runs/release_1_1.rst``). Release 1.2: flat hold met in
        func and loopback (+21.7, +14.1 and +7.5 ps) and in shift (+21.7,
        +14.1 and +2.7 ps); the top's sign-off meets hold in every mode
-       (+7.5 ps at FF) (``runs/release_1_2.rst``)
+       (+7.5 ps at FF) (``runs/release_1_2.rst``). Release 1.3: flat hold
+       met in func and loopback (+26.2, +17.3 and +7.8 ps) and in shift
+       (+17.1, +11.2 and +1.7 ps); the top's sign-off meets hold in every
+       mode (+7.9 ps at FF) (``runs/release_1_3.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -216,7 +225,9 @@ Findings
        input (30.4 ps at FF): the chains flush, and flat shift hold is
        met at SS, TT and FF (+21.7, +14.1 and +2.7 ps; the worst a
        partition's core_clk register into a receive synchronizer)
-       (``runs/release_1_2.rst``)
+       (``runs/release_1_2.rst``). Release 1.3: the chains flush, and
+       flat shift hold is met (+17.1, +11.2 and +1.7 ps, the same class
+       of path) (``runs/release_1_3.rst``)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -245,7 +256,12 @@ Findings
        miss in the top's sign-off run (``runs/release_1_1.rst``).
        Release 1.2: 7.91% (7,664 buffers, 88 at bank inputs), bank pins
        at 494.4 to 540.6 ps, and no hold miss in the top's sign-off run
-       (``runs/release_1_2.rst``)
+       (``runs/release_1_2.rst``). Release 1.3: 7.55% (7,114 buffers,
+       216 at bank inputs), bank pins at 480.8 to 525.7 ps, no hold miss
+       in the top's sign-off run. Counted as core_clk sinks, as the
+       clock report now counts them, the banks set the early end of the
+       flat window: 99.7 ps in func (limit 100, met) and 147.7 ps in
+       loopback (open) (``runs/release_1_3.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -25,14 +25,13 @@ on the final databases of 7450ea6. Where a figure could not be read from
 release 1.1, the text says so, and an older figure is given only under
 the name of its own build.
 
-Release 1.2 (``runs/release_1_2.rst``, one build of 6adea97 from an
-empty ``build/``) changes only the top's tree step: two delay cells ahead
-of the tx_clk mux's scan_clk input, seen in shift and capture. Its
-partition is the same as release 1.1's, and its top figures differ from
-release 1.1's by under 1 ps in func, with one exception, the forwarded
-clock in func (tx_clk_out and tx_data, below), whose release 1.2 figures
-are given. Both levels of release 1.2 gave SIGNOFF PASS with the release
-bars (28 and 30 checks passed).
+Release 1.3 (``runs/release_1_3.rst``, one build of b0e60c7 from an
+empty ``build/``) carries three RTL repairs: the marker lock's restart on
+an AM_SPACING change, the receive counter clears over ``rst_n``, and the
+transmit reset on a short ``rst_n`` pulse. Both levels were laid out
+again, and both gave SIGNOFF PASS with the release bars (28 and 30 checks
+passed). Figures given below for release 1.2 or earlier are those of
+their own builds; the ``tx_data`` margins are given for release 1.3.
 
 The sign-off state of both levels of release 1.1 is given in
 ``runs/release_1_1.rst`` and the README. The partition gave SIGNOFF PASS with the release bars, 28
@@ -336,9 +335,10 @@ SS, on ``tx_data3[33]``. On release 1.2 tx_clk reaches the partitions
 about 52 ps later in shift (two delay cells at the tx_clk mux's scan
 input), the ECO's shift round found nothing to repair, and no buffer
 stands ahead of the ``tx_clk_out`` port buffers. The worst ``tx_data``
-setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]`` (table
-below): any skew that the chip adds between a forwarded clock and its
-data must stay within it.
+setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]``. Release
+1.3 is built the same way and gives +17.2 ps at SS, on ``tx_data5[0]``
+(table below): any skew that the chip adds between a forwarded clock and
+its data must stay within it.
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -415,8 +415,8 @@ hand-off trial's sessions (``flow/handoff/trial.tcl``), ``pcs_tgc`` in
 func with the hand-off views. ``rx_data`` paths end at the partition's
 pins, since the top times the partition by its view. The trial of
 release 1.1 reports the worst path of each clock group, which gives the
-``tx_data`` and ``rx_data`` rows; that of release 1.2 gives its
-``tx_data`` row, and the same ``rx_data`` figures. The AHB rows are from release 1.0,
+``tx_data`` and ``rx_data`` rows; those of releases 1.2 and 1.3 give
+their ``tx_data`` rows, and the same ``rx_data`` figures. The AHB rows are from release 1.0,
 whose trial session was run again with the worst path to or from each
 group of ports added. On release 1.1 the worst hclk setup path starts at
 ``hresetn``, with +814.0, +929.2 and +992.5 ps at SS, TT and FF.
@@ -424,6 +424,7 @@ group of ports added. On release 1.1 the worst hclk setup path starts at
 ============================== ================ ================ ================
 Setup / hold                   SS               TT               FF
 ============================== ================ ================ ================
+``tx_data``, release 1.3       +17.2 / +896.5   +51.9 / +892.7   +69.0 / +891.6
 ``tx_data``, release 1.2       +16.4 / +896.3   +52.4 / +890.7   +70.4 / +889.4
 ``tx_data``, release 1.1       +59.0 / +847.4   +81.8 / +857.2   +92.0 / +865.0
 ``rx_data``, release 1.1       +421.0 / +750.5  +369.4 / +827.3  +341.4 / +868.4

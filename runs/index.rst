@@ -93,6 +93,14 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-23 6adea97  pcs_tgc     route     see run see run see run  --     0         --
 2026-12-23 6adea97  pcs_tgc     final     +11.1   0       +7.5     --     --        7,062.9
 2026-12-23 6adea97  pcs_tgc     sign-off  +11.1   0       +7.5     0      0         6,872 (release bars)
+2026-12-24 d7bc920  pcs_lane    synthesis --      --      --       --     --        17,656 cells
+2026-12-24 d7bc920  pcs_tgc     synthesis --      --      --       --     --        37,916 cells
+2026-12-24 d7bc920  pcs_lane    final     +26.7   0       +0.2     0      0         --
+2026-12-24 445c358  pcs_lane    sign-off  +26.7   0       +0.2     0      0         3,388 (release bars)
+2026-12-24 c810fd7  pcs_tgc     global    see run see run +13.1    0      --        --
+2026-12-24 c810fd7  pcs_tgc     route     see run see run see run  --     0         --
+2026-12-24 c810fd7  pcs_tgc     final     +13.3   0       +7.9     --     --        6,870.3
+2026-12-24 b0e60c7  pcs_tgc     sign-off  +13.3   0       +7.9     0      0         6,680 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -155,3 +163,9 @@ Records
   both levels at SIGNOFF PASS with the release bars, flat hold met in
   func, loopback and shift at SS, TT and FF, and the loopback window
   still open.
+- ``release_1_3.rst``: release 1.3, one build from an empty ``build/``
+  after three RTL repairs (marker lock restart, counter clears over
+  ``rst_n``, the transmit reset on a short ``rst_n`` pulse) and their
+  testbench runs, both levels at SIGNOFF PASS, the clock report counting
+  the bank clock pins, the func window met with them and the loopback
+  window still open.

@@ -1,33 +1,33 @@
 name,figure,value
 pcs_lane,bench_max_tx_latency_cycles,5
 pcs_lane,bench_min_port_gbps,103.134
-pcs_lane,cell_area_um2,3380.46
+pcs_lane,cell_area_um2,3387.81
 pcs_lane,core_area_um2,5603.39
 pcs_lane,die_area_um2,5981.53
-pcs_lane,excepted_endpoints,2867
+pcs_lane,excepted_endpoints,2885
 pcs_lane,exceptions,29
-pcs_lane,hold_slack_ns,0.003016
+pcs_lane,hold_slack_ns,0.000201
 pcs_lane,max_delays_ns,10.9697
 pcs_lane,multicycles,1
 pcs_lane,period_ns,0.969697
-pcs_lane,power_mw,6.0825
-pcs_lane,setup_slack_ns,0.032409
-pcs_lane,synth_cells,17448
+pcs_lane,power_mw,6.01996
+pcs_lane,setup_slack_ns,0.02672
+pcs_lane,synth_cells,17656
 pcs_lane,timed_endpoints,26488
-pcs_lane,wire_length_um,102035
+pcs_lane,wire_length_um,103322
 pcs_tgc,bench_max_tx_latency_cycles,5
 pcs_tgc,bench_min_port_gbps,103.134
-pcs_tgc,cell_area_um2,6872.17
+pcs_tgc,cell_area_um2,6679.55
 pcs_tgc,core_area_um2,67240.4
 pcs_tgc,die_area_um2,68121.8
 pcs_tgc,excepted_endpoints,1474
 pcs_tgc,exceptions,18
-pcs_tgc,hold_slack_ns,0.007454
+pcs_tgc,hold_slack_ns,0.007904
 pcs_tgc,max_delays_ns,10.9697
 pcs_tgc,multicycles,1
 pcs_tgc,period_ns,0.969697
-pcs_tgc,power_mw,148.13
-pcs_tgc,setup_slack_ns,0.011095
-pcs_tgc,synth_cells,38096
+pcs_tgc,power_mw,144.671
+pcs_tgc,setup_slack_ns,0.013334
+pcs_tgc,synth_cells,37900
 pcs_tgc,timed_endpoints,56346
-pcs_tgc,wire_length_um,364281
+pcs_tgc,wire_length_um,358962
