@@ -121,7 +121,13 @@ Findings
        94.4 ps (met), core_clk with tx_clk 147.7 ps (open, 119.4 ps
        without the banks), from a bank's wclk at 480.8 ps to a
        partition's receive lockup latch at 628.5 ps
-       (``runs/release_1_3.rst``)
+       (``runs/release_1_3.rst``). Release 1.4, one build of 714fe02 with
+       the top's clock window ECO (one root delay cell of the top's
+       core_clk tree at RVT, its sinks 9.4 ps later): func core_clk with
+       tx_clk 90.3 ps (met, 62.0 ps without the banks); loopback core_clk
+       with tx_clk 138.4 ps (open, 110.1 ps without the banks), from the
+       same wclk at 490.2 ps to the same latch at 628.5 ps
+       (``runs/release_1_4.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -177,7 +183,10 @@ Findings
        (+7.5 ps at FF) (``runs/release_1_2.rst``). Release 1.3: flat hold
        met in func and loopback (+26.2, +17.3 and +7.8 ps) and in shift
        (+17.1, +11.2 and +1.7 ps); the top's sign-off meets hold in every
-       mode (+7.9 ps at FF) (``runs/release_1_3.rst``)
+       mode (+7.9 ps at FF) (``runs/release_1_3.rst``). Release 1.4: flat
+       hold met in func and loopback (+26.2, +17.3 and +7.8 ps) and in
+       shift (+17.8, +10.7 and +1.7 ps); the top's sign-off meets hold in
+       every mode (+7.9 ps at FF) (``runs/release_1_4.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -261,7 +270,11 @@ Findings
        in the top's sign-off run. Counted as core_clk sinks, as the
        clock report now counts them, the banks set the early end of the
        flat window: 99.7 ps in func (limit 100, met) and 147.7 ps in
-       loopback (open) (``runs/release_1_3.rst``)
+       loopback (open) (``runs/release_1_3.rst``). Release 1.4: the same
+       cells, the bank pins at 490.2 to 535.0 ps after the clock window
+       ECO, no hold miss in the top's sign-off run, and the flat window
+       90.3 ps in func (met) and 138.4 ps in loopback (open)
+       (``runs/release_1_4.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

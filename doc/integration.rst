@@ -31,7 +31,16 @@ an AM_SPACING change, the receive counter clears over ``rst_n``, and the
 transmit reset on a short ``rst_n`` pulse. Both levels were laid out
 again, and both gave SIGNOFF PASS with the release bars (28 and 30 checks
 passed). Figures given below for release 1.2 or earlier are those of
-their own builds; the ``tx_data`` margins are given for release 1.3.
+their own builds.
+
+Release 1.4 (``runs/release_1_4.rst``) is one build of 714fe02 from an
+empty ``build/``, the flow of release 1.3 with one more stage at the top,
+the clock window ECO (``flow/pcs_tgc/clock_eco.tcl``). It gives one root
+delay cell of the top's core_clk tree a slower threshold voltage on the
+routed database and so moves every core_clk sink of the top 9.4 ps later.
+Both levels gave SIGNOFF PASS with the release bars (28 and 30 checks
+passed). The core_clk window, the ``tx_data`` margins and What is open
+give release 1.4's figures.
 
 The sign-off state of both levels of release 1.1 is given in
 ``runs/release_1_1.rst`` and the README. The partition gave SIGNOFF PASS with the release bars, 28
@@ -309,10 +318,12 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 30 ps setup uncertainty. The source's jitter and the chip tree's skew must
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
-100 ps at SS, with core_clk's insertion within 595 ps. On release 1.1,
-flat at SS, core_clk's insertion is 583.7 ps and the window is 76.1 ps in
-func and 115.4 ps in loopback, which is open (What is open, at the
-end). In func the scan ports are timed on core_clk with 242 ps
+100 ps at SS, with core_clk's insertion within 595 ps. The deskew banks'
+clock pins count as core_clk sinks. On release 1.4, flat at SS,
+core_clk's insertion is 575.9 ps and the window is 90.3 ps in func and
+138.4 ps in loopback, which is open (What is open, at the end). Without
+the bank clock pins the window is 62.0 ps in func and 110.1 ps in
+loopback. In func the scan ports are timed on core_clk with 242 ps
 of the core period outside, counted from the registers' mean arrival,
 though they carry data only in shift.
 
@@ -335,8 +346,8 @@ SS, on ``tx_data3[33]``. On release 1.2 tx_clk reaches the partitions
 about 52 ps later in shift (two delay cells at the tx_clk mux's scan
 input), the ECO's shift round found nothing to repair, and no buffer
 stands ahead of the ``tx_clk_out`` port buffers. The worst ``tx_data``
-setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]``. Release
-1.3 is built the same way and gives +17.2 ps at SS, on ``tx_data5[0]``
+setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]``. Releases
+1.3 and 1.4 are built the same way and give +17.2 ps at SS, on ``tx_data5[0]``
 (table below): any skew that the chip adds between a forwarded clock and
 its data must stay within it.
 
@@ -415,8 +426,9 @@ hand-off trial's sessions (``flow/handoff/trial.tcl``), ``pcs_tgc`` in
 func with the hand-off views. ``rx_data`` paths end at the partition's
 pins, since the top times the partition by its view. The trial of
 release 1.1 reports the worst path of each clock group, which gives the
-``tx_data`` and ``rx_data`` rows; those of releases 1.2 and 1.3 give
-their ``tx_data`` rows, and the same ``rx_data`` figures. The AHB rows are from release 1.0,
+``tx_data`` and ``rx_data`` rows; those of releases 1.2 and 1.4 give
+their ``tx_data`` rows (release 1.3's are release 1.4's), and the same
+``rx_data`` figures. The AHB rows are from release 1.0,
 whose trial session was run again with the worst path to or from each
 group of ports added. On release 1.1 the worst hclk setup path starts at
 ``hresetn``, with +814.0, +929.2 and +992.5 ps at SS, TT and FF.
@@ -424,7 +436,7 @@ group of ports added. On release 1.1 the worst hclk setup path starts at
 ============================== ================ ================ ================
 Setup / hold                   SS               TT               FF
 ============================== ================ ================ ================
-``tx_data``, release 1.3       +17.2 / +896.5   +51.9 / +892.7   +69.0 / +891.6
+``tx_data``, release 1.4       +17.2 / +896.5   +51.9 / +892.7   +69.0 / +891.6
 ``tx_data``, release 1.2       +16.4 / +896.3   +52.4 / +890.7   +70.4 / +889.4
 ``tx_data``, release 1.1       +59.0 / +847.4   +81.8 / +857.2   +92.0 / +865.0
 ``rx_data``, release 1.1       +421.0 / +750.5  +369.4 / +827.3  +341.4 / +868.4
@@ -653,48 +665,36 @@ What is open
 ------------
 
 ``signoff/pending`` is the full list. The project's own scripts ran on
-release 1.1 (``make report-clocks``, ``make report-flat``, ``make
-report-cells`` and the latency check), and the items below are their
-misses. Flat setup is met in every mode at SS, TT and FF (worst +11.0 ps,
-func and loopback at SS), flat hold in func and loopback at SS, TT and FF
-(+21.7, +14.1 and +6.8 ps), and the top's hold buffers take 7.91% of its
-cell area (limit 8%).
+release 1.4 (``make report-clocks``, ``make report-flat``, ``make
+report-cells`` and the latency check), and the item below is their one
+miss. Flat setup is met in every mode at SS, TT and FF (worst +13.3 ps,
+func and loopback at SS), flat hold in func and loopback (+26.2, +17.3
+and +7.8 ps at SS, TT and FF) and in shift (+17.8, +10.7 and +1.7 ps),
+and the top's hold buffers take 7.55% of its cell area (limit 8%).
 
 ============================= ============================================= =================
-Item                          Figure, release 1.1                           Effect on the chip
+Item                          Figure, release 1.4                           Effect on the chip
 ============================= ============================================= =================
-core_clk and tx_clk window    loopback 115.4 ps with tx_clk (limit 100),    none at the pins
-                              flat at SS, from a deskew header register at
-                              523.7 ps to the receive lockup latch of
-                              ``u_lane1`` at 639.1 ps; func met (76.1 ps)
-Flat hold in shift            -4.5, -8.3 and -17.4 ps at SS, TT and FF      at SS on
-                              (TNS -3,707.7 ps at FF). At SS the one miss   ``scan_in[19]``,
-                              is the top's path from ``scan_in[19]`` into   otherwise none at
-                              ``req_wdata[11]``. At TT and FF the worst     the pins
-                              are the partitions' paths from tx_clk
-                              registers into core_clk registers (the
-                              FIFO's entries into ``rxq_lane`` and
-                              ``rxq_payload``, ``inject_done`` and the
-                              FIFO's acknowledge into their synchronizers)
+core_clk and tx_clk window    loopback 138.4 ps with tx_clk (limit 100),    none at the pins
+                              flat at SS with the deskew banks' clock pins
+                              counted, from the wclk of
+                              ``u_port1.u_deskew.u_bank2`` at 490.2 ps to
+                              the receive lockup latch of ``u_lane2`` at
+                              628.5 ps; 110.1 ps without the bank clock
+                              pins, from a deskew register at 518.5 ps.
+                              func met (90.3 ps, 62.0 ps without the bank
+                              clock pins)
 ============================= ============================================= =================
 
-On release 1.0 the loopback window was 109.3 ps, flat hold in loopback was
--1.8 ps at FF, and flat hold in shift was -42.4 to -47.9 ps. On the build
-of 8e98e7b the window was 126.8 ps in loopback, and flat hold was -4.9 ps
-at SS and -21.5 ps at FF in func and loopback and -115.9 ps at SS in
-shift. The partition's ECO on release 1.1 repairs hold between core_clk
-and tx_clk with 65 ps of hold uncertainty in its loopback round and 55 ps
-in the others (``6_eco.log``). The 55 ps cover the top's 5% derates on the
-two trees below their last common buffer. The loopback round takes 65 ps
-because flat loopback hold at FF read -1.8 ps with 55 ps on release 1.0,
-and it added 329 cells. The margin does not reach shift, where both
-partition pins carry scan_clk. Loopback moves the latest flat tx_clk
-register from 599.8 to 639.1 ps, about the step seen in the partition
-alone, whose latest tx_clk register moves from 227.4 to 266.7 ps when its
-receive registers join tx_clk (partition insertion table above). For flat
-hold in shift, a third attempt, an offset on the partition's tx_clk port
-in its ECO, cost 658 hold buffers a partition and left 53 route
-violations, and was not taken into the flow (``runs/release_1_0.rst``).
+Loopback moves the latest flat tx_clk register from 580.5 to 628.5 ps,
+about the step seen in the partition alone, whose latest tx_clk register
+moves from 251.5 to 293.6 ps when its receive registers join tx_clk
+(``make report-clocks``). The banks are clocked about one tree buffer
+ahead of the registers around them, to pay the macros' input hold. The
+partition's ECO repairs hold between core_clk and tx_clk with 65 ps of
+hold uncertainty in its loopback rounds and 55 ps in the others
+(``flow/pcs_lane/eco.tcl``), which cover the top's 5% derates on the two
+trees below their last common buffer.
 
 The ECO of 8fc435b names forwarded-output buffers with underscores for a
 bus index. The final stage of release 1.1 found no bracketed name to

@@ -221,7 +221,8 @@ Scrambler state at reset                       all zeros
 ============================================== ================================
 
 The divider keeps running in reset, so that the tx_clk domains see their
-reset and ``tx_data`` is 0 while ``rst_n`` is held. At the release it is set
+reset. When ``tx_data`` reads 0 after ``rst_n`` falls is given under
+Resets. At the release it is set
 high on ``E0 + 2`` whatever its state, so that ``core_rst_n`` always releases
 on a mid edge. If it was low, ``E0 + 2`` is a tx_clk rising edge. If it was
 already high, ``E0 + 2`` is no rising edge and that tx_clk cycle is one core

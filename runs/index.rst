@@ -101,6 +101,14 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-24 c810fd7  pcs_tgc     route     see run see run see run  --     0         --
 2026-12-24 c810fd7  pcs_tgc     final     +13.3   0       +7.9     --     --        6,870.3
 2026-12-24 b0e60c7  pcs_tgc     sign-off  +13.3   0       +7.9     0      0         6,680 (release bars)
+2026-12-24 714fe02  pcs_lane    synthesis --      --      --       --     --        17,656 cells
+2026-12-24 714fe02  pcs_tgc     synthesis --      --      --       --     --        37,916 cells
+2026-12-24 714fe02  pcs_lane    final     +26.7   0       +0.2     0      0         --
+2026-12-24 714fe02  pcs_tgc     route     see run see run see run  --     0         --
+2026-12-24 714fe02  pcs_tgc     clock ECO +13.3   0       see run  --     --        --
+2026-12-24 714fe02  pcs_tgc     final     +13.3   0       +7.9     --     --        6,870.3
+2026-12-24 714fe02  pcs_lane    sign-off  +26.7   0       +0.2     0      0         3,388 (release bars)
+2026-12-24 714fe02  pcs_tgc     sign-off  +13.3   0       +7.9     0      0         6,680 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -169,3 +177,8 @@ Records
   testbench runs, both levels at SIGNOFF PASS, the clock report counting
   the bank clock pins, the func window met with them and the loopback
   window still open.
+- ``release_1_4.rst``: release 1.4, one build of 714fe02 from an empty
+  ``build/``, the flow of release 1.3 with the top's clock window ECO
+  stage (one root delay cell of the top's core_clk tree at a slower
+  threshold voltage), both levels at SIGNOFF PASS with the release bars,
+  and the loopback window narrowed to 138.4 ps and still open.
