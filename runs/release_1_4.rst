@@ -177,14 +177,16 @@ beside the own scripts:
 Its figures equal release 1.3's in ``runs/signoff.csv`` to the printed
 digit. IR drop 0.536% (VDD) and 0.463% (VSS) at TT, power 144.7 mW at
 TT, coverage 98.65% of lines and 98.31% of branches, and mutants 27 of 30
-and 15 of 20 control are also as at release 1.3. The whole run with ``--record`` was not repeated on this
-build, since the release run's record check compares those figures.
+and 15 of 20 control are also as at release 1.3. The whole run with
+``--record`` was not repeated on this build, since the release run's
+record check compares those figures.
 
 Own scripts on the final databases
 ----------------------------------
 
 ``make signoff-own`` on this build (``build/logs/own.log``), beside the
-top's sign-off run. It exits 1, for the one item below.
+top's sign-off run, in 4,329 s. It fails on the one item below (the
+clock report), and every other check passes.
 
 - ``make report-flat``: every item passes.
 
