@@ -9,9 +9,10 @@ module lane_block_lock (
   output logic       header_error     // one cycle, invalid header while locked
 );
 
-  // Lock after 64 valid headers in a row. While locked, a window of 1024
-  // headers with 65 invalid ones drops the lock. While unlocked, every
-  // invalid header slips one bit and restarts the count.
+  // Lock after 64 valid headers in a row. While locked, the windows are
+  // 1024 headers long and run back to back from the lock, and a window
+  // with 65 invalid ones drops the lock. While unlocked, every invalid
+  // header slips one bit and restarts the count.
   logic [10:0] header_count;
   logic [6:0]  invalid_count;
   logic        header_valid;
@@ -34,7 +35,7 @@ module lane_block_lock (
       header_error <= block_valid && block_lock && !header_valid;
       if (block_valid) begin
         if (header_valid) begin
-          if ((header_count_next == 11'd64) && (invalid_count == '0)) begin
+          if (!block_lock && (header_count_next == 11'd64) && (invalid_count == '0)) begin
             block_lock    <= 1'b1;
             header_count  <= '0;
             invalid_count <= '0;
