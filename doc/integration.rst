@@ -456,9 +456,11 @@ Reset            Assert and  Alone, it
                              transfers get ERROR until at most 3 hclk edges
                              after core_clk edge ``E0 + 4`` (about 12.4 ns
                              after ``rst_n`` rises). ``tx_data`` reads 0 from
-                             5 to 7 core cycles (4.9 to 6.8 ns) after
+                             5 to 8 core cycles (4.9 to 7.8 ns) after
                              ``rst_n`` falls, by clock phase, until each
-                             slot's first block after the release
+                             slot's first block after the release. Only a
+                             pulse shorter than four core cycles takes the
+                             eighth
 ``hresetn``      on hclk     clears the AHB slave and the hclk half of the
                              bridge. A NONSEQ transfer in the first cycle after
                              it rises is accepted

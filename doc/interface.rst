@@ -484,14 +484,15 @@ Reset            Effect
 ================ ===============================================================
 rst_n            core and tx_clk domains of the top and of every partition:
                  generators, deskew, checkers, register file, FIFO read sides
-                 and the transmit paths. tx_data reads 0 from 5 to 7 core
-                 cycles (4.9 to 6.8 ns) after rst_n falls, by clock phase,
-                 however short the pulse. After the release each slot sends
-                 0 until its first block. The FIFO write sides are cleared
-                 too. AHB accesses get ERROR. The receive counters are kept.
-                 AM_SPACING returns to 16,383, and where that changes it
-                 every lane restarts marker lock without counting and
-                 relocks. The first marker period after the release has
+                 and the transmit paths. tx_data reads 0 from 5 to 8 core
+                 cycles (4.9 to 7.8 ns) after rst_n falls, by clock phase,
+                 however short the pulse. Only a pulse shorter than four
+                 core cycles takes the eighth. After the release each slot
+                 sends 0 until its first block. The FIFO write sides are
+                 cleared too. AHB accesses get ERROR. The receive counters
+                 are kept. AM_SPACING returns to 16,383, and where that
+                 changes it every lane restarts marker lock without counting
+                 and relocks. The first marker period after the release has
                  16,384 blocks
 hresetn          the AHB slave and the hclk half of the bridge. The core half
                  sees it through a synchronizer, drops any answer in flight

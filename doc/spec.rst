@@ -517,7 +517,7 @@ Reset alone      Effect
 ``rst_n``        Clears the core and tx_clk domains of the top and every
                  partition: generators, deskew, checkers, register file, FIFO
                  read sides, transmit paths. The FIFO write sides are cleared
-                 too. tx_data reads 0 from the sixth or seventh core_clk
+                 too. tx_data reads 0 from the sixth to eighth core_clk
                  edge after ``rst_n`` falls (below), and after the release
                  each slot sends 0 until its first block. LANE_CTRL returns
                  to 0, and a lane in loopback leaves it through the switch
@@ -553,7 +553,10 @@ rising edges, so ``tx_data`` reads 0 from the sixth or seventh core_clk
 edge after the fall (4.9 to 6.8 ns), by the phase of tx_clk. In a
 zero-delay simulation a tx_clk register takes a core_clk register's new
 value at a shared edge, and ``tx_data`` reads 0 from the fifth or sixth
-edge.
+edge. A pulse that ends before the transmit reset reaches the pins can take
+one edge more (the eighth, the seventh in a zero-delay simulation), because
+the release's phase alignment then lengthens the tx_clk cycle in which the
+pin registers clear.
 
 While ``rx_rst_n`` is low the rx side of the mux is off, so the receive flops
 get no clock and may hold old values. The core side therefore masks
