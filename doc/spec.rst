@@ -1173,7 +1173,11 @@ counters    AHB transfers that must start nothing (IDLE, BUSY, deselected),
             alone, rx_rst_n on all partitions, loopback with port 1's
             receive clocks stopped
 locks       Three and four bad markers in a row, and 64 and 65 invalid
-            headers in a window of 1,024
+            headers in a window of 1,024. Then partition 0 relocks from a
+            receive reset among invalid headers 96 data blocks apart on one
+            slot, which places that slot's windows. 65 invalid headers
+            across a window boundary keep lock and read 65 in SH_ERRORS
+            with no lane loss, and 65 inside one window lose it once
 spacing     All eight partitions in loopback at AM_SPACING 280, then port
             1's AM_SPACING written to 63 and back 24 times, each at its own
             point of the marker period. No lane counts a BIP-8 error or an

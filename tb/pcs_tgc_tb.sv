@@ -1865,7 +1865,7 @@ module pcs_tgc_tb;
     int overflow_total [8];
     int dropped [8][3];
     longint stop_edge;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 180000.0;
     rx_offset[0] = 0.23;
     clocks_go = 1;
     u_far0.start(58'h2B2B2B2B1C1C1C1);
@@ -2100,8 +2100,188 @@ module pcs_tgc_tb;
     end
     wait_aligned(0, 20000.0, "after the reader stops");
     wait_aligned(1, 20000.0, "after the reader stops");
+
+    lock_window_cases();
     check_monitor(0, "locks");
     check_monitor(1, "locks");
+  endtask
+
+  // BLOCK LOCK WINDOWS
+  // Once a slot is block locked, its windows of 1,024 headers run back to
+  // back from the header that set the lock, so the bursts below need that
+  // header's place in the far end's stream. While the slot searches, the far
+  // end sends one invalid header on the aligned position every
+  // LOCK_TRAIN_GAP data blocks, and each of them slips a slot that has
+  // reached that position. The 64 valid headers of a lock therefore end on
+  // one of the 33 or 34 headers before a fault. SH_ERRORS counts the faults
+  // sent after the lock, which tells which gap it was. How long the search
+  // takes depends on the scrambled data, but the range is found on every
+  // run, and each burst lies at least 14 headers inside the placement that
+  // it needs.
+  localparam int LOCK_TRAIN_GAP = 96;
+  localparam int LOCK_WINDOW = 1024;
+  localparam int LOCK_SLOT = 2;         // partition 0 slot 2, PCS lane 8
+
+  int lock_faults [$];                  // data indices of the search faults
+  int lock_fault_first;
+
+  // Far end block of a data index, and the first data index at or after a block
+  function automatic int far_block_of(input int data_index);
+    return (data_index / u_far0.spacing) * (u_far0.spacing + 1) + data_index % u_far0.spacing + 1;
+  endfunction
+
+  function automatic int far_data_from(input int block);
+    int period;
+    period = u_far0.spacing + 1;
+    if (block % period == 0) begin
+      block++;
+    end
+    return (block / period) * u_far0.spacing + block % period - 1;
+  endfunction
+
+  // Keeps two or three faults ahead of the far end in its six fault ranges
+  function automatic void schedule_faults(input int lane);
+    int next;
+    while (lock_faults.size() == 0 || lock_faults[lock_faults.size() - 1] < u_far0.data_index_now() + 2 * LOCK_TRAIN_GAP) begin
+      next = (lock_faults.size() == 0) ? lock_fault_first : lock_faults[lock_faults.size() - 1] + LOCK_TRAIN_GAP;
+      u_far0.add_faults(lane, lock_faults.size() % 6, next, 1, 1);
+      lock_faults.push_back(next);
+    end
+  endfunction
+
+  task automatic lock_window_cases();
+    logic [31:0] value;
+    port_counts_t earlier;
+    port_counts_t later;
+    port_counts_t other_before;
+    port_counts_t other_after;
+    int lane;
+    int last;
+    int counted;
+    int lock_first;
+    int lock_last;
+    int lock_middle;
+    int boundary;
+    int burst;
+    int burst_start;
+    int burst_end;
+    int single;
+    bit unlocked;
+    lane = u_far0.lane_at[LOCK_SLOT];
+    read_port(1, other_before);
+
+    // Partition 0 relocks from a receive reset. A lock takes 64 headers,
+    // so none comes before the first fault 40 data blocks on.
+    lock_faults.delete();
+    lock_fault_first = u_far0.data_index_now() + 40;
+    schedule_faults(lane);
+    rx_rst_n[0] = 1'b0;
+    #(20.0);
+    rx_rst_n[0] = 1'b1;
+    #(100.0);
+
+    // search with one fault every LOCK_TRAIN_GAP data blocks
+    value = 0;
+    while (value == 0 && lock_faults.size() < 30) begin
+      schedule_faults(lane);
+      reg_read(lane_base(0) + SH_ERRORS + 12'(4 * LOCK_SLOT), value);
+      #(100.0);
+    end
+    check(value != 0, $sformatf("slot %0d of partition 0 not block locked after %0d faults", LOCK_SLOT, lock_faults.size()));
+    last = lock_faults.size() - 1;
+    while (u_far0.data_index_now() < lock_faults[last] + 40) begin
+      #(100.0);
+    end
+    reg_read(lane_base(0) + SH_ERRORS + 12'(4 * LOCK_SLOT), value);
+    counted = value;
+    check(counted >= 1 && counted <= last, $sformatf("%0d of %0d faults counted after block lock", counted, last + 1));
+    lock_first = far_block_of(lock_faults[last - counted]) + 64;
+    lock_last = far_block_of(lock_faults[last - counted + 1]) - 1;
+    lock_middle = (lock_first + lock_last) / 2;
+    $display("%0t block lock after fault %0d of %0d, at a header from %0d to %0d", $realtime, last - counted, last + 1,
+             lock_first, lock_last);
+    wait_aligned(0, 20000.0, "lock window search");
+    wait_checked(0);
+
+    // 65 invalid headers across a window boundary keep block lock. The
+    // window before the boundary starts after the last search fault.
+    for (int p = 0; p < 4; p++) begin
+      reg_write(lane_base(p) + LANE_CLEAR, 32'h2);
+    end
+    read_port(0, earlier);
+    boundary = lock_middle + LOCK_WINDOW;
+    while (boundary - lock_middle + lock_first - LOCK_WINDOW < far_block_of(lock_faults[last]) ||
+           boundary - 32 < u_far0.block_index[LOCK_SLOT] + 100) begin
+      boundary = boundary + LOCK_WINDOW;
+    end
+    burst = far_data_from(boundary - 32);
+    burst_start = far_block_of(burst);
+    burst_end = far_block_of(burst + 64);
+    $display("%0t 65 invalid headers at headers %0d to %0d, window boundary after header %0d to %0d", $realtime,
+             burst_start, burst_end, boundary - lock_middle + lock_first, boundary - lock_middle + lock_last);
+    check(burst_start <= boundary - lock_middle + lock_first && burst_end > boundary - lock_middle + lock_last,
+          "burst misses a window boundary");
+    u_far0.add_faults(lane, 0, burst, 65, 1);
+    unlocked = 0;
+    while (u_far0.data_index_now() < burst + 65 + 40) begin
+      reg_read(lane_base(0) + LANE_STATUS, value);
+      unlocked = unlocked || !value[LOCK_SLOT];
+      #(20.0);
+    end
+    read_port(0, later);
+    show_port(0, later);
+    check(!unlocked, $sformatf("65 invalid headers across a window boundary: slot %0d of partition 0 read unlocked", LOCK_SLOT));
+    check(later.status[0], "65 invalid headers across a window boundary: port 0 not aligned");
+    check_equal(later.losses, earlier.losses, "65 invalid headers across a window boundary: port 0 lost alignments");
+    check_equal(later.alignments, earlier.alignments, "65 invalid headers across a window boundary: port 0 alignments");
+    check_equal(later.errored - earlier.errored, 65, "65 invalid headers across a window boundary: port 0 errored blocks");
+    check_equal(later.bit_errors, earlier.bit_errors, "65 invalid headers across a window boundary: port 0 bit errors");
+    for (int p = 0; p < 4; p++) begin
+      reg_read(lane_base(p) + LANE_STATUS, value);
+      check(value[4:0] == 5'h1F, $sformatf("65 invalid headers across a window boundary: partition %0d locked %b", p, value[4:0]));
+      for (int s = 0; s < 5; s++) begin
+        reg_expect(lane_base(p) + SH_ERRORS + 12'(4 * s), (p == 0 && s == LOCK_SLOT) ? 32'd65 : 32'd0,
+                   "SH_ERRORS after 65 invalid headers across a window boundary");
+      end
+    end
+
+    // One invalid header 100 headers into a window and 65 from 46 headers
+    // into the next lose block lock. The window after the burst above stays
+    // out of it.
+    reg_write(lane_base(0) + LANE_CLEAR, 32'h2);
+    read_port(0, earlier);
+    single = far_data_from(boundary + LOCK_WINDOW + 100);
+    u_far0.add_faults(lane, 1, single, 1, 1);
+    burst = far_data_from(boundary + 2 * LOCK_WINDOW + 46);
+    burst_start = far_block_of(burst);
+    burst_end = far_block_of(burst + 64);
+    $display("%0t 1 invalid header at header %0d, 65 at headers %0d to %0d", $realtime, far_block_of(single), burst_start,
+             burst_end);
+    check(burst_start > boundary + 2 * LOCK_WINDOW - lock_middle + lock_last &&
+          burst_end <= boundary + 3 * LOCK_WINDOW - lock_middle + lock_first,
+          "burst is not inside one window");
+    u_far0.add_faults(lane, 2, burst, 65, 1);
+    unlocked = 0;
+    while (u_far0.data_index_now() < burst + 65 + 120) begin
+      reg_read(lane_base(0) + LANE_STATUS, value);
+      unlocked = unlocked || !value[LOCK_SLOT];
+      #(20.0);
+    end
+    check(unlocked, $sformatf("65 invalid headers in one window: slot %0d of partition 0 kept lock", LOCK_SLOT));
+    wait_aligned(0, 20000.0, "after 65 invalid headers in one window");
+    wait_checked(0);
+    read_port(0, later);
+    show_port(0, later);
+    check_equal(later.losses - earlier.losses, 1, "65 invalid headers in one window: port 0 lost alignments");
+    check_equal(later.alignments - earlier.alignments, 1, "65 invalid headers in one window: port 0 alignments");
+    reg_expect(lane_base(0) + SH_ERRORS + 12'(4 * LOCK_SLOT), 32'd66, "SH_ERRORS after 1 and 65 invalid headers");
+    wait_locked(0, 20000.0, "after 65 invalid headers in one window");
+
+    read_port(1, other_after);
+    check(other_after.status[0], "lock window: port 1 not aligned");
+    check_equal(other_after.losses, other_before.losses, "lock window: port 1 lost alignments");
+    check_equal(other_after.errored, other_before.errored, "lock window: port 1 errored blocks");
+    check_equal(other_after.bit_errors, other_before.bit_errors, "lock window: port 1 bit errors");
   endtask
 
   // RESETS, each alone in mid-traffic, with an access in the first cycle after it
