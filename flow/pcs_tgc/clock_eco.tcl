@@ -21,8 +21,11 @@ set clock_eco_latest_limit 580.0
 
 # Setup and hold slack at SS that a step must keep (ps), or the slack
 # before it where that was less. The top's paths among its own registers
-# keep their slack; the paths between the top and the partitions move.
-set clock_eco_setup_margin 10.0
+# keep their slack within about 0.5 ps; the paths between the top and the
+# partitions move. Setup keeps 5 ps rather than 10, so that a top whose
+# worst path is one of its own, with a routed setup slack under 10 ps,
+# can still take a step. The flow's slack is sign-off's within 0.5 ps.
+set clock_eco_setup_margin 5.0
 set clock_eco_hold_margin 10.0
 
 # Steps at most
