@@ -127,7 +127,13 @@ Findings
        tx_clk 90.3 ps (met, 62.0 ps without the banks); loopback core_clk
        with tx_clk 138.4 ps (open, 110.1 ps without the banks), from the
        same wclk at 490.2 ps to the same latch at 628.5 ps
-       (``runs/release_1_4.rst``)
+       (``runs/release_1_4.rst``). Release 1.5, one build of abf1cde
+       after the block lock repair, the stage keeping 5 ps of setup:
+       func core_clk with tx_clk 88.3 ps (met, 61.2 ps without the
+       banks); loopback core_clk with tx_clk 134.0 ps (open, 106.9 ps
+       without the banks), from the rclk of the same bank at 492.2 ps to
+       the receive lockup latch of ``u_lane1`` at 626.2 ps
+       (``runs/release_1_5.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -186,7 +192,11 @@ Findings
        mode (+7.9 ps at FF) (``runs/release_1_3.rst``). Release 1.4: flat
        hold met in func and loopback (+26.2, +17.3 and +7.8 ps) and in
        shift (+17.8, +10.7 and +1.7 ps); the top's sign-off meets hold in
-       every mode (+7.9 ps at FF) (``runs/release_1_4.rst``)
+       every mode (+7.9 ps at FF) (``runs/release_1_4.rst``). Release 1.5:
+       flat hold met in func and loopback (+14.5, +11.6 and +6.5 ps)
+       and missed in shift (-6.7, -0.2 and -7.6 ps, open); the top's
+       sign-off meets hold in every mode (+3.5 ps at FF)
+       (``runs/release_1_5.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -274,7 +284,10 @@ Findings
        cells, the bank pins at 490.2 to 535.0 ps after the clock window
        ECO, no hold miss in the top's sign-off run, and the flat window
        90.3 ps in func (met) and 138.4 ps in loopback (open)
-       (``runs/release_1_4.rst``)
+       (``runs/release_1_4.rst``). Release 1.5: 7.50% (7,078 buffers), the bank
+       pins at 492.2 to 556.0 ps, no hold miss in the top's sign-off run,
+       and the flat window 88.3 ps in func (met) and 134.0 ps in loopback
+       (open) (``runs/release_1_5.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -39,8 +39,16 @@ the clock window ECO (``flow/pcs_tgc/clock_eco.tcl``). It gives one root
 delay cell of the top's core_clk tree a slower threshold voltage on the
 routed database and so moves every core_clk sink of the top 9.4 ps later.
 Both levels gave SIGNOFF PASS with the release bars (28 and 30 checks
-passed). The core_clk window, the ``tx_data`` margins and What is open
-give release 1.4's figures.
+passed).
+
+Release 1.5 (``runs/release_1_5.rst``) is one build of abf1cde from an
+empty ``build/``. The partition's block lock keeps windows of 1,024
+headers back to back from the lock, as in IEEE 802.3 Clause 82, so a slot
+loses lock under the standard's error patterns and no others. Both levels
+were laid out again, and the clock window ECO now keeps 5 ps of setup at
+SS instead of 10 ps. Both levels gave SIGNOFF PASS with the release bars
+(28 and 30 checks passed). The core_clk window, the ``tx_data`` margins
+and What is open give release 1.5's figures.
 
 The sign-off state of both levels of release 1.1 is given in
 ``runs/release_1_1.rst`` and the README. The partition gave SIGNOFF PASS with the release bars, 28
@@ -319,10 +327,10 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
 100 ps at SS, with core_clk's insertion within 595 ps. The deskew banks'
-clock pins count as core_clk sinks. On release 1.4, flat at SS,
-core_clk's insertion is 575.9 ps and the window is 90.3 ps in func and
-138.4 ps in loopback, which is open (What is open, at the end). Without
-the bank clock pins the window is 62.0 ps in func and 110.1 ps in
+clock pins count as core_clk sinks. On release 1.5, flat at SS,
+core_clk's insertion is 571.4 ps and the window is 88.3 ps in func and
+134.0 ps in loopback, which is open (What is open, at the end). Without
+the bank clock pins the window is 61.2 ps in func and 106.9 ps in
 loopback. In func the scan ports are timed on core_clk with 242 ps
 of the core period outside, counted from the registers' mean arrival,
 though they carry data only in shift.
@@ -347,7 +355,7 @@ about 52 ps later in shift (two delay cells at the tx_clk mux's scan
 input), the ECO's shift round found nothing to repair, and no buffer
 stands ahead of the ``tx_clk_out`` port buffers. The worst ``tx_data``
 setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]``. Releases
-1.3 and 1.4 are built the same way and give +17.2 ps at SS, on ``tx_data5[0]``
+1.3 to 1.5 are built the same way. Release 1.5 gives +20.3 ps at SS, on ``tx_data4[43]``
 (table below): any skew that the chip adds between a forwarded clock and
 its data must stay within it.
 
@@ -426,7 +434,7 @@ hand-off trial's sessions (``flow/handoff/trial.tcl``), ``pcs_tgc`` in
 func with the hand-off views. ``rx_data`` paths end at the partition's
 pins, since the top times the partition by its view. The trial of
 release 1.1 reports the worst path of each clock group, which gives the
-``tx_data`` and ``rx_data`` rows; those of releases 1.2 and 1.4 give
+``tx_data`` and ``rx_data`` rows; those of releases 1.2, 1.4 and 1.5 give
 their ``tx_data`` rows (release 1.3's are release 1.4's), and the same
 ``rx_data`` figures. The AHB rows are from release 1.0,
 whose trial session was run again with the worst path to or from each
@@ -436,6 +444,7 @@ group of ports added. On release 1.1 the worst hclk setup path starts at
 ============================== ================ ================ ================
 Setup / hold                   SS               TT               FF
 ============================== ================ ================ ================
+``tx_data``, release 1.5       +20.3 / +893.3   +54.6 / +889.9   +71.8 / +888.8
 ``tx_data``, release 1.4       +17.2 / +896.5   +51.9 / +892.7   +69.0 / +891.6
 ``tx_data``, release 1.2       +16.4 / +896.3   +52.4 / +890.7   +70.4 / +889.4
 ``tx_data``, release 1.1       +59.0 / +847.4   +81.8 / +857.2   +92.0 / +865.0
@@ -667,30 +676,38 @@ What is open
 ------------
 
 ``signoff/pending`` is the full list. The project's own scripts ran on
-release 1.4 (``make report-clocks``, ``make report-flat``, ``make
+release 1.5 (``make report-clocks``, ``make report-flat``, ``make
 report-cells`` and the latency check), and the item below is their one
-miss. Flat setup is met in every mode at SS, TT and FF (worst +13.3 ps,
-func and loopback at SS), flat hold in func and loopback (+26.2, +17.3
-and +7.8 ps at SS, TT and FF) and in shift (+17.8, +10.7 and +1.7 ps),
-and the top's hold buffers take 7.55% of its cell area (limit 8%).
+misses. Flat setup is met in every mode at SS, TT and FF (worst +4.2 ps,
+func and loopback at SS), flat hold in func and loopback (+14.5, +11.6
+and +6.5 ps at SS, TT and FF), and the top's hold buffers take 7.50% of
+its cell area (limit 8%). Flat hold in shift misses by 6.7, 0.2 and 7.6
+ps at SS, TT and FF. At FF the misses are crossings inside ``u_lane2`` to
+``u_lane5`` (``inject_done`` into its synchronizer, the FIFO's code
+synchronizers), whose clock pins the top's trunks reach further apart in
+shift than each partition's own timing allows for. At SS the miss is
+``scan_in[16]`` into a deskew register's scan input.
 
 ============================= ============================================= =================
-Item                          Figure, release 1.4                           Effect on the chip
+Item                          Figure, release 1.5                           Effect on the chip
 ============================= ============================================= =================
-core_clk and tx_clk window    loopback 138.4 ps with tx_clk (limit 100),    none at the pins
+core_clk and tx_clk window    loopback 134.0 ps with tx_clk (limit 100),    none at the pins
                               flat at SS with the deskew banks' clock pins
-                              counted, from the wclk of
-                              ``u_port1.u_deskew.u_bank2`` at 490.2 ps to
-                              the receive lockup latch of ``u_lane2`` at
-                              628.5 ps; 110.1 ps without the bank clock
-                              pins, from a deskew register at 518.5 ps.
-                              func met (90.3 ps, 62.0 ps without the bank
+                              counted, from the rclk of
+                              ``u_port1.u_deskew.u_bank2`` at 492.2 ps to
+                              the receive lockup latch of ``u_lane1`` at
+                              626.2 ps; 106.9 ps without the bank clock
+                              pins, from a top register at 519.3 ps.
+                              func met (88.3 ps, 61.2 ps without the bank
                               clock pins)
+Flat hold in shift            -6.7, -0.2 and -7.6 ps at SS, TT and FF       scan tests on
+                              (limit 0), inside ``u_lane2`` to ``u_lane5``  scan_clk may fail
+                              and on ``scan_in[16]``                        at these flops
 ============================= ============================================= =================
 
-Loopback moves the latest flat tx_clk register from 580.5 to 628.5 ps,
+Loopback moves the latest flat tx_clk register from 580.5 to 626.2 ps,
 about the step seen in the partition alone, whose latest tx_clk register
-moves from 251.5 to 293.6 ps when its receive registers join tx_clk
+moves from 252.7 to 292.2 ps when its receive registers join tx_clk
 (``make report-clocks``). The banks are clocked about one tree buffer
 ahead of the registers around them, to pay the macros' input hold. The
 partition's ECO repairs hold between core_clk and tx_clk with 65 ps of

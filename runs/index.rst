@@ -109,6 +109,15 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-24 714fe02  pcs_tgc     final     +13.3   0       +7.9     --     --        6,870.3
 2026-12-24 714fe02  pcs_lane    sign-off  +26.7   0       +0.2     0      0         3,388 (release bars)
 2026-12-24 714fe02  pcs_tgc     sign-off  +13.3   0       +7.9     0      0         6,680 (release bars)
+2026-12-25 bc45730  pcs_lane    synthesis --      --      --       --     --        17,378 cells
+2026-12-25 bc45730  pcs_tgc     synthesis --      --      --       --     --        37,916 cells
+2026-12-25 bc45730  pcs_lane    final     +34.2   0       +5.6     0      0         --
+2026-12-25 44c7c40  pcs_lane    sign-off  +34.2   0       +5.6     0      0         3,362 (release bars)
+2026-12-25 bc45730  pcs_tgc     route     see run see run see run  --     0         --
+2026-12-25 bc45730  pcs_tgc     clock ECO +6.6    0       see run  --     --        --
+2026-12-25 abf1cde  pcs_tgc     clock ECO +6.6    0       see run  --     --        --
+2026-12-25 abf1cde  pcs_tgc     final     +6.6    0       +3.5     --     --        6,877.9
+2026-12-25 abf1cde  pcs_tgc     sign-off  +6.6    0       +3.5     0      0         6,687 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -182,3 +191,7 @@ Records
   stage (one root delay cell of the top's core_clk tree at a slower
   threshold voltage), both levels at SIGNOFF PASS with the release bars,
   and the loopback window narrowed to 138.4 ps and still open.
+- ``release_1_5.rst``: release 1.5, one build of abf1cde from an empty
+  ``build/`` after the block lock repair and its testbench run, the clock
+  window ECO keeping 5 ps of setup, both levels at SIGNOFF PASS with the
+  release bars, and the loopback window at 134.0 ps and still open.

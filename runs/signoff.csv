@@ -1,20 +1,20 @@
 name,figure,value
 pcs_lane,bench_max_tx_latency_cycles,5
 pcs_lane,bench_min_port_gbps,103.134
-pcs_lane,cell_area_um2,3387.81
+pcs_lane,cell_area_um2,3361.54
 pcs_lane,core_area_um2,5603.39
 pcs_lane,die_area_um2,5981.53
-pcs_lane,excepted_endpoints,2885
+pcs_lane,excepted_endpoints,2867
 pcs_lane,exceptions,29
-pcs_lane,hold_slack_ns,0.000201
+pcs_lane,hold_slack_ns,0.005628
 pcs_lane,max_delays_ns,10.9697
 pcs_lane,multicycles,1
 pcs_lane,period_ns,0.969697
-pcs_lane,power_mw,6.01996
-pcs_lane,setup_slack_ns,0.02672
-pcs_lane,synth_cells,17656
+pcs_lane,power_mw,5.97529
+pcs_lane,setup_slack_ns,0.03422
+pcs_lane,synth_cells,17378
 pcs_lane,timed_endpoints,26488
-pcs_lane,wire_length_um,103322
+pcs_lane,wire_length_um,103209
 pcs_tgc,bench_max_tx_latency_cycles,5
 pcs_tgc,bench_min_port_gbps,103.134
 pcs_tgc,cell_area_um2,6679.55
