@@ -31,7 +31,7 @@ flow_lib := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/cloc
 
 .PHONY: flow flow-lane flow-tgc ci-flow check-floorplan check-floorplan-selftest pin-maps
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,synth floorplan place detail cts image,$(design)-$(stage)))
-.PHONY: pcs_tgc-eco-late pcs_tgc-clock-eco pcs_lane-abstract pcs_lane-insertion pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
+.PHONY: pcs_tgc-eco-late pcs_tgc-clock-eco pcs_tgc-scan-eco pcs_lane-abstract pcs_lane-insertion pcs_lane-model pcs_lane-early-model pcs_lane-loopback $(LANE_CORNERS:%=pcs_lane-model-%) $(LANE_CORNERS:%=pcs_lane-early-model-%)
 .PHONY: ci-early-lane ci-early-tgc pcs_tgc-early
 .PHONY: $(foreach design,pcs_lane pcs_tgc,$(foreach stage,repair hold grt route eco final timing gds,$(design)-$(stage))) pcs_lane-hold-shift pcs_tgc-hold-shift
 
@@ -185,15 +185,29 @@ pcs_tgc-clock-eco: pcs_tgc-eco-late
 	  CLOCK_ECO_OUTPUT=6_clock_eco.odb flow/lib/clock_eco.sh
 	@grep -E '^CLOCK ECO' $(FLOW_OUT)/pcs_tgc/6_clock_eco.log
 
+# SCAN CLOCK ECO
+# At the top, threshold voltages on the cells that carry scan_clk alone to
+# the tx_clk mux, and one more cell ahead of its scan input, on the routed
+# database of the clock window ECO, in a stage of its own
+# (flow/pcs_tgc/scan_eco.tcl)
+pcs_tgc-scan-eco: pcs_tgc-clock-eco
+	@$(STAGE) $(FLOW_OUT)/pcs_tgc/6_scan_eco.odb $(FLOW_OUT)/pcs_tgc/6_scan_eco_stage.log \
+	  flow/lib/scan_eco.sh flow/lib/scan_eco.tcl flow/lib/reroute.tcl flow/lib/extract.tcl flow/lib/via_resistance.tcl $(flow_lib) \
+	  flow/pcs_tgc/setup.tcl flow/pcs_tgc/scan_eco.tcl $(call sdc_files,pcs_tgc) \
+	  $(FLOW_OUT)/pcs_tgc/6_clock_eco.odb $(LANE_VIEWS) -- \
+	  $(call flow_env,pcs_tgc) THREADS=$(TOP_ROUTE_THREADS) LANE_VIEWS=$(FLOW_OUT)/pcs_lane SCAN_ECO_INPUT=6_clock_eco.odb \
+	  SCAN_ECO_OUTPUT=6_scan_eco.odb flow/lib/scan_eco.sh
+	@grep -E '^SCAN ECO' $(FLOW_OUT)/pcs_tgc/6_scan_eco.log
+
 # FINAL VIEWS: SPEF, NETLIST, DEF AND GDS
-eco_output = $(if $(filter pcs_tgc,$(1)),6_clock_eco.odb,6_eco.odb)
+eco_output = $(if $(filter pcs_tgc,$(1)),6_scan_eco.odb,6_eco.odb)
 pcs_lane-final: pcs_lane-eco
-pcs_tgc-final: pcs_tgc-clock-eco
+pcs_tgc-final: pcs_tgc-scan-eco
 pcs_lane-final pcs_tgc-final: %-final:
 	@$(STAGE) $(FLOW_OUT)/$*/6_final.odb $(FLOW_OUT)/$*/6_final.log \
 	  flow/lib/final.tcl flow/lib/via_resistance.tcl $(flow_lib) flow/$*/setup.tcl $(call sdc_files,$*) \
 	  $(FLOW_OUT)/$*/$(call eco_output,$*) $(if $(filter pcs_tgc,$*),$(LANE_VIEWS)) -- \
-	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane$(if $(filter pcs_tgc,$*), FINAL_INPUT=6_clock_eco.odb))
+	  $(call openroad_stage,$*,flow/lib/final.tcl,LANE_VIEWS=$(FLOW_OUT)/pcs_lane$(if $(filter pcs_tgc,$*), FINAL_INPUT=6_scan_eco.odb))
 	@cat $(FLOW_OUT)/$*/6_final_slack.rpt
 
 # TIMING OF THE FINAL DATABASE
