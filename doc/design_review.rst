@@ -133,7 +133,9 @@ Findings
        banks); loopback core_clk with tx_clk 134.0 ps (open, 106.9 ps
        without the banks), from the rclk of the same bank at 492.2 ps to
        the receive lockup latch of ``u_lane1`` at 626.2 ps
-       (``runs/release_1_5.rst``)
+       (``runs/release_1_5.rst``). Release 1.6, that build with the top's
+       scan clock ECO, which acts in shift only: the same figures
+       (``runs/release_1_6.rst``)
    * - DR5. Marker period one block short
      - Markers every AM_SPACING blocks put 16,383 blocks between markers
        instead of the standard's 16,384. Our own receiver would hide it.
@@ -194,9 +196,12 @@ Findings
        shift (+17.8, +10.7 and +1.7 ps); the top's sign-off meets hold in
        every mode (+7.9 ps at FF) (``runs/release_1_4.rst``). Release 1.5:
        flat hold met in func and loopback (+14.5, +11.6 and +6.5 ps)
-       and missed in shift (-6.7, -0.2 and -7.6 ps, open); the top's
+       and missed in shift (-6.7, -0.2 and -7.6 ps); the top's
        sign-off meets hold in every mode (+3.5 ps at FF)
-       (``runs/release_1_5.rst``)
+       (``runs/release_1_5.rst``). Release 1.6, with the top's scan clock
+       ECO: flat hold met in func and loopback (+14.5, +11.6 and +6.5 ps)
+       and in shift (+25.3, +18.0 and +6.5 ps); the top's sign-off meets
+       hold in every mode (+2.8 ps at FF, shift) (``runs/release_1_6.rst``)
    * - DR8. Top overflowed its estimate
      - An assembly buffer and round register of 2,640 flops per port put the
        top at 22,000 to 25,000 cells.
@@ -246,7 +251,13 @@ Findings
        partition's core_clk register into a receive synchronizer)
        (``runs/release_1_2.rst``). Release 1.3: the chains flush, and
        flat shift hold is met (+17.1, +11.2 and +1.7 ps, the same class
-       of path) (``runs/release_1_3.rst``)
+       of path) (``runs/release_1_3.rst``). Release 1.5: the chains
+       flush; flat shift hold -6.7, -0.2 and -7.6 ps, at FF on the
+       partitions' tx_clk into core_clk crossings (``runs/release_1_5.rst``).
+       Release 1.6, with the top's scan clock ECO (the delay cells ahead
+       of the mux's scan input at RVT, its scan gate at LVT and one BUFx2
+       more, 16.2 ps at FF): the chains flush, and flat shift hold is met
+       (+25.3, +18.0 and +6.5 ps) (``runs/release_1_6.rst``)
    * - DR10. Macro hold threatened the top's hold budget
      - About 650 macro inputs need 50 ps of hold, 95 to 230 um2 of
        buffers.
@@ -287,7 +298,8 @@ Findings
        (``runs/release_1_4.rst``). Release 1.5: 7.50% (7,078 buffers), the bank
        pins at 492.2 to 556.0 ps, no hold miss in the top's sign-off run,
        and the flat window 88.3 ps in func (met) and 134.0 ps in loopback
-       (open) (``runs/release_1_5.rst``)
+       (open) (``runs/release_1_5.rst``). Release 1.6: the same, with no
+       hold miss in the top's sign-off run (``runs/release_1_6.rst``)
    * - R1. Snapshot read with rx_clk stopped
      - rx_clk stops with ``rx_rst_n`` high. A read of a BIP-8 counter waits
        for an acknowledge that never comes and holds the AHB bus.

@@ -47,8 +47,18 @@ headers back to back from the lock, as in IEEE 802.3 Clause 82, so a slot
 loses lock under the standard's error patterns and no others. Both levels
 were laid out again, and the clock window ECO now keeps 5 ps of setup at
 SS instead of 10 ps. Both levels gave SIGNOFF PASS with the release bars
-(28 and 30 checks passed). The core_clk window, the ``tx_data`` margins
-and What is open give release 1.5's figures.
+(28 and 30 checks passed).
+
+Release 1.6 (``runs/release_1_6.rst``) is release 1.5's build with one
+more stage at the top, the scan clock ECO of 008d988
+(``flow/pcs_tgc/scan_eco.tcl``). On the routed database it gives the two
+delay cells ahead of the tx_clk mux's scan input RVT and the mux's scan
+gate LVT, and puts one BUFx2 ahead of the gate, so that the partitions'
+tx_clk pins take scan_clk 16.2 ps later at FF. func and loopback hold
+scan_mode at 0 and do not see these cells. The partition and its
+sign-off runs are release 1.5's, and the top gave SIGNOFF PASS with the
+release bars (30 checks passed). The core_clk window, the ``tx_data``
+margins and What is open give release 1.6's figures.
 
 The sign-off state of both levels of release 1.1 is given in
 ``runs/release_1_1.rst`` and the README. The partition gave SIGNOFF PASS with the release bars, 28
@@ -327,7 +337,7 @@ nominal 969.697 ps, and the fast end (969.600 ps) takes 0.1 ps of the
 fit in the rest of it and in the 10 ps hold uncertainty. The block's own tree
 must place every core_clk and tx_clk sink at both levels in one window of
 100 ps at SS, with core_clk's insertion within 595 ps. The deskew banks'
-clock pins count as core_clk sinks. On release 1.5, flat at SS,
+clock pins count as core_clk sinks. On release 1.6, flat at SS,
 core_clk's insertion is 571.4 ps and the window is 88.3 ps in func and
 134.0 ps in loopback, which is open (What is open, at the end). Without
 the bank clock pins the window is 61.2 ps in func and 106.9 ps in
@@ -355,9 +365,10 @@ about 52 ps later in shift (two delay cells at the tx_clk mux's scan
 input), the ECO's shift round found nothing to repair, and no buffer
 stands ahead of the ``tx_clk_out`` port buffers. The worst ``tx_data``
 setup margin in func is then +16.4 ps at SS, on ``tx_data3[33]``. Releases
-1.3 to 1.5 are built the same way. Release 1.5 gives +20.3 ps at SS, on ``tx_data4[43]``
-(table below): any skew that the chip adds between a forwarded clock and
-its data must stay within it.
+1.3 to 1.6 are built the same way, and release 1.6's scan clock ECO puts
+its cells where func does not see them. Release 1.6 gives +20.3 ps at SS,
+on ``tx_data4[43]`` (table below): any skew that the chip adds between a
+forwarded clock and its data must stay within it.
 
 rx_clk and rx_data
 ~~~~~~~~~~~~~~~~~~
@@ -435,7 +446,8 @@ func with the hand-off views. ``rx_data`` paths end at the partition's
 pins, since the top times the partition by its view. The trial of
 release 1.1 reports the worst path of each clock group, which gives the
 ``tx_data`` and ``rx_data`` rows; those of releases 1.2, 1.4 and 1.5 give
-their ``tx_data`` rows (release 1.3's are release 1.4's), and the same
+their ``tx_data`` rows (release 1.3's are release 1.4's, and release
+1.6's are release 1.5's to the 0.1 ps), and the same
 ``rx_data`` figures. The AHB rows are from release 1.0,
 whose trial session was run again with the worst path to or from each
 group of ports added. On release 1.1 the worst hclk setup path starts at
@@ -676,20 +688,24 @@ What is open
 ------------
 
 ``signoff/pending`` is the full list. The project's own scripts ran on
-release 1.5 (``make report-clocks``, ``make report-flat``, ``make
+release 1.6 (``make report-clocks``, ``make report-flat``, ``make
 report-cells`` and the latency check), and the item below is their one
-misses. Flat setup is met in every mode at SS, TT and FF (worst +4.2 ps,
+miss. Flat setup is met in every mode at SS, TT and FF (worst +4.2 ps,
 func and loopback at SS), flat hold in func and loopback (+14.5, +11.6
-and +6.5 ps at SS, TT and FF), and the top's hold buffers take 7.50% of
-its cell area (limit 8%). Flat hold in shift misses by 6.7, 0.2 and 7.6
-ps at SS, TT and FF. At FF the misses are crossings inside ``u_lane2`` to
-``u_lane5`` (``inject_done`` into its synchronizer, the FIFO's code
-synchronizers), whose clock pins the top's trunks reach further apart in
-shift than each partition's own timing allows for. At SS the miss is
-``scan_in[16]`` into a deskew register's scan input.
+and +6.5 ps at SS, TT and FF) and in shift (+25.3, +18.0 and +6.5 ps),
+and the top's hold buffers take 7.50% of its cell area (limit 8%).
+
+In shift the partitions' tx_clk pins must arrive within a window of the
+core_clk pins. The paths from tx_clk registers into core_clk
+synchronizers inside a partition need tx_clk late enough, and the paths
+from core_clk registers into tx_clk registers (the ``txq_data`` hop, and
+the receive synchronizers, which run on tx_clk in shift) need it early
+enough. On release 1.6, flat at FF, the two sides keep +8.0 and
++7.7 ps. A chip that feeds the partitions' scan clocks by other trees
+must keep them in that window, which neither level's own timing shows.
 
 ============================= ============================================= =================
-Item                          Figure, release 1.5                           Effect on the chip
+Item                          Figure, release 1.6                           Effect on the chip
 ============================= ============================================= =================
 core_clk and tx_clk window    loopback 134.0 ps with tx_clk (limit 100),    none at the pins
                               flat at SS with the deskew banks' clock pins
@@ -700,9 +716,6 @@ core_clk and tx_clk window    loopback 134.0 ps with tx_clk (limit 100),    none
                               pins, from a top register at 519.3 ps.
                               func met (88.3 ps, 61.2 ps without the bank
                               clock pins)
-Flat hold in shift            -6.7, -0.2 and -7.6 ps at SS, TT and FF       scan tests on
-                              (limit 0), inside ``u_lane2`` to ``u_lane5``  scan_clk may fail
-                              and on ``scan_in[16]``                        at these flops
 ============================= ============================================= =================
 
 Loopback moves the latest flat tx_clk register from 580.5 to 626.2 ps,

@@ -118,6 +118,9 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-25 abf1cde  pcs_tgc     clock ECO +6.6    0       see run  --     --        --
 2026-12-25 abf1cde  pcs_tgc     final     +6.6    0       +3.5     --     --        6,877.9
 2026-12-25 abf1cde  pcs_tgc     sign-off  +6.6    0       +3.5     0      0         6,687 (release bars)
+2026-12-25 008d988  pcs_tgc     scan ECO  --      --      see run  --     0         --
+2026-12-25 008d988  pcs_tgc     final     +6.6    0       +2.8     --     --        6,878.0
+2026-12-25 008d988  pcs_tgc     sign-off  +6.6    0       +2.8     0      0         6,687 (release bars)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records
@@ -195,3 +198,8 @@ Records
   ``build/`` after the block lock repair and its testbench run, the clock
   window ECO keeping 5 ps of setup, both levels at SIGNOFF PASS with the
   release bars, and the loopback window at 134.0 ps and still open.
+- ``release_1_6.rst``: release 1.6, release 1.5's build with the top's
+  scan clock ECO (the cells that carry scan_clk alone to the tx_clk mux
+  at slower threshold voltages and one BUFx2 more), the top at SIGNOFF
+  PASS with the release bars, flat hold in shift met again, and the
+  loopback window at 134.0 ps and still open.
