@@ -121,6 +121,7 @@ Date       Commit   Level       Stage     WNS ps  TNS ps  Hold ps  Overfl DRC   
 2026-12-25 008d988  pcs_tgc     scan ECO  --      --      see run  --     0         --
 2026-12-25 008d988  pcs_tgc     final     +6.6    0       +2.8     --     --        6,878.0
 2026-12-25 008d988  pcs_tgc     sign-off  +6.6    0       +2.8     0      0         6,687 (release bars)
+2026-12-25 008d988  pcs_tgc     sign-off  +6.6    0       +2.8     0      0         6,687 (--record)
 ========== ======== =========== ========= ======= ======= ======== ====== ========= ===================
 
 Records

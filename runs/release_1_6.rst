@@ -140,6 +140,16 @@ IR drop 0.489% (VDD) and 0.463% (VSS) at TT, coverage 98.85% of lines and
 98.46% of branches, mutants 27 of 30 and 15 of 20 control, as on release
 1.5.
 
+``signoff run signoff/pcs_tgc.toml -j 9 --record`` on the same database
+then gave SIGNOFF PASS, 29 checks passed with the lock, in 3,908 s beside
+a CI rehearsal. Its figures replace release 1.3's top rows in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pcs_tgc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Own scripts on the final databases
 ----------------------------------
 
@@ -196,6 +206,15 @@ window alone.
   +6.6 ps, shift hold +2.5 ps at FF against +2.8 ps). The worst
   ``tx_data`` setup is +20.3 ps at SS, on ``tx_data4[43]``, as on release
   1.5.
+
+CI rehearsal
+------------
+
+``.ci/run`` on a clean clone of 53f7379 with an empty ``HOME``, at a low
+priority beside the top's ``--record`` run, passed in 2,714 s. The
+function checks of both levels were the longest step (2,714 s, beside
+the others), against 1,561 s for the whole rehearsal at release 1.5 on
+a machine with nothing else running.
 
 Before and after
 ----------------

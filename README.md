@@ -40,7 +40,10 @@ other mode. The partition's database and its sign-off runs are release
 - `pcs_tgc`: SIGNOFF PASS with the release bars (`signoff run --release`,
   30 checks passed, lock and record included) at 008d988, on that
   partition and its GDS. The record check compared its figures with
-  release 1.3's top figures in `runs/signoff.csv`, all within 2%.
+  release 1.3's top figures in `runs/signoff.csv`, all within 2%. A
+  whole run with `--record` on the same database then gave SIGNOFF PASS
+  (29 checks passed, lock included), and its figures are now the top's
+  rows in `runs/signoff.csv`.
 - The project's own scripts on the same databases: hold buffers, SLVT,
   utilization, latency, insertion, flat timing in func, loopback and shift
   at SS, TT and FF, the scan flush of both levels, four-state and the
