@@ -1163,7 +1163,10 @@ prbs        PRBS31 and PRBS9 looped at the pins, injection, the timer, lanes
 markers     A receive register read with rx_clk stopped and ``rx_rst_n``
             high, the first marker distance at the reset value (IEEE 802.3
             Clause 82), loopback entered and left with rx_clk stopped and in
-            mid-traffic, and each injection kind with the spacing cases
+            mid-traffic, and each injection kind with the spacing cases,
+            among them lane 19 in the last data round before a marker round
+            and lane 0 requested just after it, whose next data block in
+            port order follows the marker round
 murphi      The counterexamples of the deskew models: a partition that locks
             a marker period late, a lane that drops lock one block after its
             marker, and REALIGN at five points of a marker period
@@ -1198,6 +1201,26 @@ reset_pulse ``rst_n`` low for 300 ps from 0.1 ns after 14 consecutive core
 The generator's hop assertions are checked in every run. Every run except
 prbs also checks the scrambled stream at the tx pins with the testbench's
 own monitor. ``make bench`` runs all twelve.
+
+The partition has a bench of its own, ``tb/pcs_lane_tb.sv`` (``make
+bench-lane``, one run, ``queue``), on ``pcs_lane`` alone with a far end on
+its PHY lane and the top's handshake on ``rxq_pop``. It checks the receive
+queue at the partition's ports: each PCS lane's first entry after a reset,
+a lock loss or an AM_SPACING change is the marker that declares marker
+lock, a marker entry follows every AM_SPACING data entries, each data entry
+carries the payload that the far end sent, and no entry arrives while
+AM_SPACING differs from the far end's. Its steps are reset and lock, four
+bad markers in a row on every lane and the relock, AM_SPACING one above the
+far end's for three periods, and the return to it. The top's bench does not
+see a block that a slot writes before marker lock: the slot's
+``lane_locked`` bit is already low, so the deskew is hunting when the block
+arrives, and a row written while it hunts is never read.
+
+Faults that the benches must catch are kept as patches in
+``tests/cases/faults/``, and the sign-off check ``faults`` plants each in a
+copy of the project: a block written to the receive queue before marker
+lock (caught by ``make bench-lane``) and an injection spacing flag that
+never holds (caught by the ``markers`` run).
 
 The throughput figure counts all block slots that leave the deskew,
 markers included, times 66 bits, over a window that starts at a marker slot

@@ -9,7 +9,7 @@ BENCH_RTL = rtl/macros/fakeregfile_128x64.sv $(shell python3 -c "import json; pr
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 BENCH_BINARY := $(BENCH_DIR)/obj/Vpcs_tgc_tb
 
-.PHONY: bench bench-one bench-build bench-timed
+.PHONY: bench bench-one bench-build bench-timed bench-lane
 
 bench-build:
 	@mkdir -p $(BENCH_DIR)
@@ -55,3 +55,19 @@ bench-timed:
 	$(BENCH_TIMED_DIR)/obj/Vpcs_tgc_tb +test=reset_pulse +period_ns=$(BENCH_PERIOD) > $(BENCH_TIMED_DIR)/reset_pulse.log 2>&1; \
 	grep -v '^- ' $(BENCH_TIMED_DIR)/reset_pulse.log | tail -1; \
 	[ "$$(grep -v '^- ' $(BENCH_TIMED_DIR)/reset_pulse.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_TIMED_DIR)/reset_pulse.log
+
+# The partition's own bench, on pcs_lane alone: the receive queue at its
+# ports through lock, lock loss and AM_SPACING restarts. Signoff runs it as
+# the partition's extra bench for coverage and mutants.
+BENCH_LANE_DIR := $(BUILD)/bench_lane
+BENCH_LANE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pcs_lane.json'))['files']))")
+BENCH_LANE_SOURCES := tb/pcs_tb_pkg.sv tb/far_end_port.sv tb/pcs_lane_tb.sv
+
+bench-lane:
+	@mkdir -p $(BENCH_LANE_DIR)
+	verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps \
+	  --top-module pcs_lane_tb -Mdir $(BENCH_LANE_DIR)/obj $(BENCH_LANE_RTL) $(BENCH_LANE_SOURCES) \
+	  > $(BENCH_LANE_DIR)/build.log 2>&1 || { tail -20 $(BENCH_LANE_DIR)/build.log; exit 1; }
+	$(BENCH_LANE_DIR)/obj/Vpcs_lane_tb +test=queue +period_ns=$(BENCH_PERIOD) > $(BENCH_LANE_DIR)/queue.log 2>&1; \
+	grep -m 5 "BENCH FAIL" $(BENCH_LANE_DIR)/queue.log; grep -v '^- ' $(BENCH_LANE_DIR)/queue.log | tail -1; \
+	[ "$$(grep -v '^- ' $(BENCH_LANE_DIR)/queue.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_LANE_DIR)/queue.log

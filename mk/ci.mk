@@ -1,5 +1,6 @@
 # CI: function sign-off at both levels, with coverage from the RTL freeze
-# on, the placed partition, early constraint checks and the floorplan check
+# on, mutants and the planted faults, the placed partition, early
+# constraint checks and the floorplan check
 
 # The two function runs go side by side with the flow steps. The top's
 # mutant runs wait about ten minutes for its proof model, which takes one
@@ -7,7 +8,7 @@
 # that model where they compete for cores. The jobs add up to a little more
 # than the machine's 15 cores, because the partition's mutant runs start
 # about eight minutes before the top's.
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,faults
 CI_FUNCTION_JOBS_LANE ?= 7
 CI_FUNCTION_JOBS_TGC ?= 9
 CI_NICENESS ?= 5

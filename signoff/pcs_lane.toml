@@ -168,3 +168,21 @@ reason = "the flow swaps in scan flops and stitches the chains after placement; 
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "DLLx1 lockup latches that the flow adds where each chain leaves the receive domain for core_clk, clocked from the launching side"
+
+# BENCHES
+# The partition's own bench checks the receive queue at its ports, which
+# the top's bench sees only through the deskew. It counts for coverage and
+# mutants here, and not at a release.
+[[extra_bench]]
+top = "pcs_lane_tb"
+files = ["tb/pcs_tb_pkg.sv", "tb/far_end_port.sv", "tb/pcs_lane_tb.sv"]
+plusargs = ["+test=queue"]
+timescale = "1ns/1ps"
+
+# FAULTS
+# A one-line fault in the marker lock that only the partition's ports show:
+# a block written to the receive queue before the marker that declares lock
+[[fault]]
+patch = "tests/cases/faults/marker_lock_write_valid.patch"
+command = "make bench-lane"
+says = "data entry before the marker that declares marker lock"

@@ -150,3 +150,10 @@ name = "pcs_lane"
 lef = "$flow/pcs_lane/pcs_lane.lef"
 gds = "$flow/pcs_lane/6_final.gds"
 lib = { slow = "$lane_views/pcs_lane_SS.lib", typical = "$lane_views/pcs_lane_TT.lib", fast = "$lane_views/pcs_lane_FF.lib" }
+
+# FAULTS
+# A one-line fault in the injection spacing: lane 0 after a marker round
+# takes an injection in the data block next to lane 19's
+[[fault]]
+patch = "tests/cases/faults/tx_schedule_recent.patch"
+fails = "bench:run/test=markers"

@@ -58,6 +58,19 @@ module pcs_tgc_tb;
   localparam int MAX_SKEW_BLOCKS = 17;
   localparam int EXCESS_SKEW_BLOCKS = 23;
 
+  // Injections on both sides of a marker round: attempts, aim and step.
+  // The lane 0 marker of a round is complete at the tx pins 21 to 23 ns
+  // after the round is issued, and lane 19 of the last data round before
+  // it is issued 3 to 5 core cycles earlier. A register write reaches the
+  // generator 9 to 12 ns after it is started, and the next write 22 to 25
+  // ns after that. The lane 19 request must arrive 10 to 14 core cycles
+  // before its issue, so that the lane 0 request behind it arrives before
+  // the first data round after the marker round. The aim is the middle of
+  // that window, and the attempts step across it and beyond.
+  localparam int BOUNDARY_ATTEMPTS = 10;
+  localparam realtime BOUNDARY_LEAD_NS = 46.7;
+  localparam realtime BOUNDARY_STEP_NS = 0.9;
+
   // Schedule after reset: E0 is the first core_clk rising edge that samples
   // rst_n high, the output register first loads at E0 + 9 and lane group g
   // of round 0 at E0 + 9 + 2g. The first bit of each block is launched at the
@@ -952,6 +965,7 @@ module pcs_tgc_tb;
     int monitor_blocks;
     int monitor_headers;
     int monitor_bip [20];
+    int placed;
 
     for (int lane = 0; lane < 20; lane++) begin
       bip_expected[lane] = 0;
@@ -1014,12 +1028,59 @@ module pcs_tgc_tb;
     bip_expected[14] += 1;
     bip_expected[15] += 1;
 
+    // lane 19 in the last data round before a marker round, then lane 0:
+    // lane 0 of the first data round after the marker round is the next
+    // data block in port order, so the lane 0 request, taken a few cycles
+    // after lane 19 is applied, must wait one more round. Lane 19 takes
+    // kind 1 on bit 20, which spoils bit 14 of that next block, and lane 0
+    // takes kind 0 on bit 14, which would cancel it there: apart, the two
+    // give three errored blocks and four bit errors. The lane 19 request is
+    // timed from the lane 0 marker at the pins a marker period earlier, at
+    // offsets around the middle of the window in which it is applied in
+    // that round. A lane 0 write that finds the lane 19 request still
+    // pending is dropped, and written again once that one is applied.
+    placed = 0;
+    for (int attempt = 0; attempt < BOUNDARY_ATTEMPTS; attempt++) begin
+      longint markers;
+      realtime aim;
+      int seen;
+      seen = (port == 0) ? u_monitor0.errored_lane.size() : u_monitor1.errored_lane.size();
+      markers = lane0_markers[port];
+      wait (lane0_markers[port] > markers);
+      aim = lane0_marker_time[port] + marker_period(SHORT_SPACING) - BOUNDARY_LEAD_NS
+          + BOUNDARY_STEP_NS * (attempt - BOUNDARY_ATTEMPTS / 2);
+      #(aim - $realtime);
+      inject(port, 1, 19, 20);
+      inject(port, 0, 0, 14);
+      forever begin
+        wait_inject_idle(port, "round boundary");
+        reg_read(port_base(port) + INJECT, value);
+        if (value[12:8] == 5'd0) begin
+          break;
+        end
+        inject(port, 0, 0, 14);
+      end
+      bip_expected[19] += 1;
+      #(60.0);
+      for (int e = seen; e < ((port == 0) ? u_monitor0.errored_lane.size() : u_monitor1.errored_lane.size()); e++) begin
+        if (((port == 0) ? u_monitor0.errored_lane[e] : u_monitor1.errored_lane[e]) == 19
+            && ((port == 0) ? u_monitor0.errored_row[e] : u_monitor1.errored_row[e]) == SHORT_SPACING - 1) begin
+          placed++;
+        end
+      end
+    end
+    reg_write(port_base(port) + PORT_STATUS, INJECT_DROPPED);
+    $display("%t port %0d: lane 19 in the last data round before a marker round in %0d of %0d attempts", $realtime,
+             port, placed, BOUNDARY_ATTEMPTS);
+    check(placed >= BOUNDARY_ATTEMPTS / 2, $sformatf("port %0d: lane 19 came before a marker round in %0d of %0d attempts",
+                                                     port, placed, BOUNDARY_ATTEMPTS));
+
     // BIP-8 is counted at the next marker
     #(2.2 * marker_period(SHORT_SPACING));
     read_port(port, later);
     show_port(port, later);
-    check_equal(later.errored - earlier.errored, 14, $sformatf("port %0d injections: errored blocks", port));
-    check_equal(later.bit_errors - earlier.bit_errors, 19, $sformatf("port %0d injections: bit errors", port));
+    check_equal(later.errored - earlier.errored, 14 + 3 * BOUNDARY_ATTEMPTS, $sformatf("port %0d injections: errored blocks", port));
+    check_equal(later.bit_errors - earlier.bit_errors, 19 + 4 * BOUNDARY_ATTEMPTS, $sformatf("port %0d injections: bit errors", port));
     check(later.status[0], $sformatf("port %0d lost alignment to injections", port));
     check_equal(later.alignments, earlier.alignments, $sformatf("port %0d injections: alignments", port));
     for (int lane = 0; lane < 20; lane++) begin
@@ -1031,15 +1092,15 @@ module pcs_tgc_tb;
 
     // the transmit pins show the same
     if (port == 0) begin
-      check_equal(u_monitor0.bit_errors - monitor_bits, 19, "port 0 injections: bit errors at the tx pins");
-      check_equal(u_monitor0.errored_blocks - monitor_blocks, 14, "port 0 injections: errored blocks at the tx pins");
+      check_equal(u_monitor0.bit_errors - monitor_bits, 19 + 4 * BOUNDARY_ATTEMPTS, "port 0 injections: bit errors at the tx pins");
+      check_equal(u_monitor0.errored_blocks - monitor_blocks, 14 + 3 * BOUNDARY_ATTEMPTS, "port 0 injections: errored blocks at the tx pins");
       check_equal(u_monitor0.bad_headers - monitor_headers, 2, "port 0 injections: sync headers at the tx pins");
       for (int lane = 0; lane < 20; lane++) begin
         check_equal(u_monitor0.bip_errors[lane] - monitor_bip[lane], bip_expected[lane], $sformatf("port 0 lane %0d injections: BIP3 at the tx pins", lane));
       end
     end else begin
-      check_equal(u_monitor1.bit_errors - monitor_bits, 19, "port 1 injections: bit errors at the tx pins");
-      check_equal(u_monitor1.errored_blocks - monitor_blocks, 14, "port 1 injections: errored blocks at the tx pins");
+      check_equal(u_monitor1.bit_errors - monitor_bits, 19 + 4 * BOUNDARY_ATTEMPTS, "port 1 injections: bit errors at the tx pins");
+      check_equal(u_monitor1.errored_blocks - monitor_blocks, 14 + 3 * BOUNDARY_ATTEMPTS, "port 1 injections: errored blocks at the tx pins");
       check_equal(u_monitor1.bad_headers - monitor_headers, 2, "port 1 injections: sync headers at the tx pins");
       for (int lane = 0; lane < 20; lane++) begin
         check_equal(u_monitor1.bip_errors[lane] - monitor_bip[lane], bip_expected[lane], $sformatf("port 1 lane %0d injections: BIP3 at the tx pins", lane));
@@ -2745,7 +2806,7 @@ module pcs_tgc_tb;
     int partition;
     int slot;
     realtime round_zero;
-    watchdog_ns = 330000.0;
+    watchdog_ns = 380000.0;
 
     // port 1 receives nothing until the generators run short periods
     for (int k = 4; k < 8; k++) begin

@@ -30,6 +30,8 @@ module tx_monitor_port (
   int      markers_seen;
   int      last_distance [20];
   int      first_distance [20];      // data blocks from marker round 0 to round 1
+  int      errored_lane [$];         // each errored block in turn: its lane, and its
+  int      errored_row [$];          // data row in the marker period (0 follows the marker)
   longint  prbs_bits [4];
   longint  prbs_mismatch [4][4];     // standard taps, inverted, reciprocal taps, inverted
 
@@ -61,6 +63,7 @@ module tx_monitor_port (
   longint       round_base [longint];
   logic [63:0]  payload_seen [128];      // aggregate block n at n mod 128
   bit           header_seen [128];
+  int           row_seen [128];
   longint       index_seen [128];
   realtime      marker_launch [longint];   // key round * 20 + lane
 
@@ -105,6 +108,8 @@ module tx_monitor_port (
     bad_headers = 0;
     bit_errors = 0;
     errored_blocks = 0;
+    errored_lane.delete();
+    errored_row.delete();
     checked_blocks = 0;
     bip_checked = 0;
     marker_errors = 0;
@@ -170,6 +175,8 @@ module tx_monitor_port (
     bit_errors += errors;
     if (errors > 0 || !header_seen[index % 128]) begin
       errored_blocks++;
+      errored_lane.push_back(int'(index % 20));
+      errored_row.push_back(row_seen[index % 128]);
       if (verbose) begin
         $display("%t tx monitor: block %0d on lane %0d has %0d bit errors, header ok %0d", $realtime, index, index % 20, errors, header_seen[index % 128]);
       end
@@ -237,6 +244,7 @@ module tx_monitor_port (
       index = round_base[round_of[q]] + 20 * since_marker[q] + lane_of[q];
       payload_seen[index % 128] = block;
       header_seen[index % 128] = (sync == HEADER_CONTROL);
+      row_seen[index % 128] = since_marker[q];
       index_seen[index % 128] = index;
       check_block(index);
       check_block(index + 1);

@@ -86,7 +86,7 @@ against the project's own flat checks**: the loopback window is open.
 | Four-state reset | no control output unknown | synthesized and final netlists of both levels pass | `make four-state-final` (release 1.6) |
 | Hand-off | GDS, abstracts, three-mode SDC, pin map | 22 files with a manifest; the trial links and times the top from them alone with no netlist, SPEF or SDC warning | `make handoff`, `make handoff-trial` (release 1.6) |
 
-Closed: the RTL at full size and frozen (below), the testbench, the reference
+Closed: the RTL at full size and frozen (below), the testbenches, the reference
 model, the Murphi models, the three-mode constraints, scan insertion at both
 levels, both levels through routing and GDS with their ECO stages, the
 flow's timing made equal to sign-off's (the hand-off trial reads the
@@ -124,6 +124,13 @@ back from the lock, as in IEEE 802.3 Clause 82 (bc45730, the lock window
 part of run `locks`). Synthesis now gives 17,378 cells for the partition
 and 37,916 for the top.
 
+The benches must also catch the one-line faults in `tests/cases/faults/`,
+which the sign-off check `faults` plants in a copy of the project at each
+level: a block written to a partition's receive queue before marker lock,
+which only the partition's ports show (`make bench-lane`), and an injection
+spacing flag that never holds, which lets lane 0 after a marker round take
+an injection in the data block next to lane 19's (run `markers`).
+
 | Level | Cell area after routing | Outline at 60% | Die |
 |---|---|---|---|
 | pcs_lane | 3,361.5 um2 (sign-off, release 1.5) | core 129.708 x 43.2 um (1:3.0, 5,603 um2) | 131.868 x 45.36 um, 5,981.5 um2 |
@@ -149,8 +156,9 @@ needs rumur (Debian package `rumur`); it runs outside CI.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, model tests, FIFO proof, flow through placement of `pcs_lane`, early sign-off of both levels, floorplan check and its self-test |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants, faults) at both levels, model tests, FIFO proof, flow through placement of `pcs_lane`, early sign-off of both levels, floorplan check and its self-test |
 | `make bench`, `make bench-one TEST=workload` | the testbench in Verilator |
+| `make bench-lane` | the partition's own bench on `pcs_lane` alone: the receive queue at its ports through marker lock, lock loss and AM_SPACING changes; signoff runs it as the partition's extra bench, which counts for coverage and mutants but not at a release |
 | `make bench-timed` | the `reset_pulse` run on a build whose core reset pipe switches 30 ps after the clock edge |
 | `make flow-lane`, `make flow-tgc` | each level from synthesis to GDS, with the ECO stage on the routed database (and at the top a last ECO round, `6_eco_late`, the clock window ECO, `6_clock_eco`, and the scan clock ECO, `6_scan_eco`), the partition's timing views, the layout pictures and `NAME-timing` (every mode at SS, TT and FF on the final SPEF) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the project's own scripts; it takes hours and runs outside CI |
@@ -171,9 +179,9 @@ inputs changes.
 |---|---|
 | `doc/` | specification (`spec.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the bank model |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the partition's bench (`pcs_lane_tb.sv`) |
 | `model/` | Python reference model and the Murphi models |
-| `tests/` | generated test vectors (`cases/`), model tests, the FIFO proof |
+| `tests/` | generated test vectors and planted faults (`cases/`), model tests, the FIFO proof |
 | `constraints/` | SDC per level and mode, in ps and fF |
 | `flow/` | the Tcl flow, pin maps and the floorplan check |
 | `signoff/` | sign-off configurations, locked limits and open items |
