@@ -418,11 +418,15 @@ bank write and read of one row    never in the same cycle: the deskew reads a
                                   row at least one cycle after it is written
 two crossbar requests for one     one write per bank per cycle, round robin
 bank                              among the port's four partitions
-AHB access while rst_n is low or  ERROR, nothing is written. The ERROR
-within the core reset's release   window ends at most 3 hclk edges after
-                                  core_clk edge ``E0 + 4``, where ``E0`` is
-                                  the first edge that samples rst_n high
-                                  (about 12.4 ns after rst_n rises)
+AHB access while rst_n is low or  ERROR. Nothing is written, except that
+within the core reset's release   after an rst_n pulse shorter than 6 ns a
+                                  write whose address phase comes less than
+                                  6 ns after rst_n falls may take effect
+                                  after the release although it is answered
+                                  ERROR. The ERROR window ends at most 3 hclk
+                                  edges after core_clk edge ``E0 + 4``, where
+                                  ``E0`` is the first edge that samples rst_n
+                                  high (about 12.4 ns after rst_n rises)
 AHB access to an rx register of   ERROR
 lane k while rx_rst_n{k} is low
 AHB access to an rx register of   ERROR while the core side still sees the
